@@ -1,0 +1,255 @@
+module qrs_dispatch
+  import qrs_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               scan_en,
+  input  logic [DISPATCH_CHAINS-1:0]         scan_in,
+  output logic [DISPATCH_CHAINS-1:0]         scan_out,
+  output logic                               init_done,
+  input  logic [BANKS-1:0]                   off_valid,
+  input  logic [BANKS*LOCAL_SLICE_BITS-1:0]  off_slice,
+  input  logic [BANKS*INDEX_BITS-1:0]        off_index,
+  input  logic [BANKS*LEVEL_BITS-1:0]        off_level,
+  input  logic [BANKS*SESSION_BITS-1:0]      off_session,
+  input  logic [BANKS*UNDERLYING_BITS-1:0]   off_underlying,
+  input  logic [BANKS*QUOTE_BITS-1:0]        off_quote,
+  output logic [BANKS-1:0]                   vrd_valid,
+  output logic [2*BANKS-1:0]                 vrd_kind,
+  output logic                               qt_valid,
+  output logic [OE_BITS-1:0]                 qt_data,
+  input  logic                               credit,
+  input  logic                               cb_req,
+  input  logic                               cb_we,
+  input  logic [7:0]                         cb_addr,
+  input  logic [31:0]                        cb_wdata,
+  output logic                               cb_ack,
+  output logic [31:0]                        cb_rdata
+);
+
+  localparam int ENTRIES = SLOT_CYCLES * BANKS;
+  localparam int OFFER_BITS = OE_BITS - SEQUENCE_BITS;
+  localparam int CARRIED_BITS = OFFER_BITS + 2;
+  localparam int UNDERLYING_LSB = LEVEL_BITS;
+  localparam int SESSION_LSB = UNDERLYING_LSB + UNDERLYING_BITS;
+  localparam int BANK_LSB = SESSION_LSB + SESSION_BITS + QUOTE_BITS + LOCAL_SLICE_BITS;
+
+  logic                          reset_n;
+  logic [ENTRIES-1:0]            eligible;
+  logic [ENTRIES*LEVEL_BITS-1:0] level;
+  logic [ENTRIES-1:0]            winner;
+  logic                          choose;
+  logic                          available;
+  logic                          chosen_valid;
+  logic [OFFER_BITS-1:0]         chosen_offer;
+  logic [1:0]                    chosen_age;
+  logic                          read_valid;
+  logic                          refill_valid;
+  logic                          decide_valid;
+  logic                          read_clk;
+  logic                          refill_clk;
+  logic                          decide_clk;
+  logic                          quote_clk;
+  logic [CARRIED_BITS-1:0]       read_carried;
+  logic [CARRIED_BITS-1:0]       refill_carried;
+  logic [CARRIED_BITS-1:0]       decide_carried;
+  logic [OFFER_BITS-1:0]         decide_offer;
+  logic                          underlying_ready;
+  logic                          session_ready;
+  logic                          sent;
+  logic                          throttled;
+  logic                          throttled_last;
+  logic [SEQUENCE_BITS-1:0]      sequence_number;
+  logic [4:0]                    credits_held;
+  logic                          credit_error;
+  logic [SESSIONS*8-1:0]         session_depth;
+  logic [SESSIONS*16-1:0]        session_interval;
+  logic [SESSIONS-1:0]           session_restart;
+  logic [15:0]                   underlying_depth;
+  logic [3:0]                    underlying_shift;
+
+  // the flow stitches the chains
+  assign scan_out = '0;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // offer window and arbitration
+  qrs_dispatch_window u_window (
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .scan_en        (scan_en),
+    .off_valid      (off_valid),
+    .off_slice      (off_slice),
+    .off_index      (off_index),
+    .off_level      (off_level),
+    .off_session    (off_session),
+    .off_underlying (off_underlying),
+    .off_quote      (off_quote),
+    .eligible       (eligible),
+    .level          (level),
+    .winner         (winner),
+    .choose         (choose),
+    .chosen_valid   (chosen_valid),
+    .chosen_offer   (chosen_offer),
+    .chosen_age     (chosen_age),
+    .decision_valid (decide_valid),
+    .decision_sent  (sent),
+    .decision_bank  (decide_offer[BANK_LSB +: BANK_BITS]),
+    .decision_age   (decide_carried[1:0]),
+    .vrd_valid      (vrd_valid),
+    .vrd_kind       (vrd_kind)
+  );
+
+  qrs_dispatch_arbiter u_arbiter (
+    .clk       (clk),
+    .rst_n     (reset_n),
+    .eligible  (eligible),
+    .level     (level),
+    .available (available),
+    .accept    (init_done),
+    .winner    (winner),
+    .choose    (choose)
+  );
+
+  qrs_dispatch_credit u_credit (
+    .clk                 (clk),
+    .rst_n               (reset_n),
+    .credit              (credit),
+    .choose              (choose),
+    .spend               (qt_valid),
+    .release_reservation (throttled_last),
+    .available           (available),
+    .held                (credits_held),
+    .error               (credit_error)
+  );
+
+  // chosen offer through the bucket pipeline
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_valid <= 1'b0;
+      refill_valid <= 1'b0;
+      decide_valid <= 1'b0;
+    end else begin
+      read_valid <= chosen_valid;
+      refill_valid <= read_valid;
+      decide_valid <= refill_valid;
+    end
+  end
+
+  qrs_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (chosen_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  qrs_clock_gate u_refill_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (refill_clk)
+  );
+
+  qrs_clock_gate u_decide_gate (
+    .clk         (clk),
+    .enable      (refill_valid),
+    .test_enable (scan_en),
+    .gated_clk   (decide_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_carried <= {chosen_offer, chosen_age};
+  end
+
+  always_ff @(posedge refill_clk) begin
+    refill_carried <= read_carried;
+  end
+
+  always_ff @(posedge decide_clk) begin
+    decide_carried <= refill_carried;
+  end
+
+  assign decide_offer = decide_carried[CARRIED_BITS-1:2];
+
+  // buckets
+  qrs_dispatch_underlying_buckets u_underlying (
+    .clk               (clk),
+    .rst_n             (reset_n),
+    .access_valid      (chosen_valid),
+    .access_underlying (chosen_offer[UNDERLYING_LSB +: UNDERLYING_BITS]),
+    .take              (sent),
+    .depth             (underlying_depth),
+    .shift             (underlying_shift),
+    .ready             (underlying_ready),
+    .init_done         (init_done)
+  );
+
+  qrs_dispatch_session_buckets u_session (
+    .clk      (clk),
+    .rst_n    (reset_n),
+    .depth    (session_depth),
+    .interval (session_interval),
+    .restart  (session_restart),
+    .session  (decide_offer[SESSION_LSB +: SESSION_BITS]),
+    .take     (sent),
+    .ready    (session_ready)
+  );
+
+  // decision
+  assign sent = decide_valid && underlying_ready && session_ready;
+  assign throttled = decide_valid && !sent;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      qt_valid <= 1'b0;
+      throttled_last <= 1'b0;
+      sequence_number <= '0;
+    end else begin
+      qt_valid <= sent;
+      throttled_last <= throttled;
+      sequence_number <= sequence_number + SEQUENCE_BITS'(qt_valid);
+    end
+  end
+
+  // The count of quotes sent lags by one cycle, so a quote in the cycle after another adds it here.
+  qrs_clock_gate u_quote_gate (
+    .clk         (clk),
+    .enable      (sent),
+    .test_enable (scan_en),
+    .gated_clk   (quote_clk)
+  );
+
+  always_ff @(posedge quote_clk) begin
+    qt_data <= {sequence_number + SEQUENCE_BITS'(qt_valid), decide_offer};
+  end
+
+  // registers
+  qrs_dispatch_regs u_regs (
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .cb_req           (cb_req),
+    .cb_we            (cb_we),
+    .cb_addr          (cb_addr),
+    .cb_wdata         (cb_wdata),
+    .cb_ack           (cb_ack),
+    .cb_rdata         (cb_rdata),
+    .session_depth    (session_depth),
+    .session_interval (session_interval),
+    .session_restart  (session_restart),
+    .underlying_depth (underlying_depth),
+    .underlying_shift (underlying_shift),
+    .quote_sent       (qt_valid),
+    .quote_throttled  (throttled_last),
+    .credit_error     (credit_error),
+    .credits_held     (credits_held)
+  );
+
+  // invariants
+  reservations_in_flight : assert property (@(posedge clk) disable iff (!reset_n)
+    (credits_held - u_credit.free) == (5'(chosen_valid) + 5'(read_valid) + 5'(refill_valid) + 5'(decide_valid) + 5'(qt_valid) + 5'(throttled_last)));
+  no_offer_before_init : assert property (@(posedge clk) disable iff (!reset_n)
+    (|off_valid) |-> init_done);
+
+endmodule
