@@ -1,0 +1,305 @@
+module qrs_slice_leaf
+  import qrs_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [SLOT_CYCLES-1:0] turn,
+  input  logic backoff_take,
+  input  logic lock_valid,
+  input  logic [INDEX_BITS-1:0] lock_index,
+  input  logic [LEVEL_BITS-1:0] lock_level,
+  output logic pick_valid,
+  output logic [INDEX_BITS-1:0] pick_index,
+  input  logic clear_request,
+  input  logic [LEVEL_BITS-1:0] clear_level,
+  input  logic [INDEX_BITS-1:0] clear_index,
+  input  logic set_request,
+  input  logic [LEVEL_BITS-1:0] set_level,
+  input  logic [INDEX_BITS-1:0] set_index,
+  input  logic return_request,
+  input  logic [LEVEL_BITS-1:0] return_level,
+  input  logic [INDEX_BITS-1:0] return_index
+);
+
+  localparam int WORD_BITS = 3;
+  localparam int WORDS = 1 << WORD_BITS;
+  localparam int POSITION_BITS = INDEX_BITS - WORD_BITS;
+  localparam int LEAF_BITS = 1 << POSITION_BITS;
+  localparam int ADDRESS_BITS = LEVEL_BITS + WORD_BITS;
+
+  typedef struct packed {
+    logic valid;
+    logic [ADDRESS_BITS-1:0] address;
+    logic [POSITION_BITS-1:0] position;
+    logic set;
+    logic whole;
+  } leaf_write_t;
+
+  function automatic logic [LEAF_BITS-1:0] decode_position(input logic [POSITION_BITS-1:0] position);
+    return LEAF_BITS'(1) << position;
+  endfunction
+
+  function automatic logic [LEAF_BITS-1:0] apply_write(input logic [LEAF_BITS-1:0] word, input logic [POSITION_BITS-1:0] position, input logic set, input logic whole);
+    logic [LEAF_BITS-1:0] mask;
+    logic [LEAF_BITS-1:0] data;
+    mask = whole ? '1 : decode_position(position);
+    data = set ? decode_position(position) : '0;
+    return (word & ~mask) | (data & mask);
+  endfunction
+
+  // or of every lower bit, in log depth
+  function automatic logic [LEAF_BITS-1:0] lower_any(input logic [LEAF_BITS-1:0] value);
+    logic [LEAF_BITS-1:0] result;
+    result = value << 1;
+    for (int step = 1; step < LEAF_BITS; step = step * 2) begin
+      result = result | (result << step);
+    end
+    return result;
+  endfunction
+
+  // or tree that also flags a second set bit: {several, any}
+  function automatic logic [1:0] count_bits(input logic [LEAF_BITS-1:0] value);
+    logic [LEAF_BITS-1:0] any;
+    logic [LEAF_BITS-1:0] several;
+    any = value;
+    several = '0;
+    for (int width = LEAF_BITS / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        several[i] = several[2*i] || several[2*i+1] || (any[2*i] && any[2*i+1]);
+        any[i] = any[2*i] || any[2*i+1];
+      end
+    end
+    return {several[0], any[0]};
+  endfunction
+
+  function automatic logic [POSITION_BITS-1:0] encode_position(input logic [LEAF_BITS-1:0] onehot);
+    logic [POSITION_BITS-1:0] result;
+    result = '0;
+    for (int i = 0; i < LEAF_BITS; i++) begin
+      if (onehot[i]) begin
+        result = result | POSITION_BITS'(i);
+      end
+    end
+    return result;
+  endfunction
+
+  logic [LEVELS-1:0] level_vector;
+  logic [WORDS-1:0] summary [LEVELS];
+
+  // level and word select
+  logic [LEVELS-1:0] level_above;
+  logic [LEVELS-1:0] level_top;
+  logic [WORDS-1:0] top_summary;
+  logic [WORDS-1:0] word_first;
+  logic [LEVEL_BITS-1:0] select_level;
+  logic [WORD_BITS-1:0] select_word;
+
+  always_comb begin
+    level_above = level_vector >> 1;
+    for (int step = 1; step < LEVELS; step = step * 2) begin
+      level_above = level_above | (level_above >> step);
+    end
+    level_top = level_vector & ~level_above;
+    top_summary = '0;
+    select_level = '0;
+    for (int l = 0; l < LEVELS; l++) begin
+      if (level_top[l]) begin
+        top_summary = top_summary | summary[l];
+        select_level = select_level | LEVEL_BITS'(l);
+      end
+    end
+    word_first = top_summary & ~WORDS'(lower_any(LEAF_BITS'(top_summary)));
+    select_word = WORD_BITS'(encode_position(LEAF_BITS'(word_first)));
+  end
+
+  // leaf read: pick in turn 3, update clear in turn 0
+  logic read_request;
+  logic [ADDRESS_BITS-1:0] read_address;
+  logic read_valid_q;
+  logic read_pick_q;
+  logic [ADDRESS_BITS-1:0] read_address_q;
+  logic [POSITION_BITS-1:0] read_position_q;
+
+  always_comb begin
+    read_request = 1'b0;
+    read_address = {clear_level, clear_index[INDEX_BITS-1:POSITION_BITS]};
+    if (turn[3]) begin
+      read_request = |level_vector;
+      read_address = {select_level, select_word};
+    end else if (turn[0]) begin
+      read_request = clear_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid_q <= 1'b0;
+    end else begin
+      read_valid_q <= read_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_pick_q <= turn[3];
+    read_address_q <= read_address;
+    read_position_q <= clear_index[POSITION_BITS-1:0];
+  end
+
+  // leaf files, split by the top address bit
+  leaf_write_t write_now;
+  leaf_write_t write_last;
+  logic [LEAF_BITS-1:0] leaf_data [2];
+  logic [LEAF_BITS-1:0] write_mask;
+  logic [LEAF_BITS-1:0] write_data;
+
+  assign write_mask = write_now.whole ? '1 : decode_position(write_now.position);
+  assign write_data = write_now.set ? decode_position(write_now.position) : '0;
+
+  for (genvar f = 0; f < 2; f++) begin : gen_file
+    qrs_regfile_128x64 u_leaf (
+      .clk   (clk),
+      .ren   (read_request && read_address[ADDRESS_BITS-1] == f[0]),
+      .raddr (read_address[ADDRESS_BITS-2:0]),
+      .rdata (leaf_data[f]),
+      .wen   (write_now.valid && write_now.address[ADDRESS_BITS-1] == f[0]),
+      .waddr (write_now.address[ADDRESS_BITS-2:0]),
+      .wdata (write_data),
+      .wmask (write_mask)
+    );
+  end
+
+  // merge with the two writes the read could not see, oldest first
+  logic [LEAF_BITS-1:0] read_word;
+  logic hit_last;
+  logic hit_now;
+  logic [LEAF_BITS-1:0] merged_last;
+  logic [LEAF_BITS-1:0] merged_now;
+  logic [LEAF_BITS-1:0] search_word;
+  logic [LEAF_BITS-1:0] lowest;
+  logic [POSITION_BITS-1:0] lowest_position;
+  logic [1:0] search_count;
+  logic others_left;
+  logic lock_word;
+  logic [LEAF_BITS-1:0] lock_bit;
+  logic lock_hit;
+  logic pick_commit;
+  logic clear_commit;
+  logic kept;
+
+  always_comb begin
+    read_word = read_address_q[ADDRESS_BITS-1] ? leaf_data[1] : leaf_data[0];
+    hit_last = write_last.valid && write_last.address == read_address_q;
+    hit_now = write_now.valid && write_now.address == read_address_q;
+    merged_last = hit_last ? apply_write(read_word, write_last.position, write_last.set, write_last.whole) : read_word;
+    merged_now = hit_now ? apply_write(merged_last, write_now.position, write_now.set, write_now.whole) : merged_last;
+
+    // A series that a returned verdict sets in the select cycle is left out of the search, so that an access
+    // waiting for it gets its turn first; it still keeps the word from being marked empty.
+    search_word = read_pick_q ? merged_last : merged_now;
+    lowest = search_word & ~lower_any(search_word);
+    lowest_position = encode_position(lowest);
+
+    // the word stays marked unless the pick takes its only series or the clear its last one
+    search_count = count_bits(search_word);
+    others_left = |(search_word & ~decode_position(read_position_q));
+
+    // a pick that lands on the series in the update pipeline makes no offer
+    lock_word = lock_valid && {lock_level, lock_index[INDEX_BITS-1:POSITION_BITS]} == read_address_q;
+    lock_bit = decode_position(lock_index[POSITION_BITS-1:0]);
+    lock_hit = lock_word && |(search_word & lock_bit) && !(|(search_word & (lock_bit - 1'b1)));
+    pick_commit = turn[0] && read_valid_q && read_pick_q && search_count[0] && !lock_hit && !backoff_take;
+    clear_commit = turn[1] && read_valid_q;
+    kept = read_pick_q ? (!pick_commit || search_count[1] || hit_now) : others_left;
+  end
+
+  // one structure change a cycle: pick clear, update clear, update set, returned set
+  logic structure_write;
+  logic [LEVEL_BITS-1:0] structure_level;
+  logic [WORD_BITS-1:0] structure_word;
+  logic structure_value;
+  logic structure_others;
+  leaf_write_t write_next;
+
+  always_comb begin
+    structure_write = 1'b0;
+    structure_level = read_address_q[ADDRESS_BITS-1:WORD_BITS];
+    structure_word = read_address_q[WORD_BITS-1:0];
+    structure_value = kept;
+    write_next.valid = 1'b0;
+    write_next.position = read_position_q;
+    write_next.set = 1'b0;
+    write_next.whole = 1'b0;
+    if (turn[0]) begin
+      structure_write = read_valid_q && read_pick_q;
+      write_next.valid = pick_commit;
+      write_next.position = lowest_position;
+    end else if (turn[1]) begin
+      structure_write = clear_commit;
+      write_next.valid = clear_commit;
+    end else if (turn[2]) begin
+      structure_write = set_request;
+      structure_level = set_level;
+      structure_word = set_index[INDEX_BITS-1:POSITION_BITS];
+      structure_value = 1'b1;
+      write_next.position = set_index[POSITION_BITS-1:0];
+      write_next.set = 1'b1;
+    end else begin
+      structure_write = return_request;
+      structure_level = return_level;
+      structure_word = return_index[INDEX_BITS-1:POSITION_BITS];
+      structure_value = 1'b1;
+      write_next.position = return_index[POSITION_BITS-1:0];
+      write_next.set = 1'b1;
+    end
+    structure_others = |(summary[structure_level] & ~(WORDS'(1) << structure_word));
+
+    // a set into an empty word writes all of it, so stale contents are never read
+    if (turn[2] || turn[3]) begin
+      write_next.valid = structure_write;
+    end
+    write_next.address = {structure_level, structure_word};
+    write_next.whole = write_next.set && !summary[structure_level][structure_word];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      level_vector <= '0;
+      for (int l = 0; l < LEVELS; l++) begin
+        summary[l] <= '0;
+      end
+      write_now.valid <= 1'b0;
+      write_last.valid <= 1'b0;
+      pick_valid <= 1'b0;
+    end else begin
+      if (structure_write) begin
+        summary[structure_level][structure_word] <= structure_value;
+        level_vector[structure_level] <= structure_value || structure_others;
+      end
+      write_now.valid <= write_next.valid;
+      write_last.valid <= write_now.valid;
+      if (turn[0]) begin
+        pick_valid <= pick_commit;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_now.address <= write_next.address;
+    write_now.position <= write_next.position;
+    write_now.set <= write_next.set;
+    write_now.whole <= write_next.whole;
+    write_last.address <= write_now.address;
+    write_last.position <= write_now.position;
+    write_last.set <= write_now.set;
+    write_last.whole <= write_now.whole;
+    if (turn[0]) begin
+      pick_index <= {read_address_q[WORD_BITS-1:0], lowest_position};
+    end
+  end
+
+  // a cleared series is in its word, and a searched word is not empty
+  clear_present: assert property (@(posedge clk) disable iff (!rst_n) clear_commit |-> merged_now[read_position_q]);
+  pick_nonempty: assert property (@(posedge clk) disable iff (!rst_n) (turn[0] && read_valid_q && read_pick_q) |-> |search_word);
+  summary_consistent: assert property (@(posedge clk) disable iff (!rst_n) (turn[1] && read_valid_q) |-> summary[read_address_q[ADDRESS_BITS-1:WORD_BITS]][read_address_q[WORD_BITS-1:0]]);
+
+endmodule
