@@ -1,0 +1,148 @@
+Design Review
+=============
+
+The plan was reviewed before any design work, and again after the arbitration, the slot order and the treatment of
+throttled series had changed. Each time the reviewers had no part in the plan and were given only the requirements and
+the plan. They worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and
+reported only faults that they could show with a failing case. The plan was then changed as each row says. Rows R1 to
+R11 come from the first review and rows S1 to S5 from the second. Tests are the testbench runs, named by their
+``+test`` argument, and the runs of the flow.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An update takes about seven cycles from its reads to its writes, longer than a slot. Two updates to one series in
+       consecutive turns both read its old level, so the series ends up set at two levels and is sent twice. A pick in
+       that window can take the series while it is being moved, and a configuration write can overwrite the update's
+       state in the attribute word.
+     - High
+     - A series in the update pipeline is locked like a series in flight. Later accesses to it wait, and a pick that
+       lands on it makes no offer in that slot.
+     - ``locks``
+   * - R2
+     - A leaf word holds one series. An update that moves it reads the word, a reinsert sets another bit in it, and the
+       update then clears its own bit and marks the word empty from its stale read. The reinserted series can no longer
+       be picked. Two sets into one empty word in one slot both write the whole word, and the first bit is lost.
+     - High
+     - Every leaf read is merged with all pending masked writes to the same word before emptiness or a whole-word write
+       is decided.
+     - ``locks``, ``random``
+   * - R3
+     - A session bucket holds one token, and winners of that session follow at distances of one and two cycles. The
+       later read sees the count before the earlier write-back, and both quotes are sent. A sweep access inside that
+       window writes an old count back.
+     - High
+     - Every bucket read is compared with all older accesses before write-back, sweep accesses included, and takes
+       their result. Session buckets are flops.
+     - ``buckets``
+   * - R4
+     - Configuration accesses shared the slice's input queue, whose depth the ingress holds as credits. A full queue's
+       worth of updates then overflows it, and the configuration entry returns a credit that was never spent.
+     - High
+     - The input queue holds updates only. Configuration accesses have their own bus and a holding register in each
+       slice, and the register port acknowledges only when the access is done.
+     - ``registers``
+   * - R5
+     - The underlying bucket files are never initialized. The first read after reset is unknown, and after a core reset
+       alone the restarted tick counter makes every elapsed time wrong.
+     - High
+     - After a core reset the dispatch writes every underlying bucket full, stamped with the current tick, during the
+       slices' initialization sweep, and accepts no offer before it is done.
+     - Four-state reset simulation, ``reset_core``
+   * - R6
+     - Holding scan_en at 1 in shift makes it constant in every mode, and a clock gate whose test enable is constant
+       leaves its registers untimed in the flow while sign-off times them.
+     - Medium
+     - In shift only test_mode is held. scan_en is free, with the 2 ns tester budget.
+     - Sign-off timing in mode shift, scan shift simulation
+   * - R7
+     - With two slices a bank, every bank offers in the same two phases of the slot, so at most half a quote a cycle is
+       sent, and fixed id fields map two ids onto one series.
+     - Medium
+     - The id fields and the id bound follow the sizing parameter, and each bank has a phase input tied per instance
+       at the top. The parameter stays at 4 unless the bank's first synthesis is too large for one sign-off run.
+     - ``workload``, first synthesis
+   * - R8
+     - An underlying stays empty for 1,250 cycles. Its series are re-offered and demoted one level at each throttle,
+       fall to level 0, and under load are not sent again until their next update.
+     - Medium
+     - First fixed by demoting a throttled series at most four levels below its scored level. That fix was replaced by
+       the back-off of S3, because a demoted series still stayed near the top of its slice and took every slot's offer
+       while its bucket was empty. A backed-off series returns at its scored level, so its staleness is kept.
+     - ``buckets``
+   * - R9
+     - A bank outline of 31,000 um2 left no room for the macro halos that the utilization excludes, and the remaining
+       cell budget was below what the scan flops alone need.
+     - Medium
+     - Each outline is derived as macro area plus halo area plus cell area over utilization, with the cell area of
+       the first synthesis after scan.
+     - Floorplan check
+   * - R10
+     - With the dispatch against the east edge, no top area lies east of it, so the oe registers cannot sit next to
+       their pins.
+     - Medium
+     - An egress strip of at most 12 um east of the dispatch holds the oe and credit registers.
+     - Floorplan check, flat timing
+   * - R11
+     - A session bucket drains and then stays idle past the wrap time of its timestamp. Its refill is computed from the
+       wrapped time, so its offers are throttled although the bucket should be full.
+     - Medium
+     - Session buckets are refilled every cycle, and the sweep refreshes every underlying bucket well within the wrap
+       time.
+     - ``buckets``
+   * - S1
+     - The encoder returns one credit every fourth cycle, always in the same phase of the slot. Only the bank that
+       offers in that phase is ever sent, and every other bank's offers are returned for as long as the rate lasts.
+     - High
+     - The dispatch holds each offer for one slot and gives every free credit to the best held offer.
+     - ``credit``, ``workload``
+   * - S2
+     - An update to a series in flight waits at the head of the queue. A returned verdict reinserts the series and the
+       same slot's pick takes it again before the update turn, so the update keeps waiting and the series is sent with
+       its old theoretical quote.
+     - High
+     - The slot order is verdict turn, then update or configuration turn, then pick turn.
+     - ``locks``
+   * - S3
+     - One underlying's bucket is empty. Its series, demoted at most four levels, stay at the top of their slices and
+       are offered and throttled in every slot, so those slices send nothing else until the bucket refills.
+     - Medium
+     - A throttled series is held in a back-off table for 64 cycles outside the structure, then offered again at its
+       scored level.
+     - ``buckets``
+   * - S4
+     - A write clears enable on a queued series. The series stays in the structure and is picked and sent although it
+       is disabled.
+     - High
+     - A write that clears enable dequeues the series, or takes it out of the back-off table, before it is acknowledged.
+       A series in flight is dequeued after its verdict.
+     - ``registers``
+   * - S5
+     - Port delays counted from the ideal clock at the pins leave the clock insertion delay of up to 650 ps out of the
+       520 ps and 320 ps budgets, and nothing states which clock latency the pricing engine and the encoder use.
+     - Medium
+     - Port delays are counted from the mean clock arrival at the registers. The outside registers must see that
+       latency within a stated tolerance, which is an integration requirement and is checked in flat timing.
+     - Flat timing
+
+Points Found Consistent
+-----------------------
+
+The first review found these consistent: the latency sum against 36 cycles, the attribute macro's four accesses a
+slot, the leaf files' two reads and four writes a slot, the whole-word write after reset, the two-cycle pick against
+800 ps with the derated SRAM clock-to-output, the unbuffered bank-to-dispatch path over one bank, the die aspect ratio
+and edge pin pitch, the insertion delay estimate against 650 ps, and the locked port and clock entries in both modes.
+The IR split and the share of hold buffers could not be judged before the bump pitch and the macro clock timing were
+chosen. Both are derived in the Sundial-QRS Specification (sections Power and Clock Distribution) and are measured on
+the routed design.

@@ -1,0 +1,1124 @@
+Sundial-QRS Specification
+=========================
+
+Sundial-QRS schedules quote refreshes for one exchange. It keeps the theoretical quote and the last-sent quote of
+8,192 option series, scores how far each sent quote has drifted from its theoretical quote, and sends the theoretical
+quote of the stalest series to the order-entry encoder, within per-session and per-underlying rate limits. The chip
+carries four instances, one per exchange. The block runs at 1.25 GHz (0.8 ns) in ASAP7.
+
+Theoretical-price updates arrive from the pricing engine on two lanes at the west edge. The ingress steers each update
+by the low bits of its series id to one of 16 scheduler slices of 512 series. A slice scores the update against the
+last-sent quote, files the series at a staleness level, and offers its stalest series to the dispatch. The dispatch on
+the east edge picks among the offers, checks the session and underlying token buckets, and sends a 128-bit quote to
+the encoder under credit flow control. Every offer gets a verdict back (sent, returned or throttled). Configuration
+enters through a request and acknowledge register port on its own clock.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances at the top
+     - Own cells (estimate)
+     - Macros
+   * - Bank partition
+     - qrs_bank
+     - u_bank0 to u_bank3
+     - 62,000
+     - 32
+   * - Dispatch partition
+     - qrs_dispatch
+     - u_dispatch
+     - 40,000
+     - 2
+   * - Top
+     - qrs_top
+     -
+     - 25,000
+     - 0
+
+A bank partition holds four slices and is hardened once and placed four times. The top holds the ingress, the register
+port, the egress registers, and the clock and reset distribution. All 130 macros are placed in the partitions.
+
+Sizing and Series Ids
+---------------------
+
+The sizing parameter is SLICES_PER_BANK. It is 4, which gives 16 slices and 8,192 series. Values of 2 and 4 are
+accepted, because only powers of two keep the slice selection a bit select. The parameter goes below 4 only if the
+bank's first synthesis exceeds about 110,000 cells, the most that one sign-off run takes on the available machine. The
+id fields and the id bound follow from the parameter.
+
+.. list-table:: Series id fields (16-bit id)
+   :header-rows: 1
+
+   * - Field
+     - Bits (general)
+     - Bits (SLICES_PER_BANK = 4)
+   * - Local slice inside the bank
+     - id[LOCAL_SLICE_BITS-1:0]
+     - id[1:0]
+   * - Bank
+     - id[SLICE_BITS-1:LOCAL_SLICE_BITS]
+     - id[3:2]
+   * - Series index inside the slice
+     - id[ID_BITS-1:SLICE_BITS]
+     - id[12:4]
+   * - Must be zero
+     - id[15:ID_BITS]
+     - id[15:13]
+
+An id whose upper bits are not zero (id at or above 8,192) is dropped at the ingress and counted. Because consecutive
+ids fall into different slices, a group of related series spreads over every slice.
+
+Formats
+-------
+
+All fields are unsigned. Prices are in ticks.
+
+.. list-table:: Update (pe0_data, pe1_data)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 79:64
+     - id
+   * - 63:48
+     - bid_price
+   * - 47:32
+     - ask_price
+   * - 31:16
+     - bid_size
+   * - 15:0
+     - ask_size
+
+A quote is the four fields bid_price, ask_price, bid_size and ask_size, 64 bits in that order from the most significant
+bit (quote_t).
+
+.. list-table:: Quote to the encoder (oe_data)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 127:94
+     - sequence_number
+   * - 93:81
+     - id
+   * - 80:65
+     - bid_price
+   * - 64:49
+     - ask_price
+   * - 48:33
+     - bid_size
+   * - 32:17
+     - ask_size
+   * - 16:14
+     - session
+   * - 13:5
+     - underlying
+   * - 4:0
+     - level
+
+The sequence number is 0 in the first quote after a core reset and counts up by one with every quote, wrapping at
+2\ :sup:`34`. The quote fields are the theoretical quote that was offered. Session and underlying come from the
+series' attribute word, and level is the level at which the series was picked.
+
+Staleness Score and Level
+-------------------------
+
+The score of a series compares its theoretical quote with its last-sent quote:
+
+   score = price_weight x (\|bid_price delta\| + \|ask_price delta\|) + size_weight x (\|bid_size delta\| + \|ask_size delta\|)
+
+Both weights are 4 bits, so the score fits 22 bits without overflow (at most 3,932,100). A score of 0 dequeues the
+series. Any other score maps to a level:
+
+   level = min(31, 2e + m)
+
+where e is the position of the leading one of the score and m is the bit just below it (0 when e is 0). A level is
+therefore a half-octave of the score. Level 1 is never produced, and every score of 49,152 or more gives level 31.
+
+.. list-table:: Examples
+   :header-rows: 1
+
+   * - Score
+     - Level
+   * - 1
+     - 0
+   * - 2
+     - 2
+   * - 3
+     - 3
+   * - 5
+     - 4
+   * - 6
+     - 5
+   * - 12
+     - 7
+   * - 32,768
+     - 30
+   * - 49,152
+     - 31
+
+The package qrs_pkg holds both functions (staleness_score and score_level). The reference model and the RTL use them.
+
+Slice
+-----
+
+A slice (qrs_slice) holds 512 series and runs a fixed schedule of four-cycle slots. In each slot it takes at most one
+update or configuration access, applies at most one verdict, and makes at most one offer.
+
+.. list-table:: Slice storage
+   :header-rows: 1
+
+   * - Contents
+     - Storage
+     - Organization
+   * - Theoretical quotes
+     - 2 x qrs_sram_256x64
+     - index[8] selects the macro, index[7:0] the word
+   * - Last-sent quotes
+     - 2 x qrs_sram_256x64
+     - as above
+   * - Attribute words
+     - 2 x qrs_sram_256x32
+     - as above
+   * - Leaf bitmaps
+     - 2 x qrs_regfile_128x64, written with the bit mask
+     - word {level, index[8:6]}, bit index[5:0], level[4] selects the file
+   * - Word summaries
+     - 32 x 8 flops
+     - bit w of level L is set when leaf word {L, w} is not empty
+   * - Level vector
+     - 32 flops
+     - bit L is set when level L holds a series
+   * - Input queue
+     - 8 entries (SLICE_QUEUE_DEPTH)
+     - updates only
+   * - In-flight table
+     - 5 entries
+     - index, attribute word and quote of each offer until its verdict
+   * - Back-off table
+     - 15 entries
+     - throttled series
+   * - Configuration holding register
+     - 1 entry
+     - one configuration access
+
+A series is queued when it waits to be sent, in the structure, in flight or in the back-off table. In the structure it
+has exactly one leaf bit set, at its level. The two leaf files act as one memory with one read and one write a cycle.
+A summary bit of 0 means that its leaf word is empty, and the first set into an empty word writes the whole word, so
+the leaf files need no clearing after reset.
+
+Slot Schedule
+~~~~~~~~~~~~~
+
+The slot phase of a bank is a two-bit counter that is 0 in the first cycle after the retimed reset releases, and every
+partition releases in the same cycle. Turn 0 of local slice k is the cycle whose slot phase equals (phase + k) mod 4,
+in which that slice's offer is on the bank's off\_ pins. Every macro access, leaf access and structure change has its
+own turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Turn
+     - Macros
+     - Leaf files
+     - Structure change
+     - Other
+   * - 0
+     - attribute and last-sent write of a sent verdict
+     - read for the update's clear, write of the returned set
+     - pick clear (B)
+     - back-off head taken, pick decided, offer on the off\_ pins
+   * - 1
+     - attribute and theoretical read for the offer (P)
+     - write of the pick clear
+     - update clear (U4)
+     - update turn granted (U0), verdict registered
+   * - 2
+     - attribute read, last-sent read, theoretical write or read (U1)
+     - write of the update clear
+     - update set (U5)
+     - back-off search, offer data into the in-flight table
+   * - 3
+     - attribute write (U6)
+     - pick read (A), write of the update set
+     - returned set (V)
+     - verdict applied, back-off insert, cb_ack registered
+
+Each turn makes at most one structure change, so every decision sees all earlier ones. The attribute macro is used
+four times a slot and the quote macros at most twice. During the initialization sweep every macro of the slice is
+written in every cycle instead.
+
+Updates and Configuration Accesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The update turn carries one access a slot, either the pending configuration access or the head of the input queue.
+
+.. list-table:: Update pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Turn
+     - Work
+   * - U0
+     - 1
+     - choose the configuration access if it is not locked, else the queue head if it is not locked, and a granted
+       update leaves the queue and returns a credit
+   * - U1
+     - 2
+     - read the attribute word and the last-sent quote, write the theoretical quote (update) or read it
+       (configuration write), and search the back-off table
+   * - U2
+     - 3
+     - decide whether the series is scored, dequeued or left alone, and whether it is in the structure
+   * - U3
+     - 0
+     - absolute differences of the four fields, and the leaf read for the clear at the old level
+   * - U4
+     - 1
+     - score, and the clear at the old level
+   * - U5
+     - 2
+     - level = score_level(score), and the set at the new level if the series stays queued
+   * - U6
+     - 3
+     - attribute write, and cb_ack for a configuration access
+
+An update to an enabled series scores it. A score of 0 dequeues the series and writes level and scored_level as 0. Any
+other score files it at the new level and writes level and scored_level with it. An update to a disabled series only
+writes its theoretical quote. A configuration access to a series in the structure clears it and sets it again at the
+same level, with no visible change.
+
+Pick and Offer
+~~~~~~~~~~~~~~
+
+The pick reads in turn 3 (A) the leaf word of the highest non-empty level and the lowest non-empty word of that level.
+In turn 0 (B) it merges the word with the pending writes and takes its lowest set bit. So a slice offers, in this
+order:
+
+#. the series at the head of the back-off table, when one is due,
+#. else the series of the highest level, and within it the lowest index.
+
+The pick clears the series' bit and rewrites the summary bit and the level bit. P reads the attribute word and the
+theoretical quote in turn 1, and in turn 3 the offer is held for the bank, which places it on the off\_ pins in turn 0
+of the next slot. The offered level is the series' level. The pick and its summary update take two cycles (A and B)
+with the register file read in between, and they see every structure change of the slot.
+
+Verdicts and Back-Off
+~~~~~~~~~~~~~~~~~~~~~
+
+An offered series leaves the structure and is in flight. Its verdict reaches the bank exactly 12 cycles after the
+offer, in the slice's turn 0, and is applied in turn 3 (V):
+
+* A sent series gets its offered quote as its last-sent quote and queued 0, written in the next turn 0. Its level
+  fields are kept.
+* A returned series is set again at its level.
+* A throttled series enters the back-off table.
+
+A valid offer whose verdict is missing (vrd_valid low) is taken as returned, so no series is lost. The in-flight
+table holds five entries, because an entry lives from the pick of slot n to the verdict turn of slot n+4.
+
+The back-off table is a ring of 15 entries (BACKOFF_CYCLES / SLOT_CYCLES - 1) with one pointer, written in turn 3 and
+read and cleared in turn 0 exactly 15 slots later. A throttled series whose verdict is on the vrd\_ pins in cycle T
+is therefore offered again on the off\_ pins in cycle T + 64 (BACKOFF_CYCLES), at its scored level and ahead of the
+structure. At most one verdict arrives a slot, so the table can never overflow, and throttled series come back in the
+order they were throttled. While in the table a series takes none of its slice's offers, so an empty bucket does not
+hold back the slice's other series, and its level is kept.
+
+Any access to a series in the back-off table (update, configuration read or write) takes it out of the table in U1.
+If the series stays queued, it is set in the structure at its level, which the access may have changed.
+
+Locks and Slot Order
+~~~~~~~~~~~~~~~~~~~~
+
+A series is locked while it is in flight (from its pick to its verdict turn) and while it is in the update pipeline
+(from U0 to the end of U6, seven cycles, longer than a slot). An access to a locked series waits. A waiting update
+holds the head of the input queue, so the whole queue waits. A waiting configuration access stays in its holding
+register, and queued updates to other series may pass it. A pick that lands on the series of the access in U3, the
+only locked series that can be in the structure at B, makes no offer in that slot.
+
+Within a slot the verdict turn comes first, then the update turn, then the pick. A returned series is set in turn 3,
+the waiting access is granted in the following turn 1, and the earliest pick that can take the series again reads in
+the turn 3 after that. So an access that waited for a series in flight is applied before the series can be offered
+again.
+
+Leaf Write Merging
+~~~~~~~~~~~~~~~~~~
+
+Up to two leaf writes are decided but not yet visible to a read. Every leaf read is merged with those pending masked
+writes to the same word, oldest first, with a whole-word write replacing the word, before the word is judged empty or a
+whole-word write is chosen. The pick's search leaves out the returned set decided in the same turn 3, so that a
+returned series cannot be taken before the access waiting for it. That write still counts for the summary.
+
+Attribute Word
+~~~~~~~~~~~~~~
+
+Every series has a 32-bit attribute word. Software writes its underlying (9 bits), session (3), price weight (4), size
+weight (4) and enable (1). The slice keeps its state in the same word: queued, level and scored_level. level always
+equals scored_level. The bit positions and reset values are in the Sundial-QRS Interface, section Register Map. The
+macro has no write mask, so every write of the word is a read-modify-write inside the slice, in U1 and U6.
+
+The rules for a configuration write are:
+
+* A write that clears enable on a queued series dequeues it before cb_ack, whether it is in the structure or in the
+  back-off table. A series in flight is locked, so the write waits for its verdict and then dequeues it.
+* A write that sets enable (0 to 1) scores the stored theoretical quote against the last-sent quote with the new
+  weights, as an update does. A series with no update since the last core reset is left unqueued.
+* Any other change of the weights, the session or the underlying takes effect at the next scoring or offer of the
+  series. A series that stays enabled keeps its level.
+* A read returns the whole word as it was at U1, state fields included.
+
+A disabled series is never queued.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After a core reset each slice writes word 0 to 255 of all six of its macros, one word a cycle, for INIT_CYCLES (256)
+cycles. Attribute macro m gets default_attr({m, word}), and the last-sent and theoretical quotes get 0. The summaries
+and the level vector reset to 0, and the leaf files are not cleared. No turn is granted before the sweep ends, so no
+credit, cb_ack or offer appears. Updates and a configuration access may arrive and wait.
+
+Bank Partition
+--------------
+
+The bank partition (qrs_bank) holds SLICES_PER_BANK slices and registers every input at its pins. Every output
+comes from a register.
+
+Each bank has a two-bit phase input, tied at the top to (b x SLICES_PER_BANK) mod 4 for bank b, which is 0 for every
+bank with four slices. Local slice k offers in the cycles whose slot phase equals (phase + k) mod 4, so each bank
+offers in every cycle and the dispatch sees four offers a cycle. With two slices a bank the phase inputs interleave
+the banks in the same way.
+
+The bank takes at most one update a cycle from the ingress, steers it to the slice named by upd_slice, and returns one
+upd_credit pulse for each update that leaves a slice's input queue. The ingress sends to a slice only against a credit,
+so the queue never overflows. The verdict bus is broadcast to the slices, and slice k takes the verdict seen on the
+pins in its turn 0.
+
+A configuration access arrives as a one-cycle cb_req with cb_we, cb_slice, cb_index and cb_wdata, and goes to the
+holding register of the slice it names. Only one is outstanding at a time. cb_ack is a one-cycle pulse, with the
+attribute word on cb_rdata for a read and 0 for a write, 10 to 13 cycles after cb_req is on the bank's pins, plus any
+wait for a lock. The bank's init_done is the registered AND of its slices' and is high from the 258th cycle after rst_n
+is first seen high at its pin.
+
+Dispatch Partition
+------------------
+
+The dispatch (qrs_dispatch) takes one offer a cycle from each bank, chooses at most one offer a cycle, checks its
+session and underlying buckets, sends the quote, and answers every offer with a verdict. Its inputs (offers, the
+credit and the configuration bus) are registered at its pins, and its outputs come from registers.
+
+Arbitration Window
+~~~~~~~~~~~~~~~~~~
+
+An offer that is on the dispatch's off\_ pins in cycle t is registered and held in the window for one slot, from
+t+1 to t+4, at ages 0 to 3. The window holds 16 offers (four banks at four ages). An offer is eligible while it is
+held and not yet chosen. In every cycle in which initialization is done, a credit is free and an offer is eligible,
+exactly one offer is chosen, by these rules in order:
+
+#. the highest level
+#. then the oldest (the largest age)
+#. then, among offers of one age from different banks, the first bank in the order last+1, last+2, last+3, last
+   (modulo 4), where last is the bank of the most recent choice.
+
+last is 3 after reset, so bank 0 comes first, and it changes only when an offer is chosen. An offer not chosen by
+the end of age 3 is returned. Because every free credit goes to the best of the 16 held offers, a slowly returning
+encoder serves every bank and every slot phase.
+
+Decision and Verdicts
+~~~~~~~~~~~~~~~~~~~~~
+
+A choice in cycle c is followed by a four-stage bucket pipeline (A, R, F, Z in cycles c+1 to c+4). The chosen offer
+is sent when both its session bucket and its underlying bucket hold a token at stage Z. A sent offer takes one token
+from each bucket and one credit, and its quote is on the dispatch's qt\_ pins in cycle c+5 and on oe_valid and
+oe_data in cycle c+6. A chosen offer that is not sent is throttled.
+
+The verdict of the offer that was on the off\_ pins in cycle t is on the vrd\_ pins in cycle t+12 exactly
+(VERDICT_DELAY), from registers. vrd_valid is 1 exactly when that offer was valid. Its kind is:
+
+* VERDICT_SENT (1) when it was chosen and sent,
+* VERDICT_THROTTLED (3) when it was chosen and not sent,
+* VERDICT_RETURNED (2) when it was never chosen.
+
+Every decision is known by age 7 of the offer, well before its verdict leaves.
+
+The quote carries the series id rebuilt from the series index, the bank and the local slice, the offered quote, the
+session, the underlying, the level of the offer and the sequence number.
+
+Credits
+~~~~~~~
+
+The dispatch holds the credits for the encoder's buffer. The count of credits held resets to OE_CREDITS (16, the
+depth of the encoder's buffer). A choice reserves a credit when it is made. A sent quote spends its credit in the cycle
+it is on the qt\_ pins, and a throttled choice releases its reservation in that cycle. A choice is made only while an
+unreserved credit is free. Each cycle in which the credit input is high returns one credit, which a choice can use
+two cycles after it is on the dispatch's credit pin (three cycles after oe_credit). A returned credit that would raise
+the credits held above 16, after the quote leaving in that cycle is taken off, is dropped and counted as a credit
+error.
+
+Token Buckets
+-------------
+
+Session Buckets
+~~~~~~~~~~~~~~~
+
+The eight session buckets are registers. Each holds an 8-bit token count, which is full (its depth) after a core
+reset. A countdown for each session adds one token every interval cycles (an interval of 0 acts as 1), never beyond
+the depth. A sent quote takes its token at stage Z, and the next stage Z already sees it, so no forwarding is needed.
+A write to a session's register takes effect two cycles after cb_req reaches the dispatch. It restarts that session's
+countdown, and the tokens are clamped to a lowered depth in the following cycle.
+
+Underlying Buckets
+~~~~~~~~~~~~~~~~~~
+
+The 512 underlying buckets are kept in two register files of 128 words of 64 bits. Underlying u lies in file u[0],
+word u[8:2] and half u[1]. Half h of a word holds the token count in bits 32h+31 to 32h+16 and the stamp in bits 32h+15
+to 32h. A 16-bit tick advances once every 2\ :sup:`shift` cycles, and the stamp records the tick of a bucket's last
+refill.
+
+Each file has one lane, which carries at most one access a cycle, either a quote's or the sweep's. Every access reads
+the whole word at stage A, refills both halves, and writes the whole word back at the end of stage Z. A bucket is
+refilled lazily at access, with tau the tick taken at stage R:
+
+   tokens = min(depth, tokens + ((tau - stamp) mod 2\ :sup:`16`)), stamp = tau
+
+A quote's bucket is ready when the refilled count is above 0, and a sent quote takes one token from it. The depth is
+the value in force at the access's stage R. A lowered depth clamps a bucket at its next access or sweep.
+
+Between a read and its write-back a lane holds up to three older accesses (at stages F and Z, and the last result).
+Every read is compared with all three, youngest first, and takes the result of the youngest match, refilled for the
+ticks between the two accesses. Sweep accesses are compared and forwarded like quotes.
+
+The sweep refreshes one word of a file in every cycle in which no quote uses that file, in a fixed order that wraps
+after word 127. Every bucket must be refreshed at least once every 4,096 cycles, well inside the 65,536 ticks after
+which an elapsed time would wrap. To keep that bound under any traffic, a file whose sweep has not advanced for 31
+cycles takes the next cycle for the sweep, and in that cycle no offer whose underlying lies in that file is chosen.
+Each word is then visited at least once every 128 x 32 = 4,096 cycles.
+
+After a core reset the dispatch writes every word of both files, words 0 to 127 in cycles 0 to 127 after the reset is
+released, with both halves full (the depth) and stamped with the tick of that cycle. Its init_done is 1 from cycle
+128. No offer is chosen before then, and the banks offer nothing before their own sweep of 256 cycles ends.
+
+Top Level
+---------
+
+The top holds three regions of its own logic, each with its own clock tap, and the reset synchronizers. Every top port
+goes into a register of its region, and every output port comes straight from a register. Every partition input is
+driven by a register and every partition output is captured by one, except for the offer and verdict buses, which run
+from partition to partition.
+
+Ingress
+~~~~~~~
+
+Each pe lane holds two entries, the lane register written at the handshake and a skid register behind it, which keeps
+the older entry when the lane register could not leave. The head of a lane is its skid entry when that is valid, else
+its lane entry. pe_ready is registered. It is 1 exactly when the lane will not hold two entries in that cycle and the
+ingress is accepting, that is, out of reset and with every partition's init_done seen. With no stall a lane takes one
+update a cycle without using its skid register.
+
+In every cycle the head of each lane either leaves or stays:
+
+* A head whose id is at or above 8,192 leaves at once and is counted as dropped.
+* Any other head is sent when its slice holds a credit and no older update to the same slice sits second in the other
+  lane. When both heads go to one bank, the older one is sent, and lane 0 on equal handshake cycles. A head to another
+  bank is not held up.
+* A sent update goes into the update register of its bank (upd_valid, upd_slice, upd_index, upd_quote), one a bank
+  a cycle.
+
+Four age bits, one for each pair of positions in the two lanes, record which entry was taken first. Because a slice's
+updates leave in handshake order and one path leads to each bank, updates to one slice reach their bank in the order of
+their handshake cycles, lane 0 first within a cycle.
+
+The ingress keeps one credit count for each of the 16 slices. It starts at the slice queue depth (SLICE_QUEUE_DEPTH,
+8), goes down by one with each update sent, and up by one with each upd_credit pulse. The pulses are registered first,
+so a returned credit can be spent two cycles after the bank's pulse.
+
+Register Port
+~~~~~~~~~~~~~
+
+The register port is split between a cfg_clk side, next to the pins, and a clk side, which drives the configuration
+bus to the partitions. The request crosses as a level (request_level) and the answer as a level (answer_level), each
+through a two-flop synchronizer. The request's write enable, address and data, and the answer's data, cross as
+registers qualified by those levels and held stable while they are sampled. Only registers cross, with no logic between
+the source and the destination register.
+
+The clk side starts an access only when it sees the synchronized request and every partition's init_done. It decodes
+the address, sends a one-cycle cb_req to the bank or the dispatch that owns it, and waits for cb_ack. The top answers
+its own page (0x2100 to 0x21FF) and every unmapped address itself, one cycle later. The bus registers (cb_we, cb_slice,
+cb_index, cb_addr, cb_wdata) are shared by all five partitions and hold still until the next access. If the request
+level falls before the answer, the access is withdrawn. It still completes at the partition, and its answer is dropped.
+
+Egress
+~~~~~~
+
+The egress strip registers the dispatch's quote (qt_valid, qt_data) onto oe_valid and oe_data, and oe_credit into the
+register that drives the dispatch's credit pin. oe_data is loaded only with a quote and is not reset.
+
+Latency
+-------
+
+An update with no other traffic must reach oe_valid within 36 cycles of its transfer on a pe lane. The table counts
+clock edges from the transfer edge to the edge that loads oe_valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - steering register (bank update register)
+     - 1
+   * - bank input register
+     - 1
+   * - slice input queue write
+     - 1
+   * - wait for the update turn
+     - 0 to 3
+   * - update stages U0 to U5
+     - 6
+   * - pick stages A and B
+     - 2
+   * - offer read P, in-flight entry
+     - 2
+   * - bank offer register
+     - 1
+   * - dispatch input register, choice
+     - 2
+   * - bucket stages A, R, F, Z and quote register
+     - 4
+   * - egress register
+     - 1
+   * - total
+     - 21 to 24
+
+The level set in U5 is followed at once by the pick's read in turn 3, so there is no wait for the pick turn, and an
+uncontended offer is chosen in the cycle it arrives. The 12 cycles to the limit of 36 are margin.
+
+Resets
+------
+
+rst_n resets the clk domain and cfg_rst_n the cfg_clk domain. Each is asserted asynchronously and released through a
+synchronizer (qrs_reset_sync) in its own domain, two edges after the pin rises. The clk domain uses a synchronous
+reset, because the kit's scan flops have no asynchronous reset. The synchronizer's output is retimed once in each top
+region and once inside each partition, so every region and partition enters and leaves reset at the same edge. The
+cfg_clk domain uses its synchronizer's output directly. In shift, test_mode selects the reset pins instead.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Reason
+   * - rst_n
+     - 2 clk cycles
+     - every synchronous register needs one edge with its retimed reset low, and the synchronizer keeps the retimed
+       reset low for at least two edges after release, which also clears the request synchronizer's first stage
+   * - cfg_rst_n
+     - 2 cfg_clk cycles and 3 clk cycles (20 ns with the nominal clocks)
+     - two cfg_clk edges clear the answer synchronizer, and the clk side must see the request level low, three clk
+       cycles through its synchronizer, before the cfg_clk side loads new request registers
+
+At power-up both resets must be asserted together, each for at least its minimum length, because a clk side in a
+random state could otherwise answer a request that the cfg_clk side starts early.
+
+A core reset alone (rst_n) does the following:
+
+* Every clk register resets, and the slices and the dispatch run their initialization sweeps. The attribute words,
+  the bucket registers and the buckets return to their reset values, the last-sent and theoretical quotes to 0, and
+  every counter to 0. The sequence number restarts at 0.
+* Every queued series is lost: the input queues, the structure, the in-flight tables and the back-off tables are
+  cleared. Verdicts that arrive after the reset find no entry and are ignored.
+* pe_ready is low from the second clk edge after rst_n falls until every partition reports init_done. Updates taken
+  at the first two edges after rst_n falls are discarded with everything in the lanes and banks. The ingress credit
+  counts return to 8.
+* The credits held return to 16, and credits on oe_credit during the reset are dropped.
+* The cfg_clk side keeps its request. The clk side performs it again after initialization, so it is answered with
+  data of the initialized block. If the answer was already crossing when rst_n arrived, the host receives that
+  answer, with data from before the reset, and a write it acknowledges is undone by the reset. This needs the 256
+  cycles of the sweep to exceed four cfg_clk cycles, which holds in both modes.
+
+A register-port reset alone (cfg_rst_n) returns the cfg_clk side to idle, with cfg_ack, the request level and
+cfg_rdata at 0. An access that the clk side has already started completes at its owner, and its answer is dropped,
+so a write in flight may have taken effect. A cfg_req held high across the reset is taken as a new request after it.
+The clk domain, the queued series and the credits are not affected.
+
+No port accepts a transfer while the logic behind it is in reset or initializing, with the exception of the two
+pe transfers above, which are discarded.
+
+Clocks, Modes and Scan
+----------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period, func
+     - Period, shift
+     - Domain
+   * - clk
+     - clk
+     - 0.8 ns
+     - 10 ns
+     - every register but the register port's
+   * - cfg_clk
+     - cfg_clk
+     - 10 ns
+     - 10 ns
+     - register port, asynchronous to clk
+
+The core clock is eight times the 156.25 MHz word clock of the 10GBASE-R order-entry ports. That word clock is not a
+port of this block, and the encoder takes the quote bus on clk. The two clocks are crossed only in the register port,
+through two-flop synchronizers (qrs_sync_bit).
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Free inputs
+   * - func
+     - scan_en = 0, test_mode = 0
+     - every other port
+   * - shift
+     - test_mode = 1
+     - scan_en (2 ns tester budget), every other port
+
+In shift, scan_en stays free, so its own paths and the clock gates' test enables are timed, and no scan enable is
+constant in every mode.
+
+Scan
+~~~~
+
+Every clk register and every cfg_clk register is on a scan chain, with separate chains for the two clocks. The chains
+are stitched by each level's flow in placement order. The flops of the synchronizers (qrs_reset_sync and qrs_sync_bit)
+are the only registers left out. In shift, test_mode selects the asynchronous reset inputs in place of the reset
+synchronizers' outputs, so the resets are controlled from their pins.
+
+.. list-table:: Scan chains (SCAN_CHAINS = 24)
+   :header-rows: 1
+
+   * - scan_in, scan_out bits
+     - Level
+     - Clock
+   * - 3:0, 7:4, 11:8, 15:12
+     - u_bank0, u_bank1, u_bank2, u_bank3 (BANK_CHAINS = 4 each)
+     - clk
+   * - 19:16
+     - u_dispatch (DISPATCH_CHAINS = 4)
+     - clk
+   * - 22:20
+     - top (TOP_CLK_CHAINS = 3)
+     - clk
+   * - 23
+     - top (TOP_CFG_CHAINS = 1)
+     - cfg_clk
+
+Within a level the chains are balanced to within one register. The RTL ties each partition's scan_out to 0 and leaves
+scan_in unread, and the flow connects them.
+
+Clock Gating
+~~~~~~~~~~~~
+
+Registers that are loaded with an enable and hold data are clocked through qrs_clock_gate (an ICGx1 cell), with
+the test enable on scan_en so that every gate is open in shift. These are the lane and skid registers, the banks'
+update registers, the register port's request, answer and bus data registers and the oe_data register at the top,
+the input queue entries, the in-flight entries, the configuration holding register and the update pipeline's data
+registers in each slice, and the window entries, the bucket pipeline's payload and the quote register in the
+dispatch. Control registers and counters are not gated.
+
+Floorplan
+---------
+
+The die is 518 by 322 um (1.61 to 1), long side east-west, and the data flows from west to east. The four banks sit
+in two columns and two rows in the west and the middle of the die. The dispatch sits at the east edge, centered
+north-south, with the egress strip between it and the edge. The ingress strip runs along the west edge and the
+register-port and reset strip along the north edge. Coordinates below are in um from the south-west corner of the die.
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - Region
+     - x
+     - y
+     - Contents
+   * - Ingress strip (top)
+     - 0 to 12
+     - 0 to 310
+     - pe lane registers, steering registers, update credit counters, dropped-id counter
+   * - Register-port and reset strip (top)
+     - 0 to 518
+     - 310 to 322
+     - register port, reset synchronizers, configuration bus, clock and reset pins
+   * - u_bank0, R0
+     - 12 to 222
+     - 161 to 310
+     - slices of bank 0
+   * - u_bank1, MX
+     - 12 to 222
+     - 0 to 149
+     - slices of bank 1
+   * - u_bank2, R0
+     - 234 to 444
+     - 161 to 310
+     - slices of bank 2
+   * - u_bank3, MX
+     - 234 to 444
+     - 0 to 149
+     - slices of bank 3
+   * - u_dispatch, R0
+     - 456 to 506
+     - 78 to 244
+     - arbitration, token buckets, credits
+   * - Egress strip (top)
+     - 506 to 518
+     - 78 to 244
+     - oe registers, credit register
+
+The channels between partitions are 12 um wide (x 222 to 234, x 444 to 456 and y 149 to 161). The rest of the east
+side, north and south of the dispatch, is top area and takes the repeaters of the buses that cross it.
+
+Every partition pin faces the partition or top region it connects to. The bank's pins are placed in its own R0
+frame as follows:
+
+* west edge: update port (upd\_ and upd_credit)
+* east edge: offer and verdict ports (off\_ and vrd\_)
+* south edge: clock, reset, phase, init_done, configuration bus (cb\_) and scan
+
+The north-row banks are placed R0 and the south-row banks MX, so both rows turn their south edges to the middle channel
+and keep their west and east edges. The dispatch has its offer and verdict pins on its west edge, its quote and credit
+pins on its east edge, and its clock, reset, init_done, configuration bus and scan pins on its north edge. The pe pins
+are on the west edge of the die, the oe pins on the east edge beside the egress strip, and the register port, clock,
+reset and scan pins on the north edge.
+
+Every macro has its pins on M4 along its west edge in R0. In each slice the macros stand in columns next to the slice
+logic, with their pin edges toward it. A column east of the logic is placed R0 and a column west of it MY. The
+dispatch's two register files stand in one column with their pins toward its logic. Each macro has a 1 um halo on the
+sides that do not abut another macro.
+
+Partition Outlines
+~~~~~~~~~~~~~~~~~~
+
+Utilization is the standard-cell area over the core area outside macros and their halos. It is 62% in the bank and
+64% in the dispatch. A partition's core area is therefore
+
+   core area = macro area + halo area + cell area / utilization
+
+with the cell area taken from the first synthesis after scan insertion. The plan's estimate takes 0.12 um2 a cell.
+
+.. list-table:: Outline derivation
+   :header-rows: 1
+
+   * - Partition
+     - Macro area (um2)
+     - Halo area (um2)
+     - Cell area, plan (um2)
+     - Core area, plan (um2)
+     - Outline, plan (um)
+     - Cell area, first synthesis (um2)
+     - Core area, first synthesis (um2)
+   * - qrs_bank
+     - 16,292
+     - 3,000
+     - 7,440
+     - 31,290
+     - 210 x 149
+     -
+     -
+   * - qrs_dispatch
+     - 562
+     - 176
+     - 4,800
+     - 8,240
+     - 50 x 166
+     -
+     -
+
+The last two columns are filled from the first synthesis after scan, and the outlines and the die are then derived
+again from them. The die's height is two banks, the middle channel and the north strip, and its width is the ingress
+strip, two banks, two channels, the dispatch and the egress strip. With the dispatch 50 um wide, the die comes to
+1.6 to 1 only when the bank is about 1.4 times as wide as it is tall, so the bank's macro columns must not make it
+taller than about 150 um at the planned area. A bank of 182 um (four macros stacked a slice, with a channel between the
+halves) would give a die of about 1.1 to 1.
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal routing
+     - Supply
+   * - Partitions
+     - M1 to M5
+     - rails on M1 and M2, straps on M5
+   * - Top
+     - M1 to M7 (clock H-tree on M6 and M7)
+     - rails on M1 and M2 and straps on M5 in top regions, straps on M8 (horizontal) and M9 (vertical), bumps on M9
+
+The top routes over the partitions on M6 and M7. It reaches the partitions' M5 straps through via stacks from M8.
+
+Power
+-----
+
+The supply is 0.7 V. The static IR-drop limit of 3% is shared out between the levels, because their drops add: 1%
+(7 mV) inside each partition, from its M5 straps to its cells and macros, and 2% (14 mV) at the top, from the bumps to
+the partitions' M5 straps. Every macro is taken as active at the power the requirements give. Standard cells are taken
+at 0.5 uW a cell until the workload run's activity is annotated.
+
+.. list-table:: Power estimate
+   :header-rows: 1
+
+   * - Level
+     - Macros (mW)
+     - Cells (mW)
+     - Total (mW)
+     - Current density (uA/um2)
+   * - qrs_bank, each
+     - 61.6 (16 x 2.0, 8 x 1.2, 8 x 2.5)
+     - 31.0
+     - 92.6
+     - 4.2
+   * - qrs_dispatch
+     - 5.0 (2 x 2.5)
+     - 20.0
+     - 25.0
+     - 4.3
+   * - Top logic
+     - 0
+     - 12.5
+     - 12.5
+     -
+   * - Die
+     - 251.4
+     - 156.5
+     - 407.9
+     - 3.5
+
+The bump pitch follows from the top's share. Each net's M8 and M9 straps cover 40% of their layer (2.0 um straps at
+5.0 um pitch), which gives an effective sheet resistance of 1.0 ohm a square for a net with 0.4 ohm a square assumed for
+M8 and M9 (the extracted resistance of M7). Bumps of one net sit on a square array of pitch p. Around each bump the
+drop across a cell of radius a = p / sqrt(pi) fed from a contact of radius r0 = 5 um is
+
+   drop = J R (a\ :sup:`2` / 2 ln(a / r0) - (a\ :sup:`2` - r0\ :sup:`2`) / 4)
+
+With the bank's current density J of 4.2 uA/um2, R of 1.0 ohm a square, and 10 mV of the top's 14 mV left for the
+mesh (the rest for the via stacks down to M5), p must be at most 90 um. The pitch is 80 um (7.3 mV on the mesh), with
+the VSS array offset from the VDD array by 40 um in both directions. The die then carries 24 VDD and 18 VSS bumps, each
+VDD bump feeding about 24 mA. The power grid script places one feed point on M9 at each bump.
+
+Inside a partition the current enters the M5 straps at every crossing with an M8 strap above. With M5 straps at
+2.16 um pitch and M8 straps at 5.0 um pitch, each crossing feeds about 45 uA, and the drop along the straps, the rails
+and the M2 to M5 via stacks stays below 2 mV. The macros' own power pins on M4 are strapped by every M5 strap that
+crosses them. All figures here are estimates, and the static IR analysis of each level measures them.
+
+Clock Distribution
+------------------
+
+The top clock is a scripted H-tree on M6 and M7. The clk pin is on the north edge at x = 228 um, above the channel
+between the bank columns, and a trunk on M7 runs south to the root at the crossing of the channels (228, 155). From
+the root the tree branches west and east along the middle channel to the clock pins of the four banks, which sit at
+the middle of their south edges, so that the four bank taps form a symmetric H at 117 um from the root. Further
+branches reach the ingress strip, the register-port strip, the dispatch's clock pin and the egress strip. Each branch
+is matched in length to the longest one (the egress tap, about 290 um from the root) and buffered at the same number
+of stages. There is one tap at each bank, at the dispatch, and at each top region (ingress, register port, egress),
+eight in all. Tap arrivals must lie within 25 ps of each other at SS.
+
+Each partition and each top region builds its own tree from its tap to a common target insertion delay of 250 ps at
+SS, within 15 ps, and keeps its own skew within 60 ps. The H-tree is planned at about 200 ps from the pin to the taps,
+so the mean clock arrival at the registers is planned at about 450 ps. Over every register of the flat design,
+insertion delay must be at most 650 ps and skew at most 120 ps. The tap window, the spread of the partitions' targets
+and their own skew add up to 115 ps, which fits that limit.
+
+Macro clock pins are joined to the register tree after it is built. They may be clocked up to 50 ps ahead of the
+registers, so that the macros' 50 ps hold on their inputs needs no hold buffers. The setup of the paths into the
+macros carries that offset.
+
+The H-tree script writes a report of the tap arrivals at every corner, which is part of the hand-off.
+
+Timing
+------
+
+Every level is timed with extracted parasitics, at SS (0.63 V, 100 C) for setup and at SS and FF for hold, in both
+modes.
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - On-chip variation
+     - 5% early and late, on cells and nets
+   * - Setup uncertainty
+     - 24 ps
+   * - Hold uncertainty
+     - 8 ps
+   * - Hold buffers
+     - less than 7% of cell area
+   * - SLVT cells
+     - at most 28% of cells
+   * - Insertion delay, skew, tap window
+     - as in Clock Distribution
+
+The macros have typical views only. Every figure that rests on them is an estimate, and their arcs carry a 10% derate.
+
+Top Port Budgets
+~~~~~~~~~~~~~~~~
+
+Every top port is registered in the top region next to its pin. The budgets are locked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input delay
+     - Output delay
+   * - pe0\_, pe1\_
+     - west
+     - clk
+     - 320 ps
+     - 320 ps
+   * - oe\_
+     - east
+     - clk
+     - 520 ps
+     - 520 ps
+   * - cfg\_
+     - north
+     - cfg_clk
+     - 5 ns
+     - 5 ns
+   * - every other port, in mode shift
+     - all
+     - clk
+     - 2 ns
+     - 2 ns
+
+The register port keeps its 5 ns in both modes. The minimum input and output delays are 0. In mode func the scan
+ports are not sampled and carry 20% of the period. Every port is driven by a BUFx4 cell and loaded with 5 fF. The
+resets are asynchronous inputs to the reset synchronizers.
+
+Port delays are counted from the mean clock arrival at the block's registers, not from the clk pin. The pricing
+engine's and the encoder's registers on these paths must therefore see the same clock latency as the block's
+registers. This is an integration requirement: at every corner, the clock latency at those outside registers must equal
+the mean clock arrival at the block's registers (planned at about 450 ps at SS, and reported by flat timing of the
+routed block) within 145 ps. The tolerance is the 25 ps window of the taps plus the 120 ps skew budget, so an outside
+register is held to what a register of the block is held to. Flat timing times every top port path with the outside
+clock at both ends of that window.
+
+Partition Port Budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is registered inside the partition, on both sides of a boundary. A path from one partition to
+another (or to a top region) is therefore the sender's clock-to-output and pin buffer, the wire across the top, and the
+receiver's pin buffer and setup. The longest top wires are the configuration bus from the register-port strip to the
+dispatch (about 300 um) and the offer buses from the west banks to the dispatch (about 240 um over the east banks on M6
+and M7). Inside a partition a port register sits within 30 um of its pin.
+
+After the 24 ps of setup uncertainty, 776 ps of the 800 ps period remain. The top's wire is about ten times longer
+than the wire inside either partition, so it takes most of that time:
+
+.. list-table:: Setup split of a partition-to-partition path
+   :header-rows: 1
+
+   * - Share
+     - Time
+     - Covers
+   * - Launching partition, register to pin
+     - 176 ps
+     - clock-to-output, output buffers, up to 30 um of wire
+   * - Top, pin to pin
+     - 424 ps
+     - up to 300 um on M6 and M7 with repeaters, and the clock difference between the two taps
+   * - Capturing partition, pin to register
+     - 176 ps
+     - input buffers, up to 30 um of wire, setup
+
+Every partition port therefore leaves 600 ps outside the partition. Each partition SDC sets its port delays from the
+partition's mean clock arrival:
+
+.. list-table:: Partition SDC port delays
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input delay (min, max)
+     - Output delay (min, max)
+   * - every clk port of qrs_bank and qrs_dispatch but scan
+     - func
+     - 0, 600 ps
+     - 0, 600 ps
+   * - every port
+     - shift
+     - 0, 2 ns
+     - 0, 2 ns
+
+Ports are driven by a BUFx4 cell and loaded with 10 fF, about 50 um of top wire and a repeater's input. scan_en is
+held at 0 by case analysis in func. Hold between partitions is closed in flat timing with both levels' parasitics,
+where the real clock arrivals at the two ends are known. The top is timed with the partitions' timing views, and flat
+timing across both levels checks the real paths.
+
+Verification
+------------
+
+The reference model is written in SystemVerilog from this specification before the RTL. It keeps every series'
+theoretical and last-sent quote, attribute word and queue state, the token buckets and the credit count, and uses the
+package's score and level functions. The self-checking testbench drives the top ports, follows the model, and checks
+in every run that each quote matches the model's latest theoretical quote, session and underlying for its id, that no
+queued series is lost or sent twice, that the token and credit limits are never exceeded, and that quotes leave in the
+order that Dispatch Partition states. The testbench is written from this specification and the Sundial-QRS Interface
+by someone other than the RTL's author.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - +test=workload
+     - both lanes at full rate over every slice, printing FIGURE quotes_per_cycle (at least 0.95), whose activity is
+       used for power
+   * - +test=latency
+     - single updates with no other traffic, printing FIGURE uncontended_latency_cycles (at most 36), which no other
+       run prints
+   * - +test=registers
+     - every register and field, attribute writes to one slice while both lanes saturate it, and enable cleared and set
+       on queued, in-flight and backed-off series
+   * - +test=locks
+     - back-to-back updates and configuration writes to one series, updates, picks and reinserts on one leaf word in
+       one slot, and an update waiting behind a returned verdict
+   * - +test=buckets
+     - one session and one underlying repeating at distances 1, 2 and 3 with one token, an underlying kept empty for
+       2,000 cycles, and a session and an underlying idle past the wrap time
+   * - +test=credit
+     - credits returned at reduced and irregular rates (one every fourth cycle included), no credit for long periods,
+       and credits beyond the encoder's depth
+   * - +test=reset_core
+     - rst_n alone in mid-traffic, at its minimum length, in each cycle of a register transfer, and an access in the
+       first cycle after it ends
+   * - +test=reset_cfg
+     - cfg_rst_n alone, likewise
+   * - +test=reset_both
+     - both resets together and overlapping, at their minimum lengths, from a random start state
+   * - +test=random
+     - random updates, ids at and above 8,192, register accesses and credit patterns against the model
+
+Sign-off runs the testbench on the RTL and on the netlists, measures coverage, and injects mutants into the RTL. A
+mutant that no run kills calls for a better test.
+
+The scan shift simulation loads a pattern into every chain of the netlist with scan_en high and test_mode high, shifts
+it out, and compares. It shows that every chain is connected, in order, and as long as the flow's chain report
+states.
+
+The four-state reset simulation starts the netlist with every register unknown, applies both resets at their minimum
+lengths, and checks that no control output (pe0_ready, pe1_ready, oe_valid, cfg_ack) is unknown after reset, and that
+none is unknown through the initialization sweep.
+
+Flat timing reads every level's routed netlist and extracted parasitics together, and checks setup and hold across the
+partition boundaries at SS and FF, the port paths with the outside clock at both ends of the tolerance in Top Port
+Budgets, the tap window and the skew over every register. Sign-off times each level alone with the other levels'
+timing views.
+
+The floorplan check holds each placed design and the flow's settings to this specification: utilization, halos and
+keep-outs, pin sides, macro orientation, channel widths, routing layers and scan chains.
