@@ -30,3 +30,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# scan ports in functional mode, where nothing samples them
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+# partition budget: 600 ps of the 776 ps between two partitions' registers lies outside
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+# tester budget during scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# a port buffer and about 50 um of top wire
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

@@ -1,0 +1,116 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+}
+
+# core clock and register port clock
+set period [dict get {func 800 shift 10000} $mode]
+set port_period 10000
+create_clock -name clk -period $period [get_ports clk]
+create_clock -name cfg_clk -period $port_period [get_ports cfg_clk]
+set_clock_uncertainty -setup 24 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# the partitions' macros have a typical view only, so they take twice the derate in flat timing
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} {
+  set cells [get_lib_cells -quiet */$macro]
+  if {[llength $cells] > 0} {
+    set_timing_derate -early -cell_delay 0.90 $cells
+    set_timing_derate -late -cell_delay 1.10 $cells
+  }
+}
+
+# scan and the reset bypass are idle in functional mode
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# in shift the reset synchronizers are bypassed, while the scan enable stays free and is timed from the tester
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# drivers and loads at the pins
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set register_port [at_mean_arrival cfg_clk]
+
+# budgets of the host and of the tester (a fifth of each period)
+set host 5000
+set tester [expr {0.2 * $period}]
+set port_tester [expr {0.2 * $port_period}]
+
+# The two clocks are asynchronous, and every path between their registers ends at a synchronizer or at data that a
+# synchronized handshake qualifies two core cycles later. Such a path is bounded by one core cycle instead of being
+# timed as a clock relation, so the data settles ahead of its qualifier, and it has no hold check.
+set crossing 800
+set core_registers [all_registers -clock clk]
+set port_registers [all_registers -clock cfg_clk]
+set_max_delay $crossing -ignore_clock_latency -from $core_registers -to $port_registers
+set_max_delay $crossing -ignore_clock_latency -from $port_registers -to $core_registers
+set_false_path -hold -from $core_registers -to $port_registers
+set_false_path -hold -from $port_registers -to $core_registers
+
+# In functional mode the resets are asynchronous. They reach the reset synchronizers' asynchronous pins, and in the
+# timer's view also the retiming registers through the closed bypass. Each such path is bounded by one core cycle and
+# has no hold or removal check, since the synchronizers release the reset two edges later.
+if {$mode eq "func"} {
+  set_max_delay $crossing -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+  set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+}
+
+# in shift the tester drives the resets, which then also reach the registers through the synchronizers' bypass
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max $tester [get_ports rst_n]
+  set_input_delay {*}$outside -min 0 [get_ports rst_n]
+  set_input_delay {*}$register_port -max $host [get_ports cfg_rst_n]
+  set_input_delay {*}$register_port -min 0 [get_ports cfg_rst_n]
+}
+
+# pricing-engine lanes
+set west [expr {$mode eq "shift" ? $tester : 320}]
+set_input_delay {*}$outside -max $west [get_ports {pe0_valid pe0_data* pe1_valid pe1_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {pe0_valid pe0_data* pe1_valid pe1_data*}]
+set_output_delay {*}$outside -max $west [get_ports {pe0_ready pe1_ready}]
+set_output_delay {*}$outside -min 0 [get_ports {pe0_ready pe1_ready}]
+
+# order-entry encoder
+set east [expr {$mode eq "shift" ? $tester : 520}]
+set_output_delay {*}$outside -max $east [get_ports {oe_valid oe_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {oe_valid oe_data*}]
+set_input_delay {*}$outside -max $east [get_ports oe_credit]
+set_input_delay {*}$outside -min 0 [get_ports oe_credit]
+
+# register port
+set_input_delay {*}$register_port -max $host [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set_input_delay {*}$register_port -min 0 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set_output_delay {*}$register_port -max $host [get_ports {cfg_ack cfg_rdata*}]
+set_output_delay {*}$register_port -min 0 [get_ports {cfg_ack cfg_rdata*}]
+
+# scan chains: the last one holds the register port's registers, so the enable is timed against both clocks
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 23} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$outside -max $tester [get_ports [concat scan_en $core_scan_in]]
+set_input_delay {*}$outside -min 0 [get_ports [concat scan_en $core_scan_in]]
+set_output_delay {*}$outside -max $tester [get_ports $core_scan_out]
+set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$register_port -max $port_tester -add_delay [get_ports scan_en]
+set_input_delay {*}$register_port -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$register_port -max $port_tester [get_ports {scan_in[23]}]
+set_input_delay {*}$register_port -min 0 [get_ports {scan_in[23]}]
+set_output_delay {*}$register_port -max $port_tester [get_ports {scan_out[23]}]
+set_output_delay {*}$register_port -min 0 [get_ports {scan_out[23]}]
