@@ -109,12 +109,8 @@ module qrs_cfg_bus
 
   always_comb begin
     local_data = '0;
-    if (to_top && !cb_we) begin
-      if (bus_addr[7:0] == 8'h00) begin
-        local_data = dropped_count;
-      end else if (bus_addr[7:0] == 8'h01) begin
-        local_data = {31'd0, ready};
-      end
+    if (to_top && !cb_we && (bus_addr[7:0] == 8'h00)) begin
+      local_data = dropped_count;
     end
   end
 

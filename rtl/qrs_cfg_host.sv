@@ -25,6 +25,7 @@ module qrs_cfg_host (
   } host_state_t;
 
   host_state_t state;
+  logic acknowledge;
   logic request_pin;
   logic answer_seen;
   logic load;
@@ -44,7 +45,7 @@ module qrs_cfg_host (
       state <= HOST_IDLE;
       request_pin <= 1'b0;
       request_level <= 1'b0;
-      cfg_ack <= 1'b0;
+      acknowledge <= 1'b0;
     end else begin
       request_pin <= cfg_req;
       case (state)
@@ -58,18 +59,22 @@ module qrs_cfg_host (
           if (answer_seen) begin
             state <= HOST_DONE;
             request_level <= 1'b0;
-            cfg_ack <= 1'b1;
+            acknowledge <= 1'b1;
           end
         end
         default: begin
           if (!request_pin) begin
             state <= HOST_IDLE;
-            cfg_ack <= 1'b0;
+            acknowledge <= 1'b0;
           end
         end
       endcase
     end
   end
+
+  // The acknowledge register clears at the first edge of a reset, and the synchronizer's output
+  // drops cfg_ack before that.
+  assign cfg_ack = acknowledge && cfg_rst_n;
 
   // request registers
   // They load only while idle with cfg_req low and out of reset, so they are stable from one cycle before

@@ -67,6 +67,7 @@ module qrs_dispatch
   logic [SESSIONS-1:0]           session_restart;
   logic [15:0]                   underlying_depth;
   logic [3:0]                    underlying_shift;
+  logic [1:0]                    sweep_due;
 
   // the flow stitches the chains
   assign scan_out = '0;
@@ -87,6 +88,7 @@ module qrs_dispatch
     .off_session    (off_session),
     .off_underlying (off_underlying),
     .off_quote      (off_quote),
+    .sweep_due      (sweep_due),
     .eligible       (eligible),
     .level          (level),
     .winner         (winner),
@@ -183,6 +185,7 @@ module qrs_dispatch
     .depth             (underlying_depth),
     .shift             (underlying_shift),
     .ready             (underlying_ready),
+    .sweep_due         (sweep_due),
     .init_done         (init_done)
   );
 

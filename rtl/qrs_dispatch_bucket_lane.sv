@@ -36,12 +36,14 @@ module qrs_dispatch_bucket_lane (
   logic        match_recent;
   logic        match_second;
   logic        match_third;
+  logic        match_fourth;
   logic [15:0] source_tick;
   logic [15:0] gap;
   logic        refill_recent;
   logic        refill_second;
-  logic        refill_third;
-  logic [1:0]  refill_gap;
+  logic        refill_far;
+  logic [15:0] refill_far_tokens [HALVES];
+  logic [2:0]  refill_gap;
   logic [15:0] refill_gap_less;
   logic [16:0] refill_limit;
   logic [15:0] refill_depth_less;
@@ -61,8 +63,7 @@ module qrs_dispatch_bucket_lane (
   logic [15:0] decide_early_kept [HALVES];
   logic [15:0] decide_early_spent [HALVES];
   logic        decide_early_nonzero [HALVES];
-  logic [1:0]  decide_gap;
-  logic [15:0] decide_gap_less;
+  logic        decide_step;
   logic [15:0] decide_limit;
   logic        decide_limit_negative;
   logic [15:0] decide_depth;
@@ -70,17 +71,18 @@ module qrs_dispatch_bucket_lane (
   logic        decide_depth_nonzero;
   logic        recent_full [HALVES];
   logic [15:0] recent_raised [HALVES];
+  logic [15:0] recent_lowered [HALVES];
   logic [15:0] kept [HALVES];
   logic [15:0] spent [HALVES];
   logic        nonzero [HALVES];
   logic [15:0] result [HALVES];
   logic        take_half [HALVES];
 
-  // results not yet visible to a read
-  logic        history_valid [3];
-  logic [6:0]  history_word [3];
-  logic [15:0] history_tick [3];
-  logic [15:0] history_tokens [3][HALVES];
+  // Results not yet visible to a read. The first entry is also the write-back register.
+  logic        history_valid [2];
+  logic [6:0]  history_word [2];
+  logic [15:0] history_tick [2];
+  logic [15:0] history_tokens [2][HALVES];
 
   // register file port
   logic        write_enable;
@@ -122,10 +124,12 @@ module qrs_dispatch_bucket_lane (
     end
   end
 
-  // older accesses to the same word that the read missed, compared a stage ahead of their use
+  // Older accesses to the same word that the read missed, compared a stage ahead of their use.
+  // The write-back is registered, so the four accesses ahead of a read are still unwritten.
   assign match_recent = refill_valid && (refill_word == read_word);
   assign match_second = decide_valid && (decide_word == read_word);
   assign match_third = history_valid[0] && (history_word[0] == read_word);
+  assign match_fourth = history_valid[1] && (history_word[1] == read_word);
 
   always_comb begin
     source_tick = tick;
@@ -135,6 +139,8 @@ module qrs_dispatch_bucket_lane (
       source_tick = decide_tick;
     end else if (match_third) begin
       source_tick = history_tick[0];
+    end else if (match_fourth) begin
+      source_tick = history_tick[1];
     end
   end
 
@@ -148,14 +154,15 @@ module qrs_dispatch_bucket_lane (
     refill_depth <= depth;
     refill_recent <= match_recent;
     refill_second <= !match_recent && match_second;
-    refill_third <= !match_recent && !match_second && match_third;
-    refill_gap <= gap[1:0];
-    refill_gap_less <= {14'd0, gap[1:0]} - 16'd1;
+    refill_far <= !match_recent && !match_second && (match_third || match_fourth);
+    refill_gap <= gap[2:0];
+    refill_gap_less <= {13'd0, gap[2:0]} - 16'd1;
     refill_depth_less <= depth - 16'd1;
-    refill_limit <= {1'b0, depth} - {15'd0, gap[1:0]};
+    refill_limit <= {1'b0, depth} - {14'd0, gap[2:0]};
     for (int h = 0; h < HALVES; h++) begin
       refill_tokens[h] <= read_data[32*h+16 +: 16];
       refill_elapsed[h] <= tick - read_data[32*h +: 16];
+      refill_far_tokens[h] <= match_third ? history_tokens[0][h] : history_tokens[1][h];
     end
   end
 
@@ -167,13 +174,13 @@ module qrs_dispatch_bucket_lane (
     end
   end
 
-  // A result two or three accesses old is refilled here, a cycle early. Only the result of the
+  // A result two to four accesses old is refilled here, a cycle early. Only the result of the
   // access just ahead is refilled in the decision cycle, which keeps that loop short.
   always_comb begin
     for (int h = 0; h < HALVES; h++) begin
-      early_tokens[h] = refill_second ? history_tokens[0][h] : history_tokens[1][h];
+      early_tokens[h] = refill_second ? history_tokens[0][h] : refill_far_tokens[h];
       early_full[h] = refill_limit[16] || (early_tokens[h] >= refill_limit[15:0]);
-      early_raised[h] = early_tokens[h] + {14'd0, refill_gap};
+      early_raised[h] = early_tokens[h] + {13'd0, refill_gap};
     end
   end
 
@@ -194,14 +201,13 @@ module qrs_dispatch_bucket_lane (
       decide_stored[h] <= refill_full[h] ? refill_depth : refill_sum[h][15:0];
     end
     decide_recent <= refill_recent;
-    decide_early <= refill_second || refill_third;
+    decide_early <= refill_second || refill_far;
     for (int h = 0; h < HALVES; h++) begin
       decide_early_kept[h] <= early_full[h] ? refill_depth : early_raised[h];
       decide_early_spent[h] <= early_full[h] ? refill_depth_less : early_tokens[h] + refill_gap_less;
-      decide_early_nonzero[h] <= (refill_depth != 16'd0) && ((early_tokens[h] != 16'd0) || (refill_gap != 2'd0));
+      decide_early_nonzero[h] <= (refill_depth != 16'd0) && ((early_tokens[h] != 16'd0) || (refill_gap != 3'd0));
     end
-    decide_gap <= refill_gap;
-    decide_gap_less <= refill_gap_less;
+    decide_step <= refill_gap[0];
     decide_limit <= refill_limit[15:0];
     decide_limit_negative <= refill_limit[16];
     decide_depth <= refill_depth;
@@ -210,16 +216,18 @@ module qrs_dispatch_bucket_lane (
   end
 
   // decision
-  // A forwarded count is refilled only by the ticks since its own access, at most three.
-  // The results for taking and not taking a token are built before the take is known.
+  // A forwarded count is refilled only by the ticks since its own access, at most four, and
+  // at most one from the access just ahead. The results for taking and not taking a token are
+  // built before the take is known.
   always_comb begin
     for (int h = 0; h < HALVES; h++) begin
       recent_full[h] = decide_limit_negative || (history_tokens[0][h] >= decide_limit);
-      recent_raised[h] = history_tokens[0][h] + {14'd0, decide_gap};
+      recent_raised[h] = history_tokens[0][h] + 16'd1;
+      recent_lowered[h] = history_tokens[0][h] - 16'd1;
       if (decide_recent) begin
-        kept[h] = recent_full[h] ? decide_depth : recent_raised[h];
-        spent[h] = recent_full[h] ? decide_depth_less : history_tokens[0][h] + decide_gap_less;
-        nonzero[h] = decide_depth_nonzero && ((history_tokens[0][h] != 16'd0) || (decide_gap != 2'd0));
+        kept[h] = recent_full[h] ? decide_depth : (decide_step ? recent_raised[h] : history_tokens[0][h]);
+        spent[h] = recent_full[h] ? decide_depth_less : (decide_step ? history_tokens[0][h] : recent_lowered[h]);
+        nonzero[h] = decide_depth_nonzero && ((history_tokens[0][h] != 16'd0) || decide_step);
       end else if (decide_early) begin
         kept[h] = decide_early_kept[h];
         spent[h] = decide_early_spent[h];
@@ -241,20 +249,18 @@ module qrs_dispatch_bucket_lane (
 
   assign quote_ready = decide_valid && decide_quote && nonzero[decide_half];
 
-  // write back, or fill during initialization
-  assign write_enable = decide_valid || init_write;
-  assign write_word = init_write ? init_word : decide_word;
-  assign write_data = init_write ? {depth, tick, depth, tick} : {result[1], decide_tick, result[0], decide_tick};
+  // write back from the result register, or fill during initialization
+  assign write_enable = history_valid[0] || init_write;
+  assign write_word = init_write ? init_word : history_word[0];
+  assign write_data = init_write ? {depth, tick, depth, tick} : {history_tokens[0][1], history_tick[0], history_tokens[0][0], history_tick[0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int i = 0; i < 3; i++) begin
-        history_valid[i] <= 1'b0;
-      end
+      history_valid[0] <= 1'b0;
+      history_valid[1] <= 1'b0;
     end else begin
       history_valid[0] <= decide_valid;
       history_valid[1] <= history_valid[0];
-      history_valid[2] <= history_valid[1];
     end
   end
 
@@ -262,19 +268,19 @@ module qrs_dispatch_bucket_lane (
     history_word[0] <= decide_word;
     history_tick[0] <= decide_tick;
     history_tokens[0] <= result;
-    for (int i = 1; i < 3; i++) begin
-      history_word[i] <= history_word[i-1];
-      history_tick[i] <= history_tick[i-1];
-      history_tokens[i] <= history_tokens[i-1];
-    end
+    history_word[1] <= history_word[0];
+    history_tick[1] <= history_tick[0];
+    history_tokens[1] <= history_tokens[0];
   end
 
   // invariants
   no_take_from_empty : assert property (@(posedge clk) disable iff (!rst_n)
     (decide_valid && take && decide_quote) |-> nonzero[decide_half]);
   forward_gap_short : assert property (@(posedge clk) disable iff (!rst_n)
-    read_valid |-> (gap < 16'd4));
+    read_valid |-> (gap < 16'd5));
+  recent_gap_short : assert property (@(posedge clk) disable iff (!rst_n)
+    (decide_valid && decide_recent) |-> (decide_tick - history_tick[0] < 16'd2));
   init_without_access : assert property (@(posedge clk) disable iff (!rst_n)
-    init_write |-> !(decide_valid || access_valid));
+    init_write |-> !(history_valid[0] || access_valid));
 
 endmodule

@@ -9,6 +9,7 @@ module qrs_dispatch_underlying_buckets
   input  logic [15:0]                depth,
   input  logic [3:0]                 shift,
   output logic                       ready,
+  output logic [1:0]                 sweep_due,
   output logic                       init_done
 );
 
@@ -22,6 +23,8 @@ module qrs_dispatch_underlying_buckets
   logic [6:0]  sweep_word [FILES];
   logic        quote_here [FILES];
   logic        sweep_here [FILES];
+  logic [4:0]  sweep_idle [FILES];
+  logic [4:0]  sweep_idle_next [FILES];
   logic        lane_ready [FILES];
 
   // tick every 2^shift cycles
@@ -60,10 +63,7 @@ module qrs_dispatch_underlying_buckets
 
   // Underlying u sits in file u[0], word u[8:2], half u[1]. The quote access takes its file's read
   // port, and the sweep takes every read port that no quote uses in that cycle. Each access reads
-  // and writes back a whole word, so it refreshes both buckets of the word. A file's sweep pointer
-  // therefore passes every word in 128 cycles without a quote access to that file, and every
-  // bucket is refreshed within 4,096 cycles as long as at least 128 of any 4,096 cycles carry no
-  // quote access to its file. The stamps wrap after 65,536 ticks of at least one cycle each.
+  // and writes back a whole word, so it refreshes both buckets of the word.
   always_comb begin
     for (int f = 0; f < FILES; f++) begin
       quote_here[f] = access_valid && (access_underlying[0] == f[0]);
@@ -81,6 +81,30 @@ module qrs_dispatch_underlying_buckets
         if (sweep_here[f]) begin
           sweep_word[f] <= sweep_word[f] + 7'd1;
         end
+      end
+    end
+  end
+
+  // Quotes to one file in every cycle would starve its sweep and let a stamp wrap. Once a file's
+  // sweep has not advanced for 30 cycles, the arbiter passes over that file's offers, so the next
+  // access to the file is the sweep's. The sweep then advances at least once in any 32 cycles,
+  // and every bucket is refreshed within 128 x 32 = 4,096 cycles.
+  always_comb begin
+    for (int f = 0; f < FILES; f++) begin
+      sweep_idle_next[f] = (!init_done || sweep_here[f]) ? 5'd0 : sweep_idle[f] + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int f = 0; f < FILES; f++) begin
+        sweep_idle[f] <= '0;
+        sweep_due[f] <= 1'b0;
+      end
+    end else begin
+      for (int f = 0; f < FILES; f++) begin
+        sweep_idle[f] <= sweep_idle_next[f];
+        sweep_due[f] <= (sweep_idle_next[f] == 5'd30);
       end
     end
   end
@@ -106,5 +130,9 @@ module qrs_dispatch_underlying_buckets
 
   no_access_before_init : assert property (@(posedge clk) disable iff (!rst_n)
     access_valid |-> init_done);
+  sweep_within_32_file0 : assert property (@(posedge clk) disable iff (!rst_n)
+    (sweep_idle[0] == 5'd31) |-> sweep_here[0]);
+  sweep_within_32_file1 : assert property (@(posedge clk) disable iff (!rst_n)
+    (sweep_idle[1] == 5'd31) |-> sweep_here[1]);
 
 endmodule

@@ -13,6 +13,7 @@ module qrs_dispatch_window
   input  logic [BANKS*SESSION_BITS-1:0]        off_session,
   input  logic [BANKS*UNDERLYING_BITS-1:0]     off_underlying,
   input  logic [BANKS*QUOTE_BITS-1:0]          off_quote,
+  input  logic [1:0]                           sweep_due,
   output logic [AGES*BANKS-1:0]                eligible,
   output logic [AGES*BANKS*LEVEL_BITS-1:0]     level,
   input  logic [AGES*BANKS-1:0]                winner,
@@ -40,6 +41,8 @@ module qrs_dispatch_window
   logic                        position_clk [AGES][BANKS];
   logic [ENTRY_BITS-1:0]       selected [AGES][BANKS];
   logic [LEVEL_BITS-1:0]       held_level [1:AGES-1][BANKS];
+  logic                        held_file [1:AGES-1][BANKS];
+  logic [BANKS-1:0]            open_entry [AGES];
   logic [BANKS-1:0]            offered [LAST:1];
   logic [BANKS-1:0]            chosen [LAST:1];
   logic [BANKS-1:0]            sent [LAST:FIRST_DECISION+1];
@@ -97,22 +100,35 @@ module qrs_dispatch_window
     end
   end
 
-  // levels by age for the arbiter
+  // levels and bucket files by age for the arbiter
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       held_level[1][b] <= arrival[b][LEVEL_BITS-1:0];
+      held_file[1][b] <= arrival[b][LEVEL_BITS];
       for (int a = 2; a < AGES; a++) begin
         held_level[a][b] <= held_level[a-1][b];
+        held_file[a][b] <= held_file[a-1][b];
+      end
+    end
+  end
+
+  // An offer whose bucket file owes its sweep a cycle sits out this choice. The mask comes from
+  // registers only, so the choose-and-mark loop keeps its length.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      open_entry[0][b] = arrived[b] && !sweep_due[arrival[b][LEVEL_BITS]];
+      for (int a = 1; a < AGES; a++) begin
+        open_entry[a][b] = offered[a][b] && !sweep_due[held_file[a][b]];
       end
     end
   end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      eligible[b] = arrived[b];
+      eligible[b] = open_entry[0][b];
       level[LEVEL_BITS*b +: LEVEL_BITS] = arrival[b][LEVEL_BITS-1:0];
       for (int a = 1; a < AGES; a++) begin
-        eligible[a*BANKS+b] = offered[a][b] && !chosen[a][b];
+        eligible[a*BANKS+b] = open_entry[a][b] && !chosen[a][b];
         level[LEVEL_BITS*(a*BANKS+b) +: LEVEL_BITS] = held_level[a][b];
       end
     end

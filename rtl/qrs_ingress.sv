@@ -87,8 +87,10 @@ module qrs_ingress
   // lanes
   assign pe_valid = {pe1_valid, pe0_valid};
   assign pe_data = {pe1_data, pe0_data};
-  assign pe0_ready = pe_ready[0];
-  assign pe1_ready = pe_ready[1];
+  // The retimed reset reaches the lanes two edges after rst_n falls. Ready is also gated with the
+  // synchronizer's output, which falls at once, so no transfer is taken during a reset.
+  assign pe0_ready = pe_ready[0] && rst_n;
+  assign pe1_ready = pe_ready[1] && rst_n;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     qrs_ingress_lane u_lane (
