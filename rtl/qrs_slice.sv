@@ -179,8 +179,6 @@ module qrs_slice
   // back-off table
   logic backoff_valid;
   logic [INDEX_BITS-1:0] backoff_index;
-  logic take_q;
-  logic [INDEX_BITS-1:0] take_index_q;
   logic access_valid;
   logic access_update;
   logic access_write;
@@ -202,54 +200,35 @@ module qrs_slice
     .found        (parked)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      take_q <= 1'b0;
-    end else if (turn[0]) begin
-      take_q <= backoff_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (turn[0]) begin
-      take_index_q <= backoff_index;
-    end
-  end
-
-  // staleness structure
-  logic pick_valid;
-  logic [INDEX_BITS-1:0] pick_index;
+  // staleness structure, which also chooses between the back-off entry and the pick
   logic pending_valid;
   logic [INDEX_BITS-1:0] pending_index;
   logic [LEVEL_BITS-1:0] pending_level;
   logic clear_request;
   logic set_request;
-  logic [LEVEL_BITS-1:0] set_level;
+  logic [LEVELS-1:0] set_levels;
 
   qrs_slice_leaf u_leaf (
     .clk            (clk),
     .rst_n          (rst_n),
     .turn           (turn),
     .backoff_take   (backoff_valid),
+    .backoff_index  (backoff_index),
     .lock_valid     (pending_valid),
     .lock_index     (pending_index),
     .lock_level     (pending_level),
-    .pick_valid     (pick_valid),
-    .pick_index     (pick_index),
+    .chosen_valid   (chosen_valid),
+    .chosen_index   (chosen_index),
     .clear_request  (clear_request),
     .clear_level    (pending_level),
     .clear_index    (pending_index),
     .set_request    (set_request),
-    .set_level      (set_level),
+    .set_levels     (set_levels),
     .set_index      (pending_index),
     .return_request (return_request),
     .return_level   (answer_attr.level),
     .return_index   (answer_index)
   );
-
-  // the back-off entry goes ahead of the structure
-  assign chosen_valid = take_q || pick_valid;
-  assign chosen_index = take_q ? take_index_q : pick_index;
 
   // update and configuration pipeline
   logic [FLIGHT_ENTRIES:0] lock_valid;
@@ -288,6 +267,8 @@ module qrs_slice
     .cfg_rdata        (cb_rdata),
     .lock_valid       (lock_valid),
     .lock_index       (lock_index),
+    .release_valid    (answer_valid),
+    .release_index    (answer_index),
     .access_valid     (access_valid),
     .access_update    (access_update),
     .access_write     (access_write),
@@ -302,7 +283,7 @@ module qrs_slice
     .pending_level    (pending_level),
     .clear_request    (clear_request),
     .set_request      (set_request),
-    .set_level        (set_level),
+    .set_levels       (set_levels),
     .attr_write       (attr_write),
     .attr_write_data  (attr_write_data)
   );

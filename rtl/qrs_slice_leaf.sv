@@ -5,16 +5,17 @@ module qrs_slice_leaf
   input  logic rst_n,
   input  logic [SLOT_CYCLES-1:0] turn,
   input  logic backoff_take,
+  input  logic [INDEX_BITS-1:0] backoff_index,
   input  logic lock_valid,
   input  logic [INDEX_BITS-1:0] lock_index,
   input  logic [LEVEL_BITS-1:0] lock_level,
-  output logic pick_valid,
-  output logic [INDEX_BITS-1:0] pick_index,
+  output logic chosen_valid,
+  output logic [INDEX_BITS-1:0] chosen_index,
   input  logic clear_request,
   input  logic [LEVEL_BITS-1:0] clear_level,
   input  logic [INDEX_BITS-1:0] clear_index,
   input  logic set_request,
-  input  logic [LEVEL_BITS-1:0] set_level,
+  input  logic [LEVELS-1:0] set_levels,
   input  logic [INDEX_BITS-1:0] set_index,
   input  logic return_request,
   input  logic [LEVEL_BITS-1:0] return_level,
@@ -86,11 +87,11 @@ module qrs_slice_leaf
   logic [LEVELS-1:0] level_vector;
   logic [WORDS-1:0] summary [LEVELS];
 
-  // level and word select
+  // level and word select: every level's lowest word is found beside the level search
   logic [LEVELS-1:0] level_above;
   logic [LEVELS-1:0] level_top;
-  logic [WORDS-1:0] top_summary;
-  logic [WORDS-1:0] word_first;
+  logic [WORDS-1:0] word_lowest [LEVELS];
+  logic [WORD_BITS-1:0] first_word [LEVELS];
   logic [LEVEL_BITS-1:0] select_level;
   logic [WORD_BITS-1:0] select_word;
 
@@ -100,16 +101,18 @@ module qrs_slice_leaf
       level_above = level_above | (level_above >> step);
     end
     level_top = level_vector & ~level_above;
-    top_summary = '0;
+    for (int l = 0; l < LEVELS; l++) begin
+      word_lowest[l] = summary[l] & ~WORDS'(lower_any(LEAF_BITS'(summary[l])));
+      first_word[l] = WORD_BITS'(encode_position(LEAF_BITS'(word_lowest[l])));
+    end
     select_level = '0;
+    select_word = '0;
     for (int l = 0; l < LEVELS; l++) begin
       if (level_top[l]) begin
-        top_summary = top_summary | summary[l];
         select_level = select_level | LEVEL_BITS'(l);
+        select_word = select_word | first_word[l];
       end
     end
-    word_first = top_summary & ~WORDS'(lower_any(LEAF_BITS'(top_summary)));
-    select_word = WORD_BITS'(encode_position(LEAF_BITS'(word_first)));
   end
 
   // leaf read: pick in turn 3, update clear in turn 0
@@ -209,56 +212,93 @@ module qrs_slice_leaf
     lock_hit = lock_word && |(search_word & lock_bit) && !(|(search_word & (lock_bit - 1'b1)));
     pick_commit = turn[0] && read_valid_q && read_pick_q && search_count[0] && !lock_hit && !backoff_take;
     clear_commit = turn[1] && read_valid_q;
-    kept = read_pick_q ? (!pick_commit || search_count[1] || hit_now) : others_left;
+    kept = read_pick_q ? (search_count[1] || hit_now) : others_left;
   end
 
-  // one structure change a cycle: pick clear, update clear, update set, returned set
-  logic structure_write;
-  logic [LEVEL_BITS-1:0] structure_level;
-  logic [WORD_BITS-1:0] structure_word;
-  logic structure_value;
-  logic structure_others;
+  // The summary change of a pick or a clear is registered and applied in the next cycle, so that the late
+  // leaf data reaches one register and not every summary bit. A set in that cycle is applied after it. The
+  // update set may then find a word still marked that the pending clear empties, and writes only its own bit,
+  // which is safe because the cleared word is exactly zero.
+  logic change_valid;
+  logic [ADDRESS_BITS-1:0] change_address;
+  logic change_kept;
+  logic [LEVEL_BITS-1:0] change_level;
+  logic [WORD_BITS-1:0] change_word;
+  logic change_others;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      change_valid <= 1'b0;
+    end else begin
+      change_valid <= pick_commit || clear_commit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    change_address <= read_address_q;
+    change_kept <= kept;
+  end
+
+  assign change_level = change_address[ADDRESS_BITS-1:WORD_BITS];
+  assign change_word = change_address[WORD_BITS-1:0];
+  assign change_others = |(summary[change_level] & ~(WORDS'(1) << change_word));
+
+  // sets: the update in turn 2, a returned verdict in turn 3
+  logic set_valid;
+  logic [LEVELS-1:0] set_select;
+  logic [LEVEL_BITS-1:0] set_address_level;
+  logic [WORD_BITS-1:0] set_word;
+  logic [POSITION_BITS-1:0] set_position;
+  logic [LEVELS-1:0] word_column;
+  logic word_marked;
+
+  always_comb begin
+    set_valid = turn[3] && return_request;
+    set_select = LEVELS'(1) << return_level;
+    set_address_level = return_level;
+    set_word = return_index[INDEX_BITS-1:POSITION_BITS];
+    set_position = return_index[POSITION_BITS-1:0];
+    if (turn[2]) begin
+      set_valid = set_request;
+      set_select = set_levels;
+      set_address_level = '0;
+      for (int l = 0; l < LEVELS; l++) begin
+        if (set_levels[l]) begin
+          set_address_level = set_address_level | LEVEL_BITS'(l);
+        end
+      end
+      set_word = set_index[INDEX_BITS-1:POSITION_BITS];
+      set_position = set_index[POSITION_BITS-1:0];
+    end
+    for (int l = 0; l < LEVELS; l++) begin
+      word_column[l] = summary[l][set_word];
+    end
+    word_marked = |(set_select & word_column);
+  end
+
+  // leaf write: pick clear in turn 0, update clear in turn 1, sets in turns 2 and 3
   leaf_write_t write_next;
 
   always_comb begin
-    structure_write = 1'b0;
-    structure_level = read_address_q[ADDRESS_BITS-1:WORD_BITS];
-    structure_word = read_address_q[WORD_BITS-1:0];
-    structure_value = kept;
     write_next.valid = 1'b0;
+    write_next.address = read_address_q;
     write_next.position = read_position_q;
     write_next.set = 1'b0;
     write_next.whole = 1'b0;
     if (turn[0]) begin
-      structure_write = read_valid_q && read_pick_q;
       write_next.valid = pick_commit;
       write_next.position = lowest_position;
     end else if (turn[1]) begin
-      structure_write = clear_commit;
       write_next.valid = clear_commit;
-    end else if (turn[2]) begin
-      structure_write = set_request;
-      structure_level = set_level;
-      structure_word = set_index[INDEX_BITS-1:POSITION_BITS];
-      structure_value = 1'b1;
-      write_next.position = set_index[POSITION_BITS-1:0];
-      write_next.set = 1'b1;
     end else begin
-      structure_write = return_request;
-      structure_level = return_level;
-      structure_word = return_index[INDEX_BITS-1:POSITION_BITS];
-      structure_value = 1'b1;
-      write_next.position = return_index[POSITION_BITS-1:0];
+      write_next.valid = set_valid;
+      write_next.address = {set_address_level, set_word};
+      write_next.position = set_position;
       write_next.set = 1'b1;
-    end
-    structure_others = |(summary[structure_level] & ~(WORDS'(1) << structure_word));
 
-    // a set into an empty word writes all of it, so stale contents are never read
-    if (turn[2] || turn[3]) begin
-      write_next.valid = structure_write;
+      // a set into an empty word writes all of it, so stale contents are never read
+      write_next.whole = !word_marked;
     end
-    write_next.address = {structure_level, structure_word};
-    write_next.whole = write_next.set && !summary[structure_level][structure_word];
   end
 
   always_ff @(posedge clk) begin
@@ -269,16 +309,24 @@ module qrs_slice_leaf
       end
       write_now.valid <= 1'b0;
       write_last.valid <= 1'b0;
-      pick_valid <= 1'b0;
+      chosen_valid <= 1'b0;
     end else begin
-      if (structure_write) begin
-        summary[structure_level][structure_word] <= structure_value;
-        level_vector[structure_level] <= structure_value || structure_others;
+      if (change_valid) begin
+        summary[change_level][change_word] <= change_kept;
+        level_vector[change_level] <= change_kept || change_others;
+      end
+      if (set_valid) begin
+        for (int l = 0; l < LEVELS; l++) begin
+          if (set_select[l]) begin
+            summary[l][set_word] <= 1'b1;
+            level_vector[l] <= 1'b1;
+          end
+        end
       end
       write_now.valid <= write_next.valid;
       write_last.valid <= write_now.valid;
       if (turn[0]) begin
-        pick_valid <= pick_commit;
+        chosen_valid <= backoff_take || pick_commit;
       end
     end
   end
@@ -292,14 +340,19 @@ module qrs_slice_leaf
     write_last.position <= write_now.position;
     write_last.set <= write_now.set;
     write_last.whole <= write_now.whole;
+  end
+
+  // the back-off entry goes ahead of the structure
+  always_ff @(posedge clk) begin
     if (turn[0]) begin
-      pick_index <= {read_address_q[WORD_BITS-1:0], lowest_position};
+      chosen_index <= backoff_take ? backoff_index : {read_address_q[WORD_BITS-1:0], lowest_position};
     end
   end
 
-  // a cleared series is in its word, and a searched word is not empty
+  // a cleared series is in its word, a searched word is not empty, and a set names one level
   clear_present: assert property (@(posedge clk) disable iff (!rst_n) clear_commit |-> merged_now[read_position_q]);
   pick_nonempty: assert property (@(posedge clk) disable iff (!rst_n) (turn[0] && read_valid_q && read_pick_q) |-> |search_word);
   summary_consistent: assert property (@(posedge clk) disable iff (!rst_n) (turn[1] && read_valid_q) |-> summary[read_address_q[ADDRESS_BITS-1:WORD_BITS]][read_address_q[WORD_BITS-1:0]]);
+  single_level: assert property (@(posedge clk) disable iff (!rst_n) set_valid |-> ((set_select != '0) && ((set_select & (set_select - 1'b1)) == '0)));
 
 endmodule

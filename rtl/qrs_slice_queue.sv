@@ -45,20 +45,26 @@ module qrs_slice_queue
   end
 
   // pointers and credit
+  // The read pointer and the count follow a pop one cycle late, off the grant path. A pop comes once a slot,
+  // so both are up to date long before the next one.
+  logic popped;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      popped <= 1'b0;
       credit <= 1'b0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 1'b1;
       end
-      if (pop) begin
+      if (popped) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count <= count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
+      count <= count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(popped);
+      popped <= pop;
       credit <= pop;
     end
   end
@@ -68,7 +74,7 @@ module qrs_slice_queue
   assign head_quote = entry_quote[read_pointer];
 
   // the ingress sends only against credits
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> (count < (POINTER_BITS + 1)'(SLICE_QUEUE_DEPTH)));
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> ((count - (POINTER_BITS + 1)'(popped)) < (POINTER_BITS + 1)'(SLICE_QUEUE_DEPTH)));
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) pop |-> (head_valid && !popped));
 
 endmodule

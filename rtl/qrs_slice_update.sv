@@ -20,6 +20,8 @@ module qrs_slice_update
   output attr_t cfg_rdata,
   input  logic [LOCKS-1:0] lock_valid,
   input  logic [LOCKS*INDEX_BITS-1:0] lock_index,
+  input  logic release_valid,
+  input  logic [INDEX_BITS-1:0] release_index,
   output logic access_valid,
   output logic access_update,
   output logic access_write,
@@ -34,12 +36,13 @@ module qrs_slice_update
   output logic [LEVEL_BITS-1:0] pending_level,
   output logic clear_request,
   output logic set_request,
-  output logic [LEVEL_BITS-1:0] set_level,
+  output logic [LEVELS-1:0] set_levels,
   output logic attr_write,
   output attr_t attr_write_data
 );
 
   localparam int DELTA_BITS = FIELD_BITS + 2;
+  localparam int FIELDS = QUOTE_BITS / FIELD_BITS;
 
   // configuration holding register
   logic cfg_pending;
@@ -82,6 +85,17 @@ module qrs_slice_update
   quote_t turn_quote;
   logic cfg_locked;
   logic head_locked;
+  logic head_released;
+  logic head_first;
+
+  // a verdict for the series at the queue head, applied in turn 3 before the next update turn
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_released <= 1'b0;
+    end else if (turn[3]) begin
+      head_released <= release_valid && head_valid && head_index == release_index;
+    end
+  end
 
   always_comb begin
     cfg_locked = turn_valid && turn_index == cfg_index_q;
@@ -90,7 +104,11 @@ module qrs_slice_update
       cfg_locked = cfg_locked || (lock_valid[l] && lock_index[l*INDEX_BITS +: INDEX_BITS] == cfg_index_q);
       head_locked = head_locked || (lock_valid[l] && lock_index[l*INDEX_BITS +: INDEX_BITS] == head_index);
     end
-    cfg_grant = turn[1] && enable && cfg_pending && !cfg_locked;
+
+    // An update that waited for a series in flight goes ahead of a configuration access once the verdict is
+    // in, so that the series is not picked again with its old quote before the update.
+    head_first = head_released && head_valid && !head_locked;
+    cfg_grant = turn[1] && enable && cfg_pending && !cfg_locked && !head_first;
     update_grant = turn[1] && enable && !cfg_grant && head_valid && !head_locked;
   end
 
@@ -104,31 +122,18 @@ module qrs_slice_update
     end
   end
 
-  // a configuration write replaces its data with the stored quote once stage 2 has taken the data
-  logic stored_load;
-
-  assign stored_load = turn[3] && turn_valid && turn_write;
-
   qrs_clock_gate u_turn_gate (
     .clk         (clk),
-    .enable      (cfg_grant || update_grant || stored_load),
+    .enable      (cfg_grant || update_grant),
     .test_enable (scan_en),
     .gated_clk   (turn_clk)
   );
 
   always_ff @(posedge turn_clk) begin
-    if (turn[1]) begin
-      turn_update <= update_grant;
-      turn_write <= cfg_grant && cfg_write_q;
-      turn_index <= cfg_grant ? cfg_index_q : head_index;
-    end
-    if (stored_load) begin
-      turn_quote <= theoretical_data;
-    end else if (cfg_grant) begin
-      turn_quote <= quote_t'({32'd0, cfg_wdata_q});
-    end else begin
-      turn_quote <= head_quote;
-    end
+    turn_update <= update_grant;
+    turn_write <= cfg_grant && cfg_write_q;
+    turn_index <= cfg_grant ? cfg_index_q : head_index;
+    turn_quote <= cfg_grant ? quote_t'({32'd0, cfg_wdata_q}) : head_quote;
   end
 
   assign access_valid = turn_valid;
@@ -146,9 +151,11 @@ module qrs_slice_update
     end
   end
 
-  // stage 2 (turn 3): attribute decisions and the sent quote
+  // stage 2 (turn 3): attribute decisions, and both differences of every field
   attr_t written;
-  logic s2_read_next;
+  quote_t scored_quote;
+  logic [FIELD_BITS:0] forward [FIELDS];
+  logic [FIELD_BITS-1:0] backward [FIELDS];
   logic stage_clk;
   logic s2_valid;
   logic s2_update;
@@ -160,19 +167,20 @@ module qrs_slice_update
   logic [INDEX_BITS-1:0] s2_index;
   attr_t s2_old;
   attr_t s2_fields;
-  quote_t s2_sent;
-
-  // both differences share one carry network, and the sign of one picks the other
-  function automatic logic [FIELD_BITS:0] magnitude(input logic [FIELD_BITS-1:0] a, input logic [FIELD_BITS-1:0] b);
-    logic [FIELD_BITS:0] forward;
-    logic [FIELD_BITS:0] backward;
-    forward = {1'b0, a} - {1'b0, b};
-    backward = {1'b0, b} - {1'b0, a};
-    return forward[FIELD_BITS] ? backward : forward;
-  endfunction
+  logic [FIELD_BITS-1:0] s2_forward [FIELDS];
+  logic [FIELD_BITS-1:0] s2_backward [FIELDS];
+  logic [FIELDS-1:0] s2_borrow;
 
   assign written = attr_t'(turn_quote[31:0]);
-  assign s2_read_next = !turn_update && !turn_write;
+
+  // a configuration write scores the stored theoretical quote
+  always_comb begin
+    scored_quote = turn_write ? theoretical_data : turn_quote;
+    for (int f = 0; f < FIELDS; f++) begin
+      forward[f] = {1'b0, scored_quote[f*FIELD_BITS +: FIELD_BITS]} - {1'b0, sent_data[f*FIELD_BITS +: FIELD_BITS]};
+      backward[f] = sent_data[f*FIELD_BITS +: FIELD_BITS] - scored_quote[f*FIELD_BITS +: FIELD_BITS];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -191,15 +199,19 @@ module qrs_slice_update
 
   always_ff @(posedge stage_clk) begin
     s2_update <= turn_update;
-    s2_read <= s2_read_next;
+    s2_read <= !turn_update && !turn_write;
     s2_scored <= turn_update ? attr_data.enable : (turn_write && !attr_data.enable && written.enable);
-    s2_dequeue <= access_write && attr_data.enable && !written.enable;
-    s2_attr_write <= access_write || (turn_update && attr_data.enable);
+    s2_dequeue <= turn_write && attr_data.enable && !written.enable;
+    s2_attr_write <= turn_write || (turn_update && attr_data.enable);
     s2_in_structure <= attr_data.queued && !parked_q;
     s2_index <= turn_index;
     s2_old <= attr_data;
-    s2_fields <= access_write ? written : attr_data;
-    s2_sent <= sent_data;
+    s2_fields <= turn_write ? written : attr_data;
+    for (int f = 0; f < FIELDS; f++) begin
+      s2_forward[f] <= forward[f][FIELD_BITS-1:0];
+      s2_backward[f] <= backward[f];
+      s2_borrow[f] <= forward[f][FIELD_BITS];
+    end
   end
 
   assign pending_valid = s2_valid;
@@ -207,27 +219,31 @@ module qrs_slice_update
   assign pending_level = s2_old.level;
   assign clear_request = s2_valid && s2_in_structure;
 
-  // stage 3 (turn 0): absolute deltas, against the quote kept in the turn register
-  logic [FIELD_BITS:0] s3_bid_price;
-  logic [FIELD_BITS:0] s3_ask_price;
-  logic [FIELD_BITS:0] s3_bid_size;
-  logic [FIELD_BITS:0] s3_ask_size;
+  // stage 3 (turn 0): absolute differences chosen by the borrow, and the price and size sums
+  logic [FIELD_BITS-1:0] magnitude [FIELDS];
+  logic [DELTA_BITS-1:0] s3_price;
+  logic [DELTA_BITS-1:0] s3_size;
 
-  always_ff @(posedge clk) begin
-    if (turn[0]) begin
-      s3_bid_price <= magnitude(turn_quote.bid_price, s2_sent.bid_price);
-      s3_ask_price <= magnitude(turn_quote.ask_price, s2_sent.ask_price);
-      s3_bid_size <= magnitude(turn_quote.bid_size, s2_sent.bid_size);
-      s3_ask_size <= magnitude(turn_quote.ask_size, s2_sent.ask_size);
+  always_comb begin
+    for (int f = 0; f < FIELDS; f++) begin
+      magnitude[f] = s2_borrow[f] ? s2_backward[f] : s2_forward[f];
     end
   end
 
-  // stage 4 (turn 1): weighted score as one adder tree
+  // fields from the top: bid price, ask price, bid size, ask size
+  always_ff @(posedge clk) begin
+    if (turn[0]) begin
+      s3_price <= DELTA_BITS'(magnitude[3]) + DELTA_BITS'(magnitude[2]);
+      s3_size <= DELTA_BITS'(magnitude[1]) + DELTA_BITS'(magnitude[0]);
+    end
+  end
+
+  // stage 4 (turn 1): weighted score
   logic [SCORE_BITS-1:0] s4_score;
 
   always_ff @(posedge clk) begin
     if (turn[1]) begin
-      s4_score <= SCORE_BITS'(s3_bid_price * s2_fields.price_weight) + SCORE_BITS'(s3_ask_price * s2_fields.price_weight) + SCORE_BITS'(s3_bid_size * s2_fields.size_weight) + SCORE_BITS'(s3_ask_size * s2_fields.size_weight);
+      s4_score <= SCORE_BITS'(s3_price * s2_fields.price_weight) + SCORE_BITS'(s3_size * s2_fields.size_weight);
     end
   end
 
@@ -243,6 +259,7 @@ module qrs_slice_update
   logic [LEVEL_BITS-1:0] score_exponent;
   logic score_half;
   logic [LEVEL_BITS-1:0] scored_level;
+  logic [LEVELS-1:0] scored_levels;
 
   always_comb begin
     score_above = s4_score >> 1;
@@ -260,6 +277,20 @@ module qrs_slice_update
     scored_level = score_exponent[LEVEL_BITS-1] ? '1 : {score_exponent[LEVEL_BITS-2:0], score_half};
   end
 
+  // the same level as one bit a level, straight from the leading one, for the structure set
+  always_comb begin
+    scored_levels = '0;
+    scored_levels[0] = score_leading[0];
+    for (int e = 1; e < SCORE_BITS; e++) begin
+      if (2 * e + 1 < LEVELS) begin
+        scored_levels[2*e] = score_leading[e] && !s4_score[e-1];
+        scored_levels[2*e+1] = score_leading[e] && s4_score[e-1];
+      end else begin
+        scored_levels[LEVELS-1] = scored_levels[LEVELS-1] || s4_score[e];
+      end
+    end
+  end
+
   always_comb begin
     new_level = s2_scored ? scored_level : s2_old.level;
     new_queued = s2_old.queued && !s2_dequeue;
@@ -269,7 +300,7 @@ module qrs_slice_update
   end
 
   assign set_request = s2_valid && new_queued;
-  assign set_level = new_level;
+  assign set_levels = s2_scored ? scored_levels : (LEVELS'(1) << s2_old.level);
 
   always_ff @(posedge clk) begin
     if (turn[2]) begin
@@ -302,9 +333,8 @@ module qrs_slice_update
     end
   end
 
-  difference_function: assert property (@(posedge clk) disable iff (!rst_n) (turn[0] && s2_valid && !s2_read) |-> (magnitude(turn_quote.bid_price, s2_sent.bid_price) == absolute_difference(turn_quote.bid_price, s2_sent.bid_price)));
-  score_function: assert property (@(posedge clk) disable iff (!rst_n) (turn[1] && s2_valid && !s2_read) |-> (SCORE_BITS'(s3_bid_price * s2_fields.price_weight) + SCORE_BITS'(s3_ask_price * s2_fields.price_weight) + SCORE_BITS'(s3_bid_size * s2_fields.size_weight) + SCORE_BITS'(s3_ask_size * s2_fields.size_weight)) == (SCORE_BITS'(DELTA_BITS'(s3_bid_price + s3_ask_price) * s2_fields.price_weight) + SCORE_BITS'(DELTA_BITS'(s3_bid_size + s3_ask_size) * s2_fields.size_weight)));
-  level_function: assert property (@(posedge clk) disable iff (!rst_n) (turn[2] && s2_valid && s2_scored) |-> (scored_level == score_level(s4_score)));
+  difference_function: assert property (@(posedge clk) disable iff (!rst_n) (turn[3] && turn_valid && (turn_update || turn_write)) |-> ((forward[3][FIELD_BITS] ? {1'b0, backward[3]} : forward[3]) == absolute_difference(scored_quote.bid_price, sent_data.bid_price)));
+  level_function: assert property (@(posedge clk) disable iff (!rst_n) (turn[2] && s2_valid && s2_scored) |-> ((scored_level == score_level(s4_score)) && (s4_score == '0 || scored_levels == (LEVELS'(1) << scored_level))));
 
   // a disabled series is never queued, and only one access is in the holding register
   disabled_idle: assert property (@(posedge clk) disable iff (!rst_n) (turn[3] && turn_valid && !attr_data.enable) |-> !attr_data.queued);
