@@ -72,6 +72,8 @@
   "spec": "doc/plan.rst",
   "model": "tb/qrs_model.svh",
   "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
     "fakeregfile_128x64"
   ],
   "platform": "asap7",

@@ -15,6 +15,13 @@ sdc = ["constraints/qrs_dispatch.sdc"]
 name = "shift"
 sdc = ["constraints/qrs_dispatch.sdc"]
 
+# the banks' memories serve the bench, which runs the whole top
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
