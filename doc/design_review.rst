@@ -6,7 +6,9 @@ throttled series had changed. Each time the reviewers had no part in the plan an
 the plan. They worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and
 reported only faults that they could show with a failing case. The plan was then changed as each row says. Rows R1 to
-R11 come from the first review and rows S1 to S5 from the second. Tests are the testbench runs, named by their
+R11 come from the first review and rows S1 to S5 from the second. Rows F1 to F3 are faults found in the RTL after
+that, F1 and F2 when the specification was checked against the RTL and F3 during the dispatch's design, and each was
+fixed in the RTL. Tests are the testbench runs, named by their
 ``+test`` argument, and the runs of the flow.
 
 Findings
@@ -86,7 +88,7 @@ Findings
        cell budget was below what the scan flops alone need.
      - Medium
      - Each outline is derived as macro area plus halo area plus cell area over utilization, with the cell area of
-       the first synthesis after scan.
+       the level placed with scan.
      - Floorplan check
    * - R10
      - With the dispatch against the east edge, no top area lies east of it, so the oe registers cannot sit next to
@@ -99,8 +101,9 @@ Findings
        wrapped time, so its offers are throttled although the bucket should be full.
      - Medium
      - Session buckets are refilled every cycle, and the sweep refreshes every underlying bucket well within the wrap
-       time.
-     - ``buckets``
+       time whatever the traffic, because a register file whose sweep has stalled keeps its offers out of the choice
+       (F3).
+     - Sweep bound assertion, ``buckets``
    * - S1
      - The encoder returns one credit every fourth cycle, always in the same phase of the slot. Only the bank that
        offers in that phase is ever sent, and every other bank's offers are returned for as long as the rate lasts.
@@ -112,7 +115,9 @@ Findings
        same slot's pick takes it again before the update turn, so the update keeps waiting and the series is sent with
        its old theoretical quote.
      - High
-     - The slot order is verdict turn, then update or configuration turn, then pick turn.
+     - The slot order is verdict turn, then update or configuration turn, then pick turn. An update at the queue head
+       whose series had its verdict applied in the turn before takes the next update turn ahead of a configuration
+       access, because a configuration access granted first would let the pick take the series again.
      - ``locks``
    * - S3
      - One underlying's bucket is empty. Its series, demoted at most four levels, stay at the top of their slices and
@@ -135,6 +140,29 @@ Findings
      - Port delays are counted from the mean clock arrival at the registers. The outside registers must see that
        latency within a stated tolerance, which is an integration requirement and is checked in flat timing.
      - Flat timing
+   * - F1
+     - rst_n is asserted while both lanes transfer. pe_ready comes from a register that the retimed reset clears only
+       at the second clk edge, so updates are taken at the first two edges and lost with the reset. cfg_ack likewise
+       stays high up to the next cfg_clk edge after cfg_rst_n is asserted.
+     - Medium
+     - pe0_ready, pe1_ready and cfg_ack are their registers gated with the output of their domain's reset
+       synchronizer, so they fall as soon as the reset is asserted.
+     - ``reset_core``, ``reset_cfg``
+   * - F2
+     - Register 0x2101 had one bit that was 1 once initialization was done. No access is answered before that, so
+       every read returned 1, and the register was logic with a constant output.
+     - Low
+     - The register is removed, and 0x2101 reads 0 like any unmapped address.
+     - ``registers``
+   * - F3
+     - Quotes go to the underlyings of one register file in every cycle. That file's lane is never free, so its sweep
+       does not advance (11,999 cycles of a 12,000-cycle run), and a bucket of that file that is not
+       quoted can go unrefreshed past the wrap time, as in R11.
+     - Medium
+     - A register file whose sweep has stalled keeps the offers for its underlyings out of the choice for one cycle,
+       so its lane sweeps in the next cycle (Sundial-QRS Specification, section Underlying Buckets). An assertion
+       checks the bound on the sweep's wait.
+     - Sweep bound assertion, ``buckets``
 
 Points Found Consistent
 -----------------------
@@ -145,4 +173,5 @@ slot, the leaf files' two reads and four writes a slot, the whole-word write aft
 and edge pin pitch, the insertion delay estimate against 650 ps, and the locked port and clock entries in both modes.
 The IR split and the share of hold buffers could not be judged before the bump pitch and the macro clock timing were
 chosen. Both are derived in the Sundial-QRS Specification (sections Power and Clock Distribution) and are measured on
-the routed design.
+the routed design. The pick has since been spread over three of the four cycles of a slot, with the summary write one
+cycle after the decision (Sundial-QRS Specification, section Slot Schedule).

@@ -9,7 +9,9 @@ score, and the behaviour behind the ports are defined in the Sundial-QRS Specifi
 Top Ports
 ---------
 
-Every top port except the clocks and resets is registered in the top region next to its pin. Budgets are counted from
+Every top port except the clocks and resets is registered in the top region next to its pin. pe0_ready, pe1_ready and
+cfg_ack pass one AND gate with their domain's reset after the register, and every other output comes straight from
+its register. Budgets are counted from
 the mean clock arrival at the block's registers (Sundial-QRS Specification, section Timing). In mode shift every port
 but the register port has 2 ns in and out instead.
 
@@ -163,11 +165,13 @@ pe_ready are both high, and pe_data then holds one update (Sundial-QRS Specifica
 samples pe_data only at a transfer. pe_valid may rise, fall or stay high at any time, and it need not wait for
 pe_ready.
 
-pe_ready comes from a register. It is high in a cycle when the lane can take an update in that cycle. With no stall a
+pe_ready comes from a register, gated with the core reset. It is high in a cycle when the lane can take an update in
+that cycle. With no stall a
 lane takes one update a cycle. A lane stalls when the slice of its oldest update has no free entry in its input
 queue, when both lanes' oldest updates go to one bank, or when an older update to the same slice waits in the other
 lane. pe_ready then falls, and it can stay low for one cycle after the stall has ended even though the lane is not
-full. pe_ready is low during a core reset and until initialization is done.
+full. pe_ready falls as soon as rst_n is asserted, so no transfer is taken during a core reset, and it stays low until
+initialization is done.
 
 An update whose id is at or above 8,192 (id[15:13] not zero) is taken, dropped, and counted in register 0x2100.
 
@@ -181,13 +185,13 @@ oe_valid is high for one cycle with each quote, and oe_data then holds the quote
 Formats). The block sends at most one quote a cycle. oe_data keeps the last quote while oe_valid is low, and it is not
 reset.
 
-The block holds credits for the encoder's buffer, which is 16 quotes deep (OE_CREDITS). After a core reset it holds
-16 credits. Each quote spends one credit, and no quote is sent while no credit is held. The encoder returns one credit
-by holding oe_credit high for one cycle when it frees one entry of its buffer, so the number of quotes sent minus the
-number of credits returned never exceeds 16. A credit on oe_credit can be spent on a quote that leaves on oe_valid
-nine cycles later at the earliest. A credit that would raise the credits held above 16 is dropped and counted in
-register 0x2012. Credits on oe_credit during a core reset are dropped. Because the count restarts at 16, the encoder
-must be reset with rst_n and must return no credit for a quote sent before the reset.
+The block holds credits for the encoder's buffer, which is 16 quotes deep (OE_CREDITS). After a core reset it holds 16
+credits. Each quote spends one credit, and no quote is sent while no credit is held. The encoder returns one credit by
+holding oe_credit high for one cycle when it frees one entry of its buffer, so the number of quotes sent minus the
+number of credits returned never exceeds 16. A credit on oe_credit can be spent on a quote that leaves on oe_valid nine
+cycles later at the earliest. A credit that would raise the credits held above 16 is dropped and counted in register
+0x2012. Credits sampled on oe_credit before the fourth clk edge after rst_n rises are dropped. Because the count
+restarts at 16, the encoder must be reset with rst_n and must return no credit for a quote sent before the reset.
 
 Register Port
 -------------
@@ -273,10 +277,6 @@ writes.
      - dropped ids
      - RO
      - 0
-   * - 0x2101
-     - status
-     - RO
-     - 1
 
 Every reset value is set by a core reset. The counters are 32 bits and wrap.
 
@@ -356,7 +356,7 @@ Sundial-QRS Specification, section Attribute Word.
      - RW
      - 255
 
-.. list-table:: Counters and status
+.. list-table:: Counters
    :header-rows: 1
 
    * - Address
@@ -371,11 +371,9 @@ Sundial-QRS Specification, section Attribute Word.
      - credits held, from 0 to 16, with reserved credits counted as held
    * - 0x2100
      - every update dropped for an id at or above 8,192
-   * - 0x2101
-     - bit 0 is 1 when initialization is done
 
 A counter read returns its value in the cycle after cb_req reaches the owner, without the events of that cycle.
-Because no access is answered before initialization is done, bit 0 of 0x2101 always reads 1.
+No register reports whether initialization is done, because no access is answered before it is.
 
 Partition Interfaces
 --------------------
@@ -489,10 +487,10 @@ Both lanes to one series
 
 An update and a configuration write to one series
    Each is applied in the slice's update turn, whichever comes first. A configuration access that is not locked takes
-   the turn ahead of a queued update in the same slot. Because the two arrive on separate paths and clocks, their
-   order is otherwise free. A write applied first changes the weights or enable that the update is scored with. An
-   update applied first is scored with the old attributes, and the write then takes effect as the attribute rules
-   state.
+   the turn ahead of a queued update in the same slot, except when the update's series has just had its verdict applied.
+   Then the update, which was waiting for that verdict, goes first. Because the two arrive on separate paths and clocks,
+   their order is otherwise free. A write applied first changes the weights or enable that the update is scored with. An
+   update applied first is scored with the old attributes, and the write then takes effect as the attribute rules state.
 
 A configuration access during a reset or the initialization sweep
    The access waits with cfg_ack low and is performed once every partition's initialization is done. A core reset
@@ -520,7 +518,7 @@ An id at or above 8,192
 Two winners on one bucket in consecutive cycles
    The second decision sees the first's token use, and a sweep access between them changes neither. With one token
    left, the first is sent and the second throttled. This holds for a session bucket and an underlying bucket, and for
-   winners one, two or three cycles apart.
+   winners one to four cycles apart.
 
 A bucket register written while quotes use it
    A session register write takes effect two cycles after the dispatch gets cb_req and restarts that session's
@@ -528,8 +526,8 @@ A bucket register written while quotes use it
    lowered depth is clamped at its next access or sweep.
 
 A reset of one domain during a register transfer
-   After cfg_rst_n alone, cfg_ack is low and an access already started completes with its answer dropped, so a write
-   may have taken effect. After rst_n alone, the access is performed again after initialization. An answer that was
-   already crossing still reaches the host, and a write it acknowledges is undone by the core reset. The host must
-   repeat, after a core reset, every write that it needs.
+   After cfg_rst_n alone, cfg_ack falls as soon as the reset is asserted, and an access already started completes with
+   its answer dropped, so a write may have taken effect. After rst_n alone, the access is performed again after
+   initialization. An answer that was already crossing still reaches the host, and a write it acknowledges is undone by
+   the core reset. The host must repeat, after a core reset, every write that it needs.
 

@@ -19,34 +19,43 @@ enters through a request and acknowledge register port on its own clock.
    * - Level
      - Module
      - Instances at the top
-     - Own cells (estimate)
+     - Own cells, first synthesis
+     - Own cells, placed with scan
      - Macros
    * - Bank partition
      - qrs_bank
      - u_bank0 to u_bank3
-     - 62,000
+     - 36,960
+     - 45,400
      - 32
    * - Dispatch partition
      - qrs_dispatch
      - u_dispatch
-     - 40,000
+     - about 13,000
+     - 14,200
      - 2
    * - Top
      - qrs_top
      -
-     - 25,000
+     - about 6,000
+     - 5,970
      - 0
 
 A bank partition holds four slices and is hardened once and placed four times. The top holds the ingress, the register
 port, the egress registers, and the clock and reset distribution. All 130 macros are placed in the partitions.
 
+The cell counts are measured. The first synthesis of each level was run before scan insertion, and the bank's netlist
+held 8,296 registers. A synthesis of the bank with the current slice logic, also before scan, gives about 39,700 cells.
+The placed counts are taken after the scan flops have been swapped in and the level has been placed. They replace the
+estimates of 62,000, 40,000 and 25,000 cells that the plan started from. No logic was added to reach a size.
+
 Sizing and Series Ids
 ---------------------
 
 The sizing parameter is SLICES_PER_BANK. It is 4, which gives 16 slices and 8,192 series. Values of 2 and 4 are
-accepted, because only powers of two keep the slice selection a bit select. The parameter goes below 4 only if the
-bank's first synthesis exceeds about 110,000 cells, the most that one sign-off run takes on the available machine. The
-id fields and the id bound follow from the parameter.
+accepted, because only powers of two keep the slice selection a bit select. The parameter would go below 4 only for a
+bank of more than about 110,000 cells, the most that one sign-off run takes on the available machine, and the bank is
+well below that. The id fields and the id bound follow from the parameter.
 
 .. list-table:: Series id fields (16-bit id)
    :header-rows: 1
@@ -223,32 +232,46 @@ own turn:
    * - Turn
      - Macros
      - Leaf files
-     - Structure change
+     - Structure change decided
+     - Summaries written
      - Other
    * - 0
      - attribute and last-sent write of a sent verdict
      - read for the update's clear, write of the returned set
      - pick clear (B)
+     - none
      - back-off head taken, pick decided, offer on the off\_ pins
    * - 1
      - attribute and theoretical read for the offer (P)
      - write of the pick clear
      - update clear (U4)
+     - pick clear
      - update turn granted (U0), verdict registered
    * - 2
      - attribute read, last-sent read, theoretical write or read (U1)
      - write of the update clear
      - update set (U5)
+     - update clear, then update set
      - back-off search, offer data into the in-flight table
    * - 3
      - attribute write (U6)
      - pick read (A), write of the update set
      - returned set (V)
+     - returned set
      - verdict applied, back-off insert, cb_ack registered
 
-Each turn makes at most one structure change, so every decision sees all earlier ones. The attribute macro is used
-four times a slot and the quote macros at most twice. During the initialization sweep every macro of the slice is
-written in every cycle instead.
+Each turn decides at most one structure change, and every change reaches the word summaries and the level vector
+before the next decision that reads them. A clear depends on the leaf word read from the register file, which arrives
+late in the cycle, so its summary change is registered and written one cycle after the decision. A set is written in
+the cycle it is decided. In turn 2 the update clear is written before the update set, so the set wins when both name
+one word or level.
+
+The update set can find a word still marked in its summary that the update clear of the turn before has just emptied.
+It then writes only its own bit. The leaf word comes out as a whole-word write would leave it, because a marked word
+holds exactly the series filed in it, so the clear of its last series has left every other bit at 0.
+
+The attribute macro is used four times a slot and the quote macros at most twice. During the initialization sweep every
+macro of the slice is written in every cycle instead.
 
 Updates and Configuration Accesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,21 +286,23 @@ The update turn carries one access a slot, either the pending configuration acce
      - Work
    * - U0
      - 1
-     - choose the configuration access if it is not locked, else the queue head if it is not locked, and a granted
-       update leaves the queue and returns a credit
+     - choose the access by the lock order (section Locks and Slot Order), and a granted update leaves the queue and
+       returns a credit
    * - U1
      - 2
      - read the attribute word and the last-sent quote, write the theoretical quote (update) or read it
        (configuration write), and search the back-off table
    * - U2
      - 3
-     - decide whether the series is scored, dequeued or left alone, and whether it is in the structure
+     - decide whether the series is scored, dequeued or left alone, and whether it is in the structure, and form both
+       differences of each field (theoretical minus last-sent and last-sent minus theoretical) from the macro data
    * - U3
      - 0
-     - absolute differences of the four fields, and the leaf read for the clear at the old level
+     - choose each absolute difference by the borrow, add the price sum and the size sum, and read the leaf word for
+       the clear at the old level
    * - U4
      - 1
-     - score, and the clear at the old level
+     - score as the weighted sum, and decide the clear at the old level
    * - U5
      - 2
      - level = score_level(score), and the set at the new level if the series stays queued
@@ -300,10 +325,11 @@ order:
 #. the series at the head of the back-off table, when one is due,
 #. else the series of the highest level, and within it the lowest index.
 
-The pick clears the series' bit and rewrites the summary bit and the level bit. P reads the attribute word and the
-theoretical quote in turn 1, and in turn 3 the offer is held for the bank, which places it on the off\_ pins in turn 0
-of the next slot. The offered level is the series' level. The pick and its summary update take two cycles (A and B)
-with the register file read in between, and they see every structure change of the slot.
+The pick clears the series' bit, and its summary bit and level bit are written in turn 1. P reads the attribute word
+and the theoretical quote in turn 1, and in turn 3 the offer is held for the bank, which places it on the off\_ pins in
+turn 0 of the next slot. The offered level is the series' level. The pick and its summary update take three of the four
+cycles of a slot (A, B and the summary write), with the register file read between A and B, and the pick sees every
+structure change of the slot.
 
 Verdicts and Back-Off
 ~~~~~~~~~~~~~~~~~~~~~
@@ -340,8 +366,18 @@ only locked series that can be in the structure at B, makes no offer in that slo
 
 Within a slot the verdict turn comes first, then the update turn, then the pick. A returned series is set in turn 3,
 the waiting access is granted in the following turn 1, and the earliest pick that can take the series again reads in
-the turn 3 after that. So an access that waited for a series in flight is applied before the series can be offered
-again.
+the turn 3 after that.
+
+The update turn goes to the first of these that is not locked:
+
+#. the update at the head of the input queue, when the verdict of its series was applied in the turn 3 just before,
+#. the pending configuration access,
+#. the update at the head of the input queue.
+
+An update that waited for a series in flight is therefore applied before the series can be offered again, with no
+configuration access ahead of it. A configuration access that waited alone for the series is also applied before the
+series can be offered again. A configuration access that waited for the same series as the update comes after the
+update, and the series can be offered with the new quote in between.
 
 Leaf Write Merging
 ~~~~~~~~~~~~~~~~~~
@@ -395,11 +431,13 @@ upd_credit pulse for each update that leaves a slice's input queue. The ingress 
 so the queue never overflows. The verdict bus is broadcast to the slices, and slice k takes the verdict seen on the
 pins in its turn 0.
 
+An update on the bank's upd\_ pins is offered on its off\_ pins 13 to 16 cycles later when there is no other traffic.
+
 A configuration access arrives as a one-cycle cb_req with cb_we, cb_slice, cb_index and cb_wdata, and goes to the
 holding register of the slice it names. Only one is outstanding at a time. cb_ack is a one-cycle pulse, with the
 attribute word on cb_rdata for a read and 0 for a write, 10 to 13 cycles after cb_req is on the bank's pins, plus any
-wait for a lock. The bank's init_done is the registered AND of its slices' and is high from the 258th cycle after rst_n
-is first seen high at its pin.
+wait for a lock or for an update that goes first after a verdict. The bank's init_done is the registered AND of its
+slices' and is high from the 258th cycle after rst_n is first seen high at its pin.
 
 Dispatch Partition
 ------------------
@@ -411,10 +449,11 @@ credit and the configuration bus) are registered at its pins, and its outputs co
 Arbitration Window
 ~~~~~~~~~~~~~~~~~~
 
-An offer that is on the dispatch's off\_ pins in cycle t is registered and held in the window for one slot, from
-t+1 to t+4, at ages 0 to 3. The window holds 16 offers (four banks at four ages). An offer is eligible while it is
-held and not yet chosen. In every cycle in which initialization is done, a credit is free and an offer is eligible,
-exactly one offer is chosen, by these rules in order:
+An offer that is on the dispatch's off\_ pins in cycle t is registered and held in the window for one slot, from t+1 to
+t+4, at ages 0 to 3. The window holds 16 offers (four banks at four ages). An offer is eligible while it is held and not
+yet chosen, except in a cycle in which the register file of its underlying is kept for the sweep (section Underlying
+Buckets). In every cycle in which initialization is done, a credit is free and an offer is eligible, exactly one offer
+is chosen, by these rules in order:
 
 #. the highest level
 #. then the oldest (the largest age)
@@ -477,23 +516,24 @@ to 32h. A 16-bit tick advances once every 2\ :sup:`shift` cycles, and the stamp 
 refill.
 
 Each file has one lane, which carries at most one access a cycle, either a quote's or the sweep's. Every access reads
-the whole word at stage A, refills both halves, and writes the whole word back at the end of stage Z. A bucket is
-refilled lazily at access, with tau the tick taken at stage R:
+the whole word at stage A, refills both halves, and writes the whole word back from a register one cycle after stage Z.
+A bucket is refilled lazily at access, with tau the tick taken at stage R:
 
    tokens = min(depth, tokens + ((tau - stamp) mod 2\ :sup:`16`)), stamp = tau
 
 A quote's bucket is ready when the refilled count is above 0, and a sent quote takes one token from it. The depth is
 the value in force at the access's stage R. A lowered depth clamps a bucket at its next access or sweep.
 
-Between a read and its write-back a lane holds up to three older accesses (at stages F and Z, and the last result).
-Every read is compared with all three, youngest first, and takes the result of the youngest match, refilled for the
-ticks between the two accesses. Sweep accesses are compared and forwarded like quotes.
+Between a read and its write-back a lane holds up to four older accesses (at stages F and Z, and the last two
+results). Every read is compared with all four, youngest first, and takes the result of the youngest match, refilled
+for the ticks between the two accesses. Sweep accesses are compared and forwarded like quotes.
 
 The sweep refreshes one word of a file in every cycle in which no quote uses that file, in a fixed order that wraps
-after word 127. Every bucket must be refreshed at least once every 4,096 cycles, well inside the 65,536 ticks after
-which an elapsed time would wrap. To keep that bound under any traffic, a file whose sweep has not advanced for 31
-cycles takes the next cycle for the sweep, and in that cycle no offer whose underlying lies in that file is chosen.
-Each word is then visited at least once every 128 x 32 = 4,096 cycles.
+after word 127. Every bucket must be refreshed well inside the 65,536 ticks after which an elapsed time would wrap. To
+keep that bound under any traffic, a file whose sweep has not advanced in the 30 cycles before a cycle keeps the offers
+for its underlyings out of the choice in that cycle, so the file's access in the next cycle is the sweep's. A cycle can
+therefore pass with no choice. The sweep of each file advances at least once in any 32 cycles, and each word is visited
+at least once every 128 x 32 = 4,096 cycles.
 
 After a core reset the dispatch writes every word of both files, words 0 to 127 in cycles 0 to 127 after the reset is
 released, with both halves full (the depth) and stamped with the tick of that cycle. Its init_done is 1 from cycle
@@ -503,18 +543,19 @@ Top Level
 ---------
 
 The top holds three regions of its own logic, each with its own clock tap, and the reset synchronizers. Every top port
-goes into a register of its region, and every output port comes straight from a register. Every partition input is
-driven by a register and every partition output is captured by one, except for the offer and verdict buses, which run
-from partition to partition.
+goes into a register of its region, and every output port comes straight from a register, except pe0_ready, pe1_ready
+and cfg_ack. Each of these passes one AND gate with the output of its domain's reset synchronizer, so that it falls as
+soon as its reset is asserted. Every partition input is driven by a register and every partition output is captured by
+one, except for the offer and verdict buses, which run from partition to partition.
 
 Ingress
 ~~~~~~~
 
 Each pe lane holds two entries, the lane register written at the handshake and a skid register behind it, which keeps
 the older entry when the lane register could not leave. The head of a lane is its skid entry when that is valid, else
-its lane entry. pe_ready is registered. It is 1 exactly when the lane will not hold two entries in that cycle and the
-ingress is accepting, that is, out of reset and with every partition's init_done seen. With no stall a lane takes one
-update a cycle without using its skid register.
+its lane entry. The registered ready is 1 exactly when the lane will not hold two entries in that cycle and the ingress
+is accepting, that is, out of reset and with every partition's init_done seen, and pe_ready is that register gated with
+the core reset. With no stall a lane takes one update a cycle without using its skid register.
 
 In every cycle the head of each lane either leaves or stays:
 
@@ -571,18 +612,20 @@ clock edges from the transfer edge to the edge that loads oe_valid.
      - 1
    * - slice input queue write
      - 1
-   * - wait for the update turn
+   * - wait for the update turn (turn 1)
      - 0 to 3
    * - update stages U0 to U5
      - 6
-   * - pick stages A and B
-     - 2
-   * - offer read P, in-flight entry
-     - 2
-   * - bank offer register
+   * - pick read A (turn 3)
      - 1
-   * - dispatch input register, choice
-     - 2
+   * - pick decision B, offer read P, in-flight entry (turns 0 to 2)
+     - 3
+   * - offer held in turn 3, bank offer register
+     - 1
+   * - dispatch input register
+     - 1
+   * - choice
+     - 1
    * - bucket stages A, R, F, Z and quote register
      - 4
    * - egress register
@@ -591,7 +634,9 @@ clock edges from the transfer edge to the edge that loads oe_valid.
      - 21 to 24
 
 The level set in U5 is followed at once by the pick's read in turn 3, so there is no wait for the pick turn, and an
-uncontended offer is chosen in the cycle it arrives. The 12 cycles to the limit of 36 are margin.
+uncontended offer is chosen in the cycle after it is on the dispatch's pins. The testbench takes the transfer edge as
+cycle 0 and sees oe_valid high at the edge after the one that loads it, so it measures at most 25 cycles. The 11
+cycles to the limit of 36 are margin.
 
 Resets
 ------
@@ -627,22 +672,21 @@ A core reset alone (rst_n) does the following:
   every counter to 0. The sequence number restarts at 0.
 * Every queued series is lost: the input queues, the structure, the in-flight tables and the back-off tables are
   cleared. Verdicts that arrive after the reset find no entry and are ignored.
-* pe_ready is low from the second clk edge after rst_n falls until every partition reports init_done. Updates taken
-  at the first two edges after rst_n falls are discarded with everything in the lanes and banks. The ingress credit
-  counts return to 8.
-* The credits held return to 16, and credits on oe_credit during the reset are dropped.
+* pe0_ready and pe1_ready fall as soon as rst_n is asserted and stay low until every partition reports init_done, so
+  no update is taken during the reset. The ingress credit counts return to 8.
+* The credits held return to 16. Credits on oe_credit are dropped until shortly after rst_n rises (Sundial-QRS
+  Interface, section Order-Entry Encoder).
 * The cfg_clk side keeps its request. The clk side performs it again after initialization, so it is answered with
   data of the initialized block. If the answer was already crossing when rst_n arrived, the host receives that
   answer, with data from before the reset, and a write it acknowledges is undone by the reset. This needs the 256
   cycles of the sweep to exceed four cfg_clk cycles, which holds in both modes.
 
-A register-port reset alone (cfg_rst_n) returns the cfg_clk side to idle, with cfg_ack, the request level and
-cfg_rdata at 0. An access that the clk side has already started completes at its owner, and its answer is dropped,
-so a write in flight may have taken effect. A cfg_req held high across the reset is taken as a new request after it.
-The clk domain, the queued series and the credits are not affected.
+A register-port reset alone (cfg_rst_n) returns the cfg_clk side to idle. cfg_ack falls as soon as cfg_rst_n is
+asserted, and the request level and cfg_rdata are cleared. An access that the clk side has already started completes at
+its owner, and its answer is dropped, so a write in flight may have taken effect. A cfg_req held high across the reset
+is taken as a new request after it. The clk domain, the queued series and the credits are not affected.
 
-No port accepts a transfer while the logic behind it is in reset or initializing, with the exception of the two
-pe transfers above, which are discarded.
+No port accepts a transfer while the logic behind it is in reset or initializing.
 
 Clocks, Modes and Scan
 ----------------------
@@ -690,8 +734,9 @@ Scan
 ~~~~
 
 Every clk register and every cfg_clk register is on a scan chain, with separate chains for the two clocks. The chains
-are stitched by each level's flow in placement order. The flops of the synchronizers (qrs_reset_sync and qrs_sync_bit)
-are the only registers left out. In shift, test_mode selects the asynchronous reset inputs in place of the reset
+are stitched by each level's flow in placement order. The flops of the reset synchronizers (qrs_reset_sync) are the
+only registers left out. The data synchronizers (qrs_sync_bit) are on the chains, but no chain ends on a
+synchronizer's first stage. In shift, test_mode selects the asynchronous reset inputs in place of the reset
 synchronizers' outputs, so the resets are controlled from their pins.
 
 .. list-table:: Scan chains (SCAN_CHAINS = 24)
@@ -700,20 +745,26 @@ synchronizers' outputs, so the resets are controlled from their pins.
    * - scan_in, scan_out bits
      - Level
      - Clock
+     - Flops a chain
    * - 3:0, 7:4, 11:8, 15:12
      - u_bank0, u_bank1, u_bank2, u_bank3 (BANK_CHAINS = 4 each)
      - clk
+     - 2,074
    * - 19:16
      - u_dispatch (DISPATCH_CHAINS = 4)
      - clk
+     - 1,007
    * - 22:20
      - top (TOP_CLK_CHAINS = 3)
      - clk
+     - 383, 383, 384
    * - 23
      - top (TOP_CFG_CHAINS = 1)
      - cfg_clk
+     - 88
 
-Within a level the chains are balanced to within one register. The RTL ties each partition's scan_out to 0 and leaves
+Within a level the chains are balanced to within one register. The lengths are those of the first stitched placement of
+each level, and the flow's chain report gives them for every run. The RTL ties each partition's scan_out to 0 and leaves
 scan_in unread, and the flow connects them.
 
 Clock Gating
@@ -729,53 +780,47 @@ dispatch. Control registers and counters are not gated.
 Floorplan
 ---------
 
-The die is 518 by 322 um (1.61 to 1), long side east-west, and the data flows from west to east. The four banks sit
-in two columns and two rows in the west and the middle of the die. The dispatch sits at the east edge, centered
-north-south, with the egress strip between it and the edge. The ingress strip runs along the west edge and the
-register-port and reset strip along the north edge. Coordinates below are in um from the south-west corner of the die.
+The die is a rectangle of about 1.6 to 1, long side east-west, and the data flows from west to east. The four banks
+sit in two columns and two rows in the west and the middle of the die. The dispatch sits at the east edge, centered
+north-south on the bank rows, with the egress strip between it and the edge. The ingress strip runs along the west
+edge and the register-port and reset strip along the north edge.
 
 .. list-table:: Regions
    :header-rows: 1
 
    * - Region
-     - x
-     - y
+     - Position
      - Contents
    * - Ingress strip (top)
-     - 0 to 12
-     - 0 to 310
+     - west edge, 12 um wide, south edge to the north strip
      - pe lane registers, steering registers, update credit counters, dropped-id counter
    * - Register-port and reset strip (top)
-     - 0 to 518
-     - 310 to 322
+     - north edge, 12 um tall, whole width
      - register port, reset synchronizers, configuration bus, clock and reset pins
    * - u_bank0, R0
-     - 12 to 222
-     - 161 to 310
+     - west column, north row
      - slices of bank 0
    * - u_bank1, MX
-     - 12 to 222
-     - 0 to 149
+     - west column, south row
      - slices of bank 1
    * - u_bank2, R0
-     - 234 to 444
-     - 161 to 310
+     - east column, north row
      - slices of bank 2
    * - u_bank3, MX
-     - 234 to 444
-     - 0 to 149
+     - east column, south row
      - slices of bank 3
    * - u_dispatch, R0
-     - 456 to 506
-     - 78 to 244
+     - east of the bank columns
      - arbitration, token buckets, credits
    * - Egress strip (top)
-     - 506 to 518
-     - 78 to 244
+     - between the dispatch and the east edge, 12 um wide, as tall as the dispatch
      - oe registers, credit register
 
-The channels between partitions are 12 um wide (x 222 to 234, x 444 to 456 and y 149 to 161). The rest of the east
-side, north and south of the dispatch, is top area and takes the repeaters of the buses that cross it.
+The channels between the bank columns, between the east column and the dispatch, and between the bank rows are 12 um
+wide. The rest of the east side, north and south of the dispatch, is top area and takes the repeaters of the buses
+that cross it. The die's width is the ingress strip, two banks, two channels, the dispatch and the egress strip, and
+its height is two banks, the middle channel and the north strip. The die and the coordinates of every region therefore
+follow from the partitions' outlines, and are recorded with them in the run records.
 
 Every partition pin faces the partition or top region it connects to. The bank's pins are placed in its own R0
 frame as follows:
@@ -803,42 +848,31 @@ Utilization is the standard-cell area over the core area outside macros and thei
 
    core area = macro area + halo area + cell area / utilization
 
-with the cell area taken from the first synthesis after scan insertion. The plan's estimate takes 0.12 um2 a cell.
+with the cell area of the level placed with scan. The halo area depends on the macro arrangement and is the planned
+figure.
 
-.. list-table:: Outline derivation
+.. list-table:: Core area
    :header-rows: 1
 
    * - Partition
      - Macro area (um2)
      - Halo area (um2)
-     - Cell area, plan (um2)
-     - Core area, plan (um2)
-     - Outline, plan (um)
-     - Cell area, first synthesis (um2)
-     - Core area, first synthesis (um2)
+     - Cell area, placed with scan (um2)
+     - Core area (um2)
    * - qrs_bank
      - 16,292
      - 3,000
-     - 7,440
-     - 31,290
-     - 210 x 149
-     -
-     -
+     - 6,779
+     - 30,230
    * - qrs_dispatch
      - 562
      - 176
-     - 4,800
-     - 8,240
-     - 50 x 166
-     -
-     -
+     - 2,440
+     - 4,550
 
-The last two columns are filled from the first synthesis after scan, and the outlines and the die are then derived
-again from them. The die's height is two banks, the middle channel and the north strip, and its width is the ingress
-strip, two banks, two channels, the dispatch and the egress strip. With the dispatch 50 um wide, the die comes to
-1.6 to 1 only when the bank is about 1.4 times as wide as it is tall, so the bank's macro columns must not make it
-taller than about 150 um at the planned area. A bank of 182 um (four macros stacked a slice, with a channel between the
-halves) would give a die of about 1.1 to 1.
+A partition's outline follows from its core area at the utilization target, with its proportions set by the macro
+arrangement, and is recorded in the run records. At this core area the die comes to about 1.6 to 1 only when the bank
+is about 1.4 to 1.5 times as wide as it is tall, so the bank's macro columns must keep it at most about 145 um tall.
 
 Layers
 ~~~~~~
@@ -876,24 +910,27 @@ at 0.5 uW a cell until the workload run's activity is annotated.
      - Current density (uA/um2)
    * - qrs_bank, each
      - 61.6 (16 x 2.0, 8 x 1.2, 8 x 2.5)
-     - 31.0
-     - 92.6
-     - 4.2
+     - 22.7
+     - 84.3
+     - 4.0
    * - qrs_dispatch
      - 5.0 (2 x 2.5)
-     - 20.0
-     - 25.0
-     - 4.3
+     - 7.1
+     - 12.1
+     - 3.8
    * - Top logic
      - 0
-     - 12.5
-     - 12.5
+     - 3.0
+     - 3.0
      -
    * - Die
      - 251.4
-     - 156.5
-     - 407.9
-     - 3.5
+     - 100.9
+     - 352.3
+     -
+
+The cells are the placed counts of the Levels table, and the current densities are taken over the core areas of
+Partition Outlines.
 
 The bump pitch follows from the top's share. Each net's M8 and M9 straps cover 40% of their layer (2.0 um straps at
 5.0 um pitch), which gives an effective sheet resistance of 1.0 ohm a square for a net with 0.4 ohm a square assumed for
@@ -902,27 +939,26 @@ drop across a cell of radius a = p / sqrt(pi) fed from a contact of radius r0 = 
 
    drop = J R (a\ :sup:`2` / 2 ln(a / r0) - (a\ :sup:`2` - r0\ :sup:`2`) / 4)
 
-With the bank's current density J of 4.2 uA/um2, R of 1.0 ohm a square, and 10 mV of the top's 14 mV left for the
-mesh (the rest for the via stacks down to M5), p must be at most 90 um. The pitch is 80 um (7.3 mV on the mesh), with
-the VSS array offset from the VDD array by 40 um in both directions. The die then carries 24 VDD and 18 VSS bumps, each
-VDD bump feeding about 24 mA. The power grid script places one feed point on M9 at each bump.
+With the bank's current density J of 4.0 uA/um2, R of 1.0 ohm a square, and 10 mV of the top's 14 mV left for the
+mesh (the rest for the via stacks down to M5), p must be at most 92 um. The pitch is 80 um (6.9 mV on the mesh), with
+the VSS array offset from the VDD array by 40 um in both directions. Each VDD bump over a bank then feeds about 25 mA,
+and the number of bumps follows from the die's outline. The power grid script places one feed point on M9 at each bump.
 
 Inside a partition the current enters the M5 straps at every crossing with an M8 strap above. With M5 straps at
-2.16 um pitch and M8 straps at 5.0 um pitch, each crossing feeds about 45 uA, and the drop along the straps, the rails
+2.16 um pitch and M8 straps at 5.0 um pitch, each crossing feeds about 43 uA, and the drop along the straps, the rails
 and the M2 to M5 via stacks stays below 2 mV. The macros' own power pins on M4 are strapped by every M5 strap that
 crosses them. All figures here are estimates, and the static IR analysis of each level measures them.
 
 Clock Distribution
 ------------------
 
-The top clock is a scripted H-tree on M6 and M7. The clk pin is on the north edge at x = 228 um, above the channel
-between the bank columns, and a trunk on M7 runs south to the root at the crossing of the channels (228, 155). From
-the root the tree branches west and east along the middle channel to the clock pins of the four banks, which sit at
-the middle of their south edges, so that the four bank taps form a symmetric H at 117 um from the root. Further
-branches reach the ingress strip, the register-port strip, the dispatch's clock pin and the egress strip. Each branch
-is matched in length to the longest one (the egress tap, about 290 um from the root) and buffered at the same number
-of stages. There is one tap at each bank, at the dispatch, and at each top region (ingress, register port, egress),
-eight in all. Tap arrivals must lie within 25 ps of each other at SS.
+The top clock is a scripted H-tree on M6 and M7. The clk pin is on the north edge above the channel between the bank
+columns, and a trunk on M7 runs south to the root at the crossing of the channels. From the root the tree branches west
+and east along the middle channel to the clock pins of the four banks, which sit at the middle of their south edges, so
+that the four bank taps form a symmetric H around the root. Further branches reach the ingress strip, the register-port
+strip, the dispatch's clock pin and the egress strip. Each branch is matched in length to the longest one (the egress
+tap) and buffered at the same number of stages. There is one tap at each bank, at the dispatch, and at each top region
+(ingress, register port, egress), eight in all. Tap arrivals must lie within 25 ps of each other at SS.
 
 Each partition and each top region builds its own tree from its tap to a common target insertion delay of 250 ps at
 SS, within 15 ps, and keeps its own skew within 60 ps. The H-tree is planned at about 200 ps from the pin to the taps,
@@ -965,7 +1001,8 @@ The macros have typical views only. Every figure that rests on them is an estima
 Top Port Budgets
 ~~~~~~~~~~~~~~~~
 
-Every top port is registered in the top region next to its pin. The budgets are locked.
+Every top port is registered in the top region next to its pin, and pe0_ready, pe1_ready and cfg_ack pass only their
+reset gate after the register (section Top Level). The budgets are locked.
 
 .. list-table::
    :header-rows: 1
@@ -1087,10 +1124,12 @@ by someone other than the RTL's author.
        on queued, in-flight and backed-off series
    * - +test=locks
      - back-to-back updates and configuration writes to one series, updates, picks and reinserts on one leaf word in
-       one slot, and an update waiting behind a returned verdict
+       one slot, and an update waiting behind a returned verdict, alone and together with a configuration access to
+       the same series
    * - +test=buckets
-     - one session and one underlying repeating at distances 1, 2 and 3 with one token, an underlying kept empty for
-       2,000 cycles, and a session and an underlying idle past the wrap time
+     - one session and one underlying repeating at distances 1 to 4 with one token, quotes to the underlyings of
+       one register file only for longer than a full sweep, an underlying kept empty for 2,000 cycles, and a session
+       and an underlying idle past the wrap time
    * - +test=credit
      - credits returned at reduced and irregular rates (one every fourth cycle included), no credit for long periods,
        and credits beyond the encoder's depth
