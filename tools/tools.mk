@@ -1,0 +1,10 @@
+# synthesis: gatesyn, driven by its own Tcl script
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+# floorplan, placement, later clock tree and routing: laypnr, which runs OpenROAD Tcl
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
+LAYOUT_RUN = laypnr -no_init -no_splash -exit -threads $(THREADS)
+
+# pictures: OpenROAD itself
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS)
