@@ -1,0 +1,126 @@
+include tools/tools.mk
+
+LEVELS := qrs_bank qrs_dispatch qrs_top
+PARTITIONS := qrs_bank qrs_dispatch
+THREADS ?= 4
+BUILD := build
+SIGNOFF_MODE ?= func
+
+# kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+FLAVOURS := L R SL
+cell_libs = $(foreach vt,$(FLAVOURS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+MEMORIES := fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
+export PLATFORM_DIR
+export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,$(FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export LIB_FILES_SS := $(call cell_libs,SS)
+export LIB_FILES_FF := $(call cell_libs,FF)
+export THREADS SIGNOFF_MODE
+export FLOW_DIR := flow
+export SIGNOFF_SDC_DIR := /opt/signoff
+
+# Flops without a scan twin are barred, so that every flop can become SDFH. The kit's own bar on the
+# smallest drive strengths is kept, since their pins crowd M1.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*
+
+# sources of each level; the top reads the partitions' sources only for their ports
+RTL_SHARED := rtl/qrs_pkg.sv rtl/qrs_sram_256x64.sv rtl/qrs_sram_256x32.sv rtl/qrs_regfile_128x64.sv \
+  rtl/qrs_clock_gate.sv rtl/qrs_sync_bit.sv rtl/qrs_reset_sync.sv
+RTL_qrs_bank = $(RTL_SHARED) $(sort $(wildcard rtl/qrs_slice*.sv)) rtl/qrs_bank.sv
+RTL_qrs_dispatch = $(RTL_SHARED) $(sort $(filter-out rtl/qrs_dispatch.sv,$(wildcard rtl/qrs_dispatch*.sv))) rtl/qrs_dispatch.sv
+RTL_qrs_top = $(RTL_qrs_bank) $(RTL_qrs_dispatch) $(sort $(wildcard rtl/qrs_ingress*.sv rtl/qrs_cfg_*.sv \
+  rtl/qrs_egress*.sv)) rtl/qrs_top.sv
+BLACK_BOXES_qrs_top := qrs_bank qrs_dispatch
+
+SDC_qrs_bank ?= constraints/qrs_bank.sdc
+SDC_qrs_dispatch ?= constraints/qrs_dispatch.sdc
+SDC_qrs_top ?= constraints/qrs_top.sdc
+
+# memories by level; the top takes the partitions as blocks
+MEMORIES_qrs_bank := $(MEMORIES)
+MEMORIES_qrs_dispatch := fakeregfile_128x64
+MEMORIES_qrs_top :=
+BLOCK_LEFS_qrs_top = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
+BLOCK_LIBS_qrs_top = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_ss.lib)
+BLOCK_LIBS_FF_qrs_top = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_ff.lib)
+
+FLOW_COMMON := flow/common.tcl flow/report.tcl
+FLOORPLAN_SCRIPTS = $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/floorplan_$(1).tcl flow/$(1).tcl \
+  $(wildcard flow/scan_swap.tcl)
+PLACE_SCRIPTS = $(FLOW_COMMON) flow/place.tcl flow/$(1).tcl $(wildcard flow/scan_stitch.tcl)
+
+# A stage is redone when the hash of its inputs and settings changes. Each key file is rewritten
+# only then, so its date moves with its content and make compares keys, not sources.
+define update_key
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) | cut -d' ' -f1; echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
+endef
+
+# one run at a time in a level's folder, whoever starts it
+lock = flock $(BUILD)/$(1)/.lock
+
+level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)) \
+  MACRO_LIB_FILES="$(foreach m,$(MEMORIES_$(1)),$(LIB_DIR)/$(m).lib)" \
+  MACRO_LEFS="$(foreach m,$(MEMORIES_$(1)),$(LEF_DIR)/$(m).lef)" BLOCK_LEFS="$(BLOCK_LEFS_$(1))" \
+  BLOCK_LIBS_SS="$(BLOCK_LIBS_$(1))" BLOCK_LIBS_FF="$(BLOCK_LIBS_FF_$(1))"
+
+.PHONY: all synth floorplan place clean $(foreach l,$(LEVELS),$(l)_synth $(l)_floorplan $(l)_place)
+all: place
+synth: $(foreach l,$(LEVELS),$(l)_synth)
+floorplan: $(foreach l,$(LEVELS),$(l)_floorplan)
+place: $(foreach l,$(LEVELS),$(l)_place)
+
+define level_rules
+$(1)_synth: $(BUILD)/$(1)/synth.v
+$(1)_floorplan: $(BUILD)/$(1)/floorplan.odb
+$(1)_place: $(BUILD)/$(1)/place.odb
+
+$(BUILD)/$(1)/synth.key: FORCE
+	$$(call update_key,$$@,$(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl,$(SYNTH_VERSION) $(LIB_FILES_SS) $(MEMORIES_$(1)) $(DONT_USE_CELLS) $(BLACK_BOXES_$(1)) $(SIGNOFF_MODE))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.key
+	@mkdir -p $(BUILD)/$(1)/synth
+	@DESIGN_TOP=$(1) SYNTH_DIR=$(BUILD)/$(1)/synth RTL_FILES="$(RTL_$(1))" BLACK_BOXES="$(BLACK_BOXES_$(1))" \
+	  LIB_FILES="$(LIB_FILES_SS)" $(call level_env,$(1)) \
+	  $(call lock,$(1)) $(SYNTH_RUN) > $(BUILD)/$(1)/synth.log 2>&1
+	cp $(BUILD)/$(1)/synth/synth.v $$@
+
+$(BUILD)/$(1)/floorplan.key: $(BUILD)/$(1)/synth.v $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(BLOCK_LIBS_FF_$(1)) FORCE
+	$$(call update_key,$$@,$$< $(SDC_$(1)) $(call FLOORPLAN_SCRIPTS,$(1)) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)),$(LAYOUT_VERSION) $(THREADS) $(SIGNOFF_MODE))
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.key
+	@NETLIST=$(BUILD)/$(1)/synth.v $(call level_env,$(1)) \
+	  $(call lock,$(1)) $(LAYOUT_RUN) flow/floorplan.tcl > $(BUILD)/$(1)/floorplan.log 2>&1
+	@$(call level_env,$(1)) STAGE=floorplan $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$(1)/floorplan_picture.log 2>&1
+
+$(BUILD)/$(1)/place.key: $(BUILD)/$(1)/floorplan.key FORCE
+	$$(call update_key,$$@,$$< $(SDC_$(1)) $(call PLACE_SCRIPTS,$(1)),$(LAYOUT_VERSION) $(THREADS) $(SIGNOFF_MODE))
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.key $(BUILD)/$(1)/floorplan.odb
+	@$(call level_env,$(1)) $(call lock,$(1)) $(LAYOUT_RUN) flow/place.tcl > $(BUILD)/$(1)/place.log 2>&1
+	@$(call level_env,$(1)) STAGE=place $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$(1)/place_picture.log 2>&1
+	@cat $(BUILD)/$(1)/reports/place_summary.txt
+endef
+$(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
+
+# placed partitions as blocks of the top: abstract and one timing view a corner
+define partition_rules
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib $(BUILD)/$(1)/$(1)_ff.lib &: $(BUILD)/$(1)/place.odb flow/abstract.tcl
+	@$(call level_env,$(1)) VIEW_STAGE=place VIEW_CORNER=ss $(LAYOUT_RUN) flow/abstract.tcl > $(BUILD)/$(1)/abstract_ss.log 2>&1
+	@$(call level_env,$(1)) VIEW_STAGE=place VIEW_CORNER=ff $(LAYOUT_RUN) flow/abstract.tcl > $(BUILD)/$(1)/abstract_ff.log 2>&1
+endef
+$(foreach p,$(PARTITIONS),$(eval $(call partition_rules,$(p))))
+
+clean:
+	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l))
+
+FORCE:

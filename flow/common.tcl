@@ -1,0 +1,179 @@
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set flow $::env(FLOW_DIR)
+set platform $::env(PLATFORM_DIR)
+set reports $build/reports
+file mkdir $reports
+
+set_thread_count $::env(THREADS)
+
+# libraries by corner: setup at ss, hold at ff; a timing view is written with its corner alone
+set corners {ss ff}
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corners $::env(VIEW_CORNER)
+}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach file $::env(LIB_FILES_[string toupper $corner]) {
+    read_liberty -corner $corner $file
+  }
+  foreach file [concat $::env(MACRO_LIB_FILES) $::env(BLOCK_LIBS_[string toupper $corner])] {
+    read_liberty -corner $corner $file
+  }
+}
+
+# routing stack: partitions stay on M1-M5 so that the top can pass over them
+if {$level eq "qrs_top"} {
+  set top_signal_layer M7
+} else {
+  set top_signal_layer M5
+}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+set dont_use_cells $::env(DONT_USE_CELLS)
+set tap_cell TAPCELL_ASAP7_75t_L
+set site asap7sc7p5t
+
+# macros with a typical view only
+set typical_only_macros {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
+
+# constraints and wire models, after each read of the design
+proc load_constraints {} {
+  global platform typical_only_macros
+  read_sdc $::env(SDC_FILE)
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+
+  # the memories have a typical view only, so they carry twice the cell derate
+  foreach master $typical_only_macros {
+    set cells [get_lib_cells -quiet */$master]
+    if {[llength $cells] > 0} {
+      set_timing_derate -cell_delay -early 0.90 $cells
+      set_timing_derate -cell_delay -late 1.10 $cells
+    }
+  }
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# hooks written alongside the flow, run only where present
+proc source_hook {name} {
+  global flow
+  set file $flow/$name.tcl
+  if {[file exists $file]} {
+    puts "hook: $file"
+    source $file
+    return 1
+  }
+  puts "hook: $file absent, skipped"
+  return 0
+}
+
+# a macro with its lower left corner at x y (um), whatever its orientation
+proc place_memory {name x y orientation} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $name]
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+source $flow/$level.tcl
+
+# registers that sit right behind ports, through at most one buffer or inverter
+proc port_registers {ports} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port $ports {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return [net_registers $nets]
+}
+
+# registers on these nets, through at most one buffer or inverter
+proc net_registers {start_nets} {
+  set found {}
+  foreach net $start_nets {
+    set nets [list $net]
+    for {set depth 0} {$depth < 2} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[regexp {^(DFF|SDF)} $master]} {
+            if {![$iterm isClocked]} {
+              lappend found $inst
+            }
+          } elseif {[regexp {^(BUF|INV)} $master]} {
+            foreach other [$inst getITerms] {
+              if {[$other getNet] ne "NULL" && [$other getNet] ne $net && [$other getSigType] eq "SIGNAL"} {
+                lappend next [$other getNet]
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Keeps the registers of these ports in a band along one edge (left, right, bottom, top) between two
+# coordinates (um). The band is deep enough for the registers at 40% density, since the placer closes it
+# to all other cells.
+proc port_region {name ports side from to} {
+  set registers [port_registers $ports]
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set x0 [expr {[$core xMin] / double($dbu)}]
+  set y0 [expr {[$core yMin] / double($dbu)}]
+  set x1 [expr {[$core xMax] / double($dbu)}]
+  set y1 [expr {[$core yMax] / double($dbu)}]
+  set depth [expr {max(2.0, [register_area $registers] / 0.4 / ($to - $from))}]
+  switch $side {
+    left   { set box [list $x0 $from [expr {$x0 + $depth}] $to] }
+    right  { set box [list [expr {$x1 - $depth}] $from $x1 $to] }
+    bottom { set box [list $from $y0 $to [expr {$y0 + $depth}]] }
+    top    { set box [list $from [expr {$y1 - $depth}] $to $y1] }
+  }
+  register_region $name $registers $box
+}
+
+# area of registers once they are scan flops (um2)
+proc register_area {registers} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst $registers {
+    set master [$inst getMaster]
+    set scan_master [[ord::get_db] findMaster [regsub {^DFFHQNx([0-9])} [$master getName] {SDFHx\1}]]
+    if {$scan_master ne "NULL"} {
+      set master $scan_master
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  }
+  return $area
+}
+
+# keeps registers inside a box (um); the placer closes the box to all other cells
+proc register_region {name registers box} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area [register_area $registers]
+  set region [odb::dbRegion_create $block $name]
+  lassign [lmap value $box {expr {round($value * $dbu)}}] bx1 by1 bx2 by2
+  odb::dbBox_create $region $bx1 $by1 $bx2 $by2
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $registers {
+    $group addInst $inst
+  }
+  puts [format "floorplan: %s holds %d registers (%.0f um2) in %s" $name [llength $registers] $area \
+    [lmap value $box {format %.2f $value}]]
+}

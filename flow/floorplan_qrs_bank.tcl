@@ -1,0 +1,107 @@
+# memories of each slice, found by master and by the slice instance in their names
+set wide_master fakeram_256x64
+set attr_master fakeram7_256x32
+set leaf_master fakeregfile_128x64
+set slices {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni [list $wide_master $attr_master $leaf_master]} continue
+  if {![regexp {^(.*?slice[^.]*)\.} [$inst getName] -> slice]} {
+    error "floorplan: memory [$inst getName] belongs to no slice"
+  }
+  if {$slice ni $slices} {
+    lappend slices $slice
+  }
+  dict lappend memories $slice,$master [$inst getName]
+}
+set slices [lsort -dictionary $slices]
+if {[llength $slices] != 4} {
+  error "floorplan: expected 4 slices with memories, found [llength $slices]"
+}
+
+# Each slice is one vertical strip of logic. Its quote memories stand west of it (mirrored, pins east),
+# its attribute and leaf memories east of it (pins west), two high in each half. Neighbouring slices
+# meet back to back, and a channel across the middle carries the update, offer and configuration buses.
+set wide_width 16.72
+set narrow_width 8.36
+set memory_height 42.0
+set leaf_height 33.6
+set half_height [expr {2 * $memory_height}]
+
+set macro_area 0.0
+set blocked_area 0.0
+foreach {width height} [list $wide_width $half_height $narrow_width $half_height \
+                              $wide_width $half_height $narrow_width [expr {2 * $leaf_height}]] {
+  set blocked_area [expr {$blocked_area + 4 * ($width + $macro_halo) * ($height + $macro_halo)}]
+}
+foreach {count width height} [list 16 $wide_width $memory_height 8 $narrow_width $memory_height \
+                                   8 $narrow_width $leaf_height] {
+  set macro_area [expr {$macro_area + $count * $width * $height}]
+}
+
+# the strip width follows from the cell area at the target utilization
+set site_width 0.054
+set row_height 0.27
+set core_height [expr {2 * $half_height + 2 * $macro_halo + $channel}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_area [expr {$blocked_area + $cell_area / $utilization}]
+set core_width [expr {$core_area / $core_height}]
+set slice_pitch [expr {ceil($core_width / 4 / $site_width) * $site_width}]
+set strip [expr {$slice_pitch - $wide_width - $narrow_width - 2 * $macro_halo}]
+if {$strip < 10.0} {
+  error "floorplan: the strips come to $strip um, too narrow for the memories' pins"
+}
+set core_width [expr {4 * $slice_pitch}]
+initialize_floorplan -site $site -die_area [list 0 0 $core_width $core_height] \
+  -core_area [list 0 0 $core_width $core_height]
+puts [format "floorplan: core %.2f x %.2f um, strip %.2f um, macros %.0f um2, macros and halos %.0f um2" \
+  $core_width $core_height $strip $macro_area $blocked_area]
+puts [format "floorplan: utilization %.3f outside macros and halos" \
+  [expr {$cell_area / ($core_width * $core_height - $blocked_area)}]]
+
+# columns: quote memories paired by their wrapper's name (last-sent south, theoretical north)
+set north_base [expr {$core_height - $half_height}]
+foreach slice $slices {
+  set index [lsearch -exact $slices $slice]
+  set west [expr {$index * $slice_pitch}]
+  set east [expr {$west + $slice_pitch - $narrow_width}]
+
+  set keyed [lmap name [dict get $memories $slice,$wide_master] {list [lindex [split $name .] end-1] $name}]
+  set quotes [lmap item [lsort -dictionary -index 0 [lsort -dictionary -index 1 $keyed]] {lindex $item 1}]
+  foreach name $quotes row {0 1 2 3} {
+    set y [expr {$row < 2 ? $row * $memory_height : $north_base + ($row - 2) * $memory_height}]
+    place_memory $name $west $y MY
+  }
+  foreach name [lsort -dictionary [dict get $memories $slice,$leaf_master]] row {0 1} {
+    place_memory $name $east [expr {$row * $leaf_height}] R0
+  }
+  foreach name [lsort -dictionary [dict get $memories $slice,$attr_master]] row {0 1} {
+    place_memory $name $east [expr {$north_base + $row * $memory_height}] R0
+  }
+}
+
+# pins: updates west, offers and verdicts east, both in the channel; the rest south under the strips
+set channel_low [expr {$half_height + $macro_halo}]
+set channel_high [expr {$core_height - $half_height - $macro_halo}]
+set west_pins [get_ports {upd_*}]
+set east_pins [get_ports {off_* vrd_*}]
+set_io_pin_constraint -pin_names $west_pins -region left:$channel_low-$channel_high
+set_io_pin_constraint -pin_names $east_pins -region right:$channel_low-$channel_high
+
+set strip_1 [expr {$slice_pitch + $wide_width + $macro_halo}]
+set strip_2 [expr {2 * $slice_pitch + $wide_width + $macro_halo}]
+set strip_3 [expr {3 * $slice_pitch + $wide_width + $macro_halo}]
+set_io_pin_constraint -pin_names [get_ports {clk rst_n phase* init_done scan_*}] \
+  -region bottom:[expr {$strip_1 + 1}]-[expr {$strip_1 + $strip - 1}]
+set_io_pin_constraint -pin_names [get_ports {cb_req cb_we cb_slice* cb_index* cb_wdata*}] \
+  -region bottom:[expr {$strip_2 + 1}]-[expr {$strip_2 + $strip - 1}]
+set_io_pin_constraint -pin_names [get_ports {cb_ack cb_rdata*}] \
+  -region bottom:[expr {$strip_3 + 1}]-[expr {$strip_3 + $strip - 1}]
+
+# port registers next to their pins, so that the 176 ps left inside the partition holds
+port_region west_ports $west_pins left $channel_low $channel_high
+port_region east_ports $east_pins right $channel_low $channel_high
+port_region control_ports [get_ports {rst_n phase* init_done scan_*}] bottom $strip_1 [expr {$strip_1 + $strip}]
+port_region config_inputs [get_ports {cb_req cb_we cb_slice* cb_index* cb_wdata*}] bottom \
+  $strip_2 [expr {$strip_2 + $strip}]
+port_region config_outputs [get_ports {cb_ack cb_rdata*}] bottom $strip_3 [expr {$strip_3 + $strip}]

@@ -1,0 +1,77 @@
+# Banks two by two in the west and the middle, the north row as built and the south row mirrored, so that both
+# face the middle channel with their clock, reset and configuration pins. The dispatch stands at the east edge,
+# centered north-south, with the egress strip east of it. The ingress strip runs along the west edge and the
+# register-port and reset strip along the north edge.
+set banks [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "qrs_bank"} continue
+  $inst getName
+}]]
+set dispatch [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "qrs_dispatch"} continue
+  $inst getName
+}]
+if {[llength $banks] != 4 || [llength $dispatch] != 1} {
+  error "floorplan: expected 4 banks and 1 dispatch, found [llength $banks] and [llength $dispatch]"
+}
+set db_units [$block getDbUnitsPerMicron]
+set bank_master [[$block findInst [lindex $banks 0]] getMaster]
+set bank_width [expr {[$bank_master getWidth] / double($db_units)}]
+set bank_height [expr {[$bank_master getHeight] / double($db_units)}]
+set dispatch_master [[$block findInst $dispatch] getMaster]
+set dispatch_width [expr {[$dispatch_master getWidth] / double($db_units)}]
+set dispatch_height [expr {[$dispatch_master getHeight] / double($db_units)}]
+
+set site_width 0.054
+set row_height 0.27
+set snap_x {value {expr {ceil($value / 0.054) * 0.054}}}
+set snap_y {value {expr {ceil($value / 0.27) * 0.27}}}
+
+set west_column [apply $snap_x $ingress_width]
+set east_column [apply $snap_x [expr {$west_column + $bank_width + $channel}]]
+set dispatch_x [apply $snap_x [expr {$east_column + $bank_width + $channel}]]
+set core_width [apply $snap_x [expr {$dispatch_x + $dispatch_width + $egress_width}]]
+set north_row [apply $snap_y [expr {$bank_height + $channel}]]
+set core_height [apply $snap_y [expr {$north_row + $bank_height + $north_height}]]
+initialize_floorplan -site $site -die_area [list 0 0 $core_width $core_height] \
+  -core_area [list 0 0 $core_width $core_height]
+puts [format "floorplan: die %.2f x %.2f um, aspect %.2f" $core_width $core_height [expr {$core_width / $core_height}]]
+
+foreach name $banks x [list $west_column $east_column $west_column $east_column] \
+        y [list $north_row $north_row 0 0] orientation {R0 R0 MX MX} {
+  place_memory $name $x $y $orientation
+}
+set dispatch_y [apply $snap_y [expr {($north_row + $bank_height - $dispatch_height) / 2}]]
+place_memory $dispatch $dispatch_x $dispatch_y R0
+
+# pins: pricing engine west, order entry east, register port, clocks, resets and scan north
+set west_pins [get_ports {pe0_* pe1_*}]
+set east_pins [get_ports {oe_*}]
+set north_pins [get_ports {cfg_* rst_n cfg_rst_n scan_* test_mode}]
+set_io_pin_constraint -pin_names $west_pins -region left:*
+set_io_pin_constraint -pin_names $east_pins -region right:*
+set_io_pin_constraint -pin_names [concat [get_ports {clk cfg_clk}] $north_pins] -region top:*
+
+# port registers next to their pins
+port_region ingress_ports $west_pins left 0 $core_height
+port_region egress_ports $east_pins right 0 $core_height
+port_region north_ports $north_pins top 0 $core_width
+
+# The configuration bus fans out to the four banks' pins in the middle channel, so its registers sit at
+# the channel's middle between them rather than by the register port.
+set bus_nets {}
+set bus_x {}
+foreach name $banks {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[regexp {^cb_(req|we|slice|index|wdata)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend bus_nets [$iterm getNet]
+      lappend bus_x [lindex [$iterm getAvgXY] 1]
+    }
+  }
+}
+set bus_registers [net_registers [lsort -unique $bus_nets]]
+set bus_center [expr {([tcl::mathfunc::min {*}$bus_x] + [tcl::mathfunc::max {*}$bus_x]) / 2.0 / $db_units}]
+set channel_low [expr {$bank_height + $macro_halo}]
+set channel_high [expr {$north_row - $macro_halo}]
+set bus_width [expr {max(4.0, [register_area $bus_registers] / 0.4 / ($channel_high - $channel_low))}]
+register_region config_bus $bus_registers [list [expr {$bus_center - $bus_width / 2}] $channel_low \
+  [expr {$bus_center + $bus_width / 2}] $channel_high]

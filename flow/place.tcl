@@ -1,0 +1,31 @@
+source $::env(FLOW_DIR)/common.tcl
+read_db $build/floorplan.odb
+load_constraints
+set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+
+# Buffers for slew and load stay off SLVT, which synthesis already spends on about a quarter of the cells.
+# Only timing repair may swap cells to it.
+set_dont_use [get_lib_cells */*_SL]
+
+# The first placement is not timing driven, because its repair would buffer scan_en before the chains
+# are stitched by location. The timing-driven placement then starts from it with the chains in.
+global_placement -density $place_density
+source_hook scan_stitch
+global_placement -timing_driven -incremental -density $place_density
+
+# every port gets its own buffer at the pin, so that a partition's outputs drive the top's wires
+# with a known cell and its inputs present one small load
+buffer_ports
+estimate_parasitics -placement
+repair_design
+unset_dont_use [get_lib_cells */*_SL]
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -setup_margin 0.0
+detailed_placement
+improve_placement
+check_placement -verbose
+
+write_db $build/place.odb
+write_def $build/place.def
+set stage place
+source $flow/report.tcl

@@ -1,0 +1,11 @@
+# floorplan
+set utilization 0.62
+set macro_halo 1.0
+set channel 12.0
+
+# power grid: M5 straps close enough that every memory, 8.36 um wide, gets a pair
+set strap_pitch 5.4
+set grid_pin_layer M5
+
+# placement
+set place_density 0.85
