@@ -1,0 +1,82 @@
+Runs
+====
+
+Each row is one run of the flow that was read. Slack is at the SS corner with 5% OCV and 24 ps uncertainty,
+hold at the FF corner, both with ideal clocks until a clock tree is built. Area is standard-cell area without
+macros. Overflow and DRC counts are empty until a level reaches global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit of the RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - P1
+     - qrs_bank
+     - first slice RTL, before cfe1cd6
+     - placement
+     - -86.7
+     - -67,900
+     - -6.6
+     -
+     -
+     - 44,266
+     -
+   * - P2
+     - qrs_bank
+     - cfe1cd6
+     - placement
+     - -26.7
+     - -198
+     - 1.1
+     -
+     -
+     - 45,403
+     - 6,779
+   * - P3
+     - qrs_bank
+     - 10ddd20
+     - placement
+     - -47.8
+     - -90
+     - 0.9
+     -
+     -
+     - 45,471
+     - 6,784
+   * - P3
+     - qrs_dispatch
+     - 10ddd20
+     - placement
+     - 37.8
+     - 0
+     - 3.4
+     -
+     -
+     - 14,592
+     - 2,440
+   * - P3
+     - qrs_top
+     - 10ddd20
+     - placement
+     - -34 (clk)
+     - -87
+     - 5.3
+     -
+     -
+     - 5,837
+     - 879
+
+Records of the runs that decided something:
+
+- `First synthesis <first_synthesis.rst>`_ (cell counts, the sizing parameter)
+- `First placement of the bank <bank_placement.rst>`_ (the slice's long paths and their RTL fixes)
+- `Die outline <die_outline.rst>`_ (the square die and the landscape bank)
