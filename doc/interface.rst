@@ -487,9 +487,9 @@ Both lanes to one series
 
 An update and a configuration write to one series
    Each is applied in the slice's update turn, whichever comes first. A configuration access that is not locked takes
-   the turn ahead of a queued update in the same slot, except when the update's series has just had its verdict applied.
-   Then the update, which was waiting for that verdict, goes first. Because the two arrive on separate paths and clocks,
-   their order is otherwise free. A write applied first changes the weights or enable that the update is scored with. An
+   the turn ahead of a queued update in the same slot. While either waits, the series is not offered from the
+   structure, so a stream of updates to one series cannot hold the configuration access off. Because the two arrive
+   on separate paths and clocks, their order is otherwise free. A write applied first changes the weights or enable that the update is scored with. An
    update applied first is scored with the old attributes, and the write then takes effect as the attribute rules state.
 
 A configuration access during a reset or the initialization sweep

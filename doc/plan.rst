@@ -361,23 +361,24 @@ Locks and Slot Order
 A series is locked while it is in flight (from its pick to its verdict turn) and while it is in the update pipeline
 (from U0 to the end of U6, seven cycles, longer than a slot). An access to a locked series waits. A waiting update
 holds the head of the input queue, so the whole queue waits. A waiting configuration access stays in its holding
-register, and queued updates to other series may pass it. A pick that lands on the series of the access in U3, the
-only locked series that can be in the structure at B, makes no offer in that slot.
+register, and queued updates to other series may pass it.
 
-Within a slot the verdict turn comes first, then the update turn, then the pick. A returned series is set in turn 3,
-the waiting access is granted in the following turn 1, and the earliest pick that can take the series again reads in
-the turn 3 after that.
+A series is also locked against the pick while an access to it waits, that is while it is the series of the update at
+the head of the input queue or of the pending configuration access in the pick's select turn (A). A pick whose lowest
+set bit is such a series, or the series of the access in U3, makes no change and no offer in that slot. The series
+stays in the structure. Within a slot the verdict turn comes first, then the update turn, then the pick.
 
-The update turn goes to the first of these that is not locked:
+The update turn goes to the pending configuration access if it is not locked, and else to the update at the head of
+the input queue if it is not locked. A series whose access waits is therefore not picked again before that access is
+applied, and a waiting configuration access gets the first update turn after its series' lock ends. The only
+exception is a throttled series that falls due in the back-off table. It is offered exactly 64 cycles after its
+verdict even while an access to it waits, and the access then waits for that offer's verdict.
 
-#. the update at the head of the input queue, when the verdict of its series was applied in the turn 3 just before,
-#. the pending configuration access,
-#. the update at the head of the input queue.
-
-An update that waited for a series in flight is therefore applied before the series can be offered again, with no
-configuration access ahead of it. A configuration access that waited alone for the series is also applied before the
-series can be offered again. A configuration access that waited for the same series as the update comes after the
-update, and the series can be offered with the new quote in between.
+A configuration access is granted at most 23 cycles after it is loaded into the holding register. The longest wait
+is an access that arrives in turn 2 while its series is due in the back-off table: the series is offered in the next
+turn 0, and its verdict frees the series five slots after that offer's pick (section Verdicts and Back-Off). Note that
+a stream of updates to one series keeps that series out of the pick until the stream ends, because each of them
+waits at the head of the queue in turn.
 
 Leaf Write Merging
 ~~~~~~~~~~~~~~~~~~
@@ -435,8 +436,8 @@ An update on the bank's upd\_ pins is offered on its off\_ pins 13 to 16 cycles 
 
 A configuration access arrives as a one-cycle cb_req with cb_we, cb_slice, cb_index and cb_wdata, and goes to the
 holding register of the slice it names. Only one is outstanding at a time. cb_ack is a one-cycle pulse, with the
-attribute word on cb_rdata for a read and 0 for a write, 10 to 13 cycles after cb_req is on the bank's pins, plus any
-wait for a lock or for an update that goes first after a verdict. The bank's init_done is the registered AND of its
+attribute word on cb_rdata for a read and 0 for a write, 10 to 13 cycles after cb_req is on the bank's pins when its
+series is not locked, and never more than 33 cycles after it. The bank's init_done is the registered AND of its
 slices' and is high from the 258th cycle after rst_n is first seen high at its pin.
 
 Dispatch Partition

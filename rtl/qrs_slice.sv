@@ -201,6 +201,8 @@ module qrs_slice
   );
 
   // staleness structure, which also chooses between the back-off entry and the pick
+  logic [1:0] wait_valid;
+  logic [2*INDEX_BITS-1:0] wait_index;
   logic pending_valid;
   logic [INDEX_BITS-1:0] pending_index;
   logic [LEVEL_BITS-1:0] pending_level;
@@ -217,6 +219,8 @@ module qrs_slice
     .lock_valid     (pending_valid),
     .lock_index     (pending_index),
     .lock_level     (pending_level),
+    .wait_valid     (wait_valid),
+    .wait_index     (wait_index),
     .chosen_valid   (chosen_valid),
     .chosen_index   (chosen_index),
     .clear_request  (clear_request),
@@ -267,8 +271,8 @@ module qrs_slice
     .cfg_rdata        (cb_rdata),
     .lock_valid       (lock_valid),
     .lock_index       (lock_index),
-    .release_valid    (answer_valid),
-    .release_index    (answer_index),
+    .wait_valid       (wait_valid),
+    .wait_index       (wait_index),
     .access_valid     (access_valid),
     .access_update    (access_update),
     .access_write     (access_write),

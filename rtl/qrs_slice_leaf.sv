@@ -9,6 +9,8 @@ module qrs_slice_leaf
   input  logic lock_valid,
   input  logic [INDEX_BITS-1:0] lock_index,
   input  logic [LEVEL_BITS-1:0] lock_level,
+  input  logic [1:0] wait_valid,
+  input  logic [2*INDEX_BITS-1:0] wait_index,
   output logic chosen_valid,
   output logic [INDEX_BITS-1:0] chosen_index,
   input  logic clear_request,
@@ -27,6 +29,10 @@ module qrs_slice_leaf
   localparam int POSITION_BITS = INDEX_BITS - WORD_BITS;
   localparam int LEAF_BITS = 1 << POSITION_BITS;
   localparam int ADDRESS_BITS = LEVEL_BITS + WORD_BITS;
+
+  // POSITION_MASK[b] marks the positions with bit b set, and PAIR_MASK[s] the lowest position of each group of 2^(s+1)
+  localparam logic [LEAF_BITS-1:0] POSITION_MASK [POSITION_BITS] = '{64'haaaaaaaaaaaaaaaa, 64'hcccccccccccccccc, 64'hf0f0f0f0f0f0f0f0, 64'hff00ff00ff00ff00, 64'hffff0000ffff0000, 64'hffffffff00000000};
+  localparam logic [LEAF_BITS-1:0] PAIR_MASK [POSITION_BITS] = '{64'h5555555555555555, 64'h1111111111111111, 64'h0101010101010101, 64'h0001000100010001, 64'h0000000100000001, 64'h0000000000000001};
 
   typedef struct packed {
     logic valid;
@@ -64,22 +70,33 @@ module qrs_slice_leaf
     logic [LEAF_BITS-1:0] several;
     any = value;
     several = '0;
-    for (int width = LEAF_BITS / 2; width >= 1; width = width / 2) begin
-      for (int i = 0; i < width; i++) begin
-        several[i] = several[2*i] || several[2*i+1] || (any[2*i] && any[2*i+1]);
-        any[i] = any[2*i] || any[2*i+1];
-      end
+    for (int step = 0; step < POSITION_BITS; step++) begin
+      several = (several | (several >> (1 << step)) | (any & (any >> (1 << step)))) & PAIR_MASK[step];
+      any = (any | (any >> (1 << step))) & PAIR_MASK[step];
     end
     return {several[0], any[0]};
   endfunction
 
   function automatic logic [POSITION_BITS-1:0] encode_position(input logic [LEAF_BITS-1:0] onehot);
     logic [POSITION_BITS-1:0] result;
-    result = '0;
-    for (int i = 0; i < LEAF_BITS; i++) begin
-      if (onehot[i]) begin
-        result = result | POSITION_BITS'(i);
-      end
+    for (int b = 0; b < POSITION_BITS; b++) begin
+      result[b] = |(onehot & POSITION_MASK[b]);
+    end
+    return result;
+  endfunction
+
+  // lowest set bit of a word summary, encoded
+  function automatic logic [WORD_BITS-1:0] first_word_of(input logic [WORDS-1:0] value);
+    logic [WORDS-1:0] lower;
+    logic [WORDS-1:0] lowest_bit;
+    logic [WORD_BITS-1:0] result;
+    lower = value << 1;
+    for (int step = 1; step < WORDS; step = step * 2) begin
+      lower = lower | (lower << step);
+    end
+    lowest_bit = value & ~lower;
+    for (int b = 0; b < WORD_BITS; b++) begin
+      result[b] = |(lowest_bit & WORDS'(POSITION_MASK[b]));
     end
     return result;
   endfunction
@@ -90,7 +107,6 @@ module qrs_slice_leaf
   // level and word select: every level's lowest word is found beside the level search
   logic [LEVELS-1:0] level_above;
   logic [LEVELS-1:0] level_top;
-  logic [WORDS-1:0] word_lowest [LEVELS];
   logic [WORD_BITS-1:0] first_word [LEVELS];
   logic [LEVEL_BITS-1:0] select_level;
   logic [WORD_BITS-1:0] select_word;
@@ -102,8 +118,7 @@ module qrs_slice_leaf
     end
     level_top = level_vector & ~level_above;
     for (int l = 0; l < LEVELS; l++) begin
-      word_lowest[l] = summary[l] & ~WORDS'(lower_any(LEAF_BITS'(summary[l])));
-      first_word[l] = WORD_BITS'(encode_position(LEAF_BITS'(word_lowest[l])));
+      first_word[l] = first_word_of(summary[l]);
     end
     select_level = '0;
     select_word = '0;
@@ -185,6 +200,9 @@ module qrs_slice_leaf
   logic lock_word;
   logic [LEAF_BITS-1:0] lock_bit;
   logic lock_hit;
+  logic [1:0] wait_word;
+  logic [LEAF_BITS-1:0] wait_bit [2];
+  logic [1:0] wait_hit;
   logic pick_commit;
   logic clear_commit;
   logic kept;
@@ -210,7 +228,14 @@ module qrs_slice_leaf
     lock_word = lock_valid && {lock_level, lock_index[INDEX_BITS-1:POSITION_BITS]} == read_address_q;
     lock_bit = decode_position(lock_index[POSITION_BITS-1:0]);
     lock_hit = lock_word && |(search_word & lock_bit) && !(|(search_word & (lock_bit - 1'b1)));
-    pick_commit = turn[0] && read_valid_q && read_pick_q && search_count[0] && !lock_hit && !backoff_take;
+
+    // nor on a series whose update or configuration access waits
+    for (int k = 0; k < 2; k++) begin
+      wait_word[k] = wait_valid[k] && wait_index[k*INDEX_BITS+POSITION_BITS +: WORD_BITS] == read_address_q[WORD_BITS-1:0];
+      wait_bit[k] = decode_position(wait_index[k*INDEX_BITS +: POSITION_BITS]);
+      wait_hit[k] = wait_word[k] && |(search_word & wait_bit[k]) && !(|(search_word & (wait_bit[k] - 1'b1)));
+    end
+    pick_commit = turn[0] && read_valid_q && read_pick_q && search_count[0] && !lock_hit && !(|wait_hit) && !backoff_take;
     clear_commit = turn[1] && read_valid_q;
     kept = read_pick_q ? (search_count[1] || hit_now) : others_left;
   end
@@ -349,10 +374,12 @@ module qrs_slice_leaf
     end
   end
 
-  // a cleared series is in its word, a searched word is not empty, and a set names one level
+  // a cleared series is in its word, a searched word is not empty, a waiting series is not picked, and a set names
+  // one level
   clear_present: assert property (@(posedge clk) disable iff (!rst_n) clear_commit |-> merged_now[read_position_q]);
   pick_nonempty: assert property (@(posedge clk) disable iff (!rst_n) (turn[0] && read_valid_q && read_pick_q) |-> |search_word);
   summary_consistent: assert property (@(posedge clk) disable iff (!rst_n) (turn[1] && read_valid_q) |-> summary[read_address_q[ADDRESS_BITS-1:WORD_BITS]][read_address_q[WORD_BITS-1:0]]);
+  waiting_not_picked: assert property (@(posedge clk) disable iff (!rst_n) pick_commit |-> !(wait_valid[0] && wait_index[INDEX_BITS-1:0] == {read_address_q[WORD_BITS-1:0], lowest_position}) && !(wait_valid[1] && wait_index[2*INDEX_BITS-1:INDEX_BITS] == {read_address_q[WORD_BITS-1:0], lowest_position}));
   single_level: assert property (@(posedge clk) disable iff (!rst_n) set_valid |-> ((set_select != '0) && ((set_select & (set_select - 1'b1)) == '0)));
 
 endmodule

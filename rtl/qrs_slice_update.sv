@@ -20,8 +20,8 @@ module qrs_slice_update
   output attr_t cfg_rdata,
   input  logic [LOCKS-1:0] lock_valid,
   input  logic [LOCKS*INDEX_BITS-1:0] lock_index,
-  input  logic release_valid,
-  input  logic [INDEX_BITS-1:0] release_index,
+  output logic [1:0] wait_valid,
+  output logic [2*INDEX_BITS-1:0] wait_index,
   output logic access_valid,
   output logic access_update,
   output logic access_write,
@@ -85,17 +85,6 @@ module qrs_slice_update
   quote_t turn_quote;
   logic cfg_locked;
   logic head_locked;
-  logic head_released;
-  logic head_first;
-
-  // a verdict for the series at the queue head, applied in turn 3 before the next update turn
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_released <= 1'b0;
-    end else if (turn[3]) begin
-      head_released <= release_valid && head_valid && head_index == release_index;
-    end
-  end
 
   always_comb begin
     cfg_locked = turn_valid && turn_index == cfg_index_q;
@@ -104,13 +93,32 @@ module qrs_slice_update
       cfg_locked = cfg_locked || (lock_valid[l] && lock_index[l*INDEX_BITS +: INDEX_BITS] == cfg_index_q);
       head_locked = head_locked || (lock_valid[l] && lock_index[l*INDEX_BITS +: INDEX_BITS] == head_index);
     end
-
-    // An update that waited for a series in flight goes ahead of a configuration access once the verdict is
-    // in, so that the series is not picked again with its old quote before the update.
-    head_first = head_released && head_valid && !head_locked;
-    cfg_grant = turn[1] && enable && cfg_pending && !cfg_locked && !head_first;
+    cfg_grant = turn[1] && enable && cfg_pending && !cfg_locked;
     update_grant = turn[1] && enable && !cfg_grant && head_valid && !head_locked;
   end
+
+  // The pick makes no offer of a series whose access waits, so the access is granted once its lock ends. The
+  // pick compares against copies taken in its select turn, which keeps the queue's read mux out of its loop.
+  logic head_wait_valid;
+  logic [INDEX_BITS-1:0] head_wait_index;
+  logic cfg_wait_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_wait_valid <= 1'b0;
+      cfg_wait_valid <= 1'b0;
+    end else begin
+      head_wait_valid <= head_valid;
+      cfg_wait_valid <= cfg_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_wait_index <= head_index;
+  end
+
+  assign wait_valid = {cfg_wait_valid, head_wait_valid};
+  assign wait_index = {cfg_index_q, head_wait_index};
 
   assign pop = update_grant;
 
@@ -335,6 +343,16 @@ module qrs_slice_update
 
   difference_function: assert property (@(posedge clk) disable iff (!rst_n) (turn[3] && turn_valid && (turn_update || turn_write)) |-> ((forward[3][FIELD_BITS] ? {1'b0, backward[3]} : forward[3]) == absolute_difference(scored_quote.bid_price, sent_data.bid_price)));
   level_function: assert property (@(posedge clk) disable iff (!rst_n) (turn[2] && s2_valid && s2_scored) |-> ((scored_level == score_level(s4_score)) && (s4_score == '0 || scored_levels == (LEVELS'(1) << scored_level))));
+
+  // A waiting configuration access is granted at the latest after the verdict of its series, which the back-off
+  // table can offer in the pick turn before the access's first update turn. That bound of 23 cycles holds six
+  // update turns, so a sixth update turn without the grant fails.
+
+  logic cfg_waiting;
+
+  assign cfg_waiting = turn[1] && enable && cfg_pending && !cfg_grant;
+
+  config_bound: assert property (@(posedge clk) disable iff (!rst_n) !(cfg_waiting && $past(cfg_waiting, SLOT_CYCLES) && $past(cfg_waiting && $past(cfg_waiting, SLOT_CYCLES), 2 * SLOT_CYCLES) && $past($past(cfg_waiting && $past(cfg_waiting, SLOT_CYCLES), 2 * SLOT_CYCLES), 2 * SLOT_CYCLES)));
 
   // a disabled series is never queued, and only one access is in the holding register
   disabled_idle: assert property (@(posedge clk) disable iff (!rst_n) (turn[3] && turn_valid && !attr_data.enable) |-> !attr_data.queued);
