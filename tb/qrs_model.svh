@@ -83,6 +83,7 @@ class qrs_model;
       session_interval[s] = 1;
       session_interval_raw[s] = 16'd1;
       session_bucket[s] = new(1, 255, cycle);
+      session_bucket[s].clamp_on_take = 1;
       session_write_open[s] = 0;
     end
     underlying_depth = 255;
@@ -285,7 +286,7 @@ class qrs_model;
       return 1;
     end
     if (address == DISPATCH_PAGE + 16'h10 || address == DISPATCH_PAGE + 16'h11 || address == DISPATCH_PAGE + 16'h12 ||
-        address == DISPATCH_PAGE + 16'h13 || address == TOP_PAGE || address == TOP_PAGE + 1) begin
+        address == DISPATCH_PAGE + 16'h13 || address == TOP_PAGE) begin
       return 0;
     end
     return 1;

@@ -5,9 +5,13 @@ module qrs_tb;
 
   localparam real CFG_PERIOD_NS = 10.0;
   localparam real CFG_RESET_MIN_NS = 20.0;
-  localparam int RESET_GRACE = 2;
+  localparam int RESET_GRACE = 0;
+  localparam int CORE_RESET_EDGES = 2;
+  localparam int CREDIT_RESET_EDGES = 4;
   localparam int CFG_TIMEOUT = 400;
   localparam int LANE_STALL_LIMIT = 3000;
+  localparam int WRITE_AFTER_STREAM = 600;
+  localparam int SWEEP_STRETCH = 10000;
 
   // clocks, resets and ports
   logic clk = 1'b0;
@@ -99,6 +103,10 @@ module qrs_tb;
   bit core_idle = 1'b1;
   bit core_late = 1'b0;
   bit core_reset_pending = 1'b0;
+  bit core_ready = 1'b0;
+  longint core_ready_cycle = 0;
+  int reset_credit_edge = 0;
+  longint reset_credits_sent = 0;
 
   update_t lane_queue [2][$];
   bit lane_busy [2];
@@ -112,6 +120,7 @@ module qrs_tb;
   int auto_out_of_range = 0;
   int auto_level = -1;
   int auto_exclude_index = -1;
+  int auto_exclude_session = -1;
   longint lane_accepted = 0;
   longint accept_cycle_of [SERIES];
 
@@ -119,6 +128,8 @@ module qrs_tb;
   bit encoder_blocked = 1'b0;
   int drain_period = 1;
   int drain_percent = 100;
+  int cfg_timeout = CFG_TIMEOUT;
+  longint cfg_request_cycle = 0;
   int extra_credits = 0;
   longint last_credit_cycle = 0;
   longint last_drain_cycle = 0;
@@ -134,6 +145,12 @@ module qrs_tb;
   longint watched_underlying_quotes = 0;
   longint watched_session_quotes = 0;
   longint watched_other_quotes = 0;
+
+  bit stretch_active = 1'b0;
+  longint stretch_quotes = 0;
+  longint stretch_odd = 0;
+  int stretch_run = 0;
+  int stretch_longest = 0;
 
   bit order_active = 1'b0;
   int order_level [SLICES];
@@ -198,15 +215,21 @@ module qrs_tb;
 
   function automatic update_t auto_update(int stream);
     int id;
+    int index;
     if (auto_out_of_range > 0 && chance(stream, auto_out_of_range)) begin
       return make_update(random_range(stream, SERIES, 65535), quote_t'({random_word(stream), random_word(stream)}));
     end
     case (auto_mode)
       1: id = series_id(auto_slice, random_range(stream, 0, SERIES_PER_SLICE - 1));
       2: id = auto_ids[random_range(stream, 0, auto_ids.size() - 1)];
+      3: begin
+        do index = 2 * random_range(stream, 0, SERIES_PER_SLICE / 2 - 1);
+        while ((index >> 2) == (auto_exclude_index >> 2) || (index >> (INDEX_BITS - SESSION_BITS)) == auto_exclude_session);
+        id = series_id(random_range(stream, 0, SLICES - 1), index);
+      end
       default: id = random_range(stream, 0, SERIES - 1);
     endcase
-    if ((id >> SLICE_BITS) == auto_exclude_index) id = id ^ SLICES;
+    if (auto_mode != 3 && (id >> SLICE_BITS) == auto_exclude_index) id = id ^ SLICES;
     if (auto_level >= 0) return make_update(id, quote_at_level(id, auto_level));
     return make_update(id, nearby_quote(id, stream));
   endfunction
@@ -221,28 +244,42 @@ module qrs_tb;
   always @(posedge clk) begin
     logic ready;
     logic credit;
+    bit ready_low;
     oe_quote_t quote;
 
     cycle++;
 
-    // a core reset takes effect at the second edge after rst_n falls; the model and the encoder restart there
+    // pe_ready must be low from the first edge that sees rst_n low. The retimed reset reaches the quote registers
+    // two edges later, so a quote may still leave in between; the model and the encoder restart there.
     if (!rst_n) begin
       if (!core_in_reset) begin
         core_in_reset = 1'b1;
         core_reset_cycle = cycle;
         core_reset_pending = 1'b1;
       end
+      core_ready = 1'b0;
     end else if (core_in_reset) begin
       core_in_reset = 1'b0;
       core_release_cycle = cycle;
     end
-    if (core_reset_pending && cycle - core_reset_cycle >= RESET_GRACE) begin
+    if (core_reset_pending && cycle - core_reset_cycle >= CORE_RESET_EDGES) begin
       model.reset(cycle);
       encoder_count = 0;
       core_reset_pending = 1'b0;
     end
-    core_late = (cycle - core_reset_cycle >= RESET_GRACE) && (core_in_reset || cycle < core_release_cycle + INIT_CYCLES);
+    ready_low = (cycle - core_reset_cycle >= RESET_GRACE) && (core_in_reset || cycle < core_release_cycle + INIT_CYCLES);
+    core_late = (cycle - core_reset_cycle >= CORE_RESET_EDGES) && (core_in_reset || cycle < core_release_cycle + INIT_CYCLES);
     core_idle = core_in_reset || core_reset_pending || (cycle < core_release_cycle + INIT_CYCLES);
+
+    // initialization is seen as both pe_ready rising after the reset
+    if (!core_in_reset && !core_ready) begin
+      if (pe0_ready === 1'b1 && pe1_ready === 1'b1) begin
+        core_ready = 1'b1;
+        core_ready_cycle = cycle;
+      end else if (cycle == core_release_cycle + INIT_CYCLES + 64) begin
+        fail($sformatf("pe_ready did not rise within %0d cycles of the core reset release", INIT_CYCLES + 64));
+      end
+    end
 
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: the run did not end within %0d cycles", watchdog_cycles));
@@ -252,13 +289,13 @@ module qrs_tb;
     // lanes
     for (int lane = 0; lane < 2; lane++) begin
       ready = (lane == 0) ? pe0_ready : pe1_ready;
-      if (core_late && ready !== 1'b0) begin
+      if (ready_low && ready !== 1'b0) begin
         fail($sformatf("pe%0d_ready is %b while the core is in reset or initialization", lane, ready));
-      end else if (!core_late && !core_in_reset && $isunknown(ready)) begin
+      end else if (!ready_low && !core_in_reset && $isunknown(ready)) begin
         fail($sformatf("pe%0d_ready is unknown", lane));
       end
       if (lane_busy[lane] && ready === 1'b1) begin
-        if (core_late) fail($sformatf("pe%0d transfer accepted in reset or initialization", lane));
+        if (ready_low) fail($sformatf("pe%0d transfer accepted in reset or initialization", lane));
         if (verbose) $display("cycle %0d update %0d on lane %0d", cycle, lane_word[lane].id, lane);
         model.update_accepted(lane_word[lane], cycle);
         if (lane_word[lane].id < SERIES) accept_cycle_of[lane_word[lane].id] = cycle;
@@ -292,14 +329,28 @@ module qrs_tb;
           if (latency_last > latency_max) latency_max = latency_last;
         end
         if (order_active) check_order(quote);
+        if (stretch_active) begin
+          stretch_quotes++;
+          if (quote.underlying[0]) stretch_odd++;
+          stretch_run = quote.underlying[0] ? 0 : stretch_run + 1;
+          if (stretch_run > stretch_longest) stretch_longest = stretch_run;
+        end
         encoder_count++;
         if (encoder_count > OE_CREDITS) fail($sformatf("quote for series %0d with the encoder full (%0d held)", quote.id, OE_CREDITS));
       end
     end
 
+    if (oe_valid !== 1'b1) stretch_run = 0;
+
     // encoder: drains at its rate and returns a credit for each quote taken out
     credit = 1'b0;
-    if (!core_in_reset && !core_reset_pending && encoder_count > 0 && drain_due()) begin
+    if (reset_credit_edge > 0 && (core_in_reset || cycle <= core_release_cycle + reset_credit_edge - 2)) begin
+      // credits around a core reset: those sampled before edge CREDIT_RESET_EDGES after the release are dropped,
+      // later ones find the count full and are errors
+      credit = 1'b1;
+      reset_credits_sent++;
+      if (!core_in_reset && cycle - core_release_cycle + 2 >= CREDIT_RESET_EDGES) model.credit_errors++;
+    end else if (!core_in_reset && !core_reset_pending && encoder_count > 0 && drain_due()) begin
       encoder_count--;
       credit = 1'b1;
       last_drain_cycle = cycle;
@@ -351,11 +402,11 @@ module qrs_tb;
   // register port domain
   longint cfg_cycle = 0;
   bit cfg_in_reset = 1'b1;
-  longint cfg_reset_cycle = 0;
+  longint cfg_reset_cycle = 1;
   longint cfg_release_cycle = 0;
   logic cfg_ack_before = 1'b0;
   logic cfg_req_before = 1'b0;
-  bit cfg_cleared = 1'b0;
+  bit cfg_cleared = 1'b1;
 
   always @(posedge cfg_clk) begin
     cfg_cycle++;
@@ -369,12 +420,14 @@ module qrs_tb;
       cfg_in_reset = 1'b0;
       cfg_release_cycle = cfg_cycle;
     end
-    // from the second edge of a register port reset until the next answer, cfg_ack and cfg_rdata are 0
-    if (cfg_cleared && cfg_cycle - cfg_reset_cycle >= 2) begin
+    // cfg_ack is low from the first edge that sees cfg_rst_n low, and cfg_rdata is cleared one edge later, until
+    // the next answer
+    if (cfg_cleared && cfg_cycle - cfg_reset_cycle >= RESET_GRACE) begin
       if (cfg_ack === 1'b1 && !cfg_in_reset) begin
         cfg_cleared = 1'b0;
-      end else if (cfg_ack !== 1'b0 || cfg_rdata !== '0) begin
-        fail($sformatf("cfg_ack %b cfg_rdata %h after a register port reset", cfg_ack, cfg_rdata));
+      end else if (cfg_ack !== 1'b0 || (cfg_cycle - cfg_reset_cycle >= 1 && cfg_rdata !== '0)) begin
+        fail($sformatf("cfg_ack %b cfg_rdata %h %0d cfg_clk edges into a register port reset", cfg_ack, cfg_rdata,
+                       cfg_cycle - cfg_reset_cycle));
       end
     end
     if (!cfg_in_reset && $isunknown(cfg_ack)) fail("cfg_ack is unknown");
@@ -382,6 +435,7 @@ module qrs_tb;
       if (cfg_req_before !== 1'b1) fail("cfg_ack rose without a request");
       if (core_in_reset && cycle - core_reset_cycle > 64) fail("cfg_ack while the core is in reset");
       if (!core_in_reset && core_idle && cycle - core_release_cycle > 64) fail("cfg_ack before the core finished its initialization");
+      if (!core_in_reset && !core_ready && cycle - core_reset_cycle > 64) fail("cfg_ack before pe_ready rose after the core reset");
     end
     cfg_ack_before = cfg_ack;
     cfg_req_before = cfg_req;
@@ -396,12 +450,13 @@ module qrs_tb;
     read_data = 'x;
     @(negedge cfg_clk);
     waited = 0;
-    while (cfg_ack !== 1'b0 && cfg_rst_n && waited < CFG_TIMEOUT) begin
+    while (cfg_ack !== 1'b0 && cfg_rst_n && waited < cfg_timeout) begin
       @(negedge cfg_clk);
       waited++;
     end
     if (!cfg_rst_n) return;
     cfg_req = 1'b1;
+    cfg_request_cycle = cycle;
     cfg_we = write;
     cfg_addr = address;
     cfg_wdata = data;
@@ -410,13 +465,13 @@ module qrs_tb;
     do begin
       @(negedge cfg_clk);
       waited++;
-    end while (cfg_ack !== 1'b1 && cfg_rst_n && waited < CFG_TIMEOUT);
+    end while (cfg_ack !== 1'b1 && cfg_rst_n && waited < cfg_timeout);
     if (!cfg_rst_n) begin
       cfg_req = 1'b0;
       return;
     end
     if (cfg_ack !== 1'b1) begin
-      fail($sformatf("no cfg_ack within %0d cycles for %s of %h", CFG_TIMEOUT, write ? "a write" : "a read", address));
+      fail($sformatf("no cfg_ack within %0d cycles for %s of %h", cfg_timeout, write ? "a write" : "a read", address));
       cfg_req = 1'b0;
       return;
     end
@@ -427,7 +482,7 @@ module qrs_tb;
     do begin
       @(negedge cfg_clk);
       waited++;
-    end while (cfg_ack !== 1'b0 && cfg_rst_n && waited < CFG_TIMEOUT);
+    end while (cfg_ack !== 1'b0 && cfg_rst_n && waited < cfg_timeout);
     if (cfg_ack === 1'b1) fail($sformatf("cfg_ack stayed high after the request of %h fell", address));
     done = 1'b1;
   endtask
@@ -473,7 +528,7 @@ module qrs_tb;
     reg_expect(DISPATCH_PAGE + 16'h12, 32'(model.credit_errors), '1);
     reg_expect(DISPATCH_PAGE + 16'h13, 32'(OE_CREDITS - encoder_count), '1);
     reg_expect(TOP_PAGE, 32'(model.dropped), '1);
-    reg_expect(TOP_PAGE + 1, 32'h1, 32'h1);
+    reg_expect(TOP_PAGE + 1, 32'h0, '1);
   endtask
 
   task automatic wait_cycles(input int count);
@@ -543,16 +598,9 @@ module qrs_tb;
   endtask
 
   task automatic wait_ready();
-    logic [31:0] status;
-    int tries;
     while (core_in_reset) @(posedge clk);
-    while (cycle < core_release_cycle + INIT_CYCLES + 4) @(posedge clk);
-    tries = 0;
-    do begin
-      reg_read(TOP_PAGE + 1, status);
-      tries++;
-    end while (status[0] !== 1'b1 && tries < 20);
-    if (status[0] !== 1'b1) fail("initialization never finished");
+    while (!core_ready && cycle <= core_release_cycle + INIT_CYCLES + 64) @(posedge clk);
+    if (!core_ready) fail("initialization never finished");
   endtask
 
   task automatic finish_run();

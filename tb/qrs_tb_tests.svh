@@ -35,8 +35,10 @@ task automatic block_encoder();
   encoder_blocked = 1'b1;
   waited = 0;
   while (encoder_count < OE_CREDITS && waited < 4000) begin
-    filler = random_range(0, 0, SERIES - 1);
-    if (!model.expects_send(filler) && model.attr[filler].enable) send(0, filler, quote_at_level(filler, 30));
+    for (int k = encoder_count; k < OE_CREDITS; k++) begin
+      filler = random_range(0, 0, SERIES - 1);
+      if (!model.expects_send(filler) && model.attr[filler].enable) send(k % 2, filler, quote_at_level(filler, 30));
+    end
     wait_cycles(60);
     waited += 60;
   end
@@ -93,9 +95,9 @@ task automatic test_latency();
 endtask
 
 task automatic test_registers();
-  logic [15:0] unmapped [$] = '{16'h2009, 16'h200f, 16'h2014, 16'h2080, 16'h20ff, 16'h2102, 16'h21ff, 16'h2200,
-                                16'h3000, 16'h4000, 16'h7fff, 16'h8000, 16'hc123, 16'hffff};
-  logic [15:0] read_only [$] = '{16'h2010, 16'h2011, 16'h2012, 16'h2013, 16'h2100, 16'h2101};
+  logic [15:0] unmapped [$] = '{16'h2009, 16'h200f, 16'h2014, 16'h2080, 16'h20ff, 16'h2101, 16'h2102, 16'h21ff,
+                                16'h2200, 16'h3000, 16'h4000, 16'h7fff, 16'h8000, 16'hc123, 16'hffff};
+  logic [15:0] read_only [$] = '{16'h2010, 16'h2011, 16'h2012, 16'h2013, 16'h2100};
   logic [31:0] data;
   int id;
   int slice;
@@ -191,25 +193,43 @@ task automatic test_locks();
   int id;
   bit seen;
 
-  // back-to-back updates and configuration writes to one series
+  // back-to-back updates and configuration writes to one series. A waiting update whose series has just had its
+  // verdict goes ahead of the configuration access, so the first write may wait for the whole stream, and the limit
+  // is counted from the last update accepted for the series.
   for (int round = 0; round < 2; round++) begin
+    longint write_start;
+    longint write_done;
+    int writes;
     target = random_range(0, 0, SERIES - 1);
     drain_period = (round == 0) ? 1 : 3;
-    for (int k = 0; k < 300; k++) begin
+    for (int k = 0; k < ((round == 0) ? 300 : 100); k++) begin
       quote_t quote;
       quote = nearby_quote(target, 0);
       quote.bid_price = quote.bid_price + 16'(k * 97);
       send(k % 2, target, quote);
     end
+    cfg_timeout = 2000;
+    writes = 0;
     fork
       begin
-        for (int k = 0; k < 16; k++) begin
+        wait_cycles(20);
+        do begin
+          write_start = cycle;
           reg_write(16'(target), attr_with(target, random_range(0, 0, UNDERLYINGS - 1), random_range(0, 0, SESSIONS - 1), 1, 1, 1'b1));
+          write_done = cycle;
           reg_check(16'(target));
-        end
+          writes++;
+        end while (writes < 16 && (lane_busy[0] || lane_busy[1] || lane_queue[0].size() > 0 || lane_queue[1].size() > 0));
       end
       wait_lanes_idle();
     join
+    cfg_timeout = CFG_TIMEOUT;
+    $display("locks round %0d: first write waited until cycle %0d, last update of series %0d accepted at %0d, %0d writes during the stream",
+             round, write_done, target, accept_cycle_of[target], writes);
+    if (write_done > accept_cycle_of[target] + WRITE_AFTER_STREAM && write_done > write_start + WRITE_AFTER_STREAM) begin
+      fail($sformatf("write of series %0d acknowledged at cycle %0d, %0d cycles after its last update was accepted", target,
+                     write_done, write_done - accept_cycle_of[target]));
+    end
     drain();
     expect_state(target, 1'b0, 0);
   end
@@ -232,6 +252,35 @@ task automatic test_locks();
   auto_level = -1;
   auto_mode = 0;
 
+  // an update and a configuration write waiting together for a series in flight with no credit. Both are applied,
+  // the update before the series is offered again, so the first quote after the encoder resumes is the update's.
+  for (int round = 0; round < 2; round++) begin
+    quote_t later;
+    attr_t written;
+    int count;
+    block_encoder();
+    target = random_range(0, 0, SERIES - 1);
+    send(0, target, quote_at_level(target, 20));
+    wait_cycles(60 + 9 * round);
+    later = quote_at_level(target, 26);
+    written = attr_with(target, random_range(0, 0, UNDERLYINGS - 1), random_range(0, 0, SESSIONS - 1), 1, 1, 1'b1);
+    fork
+      reg_write(16'(target), written);
+      begin
+        wait_cycles(16 + 5 * round);
+        send(1, target, later);
+      end
+    join
+    wait_cycles(60);
+    expect_state(target, 1'b1, 26);
+    count = model.sent_count[target];
+    encoder_blocked = 1'b0;
+    wait_sent_since(target, count, 400, seen);
+    if (!seen) fail($sformatf("series %0d not sent after the encoder resumed", target));
+    else if (model.last_sent[target] != later) fail($sformatf("series %0d: first quote after the update is %h, the update was %h", target, model.last_sent[target], later));
+    drain(300);
+  end
+
   // an update waiting for a returned series while the encoder has no credit
   block_encoder();
   target = random_range(0, 0, SERIES - 1);
@@ -251,79 +300,105 @@ endtask
 // throttling and the bench's view of the token buckets
 task automatic drain_session(input int session, input int depth);
   int id;
-  int waited;
-  longint last_count;
   watched_session = session;
+  watched_session_quotes = 0;
   reg_write(DISPATCH_PAGE + 16'(session), {8'h00, 16'hffff, 8'(depth)});
-  for (int k = 0; k < 300; k++) begin
+  for (int k = 0; k < 2 * depth; k++) begin
     id = series_id(k % SLICES, session * 64 + k / SLICES);
     send(k % 2, id, quote_at_level(id, 10));
   end
   wait_lanes_idle();
-  waited = 0;
-  last_count = watched_session_quotes;
-  while (waited < 400) begin
-    wait_cycles(10);
-    waited = (watched_session_quotes == last_count) ? waited + 10 : 0;
-    last_count = watched_session_quotes;
-  end
-  for (int k = 0; k < 300; k++) begin
+  wait_cycles(200);
+  if (watched_session_quotes != depth) fail($sformatf("session %0d with %0d tokens sent %0d quotes", session, depth, watched_session_quotes));
+  for (int k = 0; k < 2 * depth; k++) begin
     id = series_id(k % SLICES, session * 64 + k / SLICES);
     if (model.expects_send(id)) send(k % 2, id, model.last_sent[id]);
   end
   wait_lanes_idle();
-  wait_cycles(300);
-  if (watched_session_quotes != last_count) fail($sformatf("session %0d sent after it was seen empty", session));
-  model.session_bucket[session].empty(cycle);
+  watched_session = -1;
 endtask
 
-task automatic one_token(input int session);
-  reg_write(DISPATCH_PAGE + 16'(session), {8'h00, 16'd16, 8'd1});
-  wait_cycles(100);
-  reg_write(DISPATCH_PAGE + 16'(session), {8'h00, 16'hffff, 8'd1});
+// two updates in an idle block, B sent offset cycles after A (before it when negative), each slot-aligned to the
+// core reset; gives the cycles in which their quotes were seen, 0 for none
+task automatic pair_quotes(input int id_a, input int id_b, input int offset, output longint seen_a, output longint seen_b);
+  int count_a;
+  int count_b;
+  count_a = model.sent_count[id_a];
+  count_b = model.sent_count[id_b];
+  while (((cycle - core_release_cycle) % SLOT_CYCLES) != 0) @(posedge clk);
+  if (offset >= 0) begin
+    send(0, id_a, quote_at_level(id_a, 20));
+    wait_cycles(offset);
+    send(1, id_b, quote_at_level(id_b, 20));
+  end else begin
+    send(1, id_b, quote_at_level(id_b, 20));
+    wait_cycles(-offset);
+    send(0, id_a, quote_at_level(id_a, 20));
+  end
+  seen_a = 0;
+  seen_b = 0;
+  repeat (60) begin
+    @(posedge clk);
+    if (seen_a == 0 && model.sent_count[id_a] != count_a) seen_a = cycle;
+    if (seen_b == 0 && model.sent_count[id_b] != count_b) seen_b = cycle;
+  end
+  // a throttled B leaves the back-off table and takes no more turns
+  if (seen_b == 0) send(1, id_b, model.last_sent[id_b]);
 endtask
 
 task automatic test_buckets();
-  int target_session [3] = '{1, 2, 5};
-  int target_underlying [3];
+  int offset [5];
+  int partner;
+  int index;
   int id;
-  int filler;
-  longint count_before;
+  longint seen_a;
+  longint seen_b;
   longint start;
+  longint quotes_before;
+  longint lost;
   logic [31:0] throttled_before;
   logic [31:0] throttled_after;
-  bit seen;
+  bit found;
 
-  // one token in one session and one underlying, with winners at distances 1, 2 and 3
-  drain_session(1, 1);
-  one_token(1);
-  drain_session(2, 1);
-  one_token(2);
-  reg_write(DISPATCH_PAGE + 16'h8, {12'h000, 4'd15, 16'd1});
-  target_underlying = '{64 * 1 + 40, 64 * 2 + 41, 64 * 5 + 42};
-  for (int round = 0; round < 3; round++) begin
-    watched_underlying = (round == 1) ? -1 : target_underlying[round];
-    watched_session = (round == 2) ? -1 : target_session[round];
-    watched_underlying_quotes = 0;
-    watched_session_quotes = 0;
-    for (int g = 0; g < SLICES; g++) begin
-      if (round == 1) id = series_id(g, 64 * 2 + 20 + g);
-      else id = series_id(g, target_underlying[round]);
-      send(g % 2, id, quote_at_level(id, 20));
-      for (int f = 0; f < round; f++) begin
-        filler = series_id(g, 64 * (6 + f) + 4 * round + g % 4 + 16 * (g / 4) % 48);
-        send(g % 2, filler, quote_at_level(filler, 20));
+  // winners A and B of one bucket, d cycles apart. B is in local slice d of A's bank, or for d = 4 in the same phase
+  // of the next bank one slot later. The offset of the two updates is found with full buckets, where both are sent.
+  for (int d = 1; d <= 4; d++) begin
+    partner = (d < 4) ? d : SLICES_PER_BANK;
+    offset[d] = (d < 4) ? 1 : 4;
+    found = 1'b0;
+    for (int attempt = 0; attempt < 4 && !found; attempt++) begin
+      index = 4 * d + attempt;
+      pair_quotes(series_id(0, index), series_id(partner, index), offset[d], seen_a, seen_b);
+      if (seen_a == 0 || seen_b == 0) begin
+        fail($sformatf("pair of index %0d with full buckets: quotes at cycles %0d and %0d", index, seen_a, seen_b));
+        break;
       end
+      if (seen_b - seen_a == longint'(d)) found = 1'b1;
+      else offset[d] += d - int'(seen_b - seen_a);
     end
-    wait_cycles(600);
-    if (round != 1 && watched_underlying_quotes != 1) fail($sformatf("underlying %0d with one token sent %0d quotes", target_underlying[round], watched_underlying_quotes));
-    if (round != 2 && watched_session_quotes != 1) fail($sformatf("session %0d with one token sent %0d quotes", target_session[round], watched_session_quotes));
+    if (!found) fail($sformatf("winners %0d cycles apart not reached, last offset %0d", d, offset[d]));
   end
-  watched_underlying = -1;
-  watched_session = -1;
+
+  // one token in session d
+  for (int d = 1; d <= 4; d++) reg_write(DISPATCH_PAGE + 16'(d), {8'h00, 16'hffff, 8'd1});
+  for (int d = 1; d <= 4; d++) begin
+    index = 64 * d + 8;
+    partner = (d < 4) ? d : SLICES_PER_BANK;
+    pair_quotes(series_id(0, index), series_id(partner, index), offset[d], seen_a, seen_b);
+    if (seen_a == 0 || seen_b != 0) fail($sformatf("session %0d with one token, winners %0d cycles apart: quotes at cycles %0d and %0d, expected the first only", d, d, seen_a, seen_b));
+  end
+  for (int d = 1; d <= 4; d++) reg_write(DISPATCH_PAGE + 16'(d), 32'h0000_01ff);
+
+  // one token in each underlying
+  reg_write(DISPATCH_PAGE + 16'h8, {12'h000, 4'd15, 16'd1});
+  for (int d = 1; d <= 4; d++) begin
+    index = 64 * 5 + 8 + 2 * d;
+    partner = (d < 4) ? d : SLICES_PER_BANK;
+    pair_quotes(series_id(0, index), series_id(partner, index), offset[d], seen_a, seen_b);
+    if (seen_a == 0 || seen_b != 0) fail($sformatf("underlying %0d with one token, winners %0d cycles apart: quotes at cycles %0d and %0d, expected the first only", index, d, seen_a, seen_b));
+  end
   reg_write(DISPATCH_PAGE + 16'h8, 32'h0000_00ff);
-  for (int s = 0; s < SESSIONS; s++) reg_write(DISPATCH_PAGE + 16'(s), 32'h0000_01ff);
-  drain();
+  drain(300);
 
   // one underlying held empty: its series keep their level, the rest flow, and it is sent once tokens return
   reg_write(DISPATCH_PAGE + 16'h8, {12'h000, 4'd15, 16'd16});
@@ -357,36 +432,72 @@ task automatic test_buckets();
   reg_write(DISPATCH_PAGE + 16'h8, 32'h0000_00ff);
   drain();
 
-  // a session and an underlying idle past the wrap time, then full
+  // a session and an underlying idle past the wrap time, then full. Underlying 200 is emptied twice by the series
+  // of index 200 in every slice. During its idle time quotes to the other even underlyings, outside its word, keep
+  // its register file busy, so that only the sweep's own turns refresh it.
   drain_session(6, 4);
   reg_write(DISPATCH_PAGE + 16'h6, {8'h00, 16'd1024, 8'd4});
   reg_write(DISPATCH_PAGE + 16'h8, {12'h000, 4'd15, 16'd32});
-  for (int g = 0; g < SLICES; g++) reg_write(16'(series_id(g, 201)), attr_with(series_id(g, 201), 200, 3, 1, 1, 1'b1));
-  for (int g = 0; g < SLICES; g++) begin
-    send(0, series_id(g, 200), quote_at_level(series_id(g, 200), 12));
-    send(1, series_id(g, 201), quote_at_level(series_id(g, 201), 12));
+  for (int round = 0; round < 2; round++) begin
+    for (int g = 0; g < SLICES; g++) send(g % 2, series_id(g, 200), quote_at_level(series_id(g, 200), 12 + round));
+    drain(300);
   end
-  drain();
+  // the shift 0 period must end a few ticks past the wrap, so that a bucket left alone would refill to less than
+  // its depth; both writes take effect at the same delay after their requests
   reg_write(DISPATCH_PAGE + 16'h8, {12'h000, 4'd0, 16'd32});
-  start = cycle;
-  while (cycle < start + 65536 + 16) @(posedge clk);
+  start = cfg_request_cycle;
+
+  auto_mode = 3;
+  auto_exclude_index = 200;
+  auto_exclude_session = 6;
+  auto_percent[0] = 100;
+  auto_percent[1] = 100;
+  wait_cycles(1000);
+  reg_read(DISPATCH_PAGE + 16'h11, throttled_before);
+  stretch_quotes = 0;
+  stretch_odd = 0;
+  stretch_longest = 0;
+  stretch_run = 0;
+  stretch_active = 1'b1;
+  quotes_before = cycle;
+  wait_cycles(SWEEP_STRETCH);
+  stretch_active = 1'b0;
+  lost = (cycle - quotes_before) - stretch_quotes;
+  auto_percent[0] = 0;
+  auto_percent[1] = 0;
+  reg_read(DISPATCH_PAGE + 16'h11, throttled_after);
+  $display("even underlyings: %0d quotes in %0d cycles (%0.4f a cycle), %0d cycles without one, longest run %0d",
+           stretch_quotes, cycle - quotes_before, real'(stretch_quotes) / real'(cycle - quotes_before), lost, stretch_longest);
+  if (stretch_odd != 0) fail($sformatf("%0d quotes to odd underlyings during the even stretch", stretch_odd));
+  if (stretch_longest > 31) fail($sformatf("%0d quotes in a row on one register file, its sweep did not advance for %0d cycles", stretch_longest, stretch_longest));
+  if (lost > (cycle - quotes_before) / 32 + 2) fail($sformatf("%0d cycles without a quote in %0d with both lanes full", lost, cycle - quotes_before));
+  if (throttled_after != throttled_before) fail($sformatf("%0d offers throttled during the even stretch with full buckets", throttled_after - throttled_before));
+  auto_mode = 0;
+  auto_exclude_index = -1;
+  auto_exclude_session = -1;
+  drain(300);
+  if (cycle > start + 65536 - 200) fail("even stretch ran past the idle time of underlying 200");
+
+  while (cycle < start + 65536 + 8) @(posedge clk);
   reg_write(DISPATCH_PAGE + 16'h8, {12'h000, 4'd15, 16'd32});
   reg_read(DISPATCH_PAGE + 16'h11, throttled_before);
-  for (int g = 0; g < SLICES; g++) begin
-    send(0, series_id(g, 200), quote_at_level(series_id(g, 200), 12));
-    send(1, series_id(g, 201), quote_at_level(series_id(g, 201), 12));
+  for (int round = 0; round < 2; round++) begin
+    for (int g = 0; g < SLICES; g++) send(g % 2, series_id(g, 200), quote_at_level(series_id(g, 200), 14 + round));
+    if (round == 0) for (int k = 0; k < 4; k++) send(k % 2, series_id(k, 6 * 64 + 50), quote_at_level(series_id(k, 6 * 64 + 50), 12));
+    wait_lanes_idle();
+    wait_cycles(200);
+    for (int g = 0; g < SLICES; g++) begin
+      if (model.expects_send(series_id(g, 200))) fail($sformatf("series %0d of underlying 200 not sent after the idle time", series_id(g, 200)));
+    end
   end
-  for (int k = 0; k < 4; k++) send(k % 2, series_id(k, 6 * 64 + 50), quote_at_level(series_id(k, 6 * 64 + 50), 12));
-  wait_lanes_idle();
-  wait_cycles(400);
+  for (int k = 0; k < 4; k++) begin
+    if (model.expects_send(series_id(k, 6 * 64 + 50))) fail($sformatf("series %0d of session 6 not sent after the idle time", series_id(k, 6 * 64 + 50)));
+  end
   reg_read(DISPATCH_PAGE + 16'h11, throttled_after);
   if (throttled_after != throttled_before) fail($sformatf("%0d offers throttled after the idle time, the buckets were not full", throttled_after - throttled_before));
-  for (int g = 0; g < SLICES; g++) begin
-    if (model.expects_send(series_id(g, 200)) || model.expects_send(series_id(g, 201))) fail($sformatf("underlying 200 series of slice %0d not sent after the idle time", g));
-  end
   reg_write(DISPATCH_PAGE + 16'h8, 32'h0000_00ff);
   reg_write(DISPATCH_PAGE + 16'h6, 32'h0000_01ff);
-  drain();
+  drain(300);
 endtask
 
 task automatic test_credit();
@@ -551,12 +662,13 @@ task automatic test_reset_core();
       end
       begin
         wait_cycles(random_range(0, 0, 20));
+        reset_credit_edge = CREDIT_RESET_EDGES - 1 + round;
         core_reset_pulse();
       end
     join
     while (!rst_n) @(posedge cfg_clk);
-    reg_read(TOP_PAGE + 1, data);
-    if (data[0] !== 1'b1) fail($sformatf("status reads %h after the first access past the core reset", data));
+    reg_expect(TOP_PAGE + 1, 32'h0, '1);
+    reset_credit_edge = 0;
     if (round == 1) begin
       // the write met the reset: either outcome is read back and kept
       reg_read(16'(id), data);
@@ -647,8 +759,7 @@ task automatic test_reset_both();
         end
       join
     endcase
-    reg_read(TOP_PAGE + 1, data);
-    if (data[0] !== 1'b1) fail($sformatf("status reads %h after both resets", data));
+    reg_expect(TOP_PAGE + 1, 32'h0, '1);
     wait_cycles(1500);
     drain();
     check_counters(0, 0);
