@@ -80,3 +80,4 @@ Records of the runs that decided something:
 - `First synthesis <first_synthesis.rst>`_ (cell counts, the sizing parameter)
 - `First placement of the bank <bank_placement.rst>`_ (the slice's long paths and their RTL fixes)
 - `Die outline <die_outline.rst>`_ (the square die and the landscape bank)
+- `Landscape bank trials <bank_landscape_trials.rst>`_ (two outlines that failed on timing)
