@@ -83,6 +83,8 @@
   "spec": "doc/plan.rst",
   "model": "tb/qrs_model.svh",
   "macros": [
+    "qrs_bank",
+    "qrs_dispatch",
     "fakeram_256x64",
     "fakeram7_256x32",
     "fakeregfile_128x64"
