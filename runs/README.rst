@@ -75,6 +75,21 @@ macros. Overflow and DRC counts are empty until a level reaches global and detai
      - 5,837
      - 879
 
+   * - P4
+     - qrs_bank
+     - 8bb9fb3
+     - placement
+     - -80.5
+     -
+     -
+     -
+     -
+     -
+     -
+
+Run P4 was the flow from a clean checkout on the current RTL (the pick lock rule and the faster word
+select); its paths have not been read yet.
+
 Records of the runs that decided something:
 
 - `First synthesis <first_synthesis.rst>`_ (cell counts, the sizing parameter)
