@@ -53,7 +53,14 @@ proc load_constraints {} {
       set_timing_derate -cell_delay -late 1.10 $cells
     }
   }
+  bar_cells
+}
+
+# Scan flops come in after synthesis, one for one with the plain flops' drive. Repair may size them
+# up, which it cannot while the synthesis bar on SDF* stands.
+proc bar_cells {} {
   set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 }
 
 # hooks written alongside the flow, run only where present

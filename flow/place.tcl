@@ -19,7 +19,7 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 unset_dont_use [get_lib_cells */*_SL]
-set_dont_use $::env(DONT_USE_CELLS)
+bar_cells
 repair_timing -setup -setup_margin 0.0
 detailed_placement
 improve_placement

@@ -80,15 +80,28 @@ macros. Overflow and DRC counts are empty until a level reaches global and detai
      - 8bb9fb3
      - placement
      - -80.5
+     - -894
+     - 1.5
      -
      -
+     - 46,159
+     - 6,915
+
+   * - P5
+     - qrs_bank
+     - 8bb9fb3
+     - placement
+     - 34.7
+     - 0
+     - -1.0
      -
      -
-     -
-     -
+     - 46,109
+     - 6,924
 
 Run P4 was the flow from a clean checkout on the current RTL (the pick lock rule and the faster word
-select); its paths have not been read yet.
+select). Its one failing family came from a scan flop that repair was barred from sizing up, and run P5
+met setup once the bar was lifted.
 
 Records of the runs that decided something:
 
@@ -96,3 +109,4 @@ Records of the runs that decided something:
 - `First placement of the bank <bank_placement.rst>`_ (the slice's long paths and their RTL fixes)
 - `Die outline <die_outline.rst>`_ (the square die and the landscape bank)
 - `Landscape bank trials <bank_landscape_trials.rst>`_ (two outlines that failed on timing)
+- `Scan flop sizing in the bank <scan_flop_sizing.rst>`_ (the cell bar that kept repair from sizing scan flops)
