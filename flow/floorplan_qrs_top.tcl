@@ -29,15 +29,16 @@ set snap_y {value {expr {ceil($value / 0.27) * 0.27}}}
 set west_column [apply $snap_x $ingress_width]
 set east_column [apply $snap_x [expr {$west_column + $bank_width + $channel}]]
 set dispatch_x [apply $snap_x [expr {$east_column + $bank_width + $channel}]]
-set core_width [apply $snap_x [expr {$dispatch_x + $dispatch_width + $egress_width}]]
+# the egress strip is rounded down to the site, so that it never exceeds its width
+set core_width [expr {floor(($dispatch_x + $dispatch_width + $egress_width) / $site_width) * $site_width}]
 set north_row [apply $snap_y [expr {$bank_height + $channel}]]
 set core_height [apply $snap_y [expr {$north_row + $bank_height + $north_height}]]
 initialize_floorplan -site $site -die_area [list 0 0 $core_width $core_height] \
   -core_area [list 0 0 $core_width $core_height]
 puts [format "floorplan: die %.2f x %.2f um, aspect %.2f" $core_width $core_height [expr {$core_width / $core_height}]]
 
-foreach name $banks x [list $west_column $east_column $west_column $east_column] \
-        y [list $north_row $north_row 0 0] orientation {R0 R0 MX MX} {
+foreach name $banks x [list $west_column $west_column $east_column $east_column] \
+        y [list $north_row 0 $north_row 0] orientation {R0 MX R0 MX} {
   place_memory $name $x $y $orientation
 }
 set dispatch_y [apply $snap_y [expr {($north_row + $bank_height - $dispatch_height) / 2}]]

@@ -213,13 +213,13 @@ if {$level eq "qrs_top"} {
     dict set boxes [$inst getName] [$inst getBBox]
     dict set orients [$inst getName] [$inst getOrient]
   }
-  set expected {u_bank0 R0 u_bank1 R0 u_bank2 MX u_bank3 MX}
+  set expected {u_bank0 R0 u_bank1 MX u_bank2 R0 u_bank3 MX}
   foreach {name orient} $expected {
     check [expr {[dict exists $orients $name] && [dict get $orients $name] eq $orient}] orientation/$name \
       "[expr {[dict exists $orients $name] ? [dict get $orients $name] : {missing}}], planned $orient"
   }
   set wide {}
-  foreach {a b} {u_bank0 u_bank1 u_bank2 u_bank3 u_bank0 u_bank2 u_bank1 u_bank3} {
+  foreach {a b} {u_bank0 u_bank2 u_bank1 u_bank3 u_bank1 u_bank0 u_bank3 u_bank2} {
     set box_a [dict get $boxes $a]
     set box_b [dict get $boxes $b]
     set gap [expr {max([um [$box_b xMin]] - [um [$box_a xMax]], [um [$box_b yMin]] - [um [$box_a yMax]], \
@@ -229,7 +229,7 @@ if {$level eq "qrs_top"} {
     }
   }
   set dispatch [dict get $boxes u_dispatch]
-  foreach bank {u_bank1 u_bank3} {
+  foreach bank {u_bank2 u_bank3} {
     set gap [expr {[um [$dispatch xMin]] - [um [[dict get $boxes $bank] xMax]]}]
     if {$gap > $channel_limit} {
       lappend wide "$bank-u_dispatch:$gap"
