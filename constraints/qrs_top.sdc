@@ -61,12 +61,14 @@ set_max_delay $crossing -ignore_clock_latency -from $port_registers -to $core_re
 set_false_path -hold -from $core_registers -to $port_registers
 set_false_path -hold -from $port_registers -to $core_registers
 
-# In functional mode the resets are asynchronous. They reach the reset synchronizers' asynchronous pins, and in the
-# timer's view also the retiming registers through the closed bypass. Each such path is bounded by one core cycle and
-# has no hold or removal check, since the synchronizers release the reset two edges later.
+# In functional mode the resets are asynchronous. They end at the reset synchronizers' asynchronous pins and, in the
+# timer's view, at the registers behind the synchronizers through the bypass that test_mode holds closed. Each such
+# path is bounded by one core cycle at the registers it reaches, and has no hold or removal check, since the
+# synchronizers release the reset two edges later.
 if {$mode eq "func"} {
-  set_max_delay $crossing -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
-  set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+  set reset_ports [get_ports {rst_n cfg_rst_n}]
+  set_max_delay $crossing -ignore_clock_latency -from $reset_ports -to [all_registers]
+  set_false_path -hold -from $reset_ports
 }
 
 # in shift the tester drives the resets, which then also reach the registers through the synchronizers' bypass
@@ -76,6 +78,10 @@ if {$mode eq "shift"} {
   set_input_delay {*}$register_port -max $host [get_ports cfg_rst_n]
   set_input_delay {*}$register_port -min 0 [get_ports cfg_rst_n]
 }
+
+# An asserted reset lowers pe0_ready, pe1_ready and cfg_ack at once through their reset gates, in both modes. That
+# fall is asynchronous to the pricing engine's and the host's clocks, so these paths are not held to the port budgets.
+set_false_path -setup -from [get_ports {rst_n cfg_rst_n}] -to [get_ports {pe0_ready pe1_ready cfg_ack}]
 
 # pricing-engine lanes
 set west [expr {$mode eq "shift" ? $tester : 320}]
