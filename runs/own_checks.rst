@@ -1,0 +1,182 @@
+Own Target Checks on the Placed Databases
+=========================================
+
+The sign-off command judges slack, slew and IR drop at each level alone, but not the targets that span levels or
+count cells by kind. The scripts below measure those. Each prints one line a figure, ``pass`` or ``FAIL`` with the
+figure and its limit, and exits non-zero on a miss or when an input is missing or can't be read.
+``scripts/targets LEVEL`` runs those of one level and closes with a count of passed and failed scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (requirements, section Targets)
+     - Measured by
+     - Reason
+   * - Utilization 62% (bank), 64% (dispatch)
+     - scripts/check_utilization.tcl
+     - the command's utilisation_pct counts macros into the used area and is judged against no bound
+   * - Channels at most 12 um
+     - scripts/check_channels.tcl
+     - not measured by the command
+   * - Insertion delay at most 650 ps, skew at most 120 ps, over every register
+     - scripts/check_clock.tcl, flat at the top
+     - the command counts only a level's own registers ('signoff help levels')
+   * - Tap arrivals within 25 ps
+     - scripts/check_taps.tcl
+     - not measured by the command
+   * - Hold buffers under 7% of cell area, SLVT at most 28% of cells
+     - scripts/check_cells.tcl
+     - not measured by the command
+   * - Static IR drop at most 3% per rail, both levels summed
+     - scripts/check_ir_sum.py
+     - the command judges each level against its own share, 1% and 2% in the locked limits
+   * - Setup and hold across the partition boundaries
+     - scripts/flat_timing.tcl
+     - flat timing is not judged ('signoff help levels')
+
+No constraint file sets ``set_max_transition -clock_path``, so clock slew is left to the command's clocks and electrical
+checks and has no script of its own.
+
+Utilization counts taps, end caps and tie cells as standard cells, because they take row sites. Fill and decap cells
+(LEF class CORE SPACER) are left out. The free area is the core less the union of the macros grown by
+``macro_halo`` from the level's settings file. The figure must lie within 2 points of the target.
+
+Hold buffers are found by name. Hold repair names each buffer it inserts ``hold`` and a number, which was confirmed
+by a repair with a 30 ps margin on a copy of the placed dispatch (807 buffers, all named so). Both cell shares leave
+out taps, fill and decap, and each level is held to them alone.
+
+Clock figures are the late arrivals of the rising-edge flops clocked by clk at one corner. Flops that drive a clock
+(clock gates) and the scan lockup latches are left out. Skew is the spread of those arrivals. The flat read links the
+top netlist with both partitions' netlists in the timer and reads each partition's parasitics under each instance
+with ``read_spef -path``.
+
+Inputs
+------
+
+The placed DEFs of the three levels were read as they stood when these runs were made. The bank and the top were
+being rebuilt meanwhile, and a later placement will give other figures. No level has a clock tree or a routed
+database yet, so the clock, flat timing and IR sums have no real input. To exercise them, each placed DEF was written
+out as a netlist with parasitics estimated from placement, in build/targets/data (a scratch step, not part of the
+flow). Those figures only show that the scripts read a flat design. They are not results.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Database
+     - Output
+   * - check_utilization
+     - qrs_bank place.def
+     - FAIL 67.1% against 62.0% +/- 2.0 (7,078 um2 of cells over 10,547 um2 outside 32 macros)
+   * - check_utilization
+     - qrs_dispatch place.def
+     - FAIL 68.3% against 64.0% +/- 2.0 (2,537 um2 over 3,714 um2 outside 2 macros)
+   * - check_channels
+     - qrs_top place.def
+     - pass, widest 11.99 um (u_dispatch to the east edge), 7 channels
+   * - check_cells
+     - qrs_bank place.def
+     - pass, hold buffers 0.00%, SLVT 13.77% (6,351 of 46,109)
+   * - check_cells
+     - qrs_dispatch place.def
+     - pass, hold buffers 0.00%, SLVT 8.97% (1,314 of 14,645)
+   * - check_cells
+     - qrs_top place.def
+     - pass, hold buffers 0.00%, SLVT 11.51% (682 of 5,924)
+   * - check_cells
+     - qrs_dispatch after a trial hold repair
+     - pass, hold buffers 2.32% (807 buffers, 59.3 of 2,560.6 um2), SLVT 8.50%
+   * - check_taps
+     - build/qrs_top/reports/tap_arrivals.txt
+     - FAIL, the report does not exist yet
+   * - check_ir_sum
+     - build/signoff/qrs_bank/report.json
+     - FAIL, the report does not exist yet
+   * - check_clock, SS
+     - qrs_dispatch, estimated parasitics
+     - FAIL insertion 2,662.9 ps, skew 718.4 ps over 4,136 registers (no tree)
+   * - check_clock, SS
+     - flat qrs_top, estimated parasitics
+     - FAIL insertion 22,876.4 ps, skew 3,733.3 ps over 39,816 registers (no tree)
+   * - flat_timing, func, FF
+     - flat qrs_top, estimated parasitics
+     - FAIL setup -4,876.6 ps, hold -2,916.2 ps, worst crossing hold -2,644.1 ps from u_dispatch to u_bank3
+       (18 region pairs with paths)
+   * - scripts/targets qrs_dispatch
+     - place.def, estimated parasitics
+     - 1 passed (cells), 4 failed (utilization 68.5% after the dispatch was placed again, clock at SS and FF,
+       and ir_sum, whose report does not exist)
+
+The utilization misses are real. Both partitions are 4 to 5 points over their targets already at placement, before the
+tree and hold repair add cells. The trial hold repair was made only to have a database with hold buffers in it.
+
+Failures on bad inputs
+----------------------
+
+Every script was run once on an input made to fail. The doctored inputs are in build/targets/cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Input
+     - Output
+   * - check_utilization
+     - settings copy with a 3 um halo (TOLERANCE_PCT=6)
+     - FAIL 96.1% against 62.0% +/- 6.0
+   * - check_utilization
+     - settings copy without macro_halo
+     - FAIL no macro_halo in the settings file
+   * - check_utilization
+     - missing DEF, and the top (no target)
+     - FAIL cannot read the DEF, and FAIL qrs_top has no utilization target
+   * - check_channels
+     - LIMIT_UM=10
+     - FAIL, 7 channels over, from 10.04 um upward
+   * - check_channels
+     - dispatch DEF, which holds no partition
+     - FAIL 0 partition instances
+   * - check_cells
+     - HOLD_LIMIT_PCT=1 on the repaired dispatch
+     - FAIL hold buffers 2.32% against less than 1.0%
+   * - check_cells
+     - SLVT_LIMIT_PCT=10 on the bank
+     - FAIL SLVT 13.77% against at most 10.0%
+   * - check_cells
+     - missing DEF
+     - FAIL cannot read it
+   * - check_taps
+     - an SS spread of 33 ps, a garbled line, 7 taps, a missing file, LIMIT_PS=10
+     - FAIL in each case
+   * - check_ir_sum
+     - top VDD at 2.45% with the bank at 0.62%
+     - FAIL 3.070% on VDD against 3.0%
+   * - check_ir_sum
+     - an ir item without a figure, a report without the ir check (an early run's)
+     - FAIL has no measured share, FAIL holds no result of the check ir
+   * - check_clock
+     - missing SPEF, and parasitics that name no level of the design
+     - FAIL cannot read it, FAIL no parasitics for qrs_dispatch
+   * - flat_timing
+     - missing partition SPEF, and no top parasitics
+     - FAIL cannot read it, FAIL no parasitics for qrs_top
+
+The driver's first run could not start the tools (exit 127, because ``env`` can't run a shell function) and
+reported every script as failed with no result line, which is what it must do. The commands are now arrays.
+
+Each script also passed once, on real data where that passes and otherwise with a looser limit given on the command
+line (check_clock on the dispatch at FF with 3,000 and 800 ps, check_taps and check_ir_sum on well-formed reports).
+
+Not Checked
+-----------
+
+The flat sessions took 8 minutes (clock) and 15 minutes (timing) in 5 GB each, since every clock net is still
+unbuffered. Flat timing ran only in func mode at FF, and the clock check flat only at SS.
+
+Nothing here ran on a clock tree, a routed database or extracted parasitics, so insertion delay, skew, the tap
+window, flat slack and the IR sum have no figure yet. The tap report format is taken as planned and has not been
+seen from the H-tree script. The IR sum parses the items drop/NET of the command's ir check, whose text has not
+yet been seen from a real ir run.
