@@ -23,6 +23,13 @@ bar_cells
 repair_timing -setup -setup_margin 0.0
 detailed_placement
 improve_placement
+
+# Legalization can push a repair buffer out of a port register's region by tens of microns, so the paths
+# are repaired once more on the legal placement.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.0
+detailed_placement
 check_placement -verbose
 
 write_db $build/place.odb

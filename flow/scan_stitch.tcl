@@ -198,24 +198,41 @@ dict for {clock count} $chains_by_clock {
   }
   set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 
+  # Each chain ends on the flop of its clock nearest its scan output, so that the output path is as short
+  # as a port register's. No chain may end on a synchronizer's first stage, which would then drive the
+  # scan output.
+  set ends {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set bit [lindex $free_in [expr {$port_index + $chain}]]
+    set pin_box [[$scan_block findBTerm "scan_out\[$bit\]"] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set by_distance {}
+    foreach inst $ordered {
+      lassign [$inst getLocation] x y
+      lappend by_distance [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $inst]
+    }
+    set end ""
+    foreach item [lsort -integer -index 0 $by_distance] {
+      set inst [lindex $item 1]
+      if {![scan_foreign_input $inst $clock_of]} {
+        set end $inst
+        break
+      }
+    }
+    if {$end eq ""} {
+      error "scan stitch: every flop of a $clock chain reads another clock"
+    }
+    lappend ends $end
+    set ordered [lsearch -all -inline -not -exact $ordered $end]
+  }
+
   set total [llength $ordered]
   set start 0
   for {set chain 0} {$chain < $count} {incr chain} {
     set end [expr {($chain + 1) * $total / $count}]
-    set members [lrange $ordered $start [expr {$end - 1}]]
+    set members [concat [lrange $ordered $start [expr {$end - 1}]] [list [lindex $ends $chain]]]
     set start $end
-
-    # a chain must not end on a synchronizer's first stage, which would then drive the scan output
-    set last [expr {[llength $members] - 1}]
-    for {set index $last} {$index >= 0} {incr index -1} {
-      if {![scan_foreign_input [lindex $members $index] $clock_of]} break
-    }
-    if {$index < 0} {
-      error "scan stitch: every flop of a $clock chain reads another clock"
-    }
-    if {$index != $last} {
-      set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
-    }
     lappend chains [list [lindex $free_in $port_index] $clock $members]
     incr port_index
   }

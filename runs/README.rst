@@ -98,10 +98,45 @@ macros. Overflow and DRC counts are empty until a level reaches global and detai
      -
      - 46,109
      - 6,924
+   * - P6
+     - qrs_bank
+     - 8bb9fb3
+     - placement
+     - 25.0
+     - 0
+     - 0.2
+     -
+     -
+     - 46,133
+     - 6,934
+   * - P6
+     - qrs_dispatch
+     - 8bb9fb3
+     - placement
+     - 27.2
+     - 0
+     - 2.1
+     -
+     -
+     - 14,631
+     - 2,512
+   * - P6
+     - qrs_top
+     - 8bb9fb3
+     - placement
+     - 60.2
+     - 0
+     - 1.3
+     -
+     -
+     - 6,059
+     - 884
 
 Run P4 was the flow from a clean checkout on the current RTL (the pick lock rule and the faster word
 select). Its one failing family came from a scan flop that repair was barred from sizing up, and run P5
-met setup once the bar was lifted.
+met setup once the bar was lifted. Run P6 ended every scan chain on the flop nearest its scan output and
+repaired the paths once more after legalization, which had pushed one repair buffer 46 um out of a port
+register's region (-60 ps on cfg_rdata to cb_rdata). The top's scan_out path, -34 ps in run P3, then met.
 
 Records of the runs that decided something:
 
