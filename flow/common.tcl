@@ -77,12 +77,16 @@ proc source_hook {name} {
 }
 
 # a macro with its lower left corner at x y (um), whatever its orientation
+# The placer moves it by less than a track so that its pins sit on their layer's tracks, which the router
+# needs to reach them.
 proc place_memory {name x y orientation} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set inst [$block findInst $name]
-  $inst setOrient $orientation
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  puts [format "floorplan: %s %s at %.3f %.3f (asked %.3f %.3f)" $name $orientation \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $x $y]
   $inst setPlacementStatus FIRM
 }
 

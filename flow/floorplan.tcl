@@ -31,7 +31,6 @@ puts [format "floorplan: %.1f um2 of standard cells with scan, %d flops" $cell_a
 # outline, macros, pin sides and blockages of this level
 source $flow/floorplan_$level.tcl
 
-source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 
 # taps every 24 um keep each cell well within 30 um of one

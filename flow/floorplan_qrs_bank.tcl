@@ -54,13 +54,16 @@ if {$strip < 10.0} {
 set core_width [expr {4 * $slice_pitch}]
 initialize_floorplan -site $site -die_area [list 0 0 $core_width $core_height] \
   -core_area [list 0 0 $core_width $core_height]
+source $platform/openRoad/make_tracks.tcl
 puts [format "floorplan: core %.2f x %.2f um, strip %.2f um, macros %.0f um2, macros and halos %.0f um2" \
   $core_width $core_height $strip $macro_area $blocked_area]
 puts [format "floorplan: utilization %.3f outside macros and halos" \
   [expr {$cell_area / ($core_width * $core_height - $blocked_area)}]]
 
 # columns: quote memories paired by their wrapper's name (last-sent south, theoretical north)
-set north_base [expr {$core_height - $half_height}]
+# The M4 tracks are 0.048 um apart, so the north columns stand on a multiple of that, and the placer
+# has no reason to shift one memory of a column into its neighbour.
+set north_base [expr {floor(($core_height - $half_height) / 0.048) * 0.048}]
 foreach slice $slices {
   set index [lsearch -exact $slices $slice]
   set west [expr {$index * $slice_pitch}]

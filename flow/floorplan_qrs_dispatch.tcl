@@ -22,14 +22,17 @@ set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_wid
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 initialize_floorplan -site $site -die_area [list 0 0 $core_width $core_height] \
   -core_area [list 0 0 $core_width $core_height]
+source $platform/openRoad/make_tracks.tcl
 puts [format "floorplan: core %.2f x %.2f um, macros %.0f um2, macros and halos %.0f um2" \
   $core_width $core_height $macro_area $blocked_area]
 puts [format "floorplan: utilization %.3f outside macros and halos" \
   [expr {$cell_area / ($core_width * $core_height - $blocked_area)}]]
 
+# the column stands on a multiple of the M4 track pitch, so that both files keep their pins on tracks
 set column_x [expr {$core_width - $file_width}]
+set column_y [expr {floor(($core_height - 2 * $file_height) / 0.048) * 0.048}]
 foreach name $files row {1 0} {
-  place_memory $name $column_x [expr {$core_height - $file_height * (2 - $row)}] R0
+  place_memory $name $column_x [expr {$column_y + $row * $file_height}] R0
 }
 
 # pins: each bank's offer and verdict bits together on the west edge, north banks above south banks;

@@ -35,6 +35,7 @@ set north_row [apply $snap_y [expr {$bank_height + $channel}]]
 set core_height [apply $snap_y [expr {$north_row + $bank_height + $north_height}]]
 initialize_floorplan -site $site -die_area [list 0 0 $core_width $core_height] \
   -core_area [list 0 0 $core_width $core_height]
+source $platform/openRoad/make_tracks.tcl
 puts [format "floorplan: die %.2f x %.2f um, aspect %.2f" $core_width $core_height [expr {$core_width / $core_height}]]
 
 foreach name $banks x [list $west_column $west_column $east_column $east_column] \
