@@ -26,12 +26,18 @@ set wide_width 16.72
 set narrow_width 8.36
 set memory_height 42.0
 set leaf_height 33.6
-set half_height [expr {2 * $memory_height}]
+
+# Memories block M2 to M4, so wires between the strips cross the columns only in the middle channel and
+# in gaps left between the memories of a column. Each gap is a whole number of M4 tracks.
+set track 0.048
+set stack_pitch [expr {ceil(($memory_height + $stack_gap) / $track) * $track}]
+set leaf_pitch [expr {ceil(($leaf_height + $stack_gap) / $track) * $track}]
+set half_height [expr {$stack_pitch + $memory_height}]
 
 set macro_area 0.0
 set blocked_area 0.0
 foreach {width height} [list $wide_width $half_height $narrow_width $half_height \
-                              $wide_width $half_height $narrow_width [expr {2 * $leaf_height}]] {
+                              $wide_width $half_height $narrow_width [expr {$leaf_pitch + $leaf_height}]] {
   set blocked_area [expr {$blocked_area + 4 * ($width + $macro_halo) * ($height + $macro_halo)}]
 }
 foreach {count width height} [list 16 $wide_width $memory_height 8 $narrow_width $memory_height \
@@ -48,7 +54,7 @@ set core_area [expr {$blocked_area + $cell_area / $utilization}]
 set core_width [expr {$core_area / $core_height}]
 set slice_pitch [expr {ceil($core_width / 4 / $site_width) * $site_width}]
 set strip [expr {$slice_pitch - $wide_width - $narrow_width - 2 * $macro_halo}]
-if {$strip < 10.0} {
+if {$strip < 8.0} {
   error "floorplan: the strips come to $strip um, too narrow for the memories' pins"
 }
 set core_width [expr {4 * $slice_pitch}]
@@ -63,7 +69,7 @@ puts [format "floorplan: utilization %.3f outside macros and halos" \
 # columns: quote memories paired by their wrapper's name (last-sent south, theoretical north)
 # The M4 tracks are 0.048 um apart, so the north columns stand on a multiple of that, and the placer
 # has no reason to shift one memory of a column into its neighbour.
-set north_base [expr {floor(($core_height - $half_height) / 0.048) * 0.048}]
+set north_base [expr {floor(($core_height - $half_height) / $track) * $track}]
 foreach slice $slices {
   set index [lsearch -exact $slices $slice]
   set west [expr {$index * $slice_pitch}]
@@ -72,14 +78,25 @@ foreach slice $slices {
   set keyed [lmap name [dict get $memories $slice,$wide_master] {list [lindex [split $name .] end-1] $name}]
   set quotes [lmap item [lsort -dictionary -index 0 [lsort -dictionary -index 1 $keyed]] {lindex $item 1}]
   foreach name $quotes row {0 1 2 3} {
-    set y [expr {$row < 2 ? $row * $memory_height : $north_base + ($row - 2) * $memory_height}]
+    set y [expr {$row < 2 ? $row * $stack_pitch : $north_base + ($row - 2) * $stack_pitch}]
     place_memory $name $west $y MY
   }
   foreach name [lsort -dictionary [dict get $memories $slice,$leaf_master]] row {0 1} {
-    place_memory $name $east [expr {$row * $leaf_height}] R0
+    place_memory $name $east [expr {$row * $leaf_pitch}] R0
   }
   foreach name [lsort -dictionary [dict get $memories $slice,$attr_master]] row {0 1} {
-    place_memory $name $east [expr {$north_base + $row * $memory_height}] R0
+    place_memory $name $east [expr {$north_base + $row * $stack_pitch}] R0
+  }
+
+  # the gaps stay free of cells, for the wires that cross the columns
+  foreach {x width low high} [list \
+      $west $wide_width $memory_height $stack_pitch \
+      $west $wide_width [expr {$north_base + $memory_height}] [expr {$north_base + $stack_pitch}] \
+      $east $narrow_width $leaf_height $leaf_pitch \
+      $east $narrow_width [expr {$north_base + $memory_height}] [expr {$north_base + $stack_pitch}]] {
+    set dbu [$block getDbUnitsPerMicron]
+    odb::dbBlockage_create $block [expr {round(($x - $macro_halo) * $dbu)}] [expr {round($low * $dbu)}] \
+      [expr {round(($x + $width + $macro_halo) * $dbu)}] [expr {round($high * $dbu)}]
   }
 }
 

@@ -145,3 +145,4 @@ Records of the runs that decided something:
 - `Die outline <die_outline.rst>`_ (the square die and the landscape bank)
 - `Landscape bank trials <bank_landscape_trials.rst>`_ (two outlines that failed on timing)
 - `Scan flop sizing in the bank <scan_flop_sizing.rst>`_ (the cell bar that kept repair from sizing scan flops)
+- `Routability of the bank <bank_routability.rst>`_ (the columns that closed M2 to M4 to the buses)
