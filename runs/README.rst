@@ -143,6 +143,6 @@ Records of the runs that decided something:
 - `First synthesis <first_synthesis.rst>`_ (cell counts, the sizing parameter)
 - `First placement of the bank <bank_placement.rst>`_ (the slice's long paths and their RTL fixes)
 - `Die outline <die_outline.rst>`_ (the square die and the landscape bank)
-- `Landscape bank trials <bank_landscape_trials.rst>`_ (two outlines that failed on timing)
+- `Landscape bank trials <bank_landscape_trials.rst>`_ (three landscape outlines, which missed timing or global routing)
 - `Scan flop sizing in the bank <scan_flop_sizing.rst>`_ (the cell bar that kept repair from sizing scan flops)
 - `Routability of the bank <bank_routability.rst>`_ (the columns that closed M2 to M4 to the buses)
