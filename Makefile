@@ -23,6 +23,9 @@ export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(foreach vt,$(FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export LIB_FILES_SS := $(call cell_libs,SS)
 export LIB_FILES_FF := $(call cell_libs,FF)
+export LIB_FILES_TT := $(call cell_libs,TT)
+CELL_GDS := $(foreach vt,$(FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 export THREADS SIGNOFF_MODE
 export FLOW_DIR := flow
 export SIGNOFF_SDC_DIR := /opt/signoff
@@ -51,11 +54,21 @@ MEMORIES_qrs_top :=
 BLOCK_LEFS_qrs_top = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
 BLOCK_LIBS_qrs_top = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_ss.lib)
 BLOCK_LIBS_FF_qrs_top = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_ff.lib)
+BLOCK_LIBS_TT_qrs_top = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_tt.lib)
+
+# The memories have no layout in the kit, so the GDS keeps their LEF pins only.
+GDS_ALLOW_EMPTY := fakeram* fakeregfile*
+
+# GDS merge: KLayout's Python module
+GDS_RUN = $(or $(PYTHON_EXE),python3)
 
 FLOW_COMMON := flow/common.tcl flow/report.tcl
 FLOORPLAN_SCRIPTS = $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/floorplan_$(1).tcl flow/$(1).tcl \
   $(wildcard flow/scan_swap.tcl)
 PLACE_SCRIPTS = $(FLOW_COMMON) flow/place.tcl flow/$(1).tcl $(wildcard flow/scan_stitch.tcl)
+CTS_SCRIPTS = $(FLOW_COMMON) flow/cts.tcl flow/$(1).tcl
+ROUTE_SCRIPTS = $(FLOW_COMMON) flow/route.tcl flow/$(1).tcl
+FINAL_SCRIPTS = $(FLOW_COMMON) flow/final.tcl flow/gds.py flow/$(1).tcl
 
 # A stage is redone when the hash of its inputs and settings changes. Each key file is rewritten
 # only then, so its date moves with its content and make compares keys, not sources.
@@ -71,18 +84,27 @@ lock = flock $(BUILD)/$(1)/.lock
 level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)) \
   MACRO_LIB_FILES="$(foreach m,$(MEMORIES_$(1)),$(LIB_DIR)/$(m).lib)" \
   MACRO_LEFS="$(foreach m,$(MEMORIES_$(1)),$(LEF_DIR)/$(m).lef)" BLOCK_LEFS="$(BLOCK_LEFS_$(1))" \
-  BLOCK_LIBS_SS="$(BLOCK_LIBS_$(1))" BLOCK_LIBS_FF="$(BLOCK_LIBS_FF_$(1))"
+  BLOCK_LIBS_SS="$(BLOCK_LIBS_$(1))" BLOCK_LIBS_FF="$(BLOCK_LIBS_FF_$(1))" BLOCK_LIBS_TT="$(BLOCK_LIBS_TT_$(1))"
 
-.PHONY: all synth floorplan place clean $(foreach l,$(LEVELS),$(l)_synth $(l)_floorplan $(l)_place)
+.PHONY: all synth floorplan place cts route final views clean \
+  $(foreach l,$(LEVELS),$(l)_synth $(l)_floorplan $(l)_place $(l)_cts $(l)_route $(l)_final) \
+  $(foreach p,$(PARTITIONS),$(p)_views)
 all: place
 synth: $(foreach l,$(LEVELS),$(l)_synth)
 floorplan: $(foreach l,$(LEVELS),$(l)_floorplan)
 place: $(foreach l,$(LEVELS),$(l)_place)
+cts: $(foreach l,$(LEVELS),$(l)_cts)
+route: $(foreach l,$(LEVELS),$(l)_route)
+final: $(foreach l,$(LEVELS),$(l)_final)
+views: $(foreach p,$(PARTITIONS),$(p)_views)
 
 define level_rules
 $(1)_synth: $(BUILD)/$(1)/synth.v
 $(1)_floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)_place: $(BUILD)/$(1)/place.odb
+$(1)_cts: $(BUILD)/$(1)/cts.odb
+$(1)_route: $(BUILD)/$(1)/route.odb
+$(1)_final: $(BUILD)/$(1)/final.gds
 
 $(BUILD)/$(1)/synth.key: FORCE
 	$$(call update_key,$$@,$(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl,$(SYNTH_VERSION) $(LIB_FILES_SS) $(MEMORIES_$(1)) $(DONT_USE_CELLS) $(BLACK_BOXES_$(1)) $(SIGNOFF_MODE))
@@ -109,14 +131,56 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.key $(BUILD)/$(1)/floorplan.odb
 	@$(call level_env,$(1)) $(call lock,$(1)) $(LAYOUT_RUN) flow/place.tcl > $(BUILD)/$(1)/place.log 2>&1
 	@$(call level_env,$(1)) STAGE=place $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$(1)/place_picture.log 2>&1
 	@cat $(BUILD)/$(1)/reports/place_summary.txt
+
+$(BUILD)/$(1)/cts.key: $(BUILD)/$(1)/place.key FORCE
+	$$(call update_key,$$@,$$< $(SDC_$(1)) $(call CTS_SCRIPTS,$(1)),$(LAYOUT_VERSION) $(THREADS) $(SIGNOFF_MODE))
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.key $(BUILD)/$(1)/place.odb
+	@$(call level_env,$(1)) $(call lock,$(1)) $(LAYOUT_RUN) flow/cts.tcl > $(BUILD)/$(1)/cts.log 2>&1
+	@$(call level_env,$(1)) STAGE=cts $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$(1)/cts_picture.log 2>&1
+	@cat $(BUILD)/$(1)/reports/cts_summary.txt
+
+$(BUILD)/$(1)/route.key: $(BUILD)/$(1)/cts.key FORCE
+	$$(call update_key,$$@,$$< $(SDC_$(1)) $(call ROUTE_SCRIPTS,$(1)),$(LAYOUT_VERSION) $(THREADS) $(SIGNOFF_MODE))
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.key $(BUILD)/$(1)/cts.odb
+	@$(call level_env,$(1)) $(call lock,$(1)) $(LAYOUT_RUN) flow/route.tcl > $(BUILD)/$(1)/route.log 2>&1
+	@$(call level_env,$(1)) STAGE=route $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$(1)/route_picture.log 2>&1
+	@cat $(BUILD)/$(1)/reports/route_summary.txt
+
+$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/route.key FORCE
+	$$(call update_key,$$@,$$< $(SDC_$(1)) $(call FINAL_SCRIPTS,$(1)),$(LAYOUT_VERSION) $(THREADS) $(SIGNOFF_MODE) $(CELL_GDS) $(GDS_ALLOW_EMPTY))
+
+# The DEF is streamed with every LEF named by its full path, since the layer map's own LEF paths count
+# from the DEF's folder.
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds &: $(BUILD)/$(1)/final.key $(BUILD)/$(1)/route.odb
+	@$(call level_env,$(1)) $(call lock,$(1)) $(LAYOUT_RUN) flow/final.tcl > $(BUILD)/$(1)/final.log 2>&1
+	@$(GDS_RUN) flow/gds.py --def $(BUILD)/$(1)/final.def --top $(1) --tech $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(foreach m,$(MEMORIES_$(1)),$(LEF_DIR)/$(m).lef) $(BLOCK_LEFS_$(1)) \
+	  --gds $(CELL_GDS) $(foreach p,$(BLACK_BOXES_$(1)),$(BUILD)/$(p)/final.gds) --allow-empty $(foreach g,$(GDS_ALLOW_EMPTY),'$(g)') \
+	  --out $(BUILD)/$(1)/final.gds > $(BUILD)/$(1)/gds.log 2>&1 || { tail -3 $(BUILD)/$(1)/gds.log; exit 1; }
+	@grep '^gds:' $(BUILD)/$(1)/gds.log
+	@cat $(BUILD)/$(1)/reports/final_summary.txt
 endef
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 
-# placed partitions as blocks of the top: abstract and one timing view a corner
+# Partitions as blocks of the top: an abstract and one timing view a corner, each corner in a session of its
+# own, from the final database.
+view_stage = final
+
 define partition_rules
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib $(BUILD)/$(1)/$(1)_ff.lib &: $(BUILD)/$(1)/place.odb flow/abstract.tcl
-	@$(call level_env,$(1)) VIEW_STAGE=place VIEW_CORNER=ss $(LAYOUT_RUN) flow/abstract.tcl > $(BUILD)/$(1)/abstract_ss.log 2>&1
-	@$(call level_env,$(1)) VIEW_STAGE=place VIEW_CORNER=ff $(LAYOUT_RUN) flow/abstract.tcl > $(BUILD)/$(1)/abstract_ff.log 2>&1
+$(1)_views: $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib $(BUILD)/$(1)/$(1)_tt.lib $(BUILD)/$(1)/$(1)_ff.lib
+
+$(BUILD)/$(1)/views.key: $(BUILD)/$(1)/$(call view_stage,$(1)).key FORCE
+	$$(call update_key,$$@,$$< $(SDC_$(1)) $(FLOW_COMMON) flow/views.tcl flow/$(1).tcl,$(LAYOUT_VERSION) $(call view_stage,$(1)) $(LIB_FILES_TT) $(SIGNOFF_MODE))
+
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib $(BUILD)/$(1)/$(1)_tt.lib $(BUILD)/$(1)/$(1)_ff.lib &: \
+    $(BUILD)/$(1)/views.key $(BUILD)/$(1)/$(call view_stage,$(1)).odb
+	@for corner in ss tt ff; do \
+	  $(call level_env,$(1)) VIEW_STAGE=$(call view_stage,$(1)) VIEW_CORNER=$$$$corner \
+	    $(call lock,$(1)) $(LAYOUT_RUN) flow/views.tcl > $(BUILD)/$(1)/views_$$$$corner.log 2>&1 || exit 1; \
+	done
+	@echo "views of $(1) from its $(call view_stage,$(1)) database"
 endef
 $(foreach p,$(PARTITIONS),$(eval $(call partition_rules,$(p))))
 
@@ -124,3 +188,11 @@ clean:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l))
 
 FORCE:
+
+# equivalence of each level's last netlist, and the four-state reset check
+include tools/eqcheck.mk tools/reset_xcheck.mk
+
+# the project's own target scripts, for every level
+.PHONY: targets
+targets:
+	@status=0; for level in $(LEVELS); do THREADS=$(THREADS) scripts/targets $$level || status=1; done; exit $$status

@@ -9,3 +9,21 @@ set grid_pin_layer M5
 
 # placement
 set place_density 0.72
+
+# clock tree
+set cts_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_max_skew 20
+set cts_buffer_distance 80
+set memory_clock_levels_up 1
+set hold_margin 5
+set memory_clock_buffer BUFx12f_ASAP7_75t_L
+
+# routing
+set route_layer_adjustments {M2-M5 0.25}
+set route_allow_congestion 0
+set route_end_iteration 64
+
+# finishing
+set extract_despite_faults 0
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

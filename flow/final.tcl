@@ -1,0 +1,36 @@
+source $::env(FLOW_DIR)/common.tcl
+read_db $build/route.odb
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+
+# fill and supply pins
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# The database and the DEF are written before extraction, which drops the router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $build/$level.v
+file copy -force $build/$level.v $build/final.v
+
+# The kit has one set of extraction rules, so every corner gets the same parasitics and differs by its
+# libraries alone.
+define_process_corner -ext_model_index 0 X
+set options {}
+if {$extract_despite_faults} {
+  lappend options -allow_connection_faults
+}
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$options
+foreach corner {ss tt ff} {
+  write_spef $build/${level}_$corner.spef
+}
+foreach corner $corners {
+  read_spef -corner $corner $build/${level}_$corner.spef
+}
+
+set stage final
+source $flow/report.tcl
+report_clock_skew -corner ss > $reports/final_clock_skew.txt
+report_clock_latency -corner ss > $reports/final_clock_latency.txt

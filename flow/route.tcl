@@ -1,0 +1,89 @@
+source $::env(FLOW_DIR)/common.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+
+# Runs global_route with these options and returns the total overflow from its congestion table, or -1
+# where the table is missing.
+proc global_route_overflow {args} {
+  set failed [catch {
+    with_output_to_variable text {
+      global_route {*}$args
+    }
+  } message]
+  puts $text
+  if {$failed} {
+    error $message
+  }
+  if {[regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $text -> overflow]} {
+    return $overflow
+  }
+  return -1
+}
+
+# global route
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set options [list -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose]
+if {$route_allow_congestion} {
+  lappend options -allow_congestion
+}
+set global_route_overflow [global_route_overflow {*}$options]
+
+# timing on the global routes
+estimate_parasitics -global_routing
+report_checks -corner ss -path_delay max -group_path_count 10 -digits 1 > $reports/global_route_setup_paths.txt
+puts [format "route: after global routing, setup %.1f ps at ss, hold %.1f ps at ff" \
+  [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
+
+# repair on the global routes, then route the changed nets again; hold buffers from SLVT as after the tree
+set hold_barred_buffers [get_lib_cells {*/BUF*_R */BUF*_L}]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0
+set_dont_use $hold_barred_buffers
+repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_barred_buffers
+set_dont_use $::env(DONT_USE_CELLS)
+detailed_placement
+set overflow [global_route_overflow -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt \
+  -verbose]
+if {$overflow >= 0} {
+  set global_route_overflow $overflow
+}
+check_placement -verbose
+
+# antennas on the global routes
+set antenna_violations [check_antennas -report_file $reports/route_antennas_global.txt]
+if {$antenna_violations > 0} {
+  repair_antennas -ratio_margin 10
+}
+
+# detailed route
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+
+# counts after routing: router violations, antennas and nets left without wire
+set file [open $reports/route_drc.rpt]
+set router_violations [regexp -all -line {^violation type:} [read $file]]
+close $file
+set antenna_violations [check_antennas -report_file $reports/route_antennas.txt]
+set unrouted_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted_nets
+  }
+}
+
+# The database is written before extraction, which drops the router's patches.
+write_db $build/route.odb
+write_def $build/route.def
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set stage route
+source $flow/report.tcl
