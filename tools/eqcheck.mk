@@ -1,0 +1,44 @@
+# equivalence: eqcheck proves each level's last netlist equal to its RTL
+EQCHECK_DIR := $(BUILD)/eqcheck
+EQCHECK_LEVELS ?= $(LEVELS)
+EQCHECK_THREADS ?= $(THREADS)
+EQCHECK_WALL_S ?= 3600
+
+# the placed netlist until the flow writes a routed one; set EQCHECK_NETLIST_LEVEL to build/LEVEL/final.v then
+$(foreach l,$(LEVELS),$(eval EQCHECK_NETLIST_$(l) ?= $(EQCHECK_DIR)/$(l)/place.v))
+
+EQCHECK_CLOCKS_qrs_bank := clk
+EQCHECK_CLOCKS_qrs_dispatch := clk
+EQCHECK_CLOCKS_qrs_top := clk cfg_clk
+
+.PHONY: eqcheck $(foreach l,$(LEVELS),$(l)_eqcheck $(l)_eqcheck_stages)
+eqcheck: $(foreach l,$(EQCHECK_LEVELS),$(l)_eqcheck)
+
+# The flow's files are read, never made from here, so that a check never starts the flow.
+define eqcheck_rules
+$(1)_eqcheck: $(1)_eqcheck_stages $(if $(filter $(EQCHECK_DIR)/$(1)/place.v,$(EQCHECK_NETLIST_$(1))),$(EQCHECK_DIR)/$(1)/place.v)
+	@LEVEL=$(1) NETLIST=$(EQCHECK_NETLIST_$(1)) WORK_DIR=$(EQCHECK_DIR)/$(1) RTL_FILES="$(RTL_$(1))" \
+	  BLACK_BOXES="$(BLACK_BOXES_$(1))" LIB_FILES="$(LIB_FILES_SS)" \
+	  MACRO_LIB_FILES="$(foreach m,$(MEMORIES_$(1)),$(LIB_DIR)/$(m).lib)" CLOCKS="$(EQCHECK_CLOCKS_$(1))" \
+	  STAGES=$(EQCHECK_DIR)/$(1)/stages THREADS=$(EQCHECK_THREADS) WALL_S=$(EQCHECK_WALL_S) tools/eqcheck
+
+# synthesis again with its inner stages kept; it must give the flow's netlist byte for byte
+$(1)_eqcheck_stages:
+	@test -s $(BUILD)/$(1)/synth.v || { echo "eqcheck: $(BUILD)/$(1)/synth.v is missing"; exit 1; }
+	@if ! cmp -s $(EQCHECK_DIR)/$(1)/synth/synth.v $(BUILD)/$(1)/synth.v || ! test -s $(EQCHECK_DIR)/$(1)/stages/ladder.txt; then \
+	  rm -rf $(EQCHECK_DIR)/$(1)/synth $(EQCHECK_DIR)/$(1)/stages; \
+	  mkdir -p $(EQCHECK_DIR)/$(1)/synth; \
+	  DESIGN_TOP=$(1) SYNTH_DIR=$(EQCHECK_DIR)/$(1)/synth RTL_FILES="$(RTL_$(1))" BLACK_BOXES="$(BLACK_BOXES_$(1))" \
+	    LIB_FILES="$(LIB_FILES_SS)" EQCHECK_STAGES=$(EQCHECK_DIR)/$(1)/stages $(call level_env,$(1)) \
+	    gatesyn tools/eqcheck_synth.tcl > $(EQCHECK_DIR)/$(1)/synth.log 2>&1 || { tail -5 $(EQCHECK_DIR)/$(1)/synth.log; exit 1; }; \
+	  cmp $(EQCHECK_DIR)/$(1)/synth/synth.v $(BUILD)/$(1)/synth.v || \
+	    { echo "eqcheck: synthesis with stages differs from $(BUILD)/$(1)/synth.v"; exit 1; }; \
+	fi
+
+$(EQCHECK_DIR)/$(1)/place.v: FORCE
+	@test -s $(BUILD)/$(1)/place.odb || { echo "eqcheck: $(BUILD)/$(1)/place.odb is missing"; exit 1; }
+	@mkdir -p $$(@D)
+	@EQCHECK_DB=$(BUILD)/$(1)/place.odb EQCHECK_NETLIST=$$@ $(LAYOUT_RUN) tools/eqcheck_netlist.tcl \
+	  > $(EQCHECK_DIR)/$(1)/netlist.log 2>&1 || { cat $(EQCHECK_DIR)/$(1)/netlist.log; exit 1; }
+endef
+$(foreach l,$(LEVELS),$(eval $(call eqcheck_rules,$(l))))
