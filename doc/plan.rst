@@ -841,6 +841,12 @@ logic, with their pin edges toward it. A column east of the logic is placed R0 a
 dispatch's two register files stand in one column with their pins toward its logic. Each macro has a 1 um halo on the
 sides that do not abut another macro.
 
+The memories block M2 to M4, so wires between the bank's logic strips cross the macro columns only where the columns
+leave room. The bank has a middle channel of 24 um across its whole width, which carries the update, offer, verdict
+and configuration buses of all four slices, and every column leaves a gap of 3 um (a whole number of M4 tracks)
+between its stacked memories, kept free of cells. With a 12 um channel and abutting memories, global routing
+overflowed by about 31,700 tracks.
+
 Partition Outlines
 ~~~~~~~~~~~~~~~~~~
 
@@ -874,6 +880,8 @@ figure.
 A partition's outline follows from its core area at the utilization target, with its proportions set by the macro
 arrangement, and is recorded in the run records. At this core area the die comes to about 1.6 to 1 only when the bank
 is about 1.4 to 1.5 times as wide as it is tall, so the bank's macro columns must keep it at most about 145 um tall.
+The landscape banks that were tried either missed timing or overflowed global routing, so the bank is portrait
+(145.15 x 200.07 um) and the die does not reach 1.6 to 1.
 
 Layers
 ~~~~~~
