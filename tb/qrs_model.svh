@@ -326,8 +326,9 @@ class qrs_model;
       fail(cycle, $sformatf("series %0d sent twice without a new update (quote %h)", id, quote.quote));
     end
 
+    // the same quote can be accepted more than once, and the latest of them is the one sent
     match = -1;
-    for (int k = 0; k < history[id].size(); k++) begin
+    for (int k = history[id].size() - 1; k >= 0; k--) begin
       if (history[id][k].quote == quote.quote) begin
         match = k;
         break;

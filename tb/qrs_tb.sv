@@ -8,6 +8,8 @@ module qrs_tb;
   localparam int RESET_GRACE = 0;
   localparam int CORE_RESET_EDGES = 2;
   localparam int CREDIT_RESET_EDGES = 4;
+  localparam int CFG_RESET_EDGES = 2;
+  localparam int TOP_ANSWER_EDGE = 5;
   localparam int CFG_TIMEOUT = 400;
   localparam int LANE_STALL_LIMIT = 3000;
   localparam int WRITE_AFTER_STREAM = 600;
@@ -327,6 +329,7 @@ module qrs_tb;
         if (latency_active) begin
           latency_last = cycle - accept_cycle_of[quote.id];
           if (latency_last > latency_max) latency_max = latency_last;
+          check_turn(quote);
         end
         if (order_active) check_order(quote);
         if (stretch_active) begin
@@ -383,6 +386,20 @@ module qrs_tb;
     pe1_data <= lane_word[1];
   end
 
+  // Every bank is tied to phase 0, so an uncontended quote of local slice k leaves in the same cycle of the slot,
+  // counted from the core reset release and less k, whatever its bank.
+  int turn_offset = -1;
+
+  function automatic void check_turn(oe_quote_t quote);
+    int offset;
+    offset = int'((cycle - core_release_cycle - longint'(quote.id % SLICES_PER_BANK)) % SLOT_CYCLES);
+    if (turn_offset < 0) turn_offset = offset;
+    else if (offset != turn_offset) begin
+      fail($sformatf("series %0d of bank %0d left in slot cycle %0d for its slice, the first quote in %0d", quote.id,
+                     (quote.id % SLICES) / SLICES_PER_BANK, offset, turn_offset));
+    end
+  endfunction
+
   // slices that hold at least order_depth queued series offer in every slot, so none of them may lose to a lower level
   function automatic void check_order(oe_quote_t quote);
     int best;
@@ -402,7 +419,9 @@ module qrs_tb;
   // register port domain
   longint cfg_cycle = 0;
   bit cfg_in_reset = 1'b1;
-  longint cfg_reset_cycle = 1;
+  // At power-up the register port is judged from the second edge, since the synchronizer's flops in a netlist or a
+  // random start take their reset only at the first edge.
+  longint cfg_reset_cycle = 2;
   longint cfg_release_cycle = 0;
   logic cfg_ack_before = 1'b0;
   logic cfg_req_before = 1'b0;
@@ -488,10 +507,11 @@ module qrs_tb;
   endtask
 
   task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
-    logic [31:0] unused;
+    logic [31:0] answer;
     bit done;
-    cfg_access(1'b1, address, data, unused, done);
+    cfg_access(1'b1, address, data, answer, done);
     if (!done) fail($sformatf("write of %h not completed", address));
+    else if (answer !== '0) fail($sformatf("write of %h answered with cfg_rdata %h", address, answer));
   endtask
 
   task automatic reg_read(input logic [15:0] address, output logic [31:0] data);

@@ -9,6 +9,25 @@ function automatic attr_t attr_with(int id, int underlying, int session, int pri
   return word;
 endfunction
 
+// a quote whose four fields differ from the last quote sent by total ticks in all, or as many as the fields hold
+function automatic quote_t quote_with_delta(int id, int total);
+  quote_t quote;
+  int left;
+  int value;
+  int room;
+  int step;
+  quote = model.last_sent[id];
+  left = total;
+  for (int field = 0; field < 4; field++) begin
+    value = int'(quote[field*16 +: 16]);
+    room = (value > 65535 - value) ? value : 65535 - value;
+    step = (left < room) ? left : room;
+    quote[field*16 +: 16] = (value > 65535 - value) ? 16'(value - step) : 16'(value + step);
+    left -= step;
+  end
+  return quote;
+endfunction
+
 function automatic attr_t current_attr(int id);
   return model.software_fields(model.attr[id]);
 endfunction
@@ -90,6 +109,21 @@ task automatic test_latency();
   end
   latency_active = 1'b0;
   $display("FIGURE uncontended_latency_cycles %0d", latency_max);
+
+  // scores of 2^14 and more, up to the largest with weights of 15, all at level 31, in every slice
+  for (int g = 0; g < SLICES; g++) begin
+    int exponent;
+    int weight;
+    exponent = 14 + g % 8;
+    id = series_id(g, random_range(0, 0, SERIES_PER_SLICE - 1));
+    weight = (exponent <= 16) ? 1 : (exponent < 20) ? (1 << (exponent - 16)) : 15;
+    if (weight != int'(current_attr(id).price_weight)) begin
+      reg_write(16'(id), attr_with(id, current_attr(id).underlying, current_attr(id).session, weight, weight, 1'b1));
+    end
+    send(0, id, quote_with_delta(id, ((3 << (exponent - 1)) + weight - 1) / weight));
+    wait_quote_of(id, 300, seen);
+    if (!seen) fail($sformatf("series %0d with a score of about 2^%0d never sent", id, exponent));
+  end
   drain();
   check_counters(0, 0);
 endtask
@@ -184,6 +218,69 @@ task automatic test_registers();
   if (!seen) fail($sformatf("series %0d not sent after enable was set", x));
   drain();
   check_counters(0, 0);
+
+  // Enable cleared and set on series in flight. With no credit, every offer is returned and the one series of each
+  // slice is offered again and again, so most writes wait for a verdict. None may be sent while it is disabled.
+  block_encoder();
+  for (int g = 0; g < SLICES; g++) send(g % 2, series_id(g, 5 * 64 + 40), quote_at_level(series_id(g, 5 * 64 + 40), 27));
+  wait_lanes_idle();
+  wait_cycles(100);
+  for (int round = 0; round < 3; round++) begin
+    for (int g = 0; g < SLICES; g++) begin
+      id = series_id(g, 5 * 64 + 40);
+      reg_write(16'(id), attr_with(id, current_attr(id).underlying, current_attr(id).session, round + 1, round + 1, round % 2));
+    end
+  end
+  for (int g = 0; g < SLICES; g++) expect_state(series_id(g, 5 * 64 + 40), 1'b0, 0);
+  encoder_blocked = 1'b0;
+  wait_cycles(300);
+  for (int g = 0; g < SLICES; g++) begin
+    id = series_id(g, 5 * 64 + 40);
+    reg_write(16'(id), attr_with(id, current_attr(id).underlying, current_attr(id).session, 1, 1, 1'b1));
+  end
+  drain();
+  check_counters(0, 0);
+
+  // Accesses to series in the back-off table. Session 6 keeps its one token, so fifteen series of every slice are
+  // throttled again at every offer and fill the table. Each round updates every one of them at a later point of
+  // the ring, and the first round also reads or disables some. The session is then refilled, and every series
+  // must be sent once with its last quote.
+  for (int round = 0; round < 3; round++) begin
+    reg_write(DISPATCH_PAGE + 16'h6, {8'h00, 16'hffff, 8'd1});
+    for (int k = 0; k < 15; k++) begin
+      for (int g = 0; g < SLICES; g++) begin
+        id = series_id(g, 6 * 64 + k);
+        send(g % 2, id, quote_at_level(id, 12 + k));
+      end
+    end
+    wait_lanes_idle();
+    wait_cycles(200 + 24 * round);
+    if (round == 0) begin
+      for (int g = 0; g < SLICES; g++) begin
+        id = series_id(g, 6 * 64 + random_range(0, 0, 14));
+        if (g % 2 == 0) reg_write(16'(id), attr_with(id, current_attr(id).underlying, current_attr(id).session, 1, 1, 1'b0));
+        else reg_check(16'(id));
+      end
+    end
+    for (int k = 0; k < 15; k++) begin
+      for (int g = 0; g < SLICES; g++) begin
+        id = series_id(g, 6 * 64 + k);
+        send(g % 2, id, nearby_quote(id, 0));
+      end
+    end
+    wait_lanes_idle();
+    wait_cycles(100);
+    reg_write(DISPATCH_PAGE + 16'h6, 32'h0000_01ff);
+    drain(300);
+  end
+  for (int k = 0; k < 15; k++) begin
+    for (int g = 0; g < SLICES; g++) begin
+      id = series_id(g, 6 * 64 + k);
+      if (!current_attr(id).enable) reg_write(16'(id), attr_with(id, current_attr(id).underlying, current_attr(id).session, 1, 1, 1'b1));
+    end
+  end
+  drain();
+  check_counters(1, 64'h7fff_ffff);
 endtask
 
 task automatic test_locks();
@@ -281,6 +378,49 @@ task automatic test_locks();
     drain(300);
   end
 
+  // A throttled series is offered again BACKOFF_CYCLES after its verdict. Session 7 holds one token and gains one
+  // every 32 cycles, so B, offered one slot after A of its slice, is throttled unless a token arrived in between.
+  reg_write(DISPATCH_PAGE + 16'h7, {8'h00, 16'd32, 8'd1});
+  for (int g = 0; g < SLICES; g++) begin
+    longint seen_a;
+    longint seen_b;
+    bit throttled;
+    throttled = 1'b0;
+    for (int attempt = 0; attempt < 3 && !throttled; attempt++) begin
+      int first;
+      int second;
+      int count_a;
+      int count_b;
+      first = series_id(g, 7 * 64 + 2 * attempt);
+      second = series_id(g, 7 * 64 + 2 * attempt + 1);
+      count_a = model.sent_count[first];
+      count_b = model.sent_count[second];
+      wait_cycles(40);
+      send(0, first, quote_at_level(first, 22));
+      send(0, second, quote_at_level(second, 22));
+      seen_a = 0;
+      seen_b = 0;
+      repeat (160) begin
+        @(posedge clk);
+        if (seen_a == 0 && model.sent_count[first] != count_a) seen_a = cycle;
+        if (seen_b == 0 && model.sent_count[second] != count_b) seen_b = cycle;
+      end
+      if (seen_a == 0 || seen_b == 0) begin
+        fail($sformatf("series %0d and %0d of slice %0d: quotes at cycles %0d and %0d", first, second, g, seen_a, seen_b));
+        break;
+      end
+      if (seen_b - seen_a == longint'(SLOT_CYCLES + VERDICT_DELAY + BACKOFF_CYCLES)) begin
+        throttled = 1'b1;
+      end else if (seen_b - seen_a != longint'(SLOT_CYCLES)) begin
+        fail($sformatf("throttled series %0d of slice %0d sent %0d cycles after series %0d, expected %0d", second, g,
+                       seen_b - seen_a, first, SLOT_CYCLES + VERDICT_DELAY + BACKOFF_CYCLES));
+        break;
+      end
+    end
+    if (!throttled) fail($sformatf("no series of slice %0d was throttled with one token in session 7", g));
+  end
+  reg_write(DISPATCH_PAGE + 16'h7, 32'h0000_01ff);
+
   // an update waiting for a returned series while the encoder has no credit
   block_encoder();
   target = random_range(0, 0, SERIES - 1);
@@ -294,7 +434,7 @@ task automatic test_locks();
   wait_quote_of(target, 400, seen);
   if (!seen) fail($sformatf("series %0d not sent after the encoder resumed", target));
   drain();
-  check_counters(0, 0);
+  check_counters(SLICES, 3 * SLICES);
 endtask
 
 // throttling and the bench's view of the token buckets
@@ -346,6 +486,16 @@ task automatic pair_quotes(input int id_a, input int id_b, input int offset, out
   if (seen_b == 0) send(1, id_b, model.last_sent[id_b]);
 endtask
 
+// a series of a bucket that is known to be empty is not sent, and is then dequeued
+task automatic late_quote(input int id, input string bucket);
+  bit seen;
+  send(0, id, quote_at_level(id, 20));
+  wait_quote_of(id, 80, seen);
+  if (seen) fail($sformatf("series %0d of %s sent after the bucket's only token was taken", id, bucket));
+  send(0, id, model.last_sent[id]);
+  wait_cycles(40);
+endtask
+
 task automatic test_buckets();
   int offset [5];
   int partner;
@@ -379,23 +529,27 @@ task automatic test_buckets();
     if (!found) fail($sformatf("winners %0d cycles apart not reached, last offset %0d", d, offset[d]));
   end
 
-  // one token in session d
+  // one token in session d; a third series of the bucket, offered once the write-back is done, is throttled too
   for (int d = 1; d <= 4; d++) reg_write(DISPATCH_PAGE + 16'(d), {8'h00, 16'hffff, 8'd1});
   for (int d = 1; d <= 4; d++) begin
     index = 64 * d + 8;
     partner = (d < 4) ? d : SLICES_PER_BANK;
     pair_quotes(series_id(0, index), series_id(partner, index), offset[d], seen_a, seen_b);
     if (seen_a == 0 || seen_b != 0) fail($sformatf("session %0d with one token, winners %0d cycles apart: quotes at cycles %0d and %0d, expected the first only", d, d, seen_a, seen_b));
+    late_quote(series_id(2 * SLICES_PER_BANK, index), $sformatf("session %0d", d));
   end
   for (int d = 1; d <= 4; d++) reg_write(DISPATCH_PAGE + 16'(d), 32'h0000_01ff);
 
-  // one token in each underlying
+  // one token in each underlying, in both register files
   reg_write(DISPATCH_PAGE + 16'h8, {12'h000, 4'd15, 16'd1});
-  for (int d = 1; d <= 4; d++) begin
-    index = 64 * 5 + 8 + 2 * d;
-    partner = (d < 4) ? d : SLICES_PER_BANK;
-    pair_quotes(series_id(0, index), series_id(partner, index), offset[d], seen_a, seen_b);
-    if (seen_a == 0 || seen_b != 0) fail($sformatf("underlying %0d with one token, winners %0d cycles apart: quotes at cycles %0d and %0d, expected the first only", index, d, seen_a, seen_b));
+  for (int file = 0; file < 2; file++) begin
+    for (int d = 1; d <= 4; d++) begin
+      index = 64 * 5 + 8 + 2 * d + file;
+      partner = (d < 4) ? d : SLICES_PER_BANK;
+      pair_quotes(series_id(0, index), series_id(partner, index), offset[d], seen_a, seen_b);
+      if (seen_a == 0 || seen_b != 0) fail($sformatf("underlying %0d with one token, winners %0d cycles apart: quotes at cycles %0d and %0d, expected the first only", index, d, seen_a, seen_b));
+      late_quote(series_id(2 * SLICES_PER_BANK, index), $sformatf("underlying %0d", index));
+    end
   end
   reg_write(DISPATCH_PAGE + 16'h8, 32'h0000_00ff);
   drain(300);
@@ -718,6 +872,35 @@ task automatic test_reset_cfg();
     if (!done) fail($sformatf("first access after the register port reset not completed"));
     else model.write_settle(address, data, cycle);
     wait_cycles(random_range(0, 20, 200));
+  end
+
+  // A read held across the reset starts at the first edge out of reset, two edges after the release, and is
+  // answered at the fifth edge of its access.
+  for (int k = 0; k < 2; k++) begin
+    longint release_edge;
+    int waited;
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    cfg_we = 1'b0;
+    cfg_addr = TOP_PAGE;
+    cfg_wdata = '0;
+    #(CFG_RESET_MIN_NS / 2.0);
+    cfg_req = 1'b1;
+    #(CFG_RESET_MIN_NS / 2.0);
+    release_cfg_reset();
+    release_edge = cfg_cycle;
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+    end while (cfg_ack !== 1'b1 && waited < 40);
+    if (cfg_cycle - release_edge != CFG_RESET_EDGES + TOP_ANSWER_EDGE) begin
+      fail($sformatf("read held across the register port reset answered %0d cfg_clk edges after the release, expected %0d",
+                     cfg_cycle - release_edge, CFG_RESET_EDGES + TOP_ANSWER_EDGE));
+    end
+    if (cfg_rdata !== 32'(model.dropped)) fail($sformatf("read of %h held across the reset returned %h", TOP_PAGE, cfg_rdata));
+    cfg_req = 1'b0;
+    wait_cycles(100);
   end
   restore_defaults();
   drain();

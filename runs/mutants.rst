@@ -1,0 +1,290 @@
+Mutation Runs of the Testbench
+==============================
+
+The sign-off mutation check draws 30 mutants over every module of a design and 20 more in control logic,
+simulates each in every testbench run, and counts a mutant as caught when a run fails or hangs. The bars are
+85% of the first draw and 70% of the control draw. The runs below were made on 2026-12-24 on the RTL of commit
+cfaf9c7, with the testbench of the working tree at the time of each run, and each used three jobs.
+
+Reading the RTL for Mutation
+----------------------------
+
+The first run of the top (M1) stopped before any mutant. With no mutant on, the registers, buckets,
+reset_cfg and both random runs failed on the RTL as the mutation tool reads it::
+
+    ERROR cycle 12017: register 2001 reads 00000000, expected 00089f86 (mask ffffffff)
+
+The session registers are written through variable part-selects (``session_depth[8*offset[2:0] +: 8]`` in
+qrs_dispatch_regs). Yosys writes each one back as a part-select of the 8-bit data at a negative index, and
+Verilator returns that data unshifted, so every session but session 0 is written with 0. The RTL is correct,
+and the testbench passes on it in both simulators. The later runs of the top therefore used a copy of
+signoff/qrs_top.toml with a ``[[mutants.keep]]`` entry for qrs_dispatch_regs, which takes its mutants out of
+the draw. The dispatch's own configuration has the same problem and was not run. The bank's runs simulate
+the dispatch from its source and are not affected.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Testbench
+     - Time (s)
+     - First draw caught
+     - Control draw caught
+   * - M1
+     - qrs_top
+     - as committed
+     - 253
+     - not run
+     - not run
+   * - M2
+     - qrs_top, qrs_dispatch_regs kept
+     - as committed
+     - 2,027
+     - 25 of 30
+     - 14 of 20
+   * - B1
+     - qrs_bank
+     - as committed
+     - 803
+     - 22 of 30
+     - 18 of 20
+   * - M3
+     - qrs_top, qrs_dispatch_regs kept
+     - first additions
+     - 1,890
+     - 27 of 30
+     - 15 of 20
+   * - M4
+     - qrs_top, qrs_dispatch_regs kept
+     - final
+     - 1,676
+     - 29 of 30
+     - 15 of 20
+
+Most of the time goes to survivors, which run all eleven runs (about 60 s in the mutated build) and then a proof
+of up to a minute each. A mutant that is caught usually ends in its first run.
+
+Survivors of the Top
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (M2)
+     - Change
+     - Why the testbench missed it
+     - Fate
+   * - 1
+     - back-off search of one entry of slice 1 reads the index of the neighbouring entry
+     - no access ever met a series in the back-off table
+     - new registers case: updates, reads and enable writes to throttled series in full back-off tables.
+       Killed in M4: ``series 6257 lost: quote 091103970eb10000 waits``
+   * - 7
+     - write-back of register file 1 goes to the word of the access before
+     - only even underlyings were held at one token, and no later quote of a drained bucket was checked
+     - killed in M3 by the new late quote in buckets:
+       ``series 5304 of underlying 331 sent after the bucket's only token was taken``
+   * - 17
+     - the sweep word of the underlying buckets is not reset
+     - the start of the sweep after a core reset shows only in which bucket a lowered depth clamps first
+     - open, no test
+   * - 18
+     - first stage of the register port's reset synchronizer stuck at 1
+     - no check on when an access held across the reset is answered
+     - killed in M3 by the new held read in reset_cfg:
+       ``read held across the register port reset answered 6 cfg_clk edges after the release, expected 7``
+   * - 32
+     - scores of 65,536 and more give level 15 in slice 13
+     - no stimulus scored above 49,152
+     - new large scores in latency, in every slice. Killed in M4 through the model's level check:
+       ``series 7021: level 15, the score gives 31 31``
+   * - 92
+     - the back-off pointer of slice 0 wraps to 4, so the table is 11 entries long
+     - no check on the back-off delay
+     - killed in M3 by the new back-off delay check in locks:
+       ``throttled series 7216 of slice 0 sent 64 cycles after series 7200, expected 80``
+   * - 95, 107
+     - one lock entry's compare inverted for the configuration access in slices 5 and 7
+     - no write met a series in flight
+     - open. The new registers case (enable cleared and set on series in flight) meets an in-flight series in
+       the one mutated entry only by chance, and missed both in M3 and M4
+   * - 99
+     - the verdict's valid bit inverted when it is loaded in slice 11
+     - equivalent
+     - the register toggles in the next turn, so it holds the right value in turn 3, the only turn that reads it
+   * - 100
+     - the back-off search result stuck at 0 in slice 11
+     - equivalent
+     - the series is then cleared once more at its old level, in a word that holds exactly the series filed in
+       it, so the clear writes a bit that is already 0 and the summaries do not change
+   * - 108
+     - bit 7 of the initialization count inverted in slice 9
+     - equivalent
+     - the sweep writes the same 256 words in another order and ends in the same cycle
+
+Survivors of the Bank
+---------------------
+
+Run B1 was made with the testbench as committed and was not repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (B1)
+     - Change
+     - Fate
+   * - 1
+     - phase input bit 0 stuck at 1
+     - new check in latency: every uncontended quote leaves in the same cycle of the slot, less its local slice,
+       in every bank
+   * - 8
+     - clock gate of the configuration holding register always enabled
+     - equivalent: the bus holds still from the request until the next access, and only one is outstanding
+   * - 10
+     - bit 31 (scored_level) of one in-flight entry stuck at 1
+     - open: shows only in the state fields read back after a sent verdict, which the testbench does not check
+   * - 14
+     - the back-off result ignored in the structure decision
+     - equivalent, as mutant 100 of the top
+   * - 16
+     - the pick's wait lock never hits
+     - open: the lock matters only when another slice access takes the update turn after a returned verdict
+   * - 20
+     - every configuration answer carries the attribute word
+     - new check: a write must be answered with cfg_rdata 0
+   * - 24
+     - one bit of a lock compare stuck at 1
+     - open, as mutants 95 and 107 of the top
+   * - 25
+     - the configuration wait lock of the pick held at 0
+     - open: a waiting access always gets the first update turn after its lock ends, so the lock shows only
+       in the timing of its answer
+   * - 90, 103
+     - the verdict's valid bit stuck at 1
+     - not reachable from the top: the dispatch drives kind 0 in every cycle without a verdict
+
+Checks Seen to Fail
+-------------------
+
+Every check below was run against a broken copy of the RTL outside the repository, in the simulator, with the
+fault selected by a plusarg. The copy with a random start ran the design in two states from a random start, as
+the mutation runs do. The first four groups are the checks added in commit 3074475.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (run)
+     - Fault
+     - Message
+   * - write acknowledged within 600 cycles of a stream's last update (locks)
+     - grant of a configuration access held until 700 cycles after the slice's last pop
+     - ``write of series 7263 acknowledged at cycle 3467, 864 cycles after its last update was accepted``
+   * - update and write waiting together: state and first quote (locks)
+     - the head update dropped when the configuration access takes the turn
+     - ``series 1300 reads scored level 20, expected 26`` and
+       ``series 1300: first quote after the update is 0400000000000000, the update was 2000000000000000``
+   * - update and write waiting together: fields (locks)
+     - an update not locked by the access ahead of it in the pipeline
+     - ``series 612 reads d6b11026, expected fields 00111c77``
+   * - one session token, winners 1 to 4 cycles apart (buckets)
+     - the session take seen 4 cycles late
+     - ``session 1 with one token, winners 1 cycles apart: quotes at cycles 1045 and 1046, expected the first
+       only``, and the same for sessions 2, 3 and 4 at 2, 3 and 4 cycles
+   * - one underlying token, winners 1 to 4 cycles apart (buckets)
+     - forwarding from the access 1, 2, 3 or 4 cycles ahead turned off, one fault each
+     - ``underlying 330 with one token, winners 1 cycles apart``, ``underlying 332 ... 2 cycles apart``,
+       ``underlying 334 ... 3 cycles apart``, ``underlying 336 ... 4 cycles apart``
+   * - even stretch: no odd underlying (buckets)
+     - underlying bit 0 flipped in three quotes after cycle 15,000
+     - ``3 quotes to odd underlyings during the even stretch``
+   * - even stretch: at most 31 quotes in a row (buckets)
+     - sweep keep-out after 31 idle cycles instead of 30
+     - ``32 quotes in a row on one register file, its sweep did not advance for 32 cycles``
+   * - even stretch: cycles without a quote (buckets)
+     - sweep keep-out after 2 idle cycles
+     - ``2500 cycles without a quote in 10087 with both lanes full``
+   * - even stretch: no throttle with full buckets (buckets)
+     - a count forwarded from two to four accesses back taken as empty
+     - ``259 offers throttled during the even stretch with full buckets``
+   * - held read answered at the seventh edge (reset_cfg)
+     - first stage of the register port's reset synchronizer stuck at 1
+     - ``read held across the register port reset answered 6 cfg_clk edges after the release, expected 7``
+   * - back-off delay of 80 cycles between the two quotes (locks)
+     - back-off pointer wraps to 4
+     - ``throttled series 7216 of slice 0 sent 64 cycles after series 7200, expected 80``
+   * - late quote of an empty bucket (buckets)
+     - write-back to the word of the access before
+     - ``series 5288 of underlying 330 sent after the bucket's only token was taken``
+   * - large scores (latency, checked by the model's level check)
+     - clamp gives level 15
+     - ``series 8048: level 15, the score gives 31``
+   * - quotes in the same cycle of the slot in every bank (latency)
+     - phase bit 0 of bank 2 stuck at 1
+     - ``series 6344 of bank 2 left in slot cycle 3 for its slice, the first quote in 2``
+   * - write answered with cfg_rdata 0 (every run)
+     - every answer carries the attribute word
+     - ``write of 1fff answered with cfg_rdata 00111fff``
+   * - back-off table accesses (registers, random start)
+     - search of entry 3 or 14 of slice 1 reads the neighbouring entry
+     - ``series 6209 lost: quote 0251008e01370b2a waits ...`` (entry 3),
+       ``series 6337 sent twice without a new update`` (entry 14); entries 0, 9 and 12 were not caught
+   * - enable cleared on series in flight (registers)
+     - one lock compare inverted in every slice
+     - ``series 5775 sent while disabled`` (entries 2 and 4), ``no cfg_ack within 400 cycles`` (the chosen
+       offer). Entry 0 was caught by the back-off table case and entry 1 by the older queued case, and entry 3
+       was not caught
+
+Two changes relax the testbench, and both were needed on the correct RTL. At power-up the register port is
+judged from the second cfg_clk edge, because from a random start the reset synchronizer takes its reset only at
+the first edge and cfg_ack read 1 there. The model now matches a quote to the latest equal update, because the
+back-off table case sends the same quote to a disabled series in each round and the first match flagged the
+later updates as obsolete.
+
+Testbench After the Changes
+---------------------------
+
+The sign-off run of lock, design and bench on the repository's configuration passed, with all eleven runs in
+167 s including the build::
+
+    PASS  bench        15 of 15 items passed, 167 s
+    figures: bench_quotes_per_cycle=1 bench_uncontended_latency_cycles=25
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Simulation time of all runs (s)
+     - 29.1 (local build)
+     - 32.9
+   * - buckets run (s)
+     - 13.6 (local build)
+     - 14.1
+   * - quotes per cycle, workload
+     - 1.0
+     - 1.0
+   * - uncontended latency (cycles)
+     - 25
+     - 25
+
+The number of runs stays at eleven. The new cases added about 4 s, most of it in registers.
+
+Not Checked
+-----------
+
+The dispatch's own draw (signoff/qrs_dispatch.toml) was not run, and the bank's draw was not run again on the
+current testbench. Its first draw stood at 22 of 30 against a bar of 26. Mutant 17
+of the top and mutants 10, 16, 24 and 25 of the bank have no test. The lock compare of mutants 95 and 107 is
+reached only by chance. A broken copy that was caught with the fault in every slice says little about one
+slice, so the back-off table and in-flight cases were also run with the fault in one slice. The equivalence
+arguments above were not proved by the tool, which gave up after its time limit, and the RTL's own assertions
+caught the fault of mutant 100 in the simulator but are not part of the mutation runs.
+
+The configuration copy with the kept module lies outside the repository. Until signoff/qrs_top.toml and
+signoff/qrs_dispatch.toml carry the same entry, or the session register writes use constant indices, the
+mutation check of the top and the dispatch stops at its run without a mutant.
