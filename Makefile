@@ -66,9 +66,9 @@ FLOW_COMMON := flow/common.tcl flow/report.tcl
 FLOORPLAN_SCRIPTS = $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/floorplan_$(1).tcl flow/$(1).tcl \
   $(wildcard flow/scan_swap.tcl)
 PLACE_SCRIPTS = $(FLOW_COMMON) flow/place.tcl flow/$(1).tcl $(wildcard flow/scan_stitch.tcl)
-CTS_SCRIPTS = $(FLOW_COMMON) flow/cts.tcl flow/$(1).tcl
+CTS_SCRIPTS = $(FLOW_COMMON) flow/cts.tcl flow/$(1).tcl $(if $(filter qrs_top,$(1)),flow/htree.tcl flow/tap_report.tcl,flow/cts_partition.tcl)
 ROUTE_SCRIPTS = $(FLOW_COMMON) flow/route.tcl flow/$(1).tcl
-FINAL_SCRIPTS = $(FLOW_COMMON) flow/final.tcl flow/gds.py flow/$(1).tcl
+FINAL_SCRIPTS = $(FLOW_COMMON) flow/final.tcl flow/gds.py flow/$(1).tcl $(if $(filter qrs_top,$(1)),flow/tap_report.tcl)
 
 # A stage is redone when the hash of its inputs and settings changes. Each key file is rewritten
 # only then, so its date moves with its content and make compares keys, not sources.
@@ -196,3 +196,17 @@ include tools/eqcheck.mk tools/reset_xcheck.mk
 .PHONY: targets
 targets:
 	@status=0; for level in $(LEVELS); do THREADS=$(THREADS) scripts/targets $$level || status=1; done; exit $$status
+
+# Every level from the checkout to GDS, then the sign-off command on each, partitions first, and the
+# project's own target scripts. A failure of one level does not stop the others; the last line fails the
+# target if any did.
+.PHONY: signoff
+signoff: final views
+	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/failed
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(THREADS) || echo $$level >> $(BUILD)/signoff/failed; \
+	done
+	@for level in $(LEVELS); do \
+	  THREADS=$(THREADS) scripts/targets $$level || echo targets/$$level >> $(BUILD)/signoff/failed; \
+	done
+	@if [ -s $(BUILD)/signoff/failed ]; then echo "signoff: failed:" $$(cat $(BUILD)/signoff/failed); exit 1; fi

@@ -9,6 +9,16 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# supply pins of cells and macros left without a net
+set unconnected_supply_pins 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected_supply_pins
+    }
+  }
+}
+
 # The database and the DEF are written before extraction, which drops the router's patches.
 write_db $build/final.odb
 write_def $build/final.def
@@ -29,8 +39,15 @@ foreach corner {ss tt ff} {
 foreach corner $corners {
   read_spef -corner $corner $build/${level}_$corner.spef
 }
+if {$level eq "qrs_top"} {
+  source $flow/tap_report.tcl
+  write_tap_report $reports/tap_arrivals.txt
+}
 
 set stage final
 source $flow/report.tcl
+set out [open $reports/final_summary.txt a]
+puts $out "unconnected_supply_pins $unconnected_supply_pins"
+close $out
 report_clock_skew -corner ss > $reports/final_clock_skew.txt
 report_clock_latency -corner ss > $reports/final_clock_latency.txt

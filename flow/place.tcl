@@ -11,7 +11,8 @@ set_dont_use [get_lib_cells */*_SL]
 # are stitched by location. The timing-driven placement then starts from it with the chains in.
 global_placement -density $place_density
 source_hook scan_stitch
-global_placement -timing_driven -incremental -density $place_density
+# Routability weighs in, because the strips between the memory columns leave the horizontal layers little room.
+global_placement -timing_driven -routability_driven -incremental -density $place_density
 
 # every port gets its own buffer at the pin, so that a partition's outputs drive the top's wires
 # with a known cell and its inputs present one small load

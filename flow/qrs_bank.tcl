@@ -9,7 +9,9 @@ set strap_pitch 5.4
 set grid_pin_layer M5
 
 # placement
-set place_density 0.85
+# Close to the rows' own utilization, so that cells spread evenly over the strips rather than heap by the
+# memory pins.
+set place_density 0.70
 
 # clock tree
 set cts_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}

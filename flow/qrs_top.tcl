@@ -12,3 +12,16 @@ set upper_pitch 21.6
 
 # placement
 set place_density 0.55
+
+# clock tree: the H-tree and the region trees below its taps
+set hold_margin 5
+
+# routing
+set route_layer_adjustments {M2-M7 0.1}
+set route_allow_congestion 0
+set route_end_iteration 64
+
+# finishing
+# Extraction goes on over any opens and shorts left by the router, which are counted in the route summary.
+set extract_despite_faults 1
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -4,6 +4,9 @@ set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+if {$level eq "qrs_top"} {
+  set_routing_layers -signal M2-$top_signal_layer -clock M6-M7
+}
 
 # Runs global_route with these options and returns the total overflow from its congestion table, or -1
 # where the table is missing.
@@ -47,7 +50,7 @@ repair_timing -setup -setup_margin 0.0
 set_dont_use $hold_barred_buffers
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_use $hold_barred_buffers
-set_dont_use $::env(DONT_USE_CELLS)
+bar_cells
 detailed_placement
 set overflow [global_route_overflow -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt \
   -verbose]
