@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow that was read. Slack is at the SS corner with 5% OCV and 24 ps uncertainty,
-hold at the FF corner, both with ideal clocks until a clock tree is built. Area is standard-cell area without
+hold at the FF corner, both with ideal clocks until a clock tree is built and on extracted parasitics once
+a level is routed. Area is standard-cell area without
 macros. Overflow and DRC counts are empty until a level reaches global and detailed routing.
 
 .. list-table::
@@ -131,6 +132,50 @@ macros. Overflow and DRC counts are empty until a level reaches global and detai
      -
      - 6,059
      - 884
+   * - R1
+     - qrs_bank
+     - 8bb9fb3
+     - placement
+     - 32.4
+     - 0
+     - -1.6
+     - 
+     - 
+     - 
+     - 
+   * - R1
+     - qrs_bank
+     - 8bb9fb3
+     - routed, GDS
+     - -10.9
+     - -64.6
+     - 0.5
+     - 611
+     - 102,065
+     - 52,707
+     - 7,660
+   * - R1
+     - qrs_dispatch
+     - 8bb9fb3
+     - routed, GDS
+     - -9.0
+     - -62.6
+     - 2.0
+     - 225
+     - 0
+     - 16,621
+     - 2,725
+   * - R1
+     - qrs_top
+     - 8bb9fb3
+     - routed, GDS
+     - 34.5
+     - 0
+     - 3.8
+     - 0
+     - 1,390
+     - 9,750
+     - 1,236
 
 Run P4 was the flow from a clean checkout on the current RTL (the pick lock rule and the faster word
 select). Its one failing family came from a scan flop that repair was barred from sizing up, and run P5
@@ -146,3 +191,6 @@ Records of the runs that decided something:
 - `Landscape bank trials <bank_landscape_trials.rst>`_ (three landscape outlines, which missed timing or global routing)
 - `Scan flop sizing in the bank <scan_flop_sizing.rst>`_ (the cell bar that kept repair from sizing scan flops)
 - `Routability of the bank <bank_routability.rst>`_ (the columns that closed M2 to M4 to the buses)
+- `First routed levels <first_route.rst>`_ (clock trees, routing and GDS of every level, run R1)
+- `Mutation runs of the testbench <mutants.rst>`_ (survivors and the checks that now catch them)
+- `Own target checks <own_checks.rst>`_ (the project's scripts for the targets the sign-off command leaves)
