@@ -163,6 +163,20 @@ Findings
        so its lane sweeps in the next cycle (Sundial-QRS Specification, section Underlying Buckets). An assertion
        checks the bound on the sweep's wait.
      - Sweep bound assertion, ``buckets``
+   * - F4
+     - The memories close M2 to M4. With abutting memories and a 12 um middle channel, every wire between two of the
+       bank's logic strips, and the four slices' buses to the west and east pins, crossed the columns in that one
+       channel. Global routing of the placed bank overflowed by 31,704 tracks.
+     - High
+     - The bank's middle channel is 24 um, and its columns leave 3 um gaps between stacked memories. The bank
+       becomes 145.15 x 200.07 um, so the die moves further from 1.6 to 1 (open).
+     - Global routing of runs P6 and P7, run R1
+   * - F5
+     - The landscape bank that the die's 1.6 to 1 needs puts the memories in columns three high over a band. The
+       buses then cross the columns only in the band, and global routing overflowed by 65,146 tracks.
+     - High
+     - None yet. The bank stays portrait and the die outline is listed as a miss.
+     - Landscape trial 3j
 
 Points Found Consistent
 -----------------------
