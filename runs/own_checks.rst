@@ -180,3 +180,35 @@ Nothing here ran on a clock tree, a routed database or extracted parasitics, so 
 window, flat slack and the IR sum have no figure yet. The tap report format is taken as planned and has not been
 seen from the H-tree script. The IR sum parses the items drop/NET of the command's ir check, whose text has not
 yet been seen from a real ir run.
+
+Routed Levels in CI
+-------------------
+
+The test command holds each routed level to its final stage summary: setup at SS and hold at FF not
+negative, no router violation, no unrouted net and no unconnected supply pin, unless signoff/pending lists
+the miss (flow-slack-LEVEL, flow-drc-LEVEL). On the databases of run R1 it passed all three levels with
+their listed misses. It failed on the top with the row flow-drc-qrs_top taken out of a copy of the list
+(1,390 router violations), and on a copy of the dispatch's final summary with three unconnected supply
+pins written in.
+
+Run R1
+------
+
+``scripts/targets`` read the flow's own netlists and extracted parasitics of run R1 (build/LEVEL/final.v
+and build/LEVEL/LEVEL_ss.spef, one extraction for both corners) in place of the sign-off run's, since no
+sign-off run of the dispatch or the top existed yet::
+
+    FAIL  utilization  74.6% against 64.0% +/- 2.0 (cells 2769 um2 over 3714 um2 outside 2 macros)
+    pass  hold_buffers  6.32% of cell area against less than 7.0% (1972 buffers)
+    pass  slvt  21.61% of cells against at most 28.0% (3592 of 16621)
+    pass  clock/qrs_dispatch/ss  insertion 333.3 ps against 650 ps, skew 29.6 ps against 120 ps, over 4136 registers
+    pass  clock/qrs_dispatch/ff  insertion 205.1 ps against 650 ps, skew 18.7 ps against 120 ps
+    pass  channels  widest 11.99 um (u_dispatch-east_edge) against 12.0 um, 7 channels, 0 over
+    FAIL  hold_buffers  19.39% of cell area against less than 7.0% (top, 2749 buffers, 239.6 of 1235.7 um2)
+    FAIL  slvt  32.75% of cells against at most 28.0% (top, 3193 of 9750)
+    pass  tap_window  ss 10.4 ps, ff 9.1 ps against 25.0 ps over 8 taps
+    FAIL  clock/qrs_top/ss  insertion 687.5 ps against 650 ps, skew 141.9 ps against 120 ps, over 39816 registers
+
+The flat clock figures count the bank memories' clock pins, which hang behind buffers of their own and
+arrive latest, and the top's ingress registers, which arrive earliest. The IR sum could not run, because
+no sign-off report of the dispatch or the top existed.
