@@ -194,3 +194,4 @@ Records of the runs that decided something:
 - `First routed levels <first_route.rst>`_ (clock trees, routing and GDS of every level, run R1)
 - `Mutation runs of the testbench <mutants.rst>`_ (survivors and the checks that now catch them)
 - `Own target checks <own_checks.rst>`_ (the project's scripts for the targets the sign-off command leaves)
+- `Sign-off runs of R1 <signoff_r1.rst>`_ (whole runs of the partitions and a partial run of the top)

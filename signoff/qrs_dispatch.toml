@@ -58,3 +58,8 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+[[allow]]
+what = "unread_input"
+names = ["cb_wdata[24]", "cb_wdata[25]", "cb_wdata[26]", "cb_wdata[27]", "cb_wdata[28]", "cb_wdata[29]", "cb_wdata[30]", "cb_wdata[31]"]
+reason = "the configuration bus carries 32 data bits to every partition, and the dispatch's registers hold the low 24"
