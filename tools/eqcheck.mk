@@ -5,7 +5,13 @@ EQCHECK_THREADS ?= $(THREADS)
 EQCHECK_WALL_S ?= 3600
 
 # the placed netlist until the flow writes a routed one; set EQCHECK_NETLIST_LEVEL to build/LEVEL/final.v then
+# EQUIVALENCE_STAGE = final takes the routed netlist of every level.
+EQUIVALENCE_STAGE ?= place
+ifeq ($(EQUIVALENCE_STAGE),final)
+$(foreach l,$(LEVELS),$(eval EQCHECK_NETLIST_$(l) ?= $(BUILD)/$(l)/final.v))
+else
 $(foreach l,$(LEVELS),$(eval EQCHECK_NETLIST_$(l) ?= $(EQCHECK_DIR)/$(l)/place.v))
+endif
 
 EQCHECK_CLOCKS_qrs_bank := clk
 EQCHECK_CLOCKS_qrs_dispatch := clk
@@ -42,3 +48,8 @@ $(EQCHECK_DIR)/$(1)/place.v: FORCE
 	  > $(EQCHECK_DIR)/$(1)/netlist.log 2>&1 || { cat $(EQCHECK_DIR)/$(1)/netlist.log; exit 1; }
 endef
 $(foreach l,$(LEVELS),$(eval $(call eqcheck_rules,$(l))))
+
+# names that the Makefile's users and CI call, free of the tool's name
+.PHONY: equivalence $(foreach l,$(LEVELS),$(l)_equivalence)
+equivalence: eqcheck
+$(foreach l,$(LEVELS),$(eval $(l)_equivalence: $(l)_eqcheck))
