@@ -2,8 +2,9 @@ Sign-off Runs of R1
 ===================
 
 The sign-off command was run on the layouts of run R1 (flow of commit 16e01c7, RTL of 8bb9fb3): a whole
-run of the bank and of the dispatch, and at the top only the groups slack, electrical, clocks and
-placement, because a whole top run did not fit in the session. The verdict lines and failures are kept in
+run of the bank and of the dispatch, and at the top first the groups slack, electrical, clocks and
+placement, then a whole run, which was stopped during its DRC step after 2,262 s to end the session, so
+its drc and record checks were not judged. The verdict lines and failures are kept in
 ``runs/signoff/``.
 
 .. list-table::
@@ -25,10 +26,10 @@ placement, because a whole top run did not fit in the session. The verdict lines
      - gatesim, rtl, structure, placement, ir, drc, slack, record
      - mutants
    * - qrs_top
-     - slack, electrical, clocks, placement
-     - placement, clocks
-     - slack, electrical
-     - (not judged)
+     - whole, stopped in drc
+     - 17, among them bench (15 of 15), coverage, equiv, rtl, clocks, grid, sdc
+     - crossings, lvs, routing, gatesim, ir
+     - slack, electrical, mutants
 
 The bank's routing, DRC and LVS failures all come from its unfinished route (see the record of the first
 routed levels). Its slack misses are on the update input ports (-10.5 ps setup, -2.1 ps hold). The
@@ -46,3 +47,9 @@ inputs into cfg_clk flops) were never repaired: the flow repairs hold in functio
 Every failure stands in signoff/pending with its figure. The flat timing of the top on the flow's own
 extracted parasitics, by scripts/flat_timing.tcl, met setup and hold in functional mode at SS and FF and
 missed hold in shift mode at SS by 115.5 ps on the same register-port inputs.
+
+At the top, the whole run adds three findings. The GDS merge places the mirrored south-row banks off
+their places in the database, so LVS fails on four cells. The static drop reads 34.6% on VDD and 35.9% on
+VSS at those banks, against 2%, which was not analysed and may share that cause. The reset crossing fails
+because cfg_rst_n reaches the register port's clock-gate enables and an acknowledge register whose first
+stage feeds cfg_ack and nine more loads.
