@@ -44,6 +44,114 @@ def def_vias(path):
     return counts
 
 
+def lef_blocks(paths):
+    """Sizes in um of the LEF macros of class BLOCK, by name."""
+    sizes = {}
+    for path in paths:
+        name = None
+        block = False
+        with open(path) as file:
+            for line in file:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) > 1:
+                    name, block = words[1], False
+                elif name and words[0] == "CLASS":
+                    block = len(words) > 1 and words[1] == "BLOCK"
+                elif name and block and words[0] == "SIZE" and len(words) > 3:
+                    sizes[name] = (float(words[1]), float(words[3]))
+                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+    return sizes
+
+
+def def_placements(path, masters):
+    """Placed instances of the given masters: (master, x, y, orientation) with x and y in um."""
+    placements = []
+    units = None
+    in_components = False
+    statement = []
+    with open(path) as file:
+        for line in file:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS" and len(words) > 3:
+                units = float(words[3])
+            elif words[0] == "COMPONENTS":
+                in_components = True
+            elif words[0] == "END" and len(words) > 1 and words[1] == "COMPONENTS":
+                in_components = False
+            elif in_components:
+                statement.extend(words)
+                if statement[-1] != ";":
+                    continue
+                if len(statement) > 2 and statement[0] == "-" and statement[2] in masters:
+                    for position, word in enumerate(statement):
+                        if word in ("FIXED", "PLACED") and statement[position + 1] == "(":
+                            x, y = float(statement[position + 2]), float(statement[position + 3])
+                            placements.append((statement[2], x / units, y / units, statement[position + 5]))
+                statement = []
+    return placements
+
+
+# DEF orientations as KLayout's rotation codes (counterclockwise quarter turns, then mirror at x)
+ORIENTATIONS = {name: code.rot for name, code in (
+    ("N", db.Trans.R0), ("W", db.Trans.R90), ("S", db.Trans.R180), ("E", db.Trans.R270),
+    ("FN", db.Trans.M90), ("FS", db.Trans.M0), ("FW", db.Trans.M45), ("FE", db.Trans.M135))}
+
+
+def place_blocks(top, layout, sizes, placements):
+    """Put every placed hardened block where the DEF has it: the box of its LEF size, turned by its orientation,
+    with its lower left corner on the DEF location. Returns the number of instances moved."""
+    expected = collections.defaultdict(list)
+    for master, x, y, orientation in placements:
+        expected[master].append((x, y, orientation))
+    moved = 0
+    for master, places in expected.items():
+        cell = layout.cell(master)
+        if cell is None:
+            sys.exit(f"gds: the DEF places {master}, which no layout holds")
+        width, height = sizes[master]
+        box = db.DBox(0, 0, width, height)
+        instances = [instance for instance in top.each_inst() if instance.cell_index == cell.cell_index()]
+        if len(instances) != len(places):
+            sys.exit(f"gds: {len(places)} instances of {master} in the DEF, {len(instances)} in the layout")
+        wanted = set()
+        for x, y, orientation in places:
+            code = ORIENTATIONS[orientation]
+            turned = db.DTrans(code % 4, code >= 4, 0.0, 0.0) * box
+            wanted.add((code, round(x - turned.left, 4), round(y - turned.bottom, 4)))
+        found = set()
+        for instance in instances:
+            trans = instance.dcplx_trans
+            code = trans.s_trans().rot
+            found.add((code, round(trans.disp.x, 4), round(trans.disp.y, 4)))
+        if found == wanted:
+            continue
+        # The reader puts the displacement of a turned or mirrored block on the DEF location itself; the
+        # displacement is moved so that the turned box starts there.
+        for instance in instances:
+            trans = instance.dcplx_trans
+            code = trans.s_trans().rot
+            turned = db.DTrans(code % 4, code >= 4, 0.0, 0.0) * box
+            corrected = (code, round(trans.disp.x - turned.left, 4), round(trans.disp.y - turned.bottom, 4))
+            if corrected not in wanted:
+                sys.exit(f"gds: an instance of {master} at {trans} matches no placement of the DEF")
+            instance.dcplx_trans = db.DCplxTrans(1.0, trans.angle, trans.is_mirror(),
+                                                 db.DVector(corrected[1], corrected[2]))
+            found.discard((code, round(trans.disp.x, 4), round(trans.disp.y, 4)))
+            moved += 1
+        final = set()
+        for instance in instances:
+            trans = instance.dcplx_trans
+            final.add((trans.s_trans().rot, round(trans.disp.x, 4), round(trans.disp.y, 4)))
+        if final != wanted:
+            sys.exit(f"gds: the instances of {master} do not match the DEF's placements")
+    return moved
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -78,6 +186,13 @@ def main():
         library.read(file)
         drawn.update(cell.name for cell in library.each_cell())
         layout.read(file)
+
+    # hardened blocks on their DEF places, whatever the reader made of their orientation
+    sizes = lef_blocks(args.lef)
+    placements = def_placements(args.def_file, set(sizes))
+    if placements:
+        moved = place_blocks(top, layout, sizes, placements)
+        print(f"gds: {len(placements)} hardened blocks on their places, {moved} of them moved")
 
     # only the design's own tree goes out
     result = db.Layout()
