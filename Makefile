@@ -36,7 +36,7 @@ export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*
 
 # sources of each level; the top reads the partitions' sources only for their ports
 RTL_SHARED := rtl/qrs_pkg.sv rtl/qrs_sram_256x64.sv rtl/qrs_sram_256x32.sv rtl/qrs_regfile_128x64.sv \
-  rtl/qrs_clock_gate.sv rtl/qrs_sync_bit.sv rtl/qrs_reset_sync.sv
+  rtl/qrs_clock_gate.sv rtl/qrs_sync_bit.sv rtl/qrs_reset_bypass.sv rtl/qrs_reset_sync.sv
 RTL_qrs_bank = $(RTL_SHARED) $(sort $(wildcard rtl/qrs_slice*.sv)) rtl/qrs_bank.sv
 RTL_qrs_dispatch = $(RTL_SHARED) $(sort $(filter-out rtl/qrs_dispatch.sv,$(wildcard rtl/qrs_dispatch*.sv))) rtl/qrs_dispatch.sv
 RTL_qrs_top = $(RTL_qrs_bank) $(RTL_qrs_dispatch) $(sort $(wildcard rtl/qrs_ingress*.sv rtl/qrs_cfg_*.sv \

@@ -30,6 +30,7 @@
     "top": "qrs_tb",
     "files": [
       "rtl/qrs_sync_bit.sv",
+      "rtl/qrs_reset_bypass.sv",
       "rtl/qrs_reset_sync.sv",
       "rtl/qrs_dispatch_window.sv",
       "rtl/qrs_dispatch_arbiter.sv",

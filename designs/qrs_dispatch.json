@@ -32,6 +32,7 @@
     "top": "qrs_tb",
     "files": [
       "rtl/qrs_sync_bit.sv",
+      "rtl/qrs_reset_bypass.sv",
       "rtl/qrs_reset_sync.sv",
       "rtl/qrs_slice_queue.sv",
       "rtl/qrs_slice_leaf.sv",

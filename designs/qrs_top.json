@@ -7,6 +7,7 @@
     "rtl/qrs_regfile_128x64.sv",
     "rtl/qrs_clock_gate.sv",
     "rtl/qrs_sync_bit.sv",
+    "rtl/qrs_reset_bypass.sv",
     "rtl/qrs_reset_sync.sv",
     "rtl/qrs_slice_queue.sv",
     "rtl/qrs_slice_leaf.sv",

@@ -250,9 +250,11 @@ module qrs_dispatch
   );
 
   // invariants
-  reservations_in_flight : assert property (@(posedge clk) disable iff (!reset_n)
+  // From a random start the retimed reset may already be high before the first reset, so the port itself
+  // disables the checks too: the registers they read are cleared while rst_n is low.
+  reservations_in_flight : assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
     (credits_held - u_credit.free) == (5'(chosen_valid) + 5'(read_valid) + 5'(refill_valid) + 5'(decide_valid) + 5'(qt_valid) + 5'(throttled_last)));
-  no_offer_before_init : assert property (@(posedge clk) disable iff (!reset_n)
+  no_offer_before_init : assert property (@(posedge clk) disable iff (!rst_n || !reset_n)
     (|off_valid) |-> init_done);
 
 endmodule

@@ -19,6 +19,11 @@ module qrs_reset_sync (
     end
   end
 
-  assign rst_n_sync = test_mode ? rst_n_async : second_stage;
+  qrs_reset_bypass u_bypass (
+    .test_mode    (test_mode),
+    .rst_n_async  (rst_n_async),
+    .rst_n_synced (second_stage),
+    .rst_n_out    (rst_n_sync)
+  );
 
 endmodule

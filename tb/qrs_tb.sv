@@ -100,7 +100,8 @@ module qrs_tb;
   // bench state in the clk domain
   longint cycle = 0;
   bit core_in_reset = 1'b1;
-  longint core_reset_cycle = 0;
+  bit core_power_up = 1'b1;
+  longint core_reset_cycle = 1;
   longint core_release_cycle = 0;
   bit core_idle = 1'b1;
   bit core_late = 1'b0;
@@ -262,6 +263,7 @@ module qrs_tb;
       core_ready = 1'b0;
     end else if (core_in_reset) begin
       core_in_reset = 1'b0;
+      core_power_up = 1'b0;
       core_release_cycle = cycle;
     end
     if (core_reset_pending && cycle - core_reset_cycle >= CORE_RESET_EDGES) begin
@@ -310,8 +312,12 @@ module qrs_tb;
     end
 
     // quotes
+    // Before the power-up reset has reached the quote registers they hold their random start state, so a quote in
+    // the first CORE_RESET_EDGES edges of the run is none of the design's and is skipped.
     if (!core_late && !core_in_reset && $isunknown(oe_valid)) fail("oe_valid is unknown");
-    if (oe_valid === 1'b1) begin
+    if (oe_valid === 1'b1 && core_power_up && !core_late) begin
+      if (verbose) $display("cycle %0d power-up state on oe_valid skipped", cycle);
+    end else if (oe_valid === 1'b1) begin
       quote = oe_quote_t'(oe_data);
       if (core_late) begin
         fail($sformatf("quote for series %0d in reset or initialization", quote.id));
@@ -644,6 +650,11 @@ module qrs_tb;
     model.test_name = test_name;
     $display("test %s seed %0d clk %0.3f ns cfg_clk phase %0.3f ns", test_name, seed, period_ns, cfg_phase_ns);
     if (!$value$plusargs("powerup_ns=%f", powerup_ns)) powerup_ns = CFG_RESET_MIN_NS + 3.3;
+    // Both resets fall ahead of the first clock edge rather than start low, so that the synchronizers' asynchronous
+    // clear acts on a random start state as it would in silicon. A reset that starts at 0 gives no falling edge.
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    #(period_ns / 8.0);
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     #(powerup_ns);
