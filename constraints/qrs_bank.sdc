@@ -22,8 +22,9 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} {
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
 }
 
-# scan is idle in functional mode, so the shift paths are not timed there
-if {$mode eq "func"} {
+# Scan is idle in functional mode, so the shift paths are not timed there. The layout flow leaves scan_en free
+# (::scan_en_free), so that its hold repair also covers the scan-enable and scan-data paths of shift mode.
+if {$mode eq "func" && ![info exists ::scan_en_free]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -45,6 +46,10 @@ set outside [at_mean_arrival clk]
 set tester [expr {0.2 * $period}]
 set boundary [expr {$mode eq "shift" ? $tester : 600}]
 
+# Every data port between partitions is driven by a register. Its output changes no sooner than 15 ps after its
+# clock, which the launching partition holds by its own output hold check, so the capturing side may count on it.
+set hold_floor 15
+
 # reset and slot phase from the top
 set_input_delay {*}$outside -max $boundary [get_ports {rst_n phase*}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n phase*}]
@@ -53,21 +58,21 @@ set_output_delay {*}$outside -min 0 [get_ports init_done]
 
 # updates from the ingress
 set_input_delay {*}$outside -max $boundary [get_ports {upd_valid upd_slice* upd_index* upd_quote*}]
-set_input_delay {*}$outside -min 0 [get_ports {upd_valid upd_slice* upd_index* upd_quote*}]
+set_input_delay {*}$outside -min $hold_floor [get_ports {upd_valid upd_slice* upd_index* upd_quote*}]
 set_output_delay {*}$outside -max $boundary [get_ports upd_credit*]
-set_output_delay {*}$outside -min 0 [get_ports upd_credit*]
+set_output_delay {*}$outside -min -$hold_floor [get_ports upd_credit*]
 
 # offers and verdicts with the dispatch
 set_output_delay {*}$outside -max $boundary [get_ports off_*]
-set_output_delay {*}$outside -min 0 [get_ports off_*]
+set_output_delay {*}$outside -min -$hold_floor [get_ports off_*]
 set_input_delay {*}$outside -max $boundary [get_ports vrd_*]
-set_input_delay {*}$outside -min 0 [get_ports vrd_*]
+set_input_delay {*}$outside -min $hold_floor [get_ports vrd_*]
 
 # configuration bus
 set_input_delay {*}$outside -max $boundary [get_ports {cb_req cb_we cb_slice* cb_index* cb_wdata*}]
-set_input_delay {*}$outside -min 0 [get_ports {cb_req cb_we cb_slice* cb_index* cb_wdata*}]
+set_input_delay {*}$outside -min $hold_floor [get_ports {cb_req cb_we cb_slice* cb_index* cb_wdata*}]
 set_output_delay {*}$outside -max $boundary [get_ports {cb_ack cb_rdata*}]
-set_output_delay {*}$outside -min 0 [get_ports {cb_ack cb_rdata*}]
+set_output_delay {*}$outside -min -$hold_floor [get_ports {cb_ack cb_rdata*}]
 
 # scan
 set_input_delay {*}$outside -max $tester [get_ports {scan_en scan_in*}]

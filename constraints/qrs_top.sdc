@@ -27,9 +27,13 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} {
   }
 }
 
-# scan and the reset bypass are idle in functional mode
+# Scan and the reset bypass are idle in functional mode. The layout flow leaves scan_en free (::scan_en_free),
+# so that its hold repair also covers the scan-enable and scan-data paths of shift mode.
 if {$mode eq "func"} {
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set_case_analysis 0 [get_ports test_mode]
+  if {![info exists ::scan_en_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 }
 
 # in shift the reset synchronizers are bypassed, while the scan enable stays free and is timed from the tester

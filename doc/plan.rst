@@ -850,13 +850,15 @@ overflowed by about 31,700 tracks.
 Partition Outlines
 ~~~~~~~~~~~~~~~~~~
 
-Utilization is the standard-cell area over the core area outside macros and their halos. It is 62% in the bank and
-64% in the dispatch. A partition's core area is therefore
+Utilization is the standard-cell area over the core area outside macros and their halos, measured on the routed
+partition. It is 62% in the bank and 64% in the dispatch. The clock tree, the hold buffers and timing repair add to
+the cell area after placement, by a factor of 1.17 in both partitions of run R1, so the core is sized for 1.15 times
+the area placed with scan:
 
-   core area = macro area + halo area + cell area / utilization
+   core area = macro area + halo area + 1.15 x cell area / utilization
 
-with the cell area of the level placed with scan. The halo area depends on the macro arrangement and is the planned
-figure.
+The halo area depends on the macro arrangement and is the planned figure. Placed, before the tree, a partition's
+utilization is therefore about 54% in the bank and 56% in the dispatch.
 
 .. list-table:: Core area
    :header-rows: 1
@@ -870,12 +872,12 @@ figure.
      - 16,292
      - 3,000
      - 6,779
-     - 30,230
+     - 31,870
    * - qrs_dispatch
      - 562
      - 176
      - 2,440
-     - 4,550
+     - 5,120
 
 A partition's outline follows from its core area at the utilization target, with its proportions set by the macro
 arrangement, and is recorded in the run records. At this core area the die comes to about 1.6 to 1 only when the bank

@@ -41,6 +41,9 @@ set typical_only_macros {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
 # constraints and wire models, after each read of the design
 proc load_constraints {} {
   global platform typical_only_macros
+  if {![info exists ::block_views]} {
+    set ::scan_en_free 1
+  }
   read_sdc $::env(SDC_FILE)
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5

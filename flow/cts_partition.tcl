@@ -188,6 +188,28 @@ dict for {name iterms} $memory_pins {
   puts [format "cts: %s clocked from %s, %d levels above %s" $name [[$target getNet] getName] $level \
     [$nearest getName]]
 }
+# The memories are clocked a little before the registers: their read paths are the longest, and the 50 ps hold
+# of their inputs then needs fewer delay buffers at their pins. A memory whose clock comes later than the lead
+# allows moves its buffer one level up the tree, as long as a tree buffer stands above.
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set latency [mean_register_latency]
+  set moved 0
+  dict for {name iterms} $memory_pins {
+    set pin [get_pins $name/[[[lindex $iterms 0] getMTerm] getName]]
+    if {[get_property $pin arrival_max_rise] <= $latency - $memory_clock_lead} continue
+    set buffer_input [[[net_driver [[lindex $iterms 0] getNet]] getInst] findITerm A]
+    set upstream [net_driver [$buffer_input getNet]]
+    if {$upstream eq "NULL" || ![string match BUF* [[[$upstream getInst] getMaster] getName]]} continue
+    set above [[[$upstream getInst] findITerm A] getNet]
+    $buffer_input disconnect
+    $buffer_input connect $above
+    incr moved
+  }
+  puts [format "cts: round %d, %d memory clock buffers moved one level up" $round $moved]
+  if {$moved == 0} break
+}
+
 estimate_parasitics -placement
 set latency [mean_register_latency]
 foreach iterm $memory_clock_pins {

@@ -50,7 +50,7 @@ set site_width 0.054
 set row_height 0.27
 set core_height [expr {2 * $half_height + 2 * $macro_halo + $channel}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_area [expr {$blocked_area + $cell_area / $utilization}]
+set core_area [expr {$blocked_area + $cell_area * $cell_growth / $utilization}]
 set core_width [expr {$core_area / $core_height}]
 set slice_pitch [expr {ceil($core_width / 4 / $site_width) * $site_width}]
 set strip [expr {$slice_pitch - $wide_width - $narrow_width - 2 * $macro_halo}]
@@ -63,8 +63,8 @@ initialize_floorplan -site $site -die_area [list 0 0 $core_width $core_height] \
 source $platform/openRoad/make_tracks.tcl
 puts [format "floorplan: core %.2f x %.2f um, strip %.2f um, macros %.0f um2, macros and halos %.0f um2" \
   $core_width $core_height $strip $macro_area $blocked_area]
-puts [format "floorplan: utilization %.3f outside macros and halos" \
-  [expr {$cell_area / ($core_width * $core_height - $blocked_area)}]]
+puts [format "floorplan: utilization %.3f outside macros and halos, with the expected growth" \
+  [expr {$cell_area * $cell_growth / ($core_width * $core_height - $blocked_area)}]]
 
 # columns: quote memories paired by their wrapper's name (last-sent south, theoretical north)
 # The M4 tracks are 0.048 um apart, so the north columns stand on a multiple of that, and the placer

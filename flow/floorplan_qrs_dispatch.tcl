@@ -17,7 +17,7 @@ set macro_area [expr {2 * $file_width * $file_height}]
 
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {$blocked_area + $cell_area / $utilization}]
+set core_area [expr {$blocked_area + $cell_area * $cell_growth / $utilization}]
 set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 initialize_floorplan -site $site -die_area [list 0 0 $core_width $core_height] \
@@ -25,8 +25,8 @@ initialize_floorplan -site $site -die_area [list 0 0 $core_width $core_height] \
 source $platform/openRoad/make_tracks.tcl
 puts [format "floorplan: core %.2f x %.2f um, macros %.0f um2, macros and halos %.0f um2" \
   $core_width $core_height $macro_area $blocked_area]
-puts [format "floorplan: utilization %.3f outside macros and halos" \
-  [expr {$cell_area / ($core_width * $core_height - $blocked_area)}]]
+puts [format "floorplan: utilization %.3f outside macros and halos, with the expected growth" \
+  [expr {$cell_area * $cell_growth / ($core_width * $core_height - $blocked_area)}]]
 
 # the column stands on a multiple of the M4 track pitch, so that both files keep their pins on tracks
 set column_x [expr {$core_width - $file_width}]

@@ -1,5 +1,8 @@
 # floorplan
 set utilization 0.62
+# The utilization target holds for the routed partition. The clock tree, hold buffers and repair made the cells
+# 1.17 times the placed area with scan in run R1, so the core is sized for 1.15 times that area.
+set cell_growth 1.15
 set macro_halo 1.0
 set channel 24.0
 set stack_gap 3.0
@@ -11,7 +14,7 @@ set grid_pin_layer M5
 # placement
 # Close to the rows' own utilization, so that cells spread evenly over the strips rather than heap by the
 # memory pins.
-set place_density 0.70
+set place_density 0.60
 
 # clock tree
 set cts_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -20,6 +23,7 @@ set cts_max_skew 20
 set cts_buffer_distance 80
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set memory_clock_levels_up 1
+set memory_clock_lead 25
 set hold_margin 5
 
 # routing

@@ -48,6 +48,8 @@ $settings eval [list source $::env(SETTINGS)]
 if {[dict exists $target utilization]} {
   set setting [$settings eval {set utilization}]
   check [expr {abs($setting - [dict get $target utilization]) < 1e-6}] settings/utilization "flow $setting"
+  set growth [$settings eval {set cell_growth}]
+  check [expr {$growth >= 1.0 && $growth <= 1.3}] settings/growth "flow $growth"
 }
 set setting [$settings eval {set macro_halo}]
 check [expr {$setting >= $halo}] settings/halo "flow $setting um"
@@ -85,8 +87,10 @@ if {[dict exists $target utilization]} {
   }
   set utilization [expr {$cell_area / $free}]
   set goal [dict get $target utilization]
-  check [expr {$utilization >= $goal - 0.02 && $utilization <= $goal + 0.12}] utilization \
-    [format "%.3f of %.0f um2 (target %.2f; placement may add up to 12 points)" $utilization $free $goal]
+  set placed_goal [expr {$goal / $growth}]
+  check [expr {$utilization >= $placed_goal - 0.02 && $utilization <= $goal + 0.02}] utilization \
+    [format "%.3f of %.0f um2 (target %.2f routed, %.2f placed before the tree and repairs)" $utilization $free \
+      $goal $placed_goal]
 }
 
 # keep-outs: no cell within a macro's halo
