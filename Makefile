@@ -68,6 +68,7 @@ FLOORPLAN_SCRIPTS = $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/floorpla
 PLACE_SCRIPTS = $(FLOW_COMMON) flow/place.tcl flow/$(1).tcl $(wildcard flow/scan_stitch.tcl)
 CTS_SCRIPTS = $(FLOW_COMMON) flow/cts.tcl flow/$(1).tcl $(if $(filter qrs_top,$(1)),flow/htree.tcl flow/tap_report.tcl,flow/cts_partition.tcl)
 ROUTE_SCRIPTS = $(FLOW_COMMON) flow/route.tcl flow/$(1).tcl
+ECO_SCRIPTS = $(FLOW_COMMON) flow/eco_extract.tcl flow/eco.tcl flow/$(1).tcl
 FINAL_SCRIPTS = $(FLOW_COMMON) flow/final.tcl flow/gds.py flow/$(1).tcl $(if $(filter qrs_top,$(1)),flow/tap_report.tcl)
 
 # A stage is redone when the hash of its inputs and settings changes. Each key file is rewritten
@@ -86,8 +87,8 @@ level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)) \
   MACRO_LEFS="$(foreach m,$(MEMORIES_$(1)),$(LEF_DIR)/$(m).lef)" BLOCK_LEFS="$(BLOCK_LEFS_$(1))" \
   BLOCK_LIBS_SS="$(BLOCK_LIBS_$(1))" BLOCK_LIBS_FF="$(BLOCK_LIBS_FF_$(1))" BLOCK_LIBS_TT="$(BLOCK_LIBS_TT_$(1))"
 
-.PHONY: all synth floorplan place cts route final views clean \
-  $(foreach l,$(LEVELS),$(l)_synth $(l)_floorplan $(l)_place $(l)_cts $(l)_route $(l)_final) \
+.PHONY: all synth floorplan place cts route eco final views clean \
+  $(foreach l,$(LEVELS),$(l)_synth $(l)_floorplan $(l)_place $(l)_cts $(l)_route $(l)_eco $(l)_final) \
   $(foreach p,$(PARTITIONS),$(p)_views)
 all: place
 synth: $(foreach l,$(LEVELS),$(l)_synth)
@@ -95,6 +96,7 @@ floorplan: $(foreach l,$(LEVELS),$(l)_floorplan)
 place: $(foreach l,$(LEVELS),$(l)_place)
 cts: $(foreach l,$(LEVELS),$(l)_cts)
 route: $(foreach l,$(LEVELS),$(l)_route)
+eco: $(foreach l,$(LEVELS),$(l)_eco)
 final: $(foreach l,$(LEVELS),$(l)_final)
 views: $(foreach p,$(PARTITIONS),$(p)_views)
 
@@ -104,6 +106,7 @@ $(1)_floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)_place: $(BUILD)/$(1)/place.odb
 $(1)_cts: $(BUILD)/$(1)/cts.odb
 $(1)_route: $(BUILD)/$(1)/route.odb
+$(1)_eco: $(BUILD)/$(1)/eco.odb
 $(1)_final: $(BUILD)/$(1)/final.gds
 
 $(BUILD)/$(1)/synth.key: FORCE
@@ -148,12 +151,21 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.key $(BUILD)/$(1)/cts.odb
 	@$(call level_env,$(1)) STAGE=route $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$(1)/route_picture.log 2>&1
 	@cat $(BUILD)/$(1)/reports/route_summary.txt
 
-$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/route.key FORCE
+$(BUILD)/$(1)/eco.key: $(BUILD)/$(1)/route.key FORCE
+	$$(call update_key,$$@,$$< $(SDC_$(1)) $(call ECO_SCRIPTS,$(1)),$(LAYOUT_VERSION) $(THREADS) $(SIGNOFF_MODE))
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.key $(BUILD)/$(1)/route.odb
+	@$(call level_env,$(1)) $(call lock,$(1)) $(LAYOUT_RUN) flow/eco_extract.tcl > $(BUILD)/$(1)/eco_extract.log 2>&1
+	@$(call level_env,$(1)) $(call lock,$(1)) $(LAYOUT_RUN) flow/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1
+	@grep '^eco:' $(BUILD)/$(1)/eco.log
+	@cat $(BUILD)/$(1)/reports/eco_summary.txt
+
+$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/eco.key FORCE
 	$$(call update_key,$$@,$$< $(SDC_$(1)) $(call FINAL_SCRIPTS,$(1)),$(LAYOUT_VERSION) $(THREADS) $(SIGNOFF_MODE) $(CELL_GDS) $(GDS_ALLOW_EMPTY))
 
 # The DEF is streamed with every LEF named by its full path, since the layer map's own LEF paths count
 # from the DEF's folder.
-$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds &: $(BUILD)/$(1)/final.key $(BUILD)/$(1)/route.odb
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds &: $(BUILD)/$(1)/final.key $(BUILD)/$(1)/eco.odb
 	@$(call level_env,$(1)) $(call lock,$(1)) $(LAYOUT_RUN) flow/final.tcl > $(BUILD)/$(1)/final.log 2>&1
 	@$(GDS_RUN) flow/gds.py --def $(BUILD)/$(1)/final.def --top $(1) --tech $(LAYER_MAP) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(foreach m,$(MEMORIES_$(1)),$(LEF_DIR)/$(m).lef) $(BLOCK_LEFS_$(1)) \

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]

@@ -1,0 +1,110 @@
+source $::env(FLOW_DIR)/common.tcl
+read_db $build/route.odb
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+if {$level eq "qrs_top"} {
+  set_routing_layers -signal M2-$top_signal_layer -clock M6-M7
+}
+set block [ord::get_db_block]
+set eco_violation_limit 100
+set eco_hold_margin 2
+
+# Timing on the wires that a session of its own extracted from the same database, since extraction here would
+# drop the router's patches from the database that this stage writes.
+foreach corner $corners {
+  read_spef -corner $corner $build/route_extracted.spef
+}
+set setup_before [worst_slack -max -corner ss]
+set hold_before [worst_slack -min -corner ff]
+puts [format "eco: extracted, setup %.1f ps at ss, hold %.1f ps at ff" $setup_before $hold_before]
+
+# Only a database that the router finished is mended here. Where it left more violations than the limit, the
+# stage passes it on unchanged, because a repair would only reroute into unfinished wiring.
+set file [open $reports/route_drc.rpt]
+set router_violations [regexp -all -line {^violation type:} [read $file]]
+close $file
+set eco_rounds 0
+if {($setup_before < 0 || $hold_before < 0) && $router_violations <= $eco_violation_limit} {
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+
+  # New and resized cells only move: the rest stays locked through legalization.
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.0
+  set hold_barred_buffers [get_lib_cells {*/BUF*_R */BUF*_L}]
+  set_dont_use $hold_barred_buffers
+  repair_timing -hold -hold_margin $eco_hold_margin
+  unset_dont_use $hold_barred_buffers
+  bar_cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets of every new, resized or moved cell lose their wires and are routed again.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts [format "eco: %d nets of changed cells to route again" [dict size $touched]]
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  incr eco_rounds
+}
+puts "eco: $eco_rounds rounds"
+
+# counts as after routing
+if {$eco_rounds > 0} {
+  set file [open $reports/eco_drc.rpt]
+  set router_violations [regexp -all -line {^violation type:} [read $file]]
+  close $file
+}
+set antenna_violations [check_antennas -report_file $reports/eco_antennas.txt]
+set unrouted_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted_nets
+  }
+}
+
+# The database is written before extraction, which drops the router's patches.
+write_db $build/eco.odb
+write_def $build/eco.def
+
+define_process_corner -ext_model_index 0 X
+set options {}
+if {$extract_despite_faults} {
+  lappend options -allow_connection_faults
+}
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$options
+set stage eco
+source $flow/report.tcl
