@@ -641,6 +641,27 @@ module qrs_tb;
 
   `include "qrs_tb_tests.svh"
 
+  // The design's assertions are disabled only by each module's retimed reset, which starts random, so they are
+  // held off until the power-up reset has reached every register. Later resets leave them on.
+  initial begin
+    int core_edges;
+    int cfg_edges;
+    $assertoff(0, dut);
+    core_edges = 0;
+    cfg_edges = 0;
+    fork
+      while (core_edges < CORE_RESET_EDGES) begin
+        @(posedge clk);
+        if (rst_n === 1'b0) core_edges++;
+      end
+      while (cfg_edges < CFG_RESET_EDGES) begin
+        @(posedge cfg_clk);
+        if (cfg_rst_n === 1'b0) cfg_edges++;
+      end
+    join
+    $asserton(0, dut);
+  end
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
