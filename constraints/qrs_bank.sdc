@@ -46,13 +46,14 @@ set outside [at_mean_arrival clk]
 set tester [expr {0.2 * $period}]
 set boundary [expr {$mode eq "shift" ? $tester : 600}]
 
-# Every data port between partitions is driven by a register. Its output changes no sooner than 15 ps after its
-# clock, which the launching partition holds by its own output hold check, so the capturing side may count on it.
+# Data between partitions leaves a register and crosses the top through at least one repeater and its wire,
+# which take more than 15 ps at FF, so an input may count on that much. Outputs keep the plain hold check at 0,
+# and the flat timing of the top checks the sum.
 set hold_floor 15
 
 # reset and slot phase from the top
 set_input_delay {*}$outside -max $boundary [get_ports {rst_n phase*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n phase*}]
+set_input_delay {*}$outside -min $hold_floor [get_ports {rst_n phase*}]
 set_output_delay {*}$outside -max $boundary [get_ports init_done]
 set_output_delay {*}$outside -min 0 [get_ports init_done]
 
@@ -60,11 +61,11 @@ set_output_delay {*}$outside -min 0 [get_ports init_done]
 set_input_delay {*}$outside -max $boundary [get_ports {upd_valid upd_slice* upd_index* upd_quote*}]
 set_input_delay {*}$outside -min $hold_floor [get_ports {upd_valid upd_slice* upd_index* upd_quote*}]
 set_output_delay {*}$outside -max $boundary [get_ports upd_credit*]
-set_output_delay {*}$outside -min -$hold_floor [get_ports upd_credit*]
+set_output_delay {*}$outside -min 0 [get_ports upd_credit*]
 
 # offers and verdicts with the dispatch
 set_output_delay {*}$outside -max $boundary [get_ports off_*]
-set_output_delay {*}$outside -min -$hold_floor [get_ports off_*]
+set_output_delay {*}$outside -min 0 [get_ports off_*]
 set_input_delay {*}$outside -max $boundary [get_ports vrd_*]
 set_input_delay {*}$outside -min $hold_floor [get_ports vrd_*]
 
@@ -72,7 +73,7 @@ set_input_delay {*}$outside -min $hold_floor [get_ports vrd_*]
 set_input_delay {*}$outside -max $boundary [get_ports {cb_req cb_we cb_slice* cb_index* cb_wdata*}]
 set_input_delay {*}$outside -min $hold_floor [get_ports {cb_req cb_we cb_slice* cb_index* cb_wdata*}]
 set_output_delay {*}$outside -max $boundary [get_ports {cb_ack cb_rdata*}]
-set_output_delay {*}$outside -min -$hold_floor [get_ports {cb_ack cb_rdata*}]
+set_output_delay {*}$outside -min 0 [get_ports {cb_ack cb_rdata*}]
 
 # scan
 set_input_delay {*}$outside -max $tester [get_ports {scan_en scan_in*}]

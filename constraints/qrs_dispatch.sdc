@@ -44,13 +44,14 @@ set outside [at_mean_arrival clk]
 set tester [expr {0.2 * $period}]
 set boundary [expr {$mode eq "shift" ? $tester : 600}]
 
-# Every data port between partitions is driven by a register. Its output changes no sooner than 15 ps after its
-# clock, which the launching partition holds by its own output hold check, so the capturing side may count on it.
+# Data between partitions leaves a register and crosses the top through at least one repeater and its wire,
+# which take more than 15 ps at FF, so an input may count on that much. Outputs keep the plain hold check at 0,
+# and the flat timing of the top checks the sum.
 set hold_floor 15
 
 # reset from the top
 set_input_delay {*}$outside -max $boundary [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $hold_floor [get_ports rst_n]
 set_output_delay {*}$outside -max $boundary [get_ports init_done]
 set_output_delay {*}$outside -min 0 [get_ports init_done]
 
@@ -58,11 +59,11 @@ set_output_delay {*}$outside -min 0 [get_ports init_done]
 set_input_delay {*}$outside -max $boundary [get_ports off_*]
 set_input_delay {*}$outside -min $hold_floor [get_ports off_*]
 set_output_delay {*}$outside -max $boundary [get_ports vrd_*]
-set_output_delay {*}$outside -min -$hold_floor [get_ports vrd_*]
+set_output_delay {*}$outside -min 0 [get_ports vrd_*]
 
 # quotes and credits with the egress registers
 set_output_delay {*}$outside -max $boundary [get_ports qt_*]
-set_output_delay {*}$outside -min -$hold_floor [get_ports qt_*]
+set_output_delay {*}$outside -min 0 [get_ports qt_*]
 set_input_delay {*}$outside -max $boundary [get_ports credit]
 set_input_delay {*}$outside -min $hold_floor [get_ports credit]
 
@@ -70,7 +71,7 @@ set_input_delay {*}$outside -min $hold_floor [get_ports credit]
 set_input_delay {*}$outside -max $boundary [get_ports {cb_req cb_we cb_addr* cb_wdata*}]
 set_input_delay {*}$outside -min $hold_floor [get_ports {cb_req cb_we cb_addr* cb_wdata*}]
 set_output_delay {*}$outside -max $boundary [get_ports {cb_ack cb_rdata*}]
-set_output_delay {*}$outside -min -$hold_floor [get_ports {cb_ack cb_rdata*}]
+set_output_delay {*}$outside -min 0 [get_ports {cb_ack cb_rdata*}]
 
 # scan
 set_input_delay {*}$outside -max $tester [get_ports {scan_en scan_in*}]

@@ -826,12 +826,18 @@ follow from the partitions' outlines, and are recorded with them in the run reco
 Every partition pin faces the partition or top region it connects to. The bank's pins are placed in its own R0
 frame as follows:
 
-* west edge: update port (upd\_ and upd_credit)
-* east edge: offer and verdict ports (off\_ and vrd\_)
-* south edge: clock, reset, phase, init_done, configuration bus (cb\_) and scan
+* west edge, in the middle channel: update port (upd\_ and upd_credit), clock, reset, phase, init_done, scan and the
+  configuration requests (cb_req, cb_we, cb_slice, cb_index, cb_wdata)
+* east edge, in the middle channel: offer and verdict ports (off\_ and vrd\_) and the configuration answers
+  (cb_ack, cb_rdata)
 
-The north-row banks are placed R0 and the south-row banks MX, so both rows turn their south edges to the middle channel
-and keep their west and east edges. The dispatch has its offer and verdict pins on its west edge, its quote and credit
+Every one of these reaches all four slices, and the middle channel is the only place where wires cross the memory
+columns at full width. With the clock, reset and scan pins at the south edge of one strip, their trees crowded that
+strip, and the configuration bus, entering at the south edge of the east strips, reached the west slices only through
+the 3 um gaps of the columns. Neither bank could be routed (runs R2 and R3).
+
+The north-row banks are placed R0 and the south-row banks MX, so both rows face the die's middle channel with their
+south edges and keep their west and east edges. The dispatch has its offer and verdict pins on its west edge, its quote and credit
 pins on its east edge, and its clock, reset, init_done, configuration bus and scan pins on its north edge. The pe pins
 are on the west edge of the die, the oe pins on the east edge beside the egress strip, and the register port, clock,
 reset and scan pins on the north edge.
@@ -965,8 +971,8 @@ Clock Distribution
 
 The top clock is a scripted H-tree on M6 and M7. The clk pin is on the north edge above the channel between the bank
 columns, and a trunk on M7 runs south to the root at the crossing of the channels. From the root the tree branches west
-and east along the middle channel to the clock pins of the four banks, which sit at the middle of their south edges, so
-that the four bank taps form a symmetric H around the root. Further branches reach the ingress strip, the register-port
+and east along the middle channel to the clock pins of the four banks, which sit on their west edges in the bank's
+own middle channel, so that the four bank taps form a symmetric rectangle around the root. Further branches reach the ingress strip, the register-port
 strip, the dispatch's clock pin and the egress strip. Each branch is matched in length to the longest one (the egress
 tap) and buffered at the same number of stages. There is one tap at each bank, at the dispatch, and at each top region
 (ingress, register port, egress), eight in all. Tap arrivals must lie within 25 ps of each other at SS.

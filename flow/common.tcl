@@ -191,3 +191,58 @@ proc register_region {name registers box} {
   puts [format "floorplan: %s holds %d registers (%.0f um2) in %s" $name [llength $registers] $area \
     [lmap value $box {format %.2f $value}]]
 }
+
+# Setup repair may take out a port's input buffer. An input that meets logic directly gets one again, since
+# every partition port presents one small load to the top.
+proc restore_port_buffers {} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set restored 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    if {[llength $loads] == 0} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name restored_input \
+      -net_name restored_input_net
+    incr restored
+  }
+  puts "repair: $restored input ports buffered again"
+}
+
+# Cells that repair put inside a port register region join its group, because the region is closed to all
+# other cells and the placement check fails them there.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] == 0} continue
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [lindex $groups 0] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set bbox [$inst getBBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    foreach entry $boxes {
+      lassign $entry group x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "repair: $joined cells joined the port register regions they stand in"
+}

@@ -29,6 +29,8 @@ set_dont_use $hold_barred_buffers
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_use $hold_barred_buffers
 bar_cells
+restore_port_buffers
+join_regions
 detailed_placement
 check_placement -verbose
 

@@ -40,6 +40,8 @@ if {($setup_before < 0 || $hold_before < 0) && $router_violations <= $eco_violat
   repair_timing -hold -hold_margin $eco_hold_margin
   unset_dont_use $hold_barred_buffers
   bar_cells
+  restore_port_buffers
+  join_regions
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

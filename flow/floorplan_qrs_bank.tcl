@@ -100,28 +100,18 @@ foreach slice $slices {
   }
 }
 
-# pins: updates west, offers and verdicts east, both in the channel; the rest south under the strips
+# Pins: updates, clock, reset, phase, scan and the configuration requests west, offers, verdicts and the
+# configuration answers east, all in the channel. Every one of these buses reaches all four slices, and the
+# channel is the only place where wires cross the memory columns at full width. The clock, reset and scan
+# trees crowded one strip when they entered at its south edge, and so did the configuration bus, which had
+# to reach the west slices through the 3 um gaps (runs R2 and R3).
 set channel_low [expr {$half_height + $macro_halo}]
 set channel_high [expr {$core_height - $half_height - $macro_halo}]
-set west_pins [get_ports {upd_*}]
-set east_pins [get_ports {off_* vrd_*}]
+set west_pins [get_ports {upd_* clk rst_n phase* init_done scan_* cb_req cb_we cb_slice* cb_index* cb_wdata*}]
+set east_pins [get_ports {off_* vrd_* cb_ack cb_rdata*}]
 set_io_pin_constraint -pin_names $west_pins -region left:$channel_low-$channel_high
 set_io_pin_constraint -pin_names $east_pins -region right:$channel_low-$channel_high
-
-set strip_1 [expr {$slice_pitch + $wide_width + $macro_halo}]
-set strip_2 [expr {2 * $slice_pitch + $wide_width + $macro_halo}]
-set strip_3 [expr {3 * $slice_pitch + $wide_width + $macro_halo}]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n phase* init_done scan_*}] \
-  -region bottom:[expr {$strip_1 + 1}]-[expr {$strip_1 + $strip - 1}]
-set_io_pin_constraint -pin_names [get_ports {cb_req cb_we cb_slice* cb_index* cb_wdata*}] \
-  -region bottom:[expr {$strip_2 + 1}]-[expr {$strip_2 + $strip - 1}]
-set_io_pin_constraint -pin_names [get_ports {cb_ack cb_rdata*}] \
-  -region bottom:[expr {$strip_3 + 1}]-[expr {$strip_3 + $strip - 1}]
 
 # port registers next to their pins, so that the 176 ps left inside the partition holds
 port_region west_ports $west_pins left $channel_low $channel_high
 port_region east_ports $east_pins right $channel_low $channel_high
-port_region control_ports [get_ports {rst_n phase* init_done scan_*}] bottom $strip_1 [expr {$strip_1 + $strip}]
-port_region config_inputs [get_ports {cb_req cb_we cb_slice* cb_index* cb_wdata*}] bottom \
-  $strip_2 [expr {$strip_2 + $strip}]
-port_region config_outputs [get_ports {cb_ack cb_rdata*}] bottom $strip_3 [expr {$strip_3 + $strip}]

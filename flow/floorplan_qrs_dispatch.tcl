@@ -59,9 +59,12 @@ set_io_pin_constraint -pin_names $east_pins -region right:1-$east_high
 set north_pins [get_ports {rst_n init_done cb_* scan_*}]
 set_io_pin_constraint -pin_names [concat [get_ports clk] $north_pins] -region top:1-[expr {$column_x - 2}]
 
-# port registers next to their pins
+# Port registers next to their pins. The north region comes first, and the west regions end below it, since
+# a cell standing in two regions is out of place for one of them.
+port_region control_ports $north_pins top 0 [expr {$column_x - $macro_halo}]
+set control_low [expr {[[lindex [[$block findRegion control_ports] getBoundaries] 0] yMin] / double($dbu)}]
 foreach bank {0 1 2 3} slot {3 2 1 0} {
-  port_region bank${bank}_ports [bank_bits $bank] left [expr {$slot * $quarter}] [expr {($slot + 1) * $quarter}]
+  set high [expr {min(($slot + 1) * $quarter, $control_low)}]
+  port_region bank${bank}_ports [bank_bits $bank] left [expr {$slot * $quarter}] $high
 }
 port_region quote_ports $east_pins right 0 [expr {$east_high + 1}]
-port_region control_ports $north_pins top 0 [expr {$column_x - $macro_halo}]

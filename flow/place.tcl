@@ -22,6 +22,8 @@ repair_design
 unset_dont_use [get_lib_cells */*_SL]
 bar_cells
 repair_timing -setup -setup_margin 0.0
+restore_port_buffers
+join_regions
 detailed_placement
 improve_placement
 
@@ -30,6 +32,8 @@ improve_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.0
+restore_port_buffers
+join_regions
 detailed_placement
 check_placement -verbose
 

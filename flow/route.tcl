@@ -51,6 +51,8 @@ set_dont_use $hold_barred_buffers
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_use $hold_barred_buffers
 bar_cells
+restore_port_buffers
+join_regions
 detailed_placement
 set overflow [global_route_overflow -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt \
   -verbose]
@@ -68,10 +70,28 @@ if {$antenna_violations > 0} {
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
+# The router rests once its count falls too slowly, and only a new seed makes it go on from there. A few
+# more calls are made while they still take the count down.
+proc route_violations {} {
+  global reports
+  set file [open $reports/route_drc.rpt]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+set route_extra_calls 3
+set violations [route_violations]
+for {set call 1} {$call <= $route_extra_calls && $violations > 0} {incr call} {
+  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1 \
+    -or_seed [expr {$call + 1}]
+  set previous $violations
+  set violations [route_violations]
+  puts "route: call $call with seed [expr {$call + 1}], $previous violations before, $violations after"
+  if {$violations >= $previous} break
+}
+
 # counts after routing: router violations, antennas and nets left without wire
-set file [open $reports/route_drc.rpt]
-set router_violations [regexp -all -line {^violation type:} [read $file]]
-close $file
+set router_violations [route_violations]
 set antenna_violations [check_antennas -report_file $reports/route_antennas.txt]
 set unrouted_nets 0
 foreach net [[ord::get_db_block] getNets] {

@@ -33,7 +33,7 @@ set targets {
 }
 set target [dict get $targets $level]
 set pin_sides {
-  qrs_bank {{upd_*} W {off_* vrd_*} E {*} S}
+  qrs_bank {{off_* vrd_* cb_ack cb_rdata*} E {*} W}
   qrs_dispatch {{off_* vrd_*} W {qt_* credit} E {*} N}
   qrs_top {{pe0_* pe1_*} W {oe_*} E {*} N}
 }

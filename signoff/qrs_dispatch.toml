@@ -39,18 +39,19 @@ modes = ["func"]
 input_pct = [0, 20]
 output_pct = [0, 20]
 
-# partition budget: 600 ps of the 776 ps between two partitions' registers lies outside
+# partition budget: 600 ps of the 776 ps between two partitions' registers lies outside, and at least 15 ps
+# of the shortest path (a top repeater and its wire) does too
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.015, 0.6]
 output_ns = [0.0, 0.6]
 
 # tester budget during scan shift
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.015, 2.0]
 output_ns = [0.0, 2.0]
 
 # a port buffer and about 50 um of top wire
