@@ -120,6 +120,13 @@ set_output_delay {*}$outside -max $tester [get_ports $core_scan_out]
 set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$register_port -max $port_tester -add_delay [get_ports scan_en]
 set_input_delay {*}$register_port -min 0 -add_delay [get_ports scan_en]
+
+# In the layout flow scan_en is left free for hold repair alone. At the functional periods its paths against
+# both clocks are not real: sign-off holds scan_en at 0 in functional mode and times them at the shift period in
+# shift mode, so the flow leaves their setup out.
+if {[info exists ::scan_en_free] && $mode eq "func"} {
+  set_false_path -setup -from [get_ports scan_en]
+}
 set_input_delay {*}$register_port -max $port_tester [get_ports {scan_in[23]}]
 set_input_delay {*}$register_port -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$register_port -max $port_tester [get_ports {scan_out[23]}]
