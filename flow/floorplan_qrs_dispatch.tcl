@@ -1,7 +1,7 @@
 # The dispatch is tall and narrow, about as tall as the span between the banks' offer pins, so that the
 # offers of the north and the south banks come straight in from the west.
-# The two register files stand in one column in the north-east corner, pins west, and the quote leaves
-# east below them.
+# The two register files stand in one column in the south-east corner, pins west, and the quote leaves
+# east above them.
 set files [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
   $inst getName
@@ -28,9 +28,10 @@ puts [format "floorplan: core %.2f x %.2f um, macros %.0f um2, macros and halos 
 puts [format "floorplan: utilization %.3f outside macros and halos, with the expected growth" \
   [expr {$cell_area * $cell_growth / ($core_width * $core_height - $blocked_area)}]]
 
-# the column stands on a multiple of the M4 track pitch, so that both files keep their pins on tracks
+# The column stands in the south-east corner, so that the north edge is free over its whole width for the
+# configuration bus pins, which crowded the top's router at half the width (run R5).
 set column_x [expr {$core_width - $file_width}]
-set column_y [expr {floor(($core_height - 2 * $file_height) / 0.048) * 0.048}]
+set column_y 0.0
 foreach name $files row {1 0} {
   place_memory $name $column_x [expr {$column_y + $row * $file_height}] R0
 }
@@ -54,17 +55,17 @@ foreach bank {0 1 2 3} slot {3 2 1 0} {
   set_io_pin_constraint -pin_names [bank_bits $bank] -region left:$low-$high
 }
 set east_pins [get_ports {qt_* credit}]
-set east_high [expr {$core_height - $column_height - $macro_halo - 1}]
-set_io_pin_constraint -pin_names $east_pins -region right:1-$east_high
+set east_low [expr {$column_height + $macro_halo + 1}]
+set_io_pin_constraint -pin_names $east_pins -region right:$east_low-[expr {$core_height - 1}]
 set north_pins [get_ports {rst_n init_done cb_* scan_*}]
-set_io_pin_constraint -pin_names [concat [get_ports clk] $north_pins] -region top:1-[expr {$column_x - 2}]
+set_io_pin_constraint -pin_names [concat [get_ports clk] $north_pins] -region top:1-[expr {$core_width - 1}]
 
 # Port registers next to their pins. The north region comes first, and the west regions end below it, since
 # a cell standing in two regions is out of place for one of them.
-port_region control_ports $north_pins top 0 [expr {$column_x - $macro_halo}]
+port_region control_ports $north_pins top 0 $core_width
 set control_low [expr {[[lindex [[$block findRegion control_ports] getBoundaries] 0] yMin] / double($dbu)}]
 foreach bank {0 1 2 3} slot {3 2 1 0} {
   set high [expr {min(($slot + 1) * $quarter, $control_low)}]
   port_region bank${bank}_ports [bank_bits $bank] left [expr {$slot * $quarter}] $high
 }
-port_region quote_ports $east_pins right 0 [expr {$east_high + 1}]
+port_region quote_ports $east_pins right [expr {$east_low - 1}] $control_low
