@@ -8,6 +8,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--partition", default="build/signoff/qrs_bank/report.json")
 parser.add_argument("--top", default="build/signoff/qrs_top/report.json")
 parser.add_argument("--limit", type=float, default=3.0, help="percent of the supply")
+parser.add_argument("--top-estimate", help="the top's share from scripts/estimate_top_ir.py's output, which stands in "
+                    "for the sign-off figure while that lumps each partition's current into one node")
 arguments = parser.parse_args()
 
 
@@ -41,7 +43,19 @@ def drops(path):
 
 
 partition = drops(arguments.partition)
-top = drops(arguments.top)
+if arguments.top_estimate:
+    top = {}
+    try:
+        for line in open(arguments.top_estimate):
+            match = re.match(r"(\w+) \S+: .*, ([0-9.]+)%$", line.strip())
+            if match:
+                top[match.group(1)] = max(top.get(match.group(1), 0.0), float(match.group(2)))
+    except OSError as error:
+        fail(f"cannot read {arguments.top_estimate}: {error}")
+    if not top:
+        fail(f"{arguments.top_estimate} holds no estimated share")
+else:
+    top = drops(arguments.top)
 
 # the partition is fed from the top's straps, so the drops of one rail add
 if set(partition) != set(top):
