@@ -392,17 +392,18 @@ module qrs_tb;
     pe1_data <= lane_word[1];
   end
 
-  // Every bank is tied to phase 0, so an uncontended quote of local slice k leaves in the same cycle of the slot,
-  // counted from the core reset release and less k, whatever its bank.
-  int turn_offset = -1;
+  // Every bank is tied to phase 0, so local slice k offers in slot phase k. Slot phase 0 is the cycle after the third
+  // edge that sees rst_n high (two synchronizer edges and the retiming in the partition). An uncontended offer is
+  // chosen in the cycle after it is on the bank's pins and leaves six cycles after its choice, so its quote is seen
+  // at an edge whose count from the release, less k, is 2 modulo 4.
+  localparam int TURN_OFFSET = 2;
 
   function automatic void check_turn(oe_quote_t quote);
     int offset;
     offset = int'((cycle - core_release_cycle - longint'(quote.id % SLICES_PER_BANK)) % SLOT_CYCLES);
-    if (turn_offset < 0) turn_offset = offset;
-    else if (offset != turn_offset) begin
-      fail($sformatf("series %0d of bank %0d left in slot cycle %0d for its slice, the first quote in %0d", quote.id,
-                     (quote.id % SLICES) / SLICES_PER_BANK, offset, turn_offset));
+    if (offset != TURN_OFFSET) begin
+      fail($sformatf("series %0d of bank %0d left in slot cycle %0d for its slice, expected %0d", quote.id,
+                     (quote.id % SLICES) / SLICES_PER_BANK, offset, TURN_OFFSET));
     end
   endfunction
 
@@ -421,6 +422,101 @@ module qrs_tb;
     end
     if (order_remaining[slice] > 0) order_remaining[slice]--;
   endfunction
+
+  // bank pins
+  logic [BANKS-1:0] pin_off_valid;
+  logic [LOCAL_SLICE_BITS-1:0] pin_off_slice [BANKS];
+  logic [INDEX_BITS-1:0] pin_off_index [BANKS];
+  logic [BANKS-1:0] pin_vrd_valid;
+  logic [1:0] pin_vrd_kind [BANKS];
+  logic [BANKS-1:0] pin_cb_req;
+  logic [LOCAL_SLICE_BITS-1:0] pin_cb_slice [BANKS];
+  logic [INDEX_BITS-1:0] pin_cb_index [BANKS];
+  logic [BANKS-1:0] pin_cb_ack;
+
+`define QRS_TB_BANK_PINS(b) \
+  assign pin_off_valid[b] = dut.u_bank``b.off_valid; \
+  assign pin_off_slice[b] = dut.u_bank``b.off_slice; \
+  assign pin_off_index[b] = dut.u_bank``b.off_index; \
+  assign pin_vrd_valid[b] = dut.u_bank``b.vrd_valid; \
+  assign pin_vrd_kind[b] = dut.u_bank``b.vrd_kind; \
+  assign pin_cb_req[b] = dut.u_bank``b.cb_req; \
+  assign pin_cb_slice[b] = dut.u_bank``b.cb_slice; \
+  assign pin_cb_index[b] = dut.u_bank``b.cb_index; \
+  assign pin_cb_ack[b] = dut.u_bank``b.cb_ack;
+
+  `QRS_TB_BANK_PINS(0)
+  `QRS_TB_BANK_PINS(1)
+  `QRS_TB_BANK_PINS(2)
+  `QRS_TB_BANK_PINS(3)
+
+  // A configuration access is in its slice's holding register two cycles after cb_req is on the bank pins, and the
+  // pick's select turn comes five cycles before its offer is on them. A series whose access waits must not be
+  // offered, except when it falls due in the back-off table, and an access to a series in flight is acknowledged
+  // no sooner after the offer's verdict than a fresh access after its request.
+  localparam int ACCESS_TO_SELECT = 2 + 5;
+  localparam int FRESH_ACK_CYCLES = 10;
+
+  longint pin_cycle = 0;
+  bit access_open [BANKS];
+  int access_key [BANKS];
+  longint access_cycle [BANKS];
+  int offer_key [BANKS][VERDICT_DELAY];
+  longint last_offer [BANKS][int];
+  longint backoff_due [BANKS][int];
+
+  function automatic int pin_series(int bank, int key);
+    return (key % SERIES_PER_SLICE) * SLICES + bank * SLICES_PER_BANK + key / SERIES_PER_SLICE;
+  endfunction
+
+  always @(posedge clk) begin
+    int key;
+    int earlier;
+    int ring;
+    pin_cycle++;
+    ring = int'(pin_cycle % VERDICT_DELAY);
+    for (int b = 0; b < BANKS; b++) begin
+      if (rst_n !== 1'b1) begin
+        access_open[b] = 1'b0;
+        for (int k = 0; k < VERDICT_DELAY; k++) offer_key[b][k] = -1;
+        last_offer[b].delete();
+        backoff_due[b].delete();
+        continue;
+      end
+
+      earlier = offer_key[b][ring];
+      if (pin_vrd_valid[b] === 1'b1 && pin_vrd_kind[b] === VERDICT_THROTTLED && earlier >= 0) begin
+        backoff_due[b][earlier] = pin_cycle + BACKOFF_CYCLES;
+      end
+      offer_key[b][ring] = -1;
+
+      if (pin_off_valid[b] === 1'b1) begin
+        key = int'(pin_off_slice[b]) * SERIES_PER_SLICE + int'(pin_off_index[b]);
+        offer_key[b][ring] = key;
+        if (access_open[b] && key == access_key[b] && pin_cycle - access_cycle[b] >= ACCESS_TO_SELECT &&
+            !(backoff_due[b].exists(key) && backoff_due[b][key] == pin_cycle)) begin
+          fail($sformatf("series %0d offered %0d cycles after a configuration access to it reached bank %0d", pin_series(b, key),
+                         pin_cycle - access_cycle[b], b));
+        end
+        last_offer[b][key] = pin_cycle;
+      end
+
+      if (pin_cb_ack[b] === 1'b1 && access_open[b]) begin
+        key = access_key[b];
+        if (last_offer[b].exists(key) && last_offer[b][key] + VERDICT_DELAY >= access_cycle[b] &&
+            pin_cycle < last_offer[b][key] + VERDICT_DELAY + FRESH_ACK_CYCLES) begin
+          fail($sformatf("configuration access to series %0d in flight acknowledged %0d cycles after its verdict", pin_series(b, key),
+                         pin_cycle - last_offer[b][key] - VERDICT_DELAY));
+        end
+        access_open[b] = 1'b0;
+      end
+      if (pin_cb_req[b] === 1'b1) begin
+        access_open[b] = 1'b1;
+        access_key[b] = int'(pin_cb_slice[b]) * SERIES_PER_SLICE + int'(pin_cb_index[b]);
+        access_cycle[b] = pin_cycle;
+      end
+    end
+  end
 
   // register port domain
   longint cfg_cycle = 0;
@@ -522,9 +618,14 @@ module qrs_tb;
 
   task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
     bit done;
+    attr_t word;
     cfg_access(1'b0, address, '0, data, done);
+    word = attr_t'(data);
     if (!done) fail($sformatf("read of %h not completed", address));
     else if ($isunknown(data)) fail($sformatf("read of %h returned %h", address, data));
+    else if (address < SERIES && word.level != word.scored_level) begin
+      fail($sformatf("series %0d reads level %0d and scored level %0d", address, word.level, word.scored_level));
+    end
   endtask
 
   task automatic reg_expect(input logic [15:0] address, input logic [31:0] value, input logic [31:0] mask);

@@ -75,6 +75,16 @@ task automatic expect_state(input int id, input bit queued, input int level);
   if (model.software_fields(word) != current_attr(id)) fail($sformatf("series %0d reads %h, expected fields %h", id, data, current_attr(id)));
 endtask
 
+// a sent series is not queued and keeps the level it was offered at
+task automatic expect_sent_state(input int id);
+  attr_t word;
+  logic [31:0] data;
+  reg_read(16'(id), data);
+  word = attr_t'(data);
+  if (word.queued !== 1'b0) fail($sformatf("series %0d reads queued %b after it was sent", id, word.queued));
+  if (word.level != model.last_sent_level[id]) fail($sformatf("series %0d reads level %0d, it was sent at level %0d", id, word.level, model.last_sent_level[id]));
+endtask
+
 // throughput with both lanes at full rate and a credit every cycle
 task automatic test_workload();
   longint first_quote;
@@ -180,6 +190,19 @@ task automatic test_registers();
     if (current_attr(id2) != default_attr(INDEX_BITS'(id2 >> SLICE_BITS))) reg_write(16'(id2), default_attr(INDEX_BITS'(id2 >> SLICE_BITS)));
   end
 
+  // the state fields after a send: five series of every slice are offered in consecutive slots, so that each slice's
+  // offers pass through every entry of its in-flight table, at levels below 16
+  for (int k = 0; k < 5; k++) begin
+    for (int g = 0; g < SLICES; g++) begin
+      id = series_id(g, 64 + k);
+      send(g % 2, id, quote_at_level(id, 3 + 2 * k));
+    end
+  end
+  drain();
+  for (int k = 0; k < 5; k++) begin
+    for (int g = 0; g < SLICES; g++) expect_sent_state(series_id(g, 64 + k));
+  end
+
   // attribute writes into one slice while both lanes keep its queue full
   slice = random_range(0, 0, SLICES - 1);
   auto_mode = 1;
@@ -220,26 +243,37 @@ task automatic test_registers();
   check_counters(0, 0);
 
   // Enable cleared and set on series in flight. With no credit, every offer is returned and the one series of each
-  // slice is offered again and again, so most writes wait for a verdict. None may be sent while it is disabled.
-  block_encoder();
-  for (int g = 0; g < SLICES; g++) send(g % 2, series_id(g, 5 * 64 + 40), quote_at_level(series_id(g, 5 * 64 + 40), 27));
-  wait_lanes_idle();
-  wait_cycles(100);
-  for (int round = 0; round < 3; round++) begin
-    for (int g = 0; g < SLICES; g++) begin
-      id = series_id(g, 5 * 64 + 40);
-      reg_write(16'(id), attr_with(id, current_attr(id).underlying, current_attr(id).session, round + 1, round + 1, round % 2));
+  // slice is offered again and again, so most writes that clear enable wait for a verdict. The encoder then takes
+  // quotes again, and none of these series may be sent while it is disabled. The second index is the complement of
+  // the first, so that the lock compare sees every index bit at 0 and at 1. A random wait of up to one round of
+  // offers before each write finds the series in different entries of the in-flight table.
+  for (int pass = 0; pass < 2; pass++) begin
+    index = (pass == 0) ? 5 * 64 + 40 : SERIES_PER_SLICE - 1 - (5 * 64 + 40);
+    for (int round = 0; round < 4; round++) begin
+      block_encoder();
+      for (int g = 0; g < SLICES; g++) begin
+        id = series_id(g, index);
+        if (round == 0) send(g % 2, id, quote_at_level(id, 27));
+        else reg_write(16'(id), attr_with(id, current_attr(id).underlying, current_attr(id).session, round + 1, round + 1, 1'b1));
+      end
+      wait_lanes_idle();
+      wait_cycles(100);
+      for (int g = 0; g < SLICES; g++) begin
+        id = series_id(g, index);
+        wait_cycles(random_range(0, 0, 6 * SLOT_CYCLES - 1));
+        reg_write(16'(id), attr_with(id, current_attr(id).underlying, current_attr(id).session, round + 1, round + 1, 1'b0));
+      end
+      for (int g = 0; g < SLICES; g++) expect_state(series_id(g, index), 1'b0, 0);
+      encoder_blocked = 1'b0;
+      wait_cycles(300);
     end
+    for (int g = 0; g < SLICES; g++) begin
+      id = series_id(g, index);
+      reg_write(16'(id), attr_with(id, current_attr(id).underlying, current_attr(id).session, 1, 1, 1'b1));
+    end
+    drain();
+    check_counters(0, 0);
   end
-  for (int g = 0; g < SLICES; g++) expect_state(series_id(g, 5 * 64 + 40), 1'b0, 0);
-  encoder_blocked = 1'b0;
-  wait_cycles(300);
-  for (int g = 0; g < SLICES; g++) begin
-    id = series_id(g, 5 * 64 + 40);
-    reg_write(16'(id), attr_with(id, current_attr(id).underlying, current_attr(id).session, 1, 1, 1'b1));
-  end
-  drain();
-  check_counters(0, 0);
 
   // Accesses to series in the back-off table. Session 6 keeps its one token, so fifteen series of every slice are
   // throttled again at every offer and fill the table. Each round updates every one of them at a later point of
@@ -288,17 +322,19 @@ task automatic test_locks();
   int slice;
   int word;
   int id;
+  int sent_before;
   bit seen;
 
   // back-to-back updates and configuration writes to one series. A waiting update whose series has just had its
   // verdict goes ahead of the configuration access, so the first write may wait for the whole stream, and the limit
-  // is counted from the last update accepted for the series.
-  for (int round = 0; round < 2; round++) begin
+  // is counted from the last update accepted for the series. Each round takes its series from another local slice.
+  for (int round = 0; round < SLICES_PER_BANK; round++) begin
     longint write_start;
     longint write_done;
     int writes;
-    target = random_range(0, 0, SERIES - 1);
-    drain_period = (round == 0) ? 1 : 3;
+    target = series_id(random_range(0, 0, BANKS - 1) * SLICES_PER_BANK + round, random_range(0, 0, SERIES_PER_SLICE - 1));
+    drain_period = (round % 2 == 0) ? 1 : 3;
+    sent_before = model.sent_count[target];
     for (int k = 0; k < ((round == 0) ? 300 : 100); k++) begin
       quote_t quote;
       quote = nearby_quote(target, 0);
@@ -328,7 +364,43 @@ task automatic test_locks();
                      write_done, write_done - accept_cycle_of[target]));
     end
     drain();
+
+    // each update of the stream waits at the head of the queue for the one before, which keeps the series out of the
+    // pick until the last one is applied, so it is sent once
+    if (model.sent_count[target] != sent_before + 1) begin
+      fail($sformatf("series %0d sent %0d times for a stream of updates, expected once", target, model.sent_count[target] - sent_before));
+    end
     expect_state(target, 1'b0, 0);
+  end
+
+  // Configuration writes to a series that every third update in its slice's queue names, with the other two at low
+  // levels. A write that reaches the slice while one of those updates is in the pipeline waits with the queue head
+  // on another series, and the bank pins show whether the series is offered meanwhile.
+  for (int round = 0; round < SLICES_PER_BANK; round++) begin
+    int other;
+    quote_t quote;
+    quote_t base;
+    slice = random_range(0, 0, BANKS - 1) * SLICES_PER_BANK + round;
+    target = series_id(slice, random_range(0, 0, SERIES_PER_SLICE - 1));
+    base = quote_at_level(target, 2);
+    for (int k = 0; k < 150; k++) begin
+      if (k % 3 == 0) begin
+        quote = base;
+        quote.bid_price = quote.bid_price + 16'(((k / 3) % 2) ? 32768 + k : k);
+        send(k % 2, target, quote);
+      end else begin
+        other = series_id(slice, (target / SLICES + k % 3) % SERIES_PER_SLICE);
+        quote = quote_at_level(other, 4);
+        quote.ask_size = quote.ask_size + 16'(k);
+        send(k % 2, other, quote);
+      end
+    end
+    for (int k = 0; k < 12; k++) begin
+      wait_cycles(random_range(0, 0, 3 * SLOT_CYCLES - 1));
+      reg_write(16'(target), attr_with(target, random_range(0, 0, UNDERLYINGS - 1), random_range(0, 0, SESSIONS - 1), 1, 1, 1'b1));
+    end
+    wait_lanes_idle();
+    drain();
   end
 
   // updates, picks and reinserts on one leaf word
