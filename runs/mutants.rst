@@ -64,6 +64,18 @@ Runs
      - 1,676
      - 29 of 30
      - 15 of 20
+   * - B2
+     - qrs_bank, layout of run R5
+     - as of M4
+     - 1,567 (whole run)
+     - 23 of 30
+     - not reported
+   * - B3
+     - qrs_bank
+     - bank-pin monitor, fixed slot cycle, level checks
+     - 522
+     - 28 of 30
+     - 18 of 20
 
 Most of the time goes to survivors, which run all eleven runs (about 60 s in the mutated build) and then a proof
 of up to a minute each. A mutant that is caught usually ends in its first run.
@@ -129,7 +141,12 @@ Survivors of the Top
 Survivors of the Bank
 ---------------------
 
-Run B1 was made with the testbench as committed and was not repeated.
+Run B1 was made with the testbench as committed. Run B3 has checks for mutants 1, 10, 16, 24 and 25, each
+derived from the specification: the slot cycle in which a slice's series leave (section Slot Schedule), the level
+that equals the scored level and the levels that a sent series keeps (sections Attribute Word and Verdicts), and a
+monitor of each bank's offer, verdict and configuration pins, which fails an offer of a series whose
+configuration access waits and an answer to an access in flight sooner than ten cycles after its verdict
+(section Locks and Slot Order). The catches of 24 and 25 each rest on one hit with the draw's seed.
 
 .. list-table::
    :header-rows: 1
@@ -146,23 +163,22 @@ Run B1 was made with the testbench as committed and was not repeated.
      - equivalent: the bus holds still from the request until the next access, and only one is outstanding
    * - 10
      - bit 31 (scored_level) of one in-flight entry stuck at 1
-     - open: shows only in the state fields read back after a sent verdict, which the testbench does not check
+     - caught in B3: every read of a series checks that its level equals its scored level
    * - 14
      - the back-off result ignored in the structure decision
      - equivalent, as mutant 100 of the top
    * - 16
      - the pick's wait lock never hits
-     - open: the lock matters only when another slice access takes the update turn after a returned verdict
+     - caught in B3: the one-series stream in every local slice must send exactly once
    * - 20
      - every configuration answer carries the attribute word
      - new check: a write must be answered with cfg_rdata 0
    * - 24
      - one bit of a lock compare stuck at 1
-     - open, as mutants 95 and 107 of the top
+     - caught in B3: an access to a series in flight is answered no sooner than ten cycles after its verdict
    * - 25
      - the configuration wait lock of the pick held at 0
-     - open: a waiting access always gets the first update turn after its lock ends, so the lock shows only
-       in the timing of its answer
+     - caught in B3: the bank-pin monitor fails an offer of a series whose configuration access waits
    * - 90, 103
      - the verdict's valid bit stuck at 1
      - not reachable from the top: the dispatch drives kind 0 in every cycle without a verdict
@@ -277,9 +293,8 @@ The number of runs stays at eleven. The new cases added about 4 s, most of it in
 Not Checked
 -----------
 
-The dispatch's own draw (signoff/qrs_dispatch.toml) was not run, and the bank's draw was not run again on the
-current testbench. Its first draw stood at 22 of 30 against a bar of 26. Mutant 17
-of the top and mutants 10, 16, 24 and 25 of the bank have no test. The lock compare of mutants 95 and 107 is
+The dispatch's own draw (signoff/qrs_dispatch.toml) was not run, and the top's draw was not run again on the
+testbench of run B3. Mutant 17 of the top has no test. The lock compare of mutants 95 and 107 is
 reached only by chance. A broken copy that was caught with the fault in every slice says little about one
 slice, so the back-off table and in-flight cases were also run with the fault in one slice. The equivalence
 arguments above were not proved by the tool, which gave up after its time limit, and the RTL's own assertions
