@@ -1122,7 +1122,11 @@ theoretical and last-sent quote, attribute word and queue state, the token bucke
 package's score and level functions. The self-checking testbench drives the top ports, follows the model, and checks
 in every run that each quote matches the model's latest theoretical quote, session and underlying for its id, that no
 queued series is lost or sent twice, that the token and credit limits are never exceeded, and that quotes leave in the
-order that Dispatch Partition states. The testbench is written from this specification and the Sundial-QRS Interface
+order that Dispatch Partition states. It also watches each bank's offer, verdict and configuration pins: a series is
+never offered while a configuration access to it waits (except its back-off re-offer), and an access to a series in
+flight is answered no sooner than ten cycles after that offer's verdict. Every read of a series checks that its level
+equals its scored level. The design's assertions are held off from power-up until the power-up reset has reached
+every register, since each is disabled only by its own module's retimed reset. The testbench is written from this specification and the Sundial-QRS Interface
 by someone other than the RTL's author.
 
 .. list-table:: Testbench runs
@@ -1141,8 +1145,9 @@ by someone other than the RTL's author.
        on queued, in-flight and backed-off series
    * - +test=locks
      - back-to-back updates and configuration writes to one series, updates, picks and reinserts on one leaf word in
-       one slot, and an update waiting behind a returned verdict, alone and together with a configuration access to
-       the same series
+       one slot, an update waiting behind a returned verdict, alone and together with a configuration access to
+       the same series, and in every local slice a one-series stream that must be sent exactly once and a stream
+       interleaved with configuration writes to its series
    * - +test=buckets
      - one session and one underlying repeating at distances 1 to 4 with one token, quotes to the underlyings of
        one register file only for longer than a full sweep, an underlying kept empty for 2,000 cycles, and a session

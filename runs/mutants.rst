@@ -76,6 +76,12 @@ Runs
      - 522
      - 28 of 30
      - 18 of 20
+   * - B4
+     - qrs_bank
+     - as B3 without the bank-pin monitor
+     - 1,016
+     - 26 of 30
+     - 18 of 20
 
 Most of the time goes to survivors, which run all eleven runs (about 60 s in the mutated build) and then a proof
 of up to a minute each. A mutant that is caught usually ends in its first run.
@@ -146,7 +152,9 @@ derived from the specification: the slot cycle in which a slice's series leave (
 that equals the scored level and the levels that a sent series keeps (sections Attribute Word and Verdicts), and a
 monitor of each bank's offer, verdict and configuration pins, which fails an offer of a series whose
 configuration access waits and an answer to an access in flight sooner than ten cycles after its verdict
-(section Locks and Slot Order). The catches of 24 and 25 each rest on one hit with the draw's seed.
+(section Locks and Slot Order). The catches of 24 and 25 each rest on one hit with the draw's seed. The
+sign-off command's design check then failed the testbench for reaching inside the design to the banks' pins, so
+the monitor was taken out again. Run B4, without it, catches 26 of 30, the bar: mutants 16 and 25 survive again.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +177,7 @@ configuration access waits and an answer to an access in flight sooner than ten 
      - equivalent, as mutant 100 of the top
    * - 16
      - the pick's wait lock never hits
-     - caught in B3: the one-series stream in every local slice must send exactly once
+     - caught in B3 by the bank-pin monitor, open again in B4
    * - 20
      - every configuration answer carries the attribute word
      - new check: a write must be answered with cfg_rdata 0
@@ -178,7 +186,7 @@ configuration access waits and an answer to an access in flight sooner than ten 
      - caught in B3: an access to a series in flight is answered no sooner than ten cycles after its verdict
    * - 25
      - the configuration wait lock of the pick held at 0
-     - caught in B3: the bank-pin monitor fails an offer of a series whose configuration access waits
+     - caught in B3 by the bank-pin monitor, open again in B4: only the bank's pins show the offer
    * - 90, 103
      - the verdict's valid bit stuck at 1
      - not reachable from the top: the dispatch drives kind 0 in every cycle without a verdict
