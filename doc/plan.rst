@@ -1122,9 +1122,7 @@ theoretical and last-sent quote, attribute word and queue state, the token bucke
 package's score and level functions. The self-checking testbench drives the top ports, follows the model, and checks
 in every run that each quote matches the model's latest theoretical quote, session and underlying for its id, that no
 queued series is lost or sent twice, that the token and credit limits are never exceeded, and that quotes leave in the
-order that Dispatch Partition states. It also watches each bank's offer, verdict and configuration pins: a series is
-never offered while a configuration access to it waits (except its back-off re-offer), and an access to a series in
-flight is answered no sooner than ten cycles after that offer's verdict. Every read of a series checks that its level
+order that Dispatch Partition states. Every read of a series checks that its level
 equals its scored level. The design's assertions are held off from power-up until the power-up reset has reached
 every register, since each is disabled only by its own module's retimed reset. The testbench is written from this specification and the Sundial-QRS Interface
 by someone other than the RTL's author.
