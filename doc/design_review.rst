@@ -8,7 +8,7 @@ across boundaries and corners, the clock and power plans, and the design's own h
 reported only faults that they could show with a failing case. The plan was then changed as each row says. Rows R1 to
 R11 come from the first review and rows S1 to S5 from the second. Rows F1 to F3 are faults found in the RTL after
 that, F1 and F2 when the specification was checked against the RTL and F3 during the dispatch's design, and each was
-fixed in the RTL. Tests are the testbench runs, named by their
+fixed in the RTL. Rows F4 to F10 are faults found by the layout runs and the sign-off runs. Tests are the testbench runs, named by their
 ``+test`` argument, and the runs of the flow.
 
 Findings
@@ -177,6 +177,44 @@ Findings
      - High
      - None yet. The bank stays portrait and the die outline is listed as a miss.
      - Landscape trial 3j
+   * - F6
+     - Synthesis merged the test-mode bypass of the register port's reset synchronizer into the logic behind it. The
+       merged gate still read the raw cfg_rst_n with test_mode low, so the raw reset reached two clock-gate enables
+       and the acknowledge register, and the reset crossing failed at the top.
+     - High
+     - The bypass is an inverter and an AO22 cell instantiated in a wrapper of its own, which synthesis keeps. The
+       raw resets reach only the synchronizer flops and the bypass input of that cell.
+     - Synthesized netlist of the top, crossings in the sign-off of the top in run R5
+   * - F7
+     - The GDS merge put the mirrored south-row banks 200 um below their places, so LVS of the top failed.
+     - High
+     - The merge moves every turned or mirrored block so that its box starts on its DEF location, and stops when an
+       instance matches no placement.
+     - Merge of the top of run R1 again, LVS in the sign-off of the top in run R5
+   * - F8
+     - The memories' clock pins were clocked up to 52 ps after the bank's registers. Their 50 ps input hold then
+       took 3,882 hold buffers at their pins, which crowded the pin edges that the router could not finish, and the
+       memories set the latest insertion delay of the flat design.
+     - Medium
+     - Each memory's clock buffer climbs the register tree until the memory leads the registers' mean by at least
+       25 ps. The bank's hold buffers after the tree fell to 1,389.
+     - Run R2
+   * - F9
+     - From random start states the netlist simulations failed in the first cycles: a quote register's random
+       state reached oe_valid before the retimed reset had cleared it, and assertions armed by a retimed reset that
+       started high fired.
+     - Medium
+     - The testbench lets both resets fall before the first clock edge and skips a quote in the first two edges
+       of the power-up reset. The dispatch's assertions are also disabled by the raw reset.
+     - All runs from random starts of each level in the simulator, gatesim in the sign-off of the dispatch in run R5
+   * - F10
+     - The bank's clock, reset, scan and configuration pins stood at the south edge under single strips. Their
+       trees and the configuration bus crowded the strip of slice 1 and reached the west slices only through the
+       3 um gaps of the memory columns, and the router left 12,229 violations there.
+     - High
+     - Every bus enters the bank at the middle channel, requests on the west edge and answers on the east edge.
+       The router's count fell to 5,019, which is still open.
+     - Runs R2 to R5
 
 Points Found Consistent
 -----------------------

@@ -139,10 +139,10 @@ macros. Overflow and DRC counts are empty until a level reaches global and detai
      - 32.4
      - 0
      - -1.6
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
    * - R1
      - qrs_bank
      - 8bb9fb3
@@ -176,6 +176,83 @@ macros. Overflow and DRC counts are empty until a level reaches global and detai
      - 1,390
      - 9,750
      - 1,236
+   * - R2
+     - qrs_bank
+     - a9105a1
+     - routed
+     - -9.2
+     -
+     - 7.7
+     - 62
+     - 12,229
+     -
+     -
+   * - R2
+     - qrs_dispatch
+     - a9105a1
+     - routed, GDS
+     - 0.2
+     - 0
+     - 6.9
+     - 19
+     - 0
+     - 16,328
+     - 2,689
+   * - R3
+     - qrs_bank
+     - a9105a1
+     - routed
+     - -32.5
+     - -235.5
+     - 6.8
+     - 188
+     - 12,598
+     - 50,633
+     - 7,491
+   * - R4
+     - qrs_bank
+     - a9105a1
+     - routed
+     - -15.3
+     -
+     - -1.3
+     - 12
+     - 6,227
+     - 51,846
+     -
+   * - R4
+     - qrs_dispatch
+     - a9105a1
+     - routed, GDS
+     - 6.0
+     - 0
+     - 3.6
+     -
+     - 0
+     -
+     -
+   * - R5
+     - qrs_bank
+     - a9105a1
+     - routed, GDS
+     - -15.8
+     - -841.2
+     - -1.6
+     - 12
+     - 5,019
+     - 51,846
+     - 7,638
+   * - R5
+     - qrs_dispatch
+     - a9105a1
+     - routed, GDS
+     - -5.7
+     - -17.8
+     - 6.8
+     - 59
+     - 0
+     - 16,304
+     - 2,701
 
 Run P4 was the flow from a clean checkout on the current RTL (the pick lock rule and the faster word
 select). Its one failing family came from a scan flop that repair was barred from sizing up, and run P5
@@ -195,3 +272,4 @@ Records of the runs that decided something:
 - `Mutation runs of the testbench <mutants.rst>`_ (survivors and the checks that now catch them)
 - `Own target checks <own_checks.rst>`_ (the project's scripts for the targets the sign-off command leaves)
 - `Sign-off runs of R1 <signoff_r1.rst>`_ (whole runs of the partitions and a partial run of the top)
+- `Second routed pass <second_route.rst>`_ (routed-area sizing, early memory clocks and the bank's pin plan, runs R2 to R5)
