@@ -230,3 +230,29 @@ on VSS against 3%.
 It was seen to fail twice: with the bank's power set to 400 mW it read 2.43% against 2%, and on a copy of the
 DEF without the M5 to M6 vias it stopped with "VDD reaches u_bank0 through no via stack". The IR sum failed
 on an empty estimate file.
+
+Runs R5 and R6
+--------------
+
+``scripts/targets`` read the sign-off runs' netlists and parasitics (the bank of R5, the dispatch of R6 from its
+partial run, the top of R6) and the levels' final DEFs::
+
+    pass  utilization  63.3% against 62.0% +/- 2.0 (bank)
+    pass  utilization  64.1% against 64.0% +/- 2.0 (dispatch)
+    pass  hold_buffers  5.20% (bank), 4.83% (dispatch)
+    FAIL  hold_buffers  24.20% of the top's own cell area (4051 buffers, 336.3 of 1389.3 um2)
+    pass  slvt  22.80% (bank), 17.74% (dispatch)
+    FAIL  slvt  45.98% of the top's cells (5258 of 11436)
+    pass  channels  widest 11.99 um (u_dispatch-east_edge) against 12.0 um
+    pass  tap_window  ss 18.4 ps, ff 14.6 ps against 25.0 ps over 8 taps
+    pass  top_ir  worst 0.31% against 2.0%
+    pass  ir_sum  1.181% on VSS (bank), 0.860% on VSS (dispatch, its R5 sign-off drop) against 3.0%
+    FAIL  clock/qrs_top/ss  insertion 689.1 ps against 650 ps, skew 100.9 ps against 120 ps, over 39816 registers
+    pass  clock/qrs_top/ff  insertion 459.4 ps, skew 67.1 ps
+    FAIL  flat_setup/func/ss  -32.1 ps (oe_credit into u_egress.credit)
+    pass  flat_hold  func and shift, +23.5 ps at SS, +5.2 ps at FF
+    pass  crossing_hold  +78.9 ps at SS, +21.2 ps at FF across the partition boundaries
+
+The top's hold buffers and SLVT cells grew with the shift-mode hold repair of the register port's scan and port
+paths, which the flow now makes. The dispatch's IR share in its sum comes from its whole run of R5, since its run
+of R6 left out nothing but DRC and mutants yet its report was written to a folder of its own.
