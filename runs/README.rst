@@ -253,6 +253,39 @@ macros. Overflow and DRC counts are empty until a level reaches global and detai
      - 0
      - 16,304
      - 2,701
+   * - R5
+     - qrs_top
+     - a9105a1
+     - routed, GDS
+     - 8.5
+     - 0
+     - 2.8
+     - 1
+     - 243
+     - 11,194
+     -
+   * - R6
+     - qrs_dispatch
+     - a9105a1
+     - routed, GDS
+     - 1.4
+     - 0
+     - 5.9
+     - 2
+     - 0
+     - 16,195
+     - 2,691
+   * - R6
+     - qrs_top
+     - a9105a1
+     - routed, GDS
+     - -3.8
+     - -3.8
+     - 8.1
+     - 0
+     - 153
+     - 11,436
+     - 1,389
 
 Run P4 was the flow from a clean checkout on the current RTL (the pick lock rule and the faster word
 select). Its one failing family came from a scan flop that repair was barred from sizing up, and run P5
@@ -273,3 +306,6 @@ Records of the runs that decided something:
 - `Own target checks <own_checks.rst>`_ (the project's scripts for the targets the sign-off command leaves)
 - `Sign-off runs of R1 <signoff_r1.rst>`_ (whole runs of the partitions and a partial run of the top)
 - `Second routed pass <second_route.rst>`_ (routed-area sizing, early memory clocks and the bank's pin plan, runs R2 to R5)
+- `Sign-off runs of R5 and R6 <signoff_r5.rst>`_ (whole runs of the bank and the top, the dispatch's run, flat checks)
+
+RTL freeze: commit a9105a1, after the sign-off runs of R1 (see the README).
