@@ -246,3 +246,21 @@ proc join_regions {} {
   }
   puts "repair: $joined cells joined the port register regions they stand in"
 }
+
+# Removes the regions whose names match a pattern, with their groups, and leaves their cells where they stand.
+proc drop_regions {pattern} {
+  set block [ord::get_db_block]
+  set dropped 0
+  foreach region [$block getRegions] {
+    if {![string match $pattern [$region getName]]} continue
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+    incr dropped
+  }
+  puts "place: $dropped regions matching $pattern dropped"
+}

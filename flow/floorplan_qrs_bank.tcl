@@ -58,6 +58,16 @@ if {$strip < 8.0} {
   error "floorplan: the strips come to $strip um, too narrow for the memories' pins"
 }
 set core_width [expr {4 * $slice_pitch}]
+# M5 straps, a VDD and VSS pair each, every slice pitch: two over the quote memories, one over the strip and one
+# over the narrow memories. Each pair's vias reach down to the M2 rails in every row and block M3 and M4 tracks
+# around them; at one pair every 5.4 um the strips held two or three pairs, and 31% of the router's violations
+# lay within 0.5 um of a pair (run E1).
+set strap_pitch $slice_pitch
+set pair_width [expr {2 * 0.12 + 0.072}]
+set strap_offsets [lmap centre [list [expr {$wide_width / 4}] [expr {3 * $wide_width / 4}] \
+    [expr {$wide_width + $macro_halo + $strip / 2}] [expr {$slice_pitch - $narrow_width / 2}]] {
+  expr {round(($centre - $pair_width / 2) / 0.024) * 0.024}
+}]
 initialize_floorplan -site $site -die_area [list 0 0 $core_width $core_height] \
   -core_area [list 0 0 $core_width $core_height]
 source $platform/openRoad/make_tracks.tcl
@@ -115,3 +125,120 @@ set_io_pin_constraint -pin_names $east_pins -region right:$channel_low-$channel_
 # port registers next to their pins, so that the 176 ps left inside the partition holds
 port_region west_ports $west_pins left $channel_low $channel_high
 port_region east_ports $east_pins right $channel_low $channel_high
+
+# Slice regions. The placer sees only wire length, and put up to a third of one slice's logic in its
+# neighbour's strip, where every wire to its own memories has to cross a memory column through a 3 um gap
+# or the channel (run R5: 1,100 um2 so placed, and the router's worst spot at the mouth of one such gap).
+# Each cell joins the slice whose cells its nets reach most: the slices' named cells are the seeds, and
+# labels spread over nets of at most slice_label_fanout pins until no cell changes. Cells that the slices
+# reach equally (the bank's own logic) stay free. Each slice's region is its share of the core (its
+# columns, its strip and its part of the channel) but for the port register regions and a free gap of
+# slice_region_gap um in the channel on each border between slices, where the free cells go.
+proc slice_labels {slices fanout} {
+  set block [ord::get_db_block]
+  set labels [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    foreach slice $slices {
+      if {[string first "$slice." [$inst getName]] == 0} {
+        dict set labels [$inst getId] [lsearch -exact $slices $slice]
+        break
+      }
+    }
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set count [llength [$net getITerms]]
+    if {$count >= 2 && $count <= $fanout} {
+      lappend nets $net
+    }
+  }
+  while 1 {
+    set votes [dict create]
+    foreach net $nets {
+      set known {}
+      set unknown {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set id [$inst getId]
+        if {[dict exists $labels $id]} {
+          lappend known [dict get $labels $id]
+        } elseif {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]} {
+          lappend unknown $id
+        }
+      }
+      if {$known eq "" || $unknown eq ""} continue
+      foreach id $unknown {
+        foreach label $known {
+          dict lappend votes $id $label
+        }
+      }
+    }
+    set added [dict create]
+    dict for {id list} $votes {
+      set counts [dict create]
+      foreach label $list {
+        dict incr counts $label
+      }
+      set ranked [lsort -stride 2 -index 1 -integer -decreasing $counts]
+      if {[llength $ranked] > 2 && [lindex $ranked 1] == [lindex $ranked 3]} continue
+      dict set added $id [lindex $ranked 0]
+    }
+    if {[dict size $added] == 0} break
+    set labels [dict merge $labels $added]
+  }
+  return $labels
+}
+
+set labels [slice_labels $slices $slice_label_fanout]
+set dbu [$block getDbUnitsPerMicron]
+set port_boxes {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend port_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  }
+}
+foreach slice $slices {
+  set index [lsearch -exact $slices $slice]
+  set west [expr {$index * $slice_pitch + ($index > 0 ? $slice_region_gap / 2 : 0)}]
+  set east [expr {($index + 1) * $slice_pitch - ($index < 3 ? $slice_region_gap / 2 : 0)}]
+  set channel_west [expr {$index * $slice_pitch}]
+  set channel_east [expr {($index + 1) * $slice_pitch}]
+  # in the channel, the region gives way to the gaps and to any port register region in its share
+  set low_x $west
+  set high_x $east
+  foreach box $port_boxes {
+    lassign $box bx0 bx1
+    if {$bx0 <= $low_x + 1e-6 && $bx1 > $low_x} { set low_x $bx1 }
+    if {$bx1 >= $high_x - 1e-6 && $bx0 < $high_x} { set high_x $bx0 }
+  }
+  set region [odb::dbRegion_create $block slice$index]
+  foreach {x0 y0 x1 y1} [list $channel_west 0 $channel_east $channel_low \
+                              $low_x $channel_low $high_x $channel_high \
+                              $channel_west $channel_high $channel_east $core_height] {
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region slice$index]
+  set count 0
+  set area 0.0
+  dict for {id label} $labels {
+    if {$label != $index} continue
+    set inst [odb::dbInst_getInst $block $id]
+    $group addInst $inst
+    incr count
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  }
+  puts [format "floorplan: region slice%d holds %d cells (%.0f um2 before scan), channel part %.2f to %.2f um" \
+    $index $count $area $low_x $high_x]
+}
+set free 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]} {
+    incr free
+  }
+}
+puts "floorplan: $free cells belong to no region"

@@ -7,12 +7,33 @@ set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 # Only timing repair may swap cells to it.
 set_dont_use [get_lib_cells */*_SL]
 
+# room beside the cells with the most pins (padded_masters in the level's settings)
+if {[info exists padded_masters]} {
+  set padded {}
+  foreach pattern $padded_masters {
+    foreach master [[ord::get_db] getLibs] {
+      foreach cell [$master getMasters] {
+        if {[string match ${pattern}_ASAP7* [$cell getName]]} {
+          lappend padded [$cell getName]
+        }
+      }
+    }
+  }
+  set_placement_padding -masters $padded -left $padding_sites -right $padding_sites
+  puts "place: [llength $padded] cell masters padded by $padding_sites sites a side"
+}
 # The first placement is not timing driven, because its repair would buffer scan_en before the chains
 # are stitched by location. The timing-driven placement then starts from it with the chains in.
 global_placement -density $place_density
 source_hook scan_stitch
 # Routability weighs in, because the strips between the memory columns leave the horizontal layers little room.
 global_placement -timing_driven -routability_driven -incremental -density $place_density
+
+# Regions that only steer the placer (placement_regions in the level's settings) go now, so that repair buffers,
+# legalization and later the clock tree's buffers, which join no group, place freely.
+if {[info exists placement_regions]} {
+  drop_regions $placement_regions
+}
 
 # every port gets its own buffer at the pin, so that a partition's outputs drive the top's wires
 # with a known cell and its inputs present one small load

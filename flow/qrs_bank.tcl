@@ -6,9 +6,18 @@ set cell_growth 1.15
 set macro_halo 1.0
 set channel 24.0
 set stack_gap 3.0
+# slice regions: labels spread over nets of at most this many pins; free gap in the channel between slices (um)
+set slice_label_fanout 24
+set slice_region_gap 6.0
+# the slice regions steer global placement only; repairs, legalization and the clock tree place freely
+set placement_regions slice*
+# Cells with seven to ten pins get a site of room on each side, since the router's worst spots held a quarter more
+# pins than the other strips, most of them on AO33, AO331 and AO332 cells (run E1).
+set padded_masters {AO33* AO331* AO332* AO333* OA33* OA331* OA332* OA333* AOI33* OAI33* AOI333* OAI333* AO222* OA222* AOI222* OAI222*}
+set padding_sites 1
 
-# power grid: M5 straps close enough that every memory, 8.36 um wide, gets a pair
-set strap_pitch 5.4
+# power grid: the floorplan places the M5 strap pairs by slice (strap_pitch, strap_offsets), so that every
+# memory gets a pair and each strip one
 set grid_pin_layer M5
 
 # placement
