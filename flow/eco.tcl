@@ -10,6 +10,9 @@ if {$level eq "qrs_top"} {
 set block [ord::get_db_block]
 set eco_violation_limit 100
 set eco_hold_margin 2
+# The route's own extraction read setup 3 ps better than sign-off's on the dispatch (run R6: +1.4 against
+# -1.5 ps), so the stage repairs to a margin.
+set eco_setup_margin 5
 
 # Timing on the wires that a session of its own extracted from the same database, since extraction here would
 # drop the router's patches from the database that this stage writes.
@@ -17,8 +20,9 @@ foreach corner $corners {
   read_spef -corner $corner $build/route_extracted.spef
 }
 set setup_before [worst_slack -max -corner ss]
-set hold_before [worst_slack -min -corner ff]
-puts [format "eco: extracted, setup %.1f ps at ss, hold %.1f ps at ff" $setup_before $hold_before]
+set hold_before [expr {min([worst_slack -min -corner ff], [worst_slack -min -corner ss])}]
+puts [format "eco: extracted, setup %.1f ps at ss, hold %.1f ps (ff %.1f, ss %.1f)" $setup_before $hold_before \
+  [worst_slack -min -corner ff] [worst_slack -min -corner ss]]
 
 # Only a database that the router finished is mended here. Where it left more violations than the limit, the
 # stage passes it on unchanged, because a repair would only reroute into unfinished wiring.
@@ -26,7 +30,7 @@ set file [open $reports/route_drc.rpt]
 set router_violations [regexp -all -line {^violation type:} [read $file]]
 close $file
 set eco_rounds 0
-if {($setup_before < 0 || $hold_before < 0) && $router_violations <= $eco_violation_limit} {
+if {($setup_before < $eco_setup_margin || $hold_before < 0) && $router_violations <= $eco_violation_limit} {
   set placed {}
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -34,7 +38,7 @@ if {($setup_before < 0 || $hold_before < 0) && $router_violations <= $eco_violat
 
   # New and resized cells only move: the rest stays locked through legalization.
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0.0
+  repair_timing -setup -setup_margin $eco_setup_margin
   set hold_barred_buffers [get_lib_cells {*/BUF*_R */BUF*_L}]
   set_dont_use $hold_barred_buffers
   repair_timing -hold -hold_margin $eco_hold_margin
