@@ -3,6 +3,10 @@ include tools/tools.mk
 LEVELS := qrs_bank qrs_dispatch qrs_top
 PARTITIONS := qrs_bank qrs_dispatch
 THREADS ?= 4
+# The layout's results depend on its thread count, so each level runs at its own, whatever THREADS is.
+LAYOUT_THREADS_qrs_bank := 8
+LAYOUT_THREADS_qrs_dispatch := 6
+LAYOUT_THREADS_qrs_top := 6
 BUILD := build
 SIGNOFF_MODE ?= func
 
@@ -82,7 +86,7 @@ endef
 # one run at a time in a level's folder, whoever starts it
 lock = flock $(BUILD)/$(1)/.lock
 
-level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)) \
+level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)) THREADS=$(LAYOUT_THREADS_$(1)) \
   MACRO_LIB_FILES="$(foreach m,$(MEMORIES_$(1)),$(LIB_DIR)/$(m).lib)" \
   MACRO_LEFS="$(foreach m,$(MEMORIES_$(1)),$(LEF_DIR)/$(m).lef)" BLOCK_LEFS="$(BLOCK_LEFS_$(1))" \
   BLOCK_LIBS_SS="$(BLOCK_LIBS_$(1))" BLOCK_LIBS_FF="$(BLOCK_LIBS_FF_$(1))" BLOCK_LIBS_TT="$(BLOCK_LIBS_TT_$(1))"
@@ -120,7 +124,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.key
 	cp $(BUILD)/$(1)/synth/synth.v $$@
 
 $(BUILD)/$(1)/floorplan.key: $(BUILD)/$(1)/synth.v $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(BLOCK_LIBS_FF_$(1)) FORCE
-	$$(call update_key,$$@,$$< $(SDC_$(1)) $(call FLOORPLAN_SCRIPTS,$(1)) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)),$(LAYOUT_VERSION) $(THREADS) $(SIGNOFF_MODE))
+	$$(call update_key,$$@,$$< $(SDC_$(1)) $(call FLOORPLAN_SCRIPTS,$(1)) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)),$(LAYOUT_VERSION) $(LAYOUT_THREADS_$(1)) $(SIGNOFF_MODE))
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.key
 	@NETLIST=$(BUILD)/$(1)/synth.v $(call level_env,$(1)) \
@@ -128,7 +132,7 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.key
 	@$(call level_env,$(1)) STAGE=floorplan $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$(1)/floorplan_picture.log 2>&1
 
 $(BUILD)/$(1)/place.key: $(BUILD)/$(1)/floorplan.key FORCE
-	$$(call update_key,$$@,$$< $(SDC_$(1)) $(call PLACE_SCRIPTS,$(1)),$(LAYOUT_VERSION) $(THREADS) $(SIGNOFF_MODE))
+	$$(call update_key,$$@,$$< $(SDC_$(1)) $(call PLACE_SCRIPTS,$(1)),$(LAYOUT_VERSION) $(LAYOUT_THREADS_$(1)) $(SIGNOFF_MODE))
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.key $(BUILD)/$(1)/floorplan.odb
 	@$(call level_env,$(1)) $(call lock,$(1)) $(LAYOUT_RUN) flow/place.tcl > $(BUILD)/$(1)/place.log 2>&1
@@ -136,7 +140,7 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.key $(BUILD)/$(1)/floorplan.odb
 	@cat $(BUILD)/$(1)/reports/place_summary.txt
 
 $(BUILD)/$(1)/cts.key: $(BUILD)/$(1)/place.key FORCE
-	$$(call update_key,$$@,$$< $(SDC_$(1)) $(call CTS_SCRIPTS,$(1)),$(LAYOUT_VERSION) $(THREADS) $(SIGNOFF_MODE))
+	$$(call update_key,$$@,$$< $(SDC_$(1)) $(call CTS_SCRIPTS,$(1)),$(LAYOUT_VERSION) $(LAYOUT_THREADS_$(1)) $(SIGNOFF_MODE))
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.key $(BUILD)/$(1)/place.odb
 	@$(call level_env,$(1)) $(call lock,$(1)) $(LAYOUT_RUN) flow/cts.tcl > $(BUILD)/$(1)/cts.log 2>&1
@@ -144,7 +148,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.key $(BUILD)/$(1)/place.odb
 	@cat $(BUILD)/$(1)/reports/cts_summary.txt
 
 $(BUILD)/$(1)/route.key: $(BUILD)/$(1)/cts.key FORCE
-	$$(call update_key,$$@,$$< $(SDC_$(1)) $(call ROUTE_SCRIPTS,$(1)),$(LAYOUT_VERSION) $(THREADS) $(SIGNOFF_MODE))
+	$$(call update_key,$$@,$$< $(SDC_$(1)) $(call ROUTE_SCRIPTS,$(1)),$(LAYOUT_VERSION) $(LAYOUT_THREADS_$(1)) $(SIGNOFF_MODE))
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.key $(BUILD)/$(1)/cts.odb
 	@$(call level_env,$(1)) $(call lock,$(1)) $(LAYOUT_RUN) flow/route.tcl > $(BUILD)/$(1)/route.log 2>&1
@@ -152,7 +156,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.key $(BUILD)/$(1)/cts.odb
 	@cat $(BUILD)/$(1)/reports/route_summary.txt
 
 $(BUILD)/$(1)/eco.key: $(BUILD)/$(1)/route.key FORCE
-	$$(call update_key,$$@,$$< $(SDC_$(1)) $(call ECO_SCRIPTS,$(1)),$(LAYOUT_VERSION) $(THREADS) $(SIGNOFF_MODE))
+	$$(call update_key,$$@,$$< $(SDC_$(1)) $(call ECO_SCRIPTS,$(1)),$(LAYOUT_VERSION) $(LAYOUT_THREADS_$(1)) $(SIGNOFF_MODE))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.key $(BUILD)/$(1)/route.odb
 	@$(call level_env,$(1)) $(call lock,$(1)) $(LAYOUT_RUN) flow/eco_extract.tcl > $(BUILD)/$(1)/eco_extract.log 2>&1
@@ -161,7 +165,7 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.key $(BUILD)/$(1)/route.odb
 	@cat $(BUILD)/$(1)/reports/eco_summary.txt
 
 $(BUILD)/$(1)/final.key: $(BUILD)/$(1)/eco.key FORCE
-	$$(call update_key,$$@,$$< $(SDC_$(1)) $(call FINAL_SCRIPTS,$(1)),$(LAYOUT_VERSION) $(THREADS) $(SIGNOFF_MODE) $(CELL_GDS) $(GDS_ALLOW_EMPTY))
+	$$(call update_key,$$@,$$< $(SDC_$(1)) $(call FINAL_SCRIPTS,$(1)),$(LAYOUT_VERSION) $(LAYOUT_THREADS_$(1)) $(SIGNOFF_MODE) $(CELL_GDS) $(GDS_ALLOW_EMPTY))
 
 # The DEF is streamed with every LEF named by its full path, since the layer map's own LEF paths count
 # from the DEF's folder.
