@@ -504,10 +504,10 @@ clock_tree_synthesis -clk_nets [lmap net $tree_roots {$net getName}] -buf_list $
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The partitions' views give their internal insertion as the clock pin's clock tree delay. Each region gets
-# buffers at its tap until its registers see the largest of these, or, with views that carry none, the
-# insertion of the slowest region.
-set delays {}
+# The partitions' views give their internal insertion as the clock pin's clock tree delay, a table by the
+# pin's slew whose first entry is taken. Regions and partitions alike get buffers below their taps until their
+# registers see the largest insertion of either kind.
+set partition_delays {}
 foreach file $::env(BLOCK_LIBS_SS) {
   set in [open $file]
   set text [read $in]
@@ -516,14 +516,17 @@ foreach file $::env(BLOCK_LIBS_SS) {
   set start [string first {pin("clk")} $text]
   set arc [string first max_clock_tree_path $text $start]
   set next_pin [string first "pin(" $text [expr {$start + 1}]]
-  if {$start >= 0 && $arc > $start && ($next_pin < 0 || $arc < $next_pin) &&
-      [regexp -start $arc {values\("([-0-9.eE+]+)"} $text found delay]} {
-    lappend delays [expr {$delay * $scale}]
-  } else {
-    lappend delays 0.0
+  if {!($start >= 0 && $arc > $start && ($next_pin < 0 || $arc < $next_pin) &&
+        [regexp -start $arc {values\("\s*([-0-9.eE+]+)[,"]} $text found delay])} {
+    error "htree: no clock tree delay at the clock pin in $file"
   }
+  if {![regexp {cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $text found cell]} {
+    error "htree: no cell in $file"
+  }
+  dict set partition_delays $cell [expr {$delay * $scale}]
 }
-puts "htree: clock tree delay in the partition views (ps): $delays"
+puts "htree: clock tree delay in the partition views (ps): $partition_delays"
+set delays [dict values $partition_delays]
 proc region_insertion {name} {
   global tap_net_of
   set net [dict get $tap_net_of $name]
@@ -616,22 +619,39 @@ dict for {name tap} $taps {
   }
 }
 set insertion_target [tcl::mathfunc::max {*}$delays]
-if {$insertion_target <= 0.0} {
-  set insertion_target [tcl::mathfunc::max {*}[dict values $insertions]]
-}
 puts [format "htree: region insertion target %.1f ps" $insertion_target]
-dict for {name insertion} $insertions {
+
+# pad buffers below a tap until the insertion that a measure gives comes within the tolerance of the target
+proc pad_tap {name measure} {
+  global taps tap_net_of insertion_target htree_pad_buffer htree_pad_tolerance
   set net [dict get $tap_net_of $name]
   set pads 0
+  set insertion [apply $measure $name]
   while {$insertion_target - $insertion > $htree_pad_tolerance && $pads < 24} {
     set loads [lmap iterm [load_pins $net] {timing_pin $iterm}]
     insert_buffer -buffer_cell $htree_pad_buffer -load_pins $loads -location [dict get $taps $name point] \
       -buffer_name htree_pad_$name -net_name htree_pad_${name}_net
     incr pads
     estimate_parasitics -placement
-    set insertion [region_insertion $name]
+    set insertion [apply $measure $name]
   }
-  puts [format "htree: region %s insertion %.1f ps after %d pad buffers" $name $insertion $pads]
+  puts [format "htree: %s %s insertion %.1f ps after %d pad buffers" [dict get $taps $name kind] $name \
+    $insertion $pads]
+}
+dict for {name insertion} $insertions {
+  pad_tap $name {{name} {region_insertion $name}}
+}
+set insertion_target [tcl::mathfunc::max $insertion_target {*}[dict values $insertions]]
+dict for {name tap} $taps {
+  if {[dict get $tap kind] eq "partition"} {
+    pad_tap $name {{name} {
+      global taps tap_net_of partition_delays
+      set pin [timing_pin [lindex [dict get $taps $name sinks] 0]]
+      set master [[[ord::get_db_block] findInst $name] getMaster]
+      expr {[clock_arrival $pin ss] - [tap_arrival [dict get $tap_net_of $name] ss] +
+            [dict get $partition_delays [$master getName]]}
+    }}
+  }
 }
 detailed_placement
 estimate_parasitics -placement
