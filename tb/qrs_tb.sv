@@ -160,6 +160,13 @@ module qrs_tb;
   int order_remaining [SLICES];
   int order_depth = 5;
 
+  int session_quotes [SESSIONS];
+  int underlying_quotes [UNDERLYINGS];
+
+  bit bank_order_active = 1'b0;
+  int bank_order_last = -1;
+  int bank_order_count = 0;
+
   function automatic void fail(string message);
     model.fail(cycle, message);
   endfunction
@@ -332,12 +339,15 @@ module qrs_tb;
         if (int'(quote.underlying) == watched_underlying) watched_underlying_quotes++;
         if (int'(quote.session) == watched_session) watched_session_quotes++;
         if (int'(quote.underlying) != watched_underlying && int'(quote.session) != watched_session) watched_other_quotes++;
+        session_quotes[quote.session]++;
+        underlying_quotes[quote.underlying]++;
         if (latency_active) begin
           latency_last = cycle - accept_cycle_of[quote.id];
           if (latency_last > latency_max) latency_max = latency_last;
           check_turn(quote);
         end
         if (order_active) check_order(quote);
+        if (bank_order_active) check_bank_order(quote);
         if (stretch_active) begin
           stretch_quotes++;
           if (quote.underlying[0]) stretch_odd++;
@@ -421,6 +431,19 @@ module qrs_tb;
                      quote.level, best));
     end
     if (order_remaining[slice] > 0) order_remaining[slice]--;
+  endfunction
+
+  // Every bank offers at one level in every cycle and credits come back one at a time, so each choice takes one of
+  // the four oldest offers, one from every bank, and the banks follow the order after the last choice.
+  function automatic void check_bank_order(oe_quote_t quote);
+    int bank;
+    bank = (int'(quote.id) % SLICES) / SLICES_PER_BANK;
+    if (bank_order_last >= 0 && bank != (bank_order_last + 1) % BANKS) begin
+      fail($sformatf("series %0d of bank %0d chosen after bank %0d, expected bank %0d", quote.id, bank, bank_order_last,
+                     (bank_order_last + 1) % BANKS));
+    end
+    bank_order_last = bank;
+    bank_order_count++;
   endfunction
 
   // register port domain

@@ -558,6 +558,116 @@ task automatic pair_quotes(input int id_a, input int id_b, input int offset, out
   if (seen_b == 0) send(1, id_b, model.last_sent[id_b]);
 endtask
 
+// series of one bucket offered one at a time, each while a token is left
+task automatic spend_tokens(input int ids[$], input string bucket);
+  bit seen;
+  foreach (ids[k]) begin
+    send(0, ids[k], quote_at_level(ids[k], 20));
+    wait_quote_of(ids[k], 80, seen);
+    if (!seen) fail($sformatf("series %0d of %s not sent with %0d tokens left", ids[k], bucket, ids.size() - k));
+  end
+endtask
+
+// an update for every series of the list that has none waiting, whenever the lanes are idle
+task automatic keep_offered(input int ids[$], input int cycles);
+  repeat (cycles) begin
+    @(posedge clk);
+    if (!lane_busy[0] && !lane_busy[1] && lane_queue[0].size() == 0 && lane_queue[1].size() == 0) begin
+      foreach (ids[k]) begin
+        if (!model.expects_send(ids[k])) send(k % 2, ids[k], quote_at_level(ids[k], 12));
+      end
+    end
+  end
+endtask
+
+task automatic dequeue_all(input int ids[$]);
+  wait_lanes_idle();
+  foreach (ids[k]) begin
+    if (model.expects_send(ids[k])) send(k % 2, ids[k], model.last_sent[ids[k]]);
+  end
+  wait_lanes_idle();
+endtask
+
+// A token every 16 cycles in two underlyings, one in each register file, while all their series are kept offered.
+// Depth 4 holds what arrives between two offers, so the quotes in a window follow the tick.
+task automatic underlying_refill();
+  localparam int WINDOW = 1600;
+  int ids [$];
+  int counted [2];
+  int count;
+  for (int g = 0; g < SLICES; g++) begin
+    ids.push_back(series_id(g, 448));
+    ids.push_back(series_id(g, 449));
+  end
+  reg_write(DISPATCH_PAGE + 16'h8, {12'h000, 4'd4, 16'd4});
+  keep_offered(ids, 300);
+  for (int file = 0; file < 2; file++) counted[file] = underlying_quotes[448 + file];
+  keep_offered(ids, WINDOW);
+  for (int file = 0; file < 2; file++) begin
+    count = underlying_quotes[448 + file] - counted[file];
+    $display("underlying %0d: %0d quotes in %0d cycles with a token every 16", 448 + file, count, WINDOW);
+    if (count < WINDOW / 16 - 6 || count > WINDOW / 16 + 6) begin
+      fail($sformatf("underlying %0d with a token every 16 cycles sent %0d quotes in %0d cycles, expected %0d", 448 + file, count, WINDOW, WINDOW / 16));
+    end
+  end
+  dequeue_all(ids);
+  reg_write(DISPATCH_PAGE + 16'h8, 32'h0000_00ff);
+  drain(300);
+endtask
+
+// every session with two tokens and no refill passes exactly two of five series
+task automatic session_tokens();
+  int ids [$];
+  int counted [SESSIONS];
+  int count;
+  for (int s = 0; s < SESSIONS; s++) reg_write(DISPATCH_PAGE + 16'(s), {8'h00, 16'hffff, 8'd2});
+  foreach (counted[s]) counted[s] = session_quotes[s];
+  for (int s = 0; s < SESSIONS; s++) begin
+    for (int j = 0; j < 5; j++) begin
+      ids.push_back(series_id((5 * s + j) % SLICES, 64 * s + 24 + j));
+      send(j % 2, ids[$], quote_at_level(ids[$], 10));
+    end
+  end
+  wait_lanes_idle();
+  wait_cycles(250);
+  for (int s = 0; s < SESSIONS; s++) begin
+    count = session_quotes[s] - counted[s];
+    if (count != 2) fail($sformatf("session %0d with 2 tokens and no refill sent %0d quotes of 5", s, count));
+  end
+  dequeue_all(ids);
+endtask
+
+// Session s alone with a token every 16 + s cycles, while 32 of its series are kept offered. They can carry about
+// one quote in nine cycles, and depth 4 holds what arrives between two choices, so the quotes in a window follow
+// the countdown.
+task automatic session_refill();
+  localparam int WINDOW = 1280;
+  localparam int DEPTH = 4;
+  int ids [$];
+  int interval;
+  int counted;
+  int count;
+  for (int s = 0; s < SESSIONS; s++) begin
+    interval = 16 + s;
+    ids.delete();
+    for (int g = 0; g < SLICES; g++) begin
+      for (int j = 0; j < 2; j++) ids.push_back(series_id(g, 64 * s + 40 + j));
+    end
+    reg_write(DISPATCH_PAGE + 16'(s), {8'h00, 16'(interval), 8'(DEPTH)});
+    keep_offered(ids, 150);
+    counted = session_quotes[s];
+    keep_offered(ids, WINDOW);
+    count = session_quotes[s] - counted;
+    $display("session %0d: %0d quotes in %0d cycles with a token every %0d", s, count, WINDOW, interval);
+    if (count < WINDOW / interval - DEPTH - 2 || count > WINDOW / interval + DEPTH + 2) begin
+      fail($sformatf("session %0d with a token every %0d cycles sent %0d quotes in %0d cycles, expected %0d", s, interval, count, WINDOW, WINDOW / interval));
+    end
+    dequeue_all(ids);
+  end
+  restore_defaults();
+  drain();
+endtask
+
 // a series of a bucket that is known to be empty is not sent, and is then dequeued
 task automatic late_quote(input int id, input string bucket);
   bit seen;
@@ -612,19 +722,52 @@ task automatic test_buckets();
   end
   for (int d = 1; d <= 4; d++) reg_write(DISPATCH_PAGE + 16'(d), 32'h0000_01ff);
 
-  // one token in each underlying, in both register files
+  // one token in each underlying, in both register files and both halves of a word
   reg_write(DISPATCH_PAGE + 16'h8, {12'h000, 4'd15, 16'd1});
   for (int file = 0; file < 2; file++) begin
-    for (int d = 1; d <= 4; d++) begin
-      index = 64 * 5 + 8 + 2 * d + file;
-      partner = (d < 4) ? d : SLICES_PER_BANK;
-      pair_quotes(series_id(0, index), series_id(partner, index), offset[d], seen_a, seen_b);
-      if (seen_a == 0 || seen_b != 0) fail($sformatf("underlying %0d with one token, winners %0d cycles apart: quotes at cycles %0d and %0d, expected the first only", index, d, seen_a, seen_b));
-      late_quote(series_id(2 * SLICES_PER_BANK, index), $sformatf("underlying %0d", index));
+    for (int half = 0; half < 2; half++) begin
+      for (int d = 1; d <= 4; d++) begin
+        index = 64 * 5 + 4 * (2 * (d - 1) + half) + 2 * half + file;
+        partner = (d < 4) ? d : SLICES_PER_BANK;
+        pair_quotes(series_id(0, index), series_id(partner, index), offset[d], seen_a, seen_b);
+        if (seen_a == 0 || seen_b != 0) fail($sformatf("underlying %0d with one token, winners %0d cycles apart: quotes at cycles %0d and %0d, expected the first only", index, d, seen_a, seen_b));
+        late_quote(series_id(2 * SLICES_PER_BANK, index), $sformatf("underlying %0d", index));
+      end
+    end
+  end
+
+  // Depth 3, and the first winner on the other half of the word. The second finds its bucket full in the forwarded
+  // word and must leave exactly two tokens. A raised depth does not refill a bucket, so a tick every cycle fills
+  // them first.
+  reg_write(DISPATCH_PAGE + 16'h8, {12'h000, 4'd0, 16'd3});
+  wait_cycles(300);
+  reg_write(DISPATCH_PAGE + 16'h8, {12'h000, 4'd15, 16'd3});
+  for (int file = 0; file < 2; file++) begin
+    for (int half = 0; half < 2; half++) begin
+      for (int d = 1; d <= 4; d++) begin
+        index = 64 * 5 + 32 + 4 * (2 * (d - 1) + half) + 2 * half + file;
+        partner = (d < 4) ? d : SLICES_PER_BANK;
+        pair_quotes(series_id(0, index ^ 2), series_id(partner, index), offset[d], seen_a, seen_b);
+        if (seen_a == 0 || seen_b - seen_a != longint'(d)) fail($sformatf("underlying %0d of depth 3 after underlying %0d, winners %0d cycles apart: quotes at cycles %0d and %0d", index, index ^ 2, d, seen_a, seen_b));
+        spend_tokens('{series_id(2 * SLICES_PER_BANK, index), series_id(2 * SLICES_PER_BANK + 1, index)}, $sformatf("underlying %0d", index));
+      end
+    end
+  end
+
+  // With a tick every 4 cycles, winners 4 cycles apart are exactly one tick apart, so the second finds the token
+  // back. Local slice k moves the pair through every phase of the tick.
+  reg_write(DISPATCH_PAGE + 16'h8, {12'h000, 4'd2, 16'd1});
+  for (int file = 0; file < 2; file++) begin
+    for (int k = 0; k < SLICES_PER_BANK; k++) begin
+      index = 64 * 6 + 8 + 4 * k + file;
+      pair_quotes(series_id(k, index), series_id(SLICES_PER_BANK + k, index), offset[4], seen_a, seen_b);
+      if (seen_a == 0 || seen_b - seen_a != longint'(SLOT_CYCLES)) fail($sformatf("underlying %0d of depth 1 with a tick every 4 cycles, winners 4 cycles apart: quotes at cycles %0d and %0d, expected both", index, seen_a, seen_b));
     end
   end
   reg_write(DISPATCH_PAGE + 16'h8, 32'h0000_00ff);
   drain(300);
+
+  underlying_refill();
 
   // one underlying held empty: its series keep their level, the rest flow, and it is sent once tokens return
   reg_write(DISPATCH_PAGE + 16'h8, {12'h000, 4'd15, 16'd16});
@@ -731,6 +874,7 @@ task automatic test_credit();
   int id;
   int base [BANKS];
   longint total;
+  longint start_cycle;
 
   // credit stalls under traffic
   auto_mode = 0;
@@ -799,6 +943,33 @@ task automatic test_credit();
   end
   drain();
   check_counters(0, 0);
+
+  // bank order with ten series at one level in every slice and credits at least four cycles apart
+  block_encoder();
+  start_cycle = cycle;
+  for (int g = 0; g < SLICES; g++) begin
+    for (int k = 0; k < 10; k++) begin
+      id = series_id(g, 400 + k);
+      send(k % 2, id, quote_at_level(id, 24));
+    end
+  end
+  wait_lanes_idle();
+  wait_cycles(300);
+  bank_order_last = -1;
+  bank_order_count = 0;
+  bank_order_active = 1'b1;
+  drain_period = 4;
+  drain_percent = 50;
+  encoder_blocked = 1'b0;
+  while (bank_order_count < 40 && cycle < start_cycle + 40000) @(posedge clk);
+  bank_order_active = 1'b0;
+  if (bank_order_count < 40) fail($sformatf("only %0d quotes in the bank order check", bank_order_count));
+  drain();
+  check_counters(0, 0);
+
+  session_tokens();
+  session_refill();
+  check_counters(1, 64'h7fff_ffff);
 endtask
 
 task automatic random_configuration(input bit buckets);
