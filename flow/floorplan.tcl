@@ -39,8 +39,11 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance 24 \
 
 source $flow/pdn.tcl
 
+if {![info exists pin_distance]} {
+  set pin_distance 0.096
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance 2 -min_distance 0.096
+  -corner_avoidance 2 -min_distance $pin_distance
 
 source_hook scan_swap
 

@@ -6,6 +6,10 @@ set cell_growth 1.15
 set macro_halo 1.0
 set aspect 9.5
 
+# Pins stand four M5 tracks apart: at two, the top's M6 stubs and V5 vias down to the hundred north pins broke
+# their end-of-line and cut spacing (run R8: 157 router violations, all there).
+set pin_distance 0.192
+
 # power grid: M5 straps close enough that both register files get a pair
 set strap_pitch 5.4
 set grid_pin_layer M5
