@@ -26,16 +26,19 @@ if {[llength $::env(MACRO_LEFS)] > 0} {
 }
 
 # The top carries its supply on M8 and M9 over the partitions, whose M5 straps are their supply pins.
-# Vias through V6 and V8 keep the cut pitches that the deck's spacing rules need.
+# Vias through V6 and V8 keep the cut pitches that the deck's spacing rules need. A stack from an M5 strap to
+# an M8 strap filled their whole crossing, 1.6 um high, which left M6 pads over the deck's 640 nm limit and
+# two V7 columns inside the 120 nm M7 pad without their enclosure (run R6: 669 and 86 markers).
+set upper_via_rows 6
 if {$level eq "qrs_top"} {
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $upper_pitch -offset 2.0
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $upper_pitch -offset 2.0
-  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $upper_via_rows -max_columns 1
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
   define_pdn_grid -name partitions -macro -cells {qrs_bank qrs_dispatch} \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-  add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
+  add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows $upper_via_rows -max_columns 1
 }
 
 pdngen
