@@ -122,10 +122,11 @@ set_input_delay {*}$register_port -max $port_tester -add_delay [get_ports scan_e
 set_input_delay {*}$register_port -min 0 -add_delay [get_ports scan_en]
 
 # In the layout flow scan_en is left free for hold repair alone. At the functional periods its paths against
-# both clocks are not real, nor are those from the scan inputs, which only shift opens: sign-off holds scan_en
-# at 0 in functional mode and times them at the shift period in shift mode, so the flow leaves their setup out.
+# both clocks are not real: sign-off holds scan_en at 0 in functional mode and times them at the shift period in
+# shift mode, so the flow leaves their setup out. The scan inputs stay timed, since sign-off times them into
+# the partitions' views, which scan_en's case does not reach.
 if {[info exists ::scan_en_free] && $mode eq "func"} {
-  set_false_path -setup -from [get_ports {scan_en scan_in*}]
+  set_false_path -setup -from [get_ports scan_en]
 }
 set_input_delay {*}$register_port -max $port_tester [get_ports {scan_in[23]}]
 set_input_delay {*}$register_port -min 0 [get_ports {scan_in[23]}]

@@ -618,8 +618,8 @@ dict for {name tap} $taps {
     dict set insertions $name [region_insertion $name]
   }
 }
-set insertion_target [tcl::mathfunc::max {*}$delays]
-puts [format "htree: region insertion target %.1f ps" $insertion_target]
+set insertion_target [tcl::mathfunc::max {*}$delays {*}[dict values $insertions]]
+puts [format "htree: insertion target %.1f ps" $insertion_target]
 
 # pad buffers below a tap until the insertion that a measure gives comes within the tolerance of the target
 proc pad_tap {name measure} {
@@ -641,7 +641,6 @@ proc pad_tap {name measure} {
 dict for {name insertion} $insertions {
   pad_tap $name {{name} {region_insertion $name}}
 }
-set insertion_target [tcl::mathfunc::max $insertion_target {*}[dict values $insertions]]
 dict for {name tap} $taps {
   if {[dict get $tap kind] eq "partition"} {
     pad_tap $name {{name} {
