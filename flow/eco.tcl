@@ -21,8 +21,9 @@ foreach corner $corners {
 }
 set setup_before [worst_slack -max -corner ss]
 set hold_before [expr {min([worst_slack -min -corner ff], [worst_slack -min -corner ss])}]
-puts [format "eco: extracted, setup %.1f ps at ss, hold %.1f ps (ff %.1f, ss %.1f)" $setup_before $hold_before \
-  [worst_slack -min -corner ff] [worst_slack -min -corner ss]]
+set slew_before [sta::max_slew_violation_count]
+puts [format "eco: extracted, setup %.1f ps at ss, hold %.1f ps (ff %.1f, ss %.1f), %d pins over their slew limit" \
+  $setup_before $hold_before [worst_slack -min -corner ff] [worst_slack -min -corner ss] $slew_before]
 
 # Only a database that the router finished is mended here. Where it left more violations than the limit, the
 # stage passes it on unchanged, because a repair would only reroute into unfinished wiring.
@@ -30,14 +31,18 @@ set file [open $reports/route_drc.rpt]
 set router_violations [regexp -all -line {^violation type:} [read $file]]
 close $file
 set eco_rounds 0
-if {($setup_before < $eco_setup_margin || $hold_before < 0) && $router_violations <= $eco_violation_limit} {
+if {($setup_before < $eco_setup_margin || $hold_before < 0 || $slew_before > 0) &&
+    $router_violations <= $eco_violation_limit} {
   set placed {}
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 
   # New and resized cells only move: the rest stays locked through legalization.
+  # Routed wires are longer than the estimates that repair saw before, so slew is mended here too (run R10: the
+  # configuration bus at the banks' pins up to 395 ps against 320 ps at sign-off).
   global_route -start_incremental
+  repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
   set hold_barred_buffers [get_lib_cells {*/BUF*_R */BUF*_L}]
   set_dont_use $hold_barred_buffers
