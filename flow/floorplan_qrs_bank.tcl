@@ -128,7 +128,7 @@ port_region east_ports $east_pins right $channel_low $channel_high
 
 # Slice regions. The placer sees only wire length, and put up to a third of one slice's logic in its
 # neighbour's strip, where every wire to its own memories has to cross a memory column through a 3 um gap
-# or the channel (run R5: 1,100 um2 so placed, and the router's worst spot at the mouth of one such gap).
+# or the channel (1,100 um2 so placed with the flow of run R5, and the router's worst spot at such a gap's mouth).
 # Each cell joins the slice whose cells its nets reach most: the slices' named cells are the seeds, and
 # labels spread over nets of at most slice_label_fanout pins until no cell changes. Cells that the slices
 # reach equally (the bank's own logic) stay free. Each slice's region is its share of the core (its
