@@ -8,7 +8,7 @@ across boundaries and corners, the clock and power plans, and the design's own h
 reported only faults that they could show with a failing case. The plan was then changed as each row says. Rows R1 to
 R11 come from the first review and rows S1 to S5 from the second. Rows F1 to F3 are faults found in the RTL after
 that, F1 and F2 when the specification was checked against the RTL and F3 during the dispatch's design, and each was
-fixed in the RTL. Rows F4 to F10 are faults found by the layout runs and the sign-off runs. Tests are the testbench runs, named by their
+fixed in the RTL. Rows F4 to F13 are faults found by the layout runs and the sign-off runs. Tests are the testbench runs, named by their
 ``+test`` argument, and the runs of the flow.
 
 Findings
@@ -215,6 +215,27 @@ Findings
      - Every bus enters the bank at the middle channel, requests on the west edge and answers on the east edge.
        The router's count fell to 5,019, which is still open.
      - Runs R2 to R5
+   * - F11
+     - The placer put about a sixth of the slices' logic into a neighbour's strip, behind a memory column, so its
+       wires to its own memories crossed the column through 3 um gaps or the channel.
+     - High
+     - Each cell joins the slice that its nets reach most, regions hold the slices apart during global placement,
+       and the bank's straps and the many-pin cells leave more room. The router's count fell to 3,054, still open.
+     - Runs E1, E2 and R7, and the cell placement count of ``runs/third_route.rst``
+   * - F12
+     - The H-tree read no insertion delay from the partitions' views, so the top's regions were balanced only
+       among themselves and sat up to 50 ps after the banks' registers, which cost port paths into the banks and
+       the reset synchronizers' removal in shift mode.
+     - Medium
+     - The views' clock tree delay is read from its table, and regions and partitions alike are padded to the
+       largest insertion. The removal miss fell from 95 to 37 ps and is still open.
+     - Runs R8 to R13, sign-off slack and clocks checks of the top
+   * - F13
+     - The memories without a layout went into the GDS with their LEF pins, whose 24 nm gap to the supply bar on
+       the same M4 track broke the deck's tip-to-tip rule at every register file pin.
+     - Low
+     - Those cells are written empty, as stock flows write them, and sign-off takes them as their LEF pins.
+     - DRC of the dispatch in its sign-off run of R13
 
 Points Found Consistent
 -----------------------

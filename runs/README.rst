@@ -286,6 +286,83 @@ macros. Overflow and DRC counts are empty until a level reaches global and detai
      - 153
      - 11,436
      - 1,389
+   * - E1
+     - qrs_bank
+     - a9105a1
+     - routed
+     - -2.4
+     - -2.4
+     - 7.2
+     - 45
+     - 5,791
+     - 49,257
+     - 7,350
+   * - E2, R7
+     - qrs_bank
+     - a9105a1
+     - routed, GDS
+     - -3.7
+     - -3.7
+     - 6.6
+     - 0
+     - 3,054
+     - 49,258
+     - 7,349
+   * - R7
+     - qrs_top
+     - a9105a1
+     - routed, GDS
+     - -78.2
+     - -224.3
+     - 6.9
+     - 0
+     - 159
+     - 11,828
+     - 1,454
+   * - R8
+     - qrs_top
+     - a9105a1
+     - routed, GDS
+     - 5.1
+     - 0
+     - -1.4
+     - 2
+     - 157
+     - 10,569
+     - 1,331
+   * - R9
+     - qrs_dispatch
+     - a9105a1
+     - routed, GDS
+     - 7.3
+     - 0
+     - 5.7
+     - 5
+     - 0
+     - 16,144
+     - 2,689
+   * - R9
+     - qrs_top
+     - a9105a1
+     - routed, GDS
+     - 6.1
+     - 0
+     - 5.3
+     - 2
+     - 0
+     - 11,938
+     - 1,406
+   * - R13
+     - qrs_top
+     - a9105a1
+     - routed, GDS
+     - -5.0
+     - -10.9
+     - 6.3
+     - 1
+     - 0
+     - 11,741
+     - 1,427
 
 Run P4 was the flow from a clean checkout on the current RTL (the pick lock rule and the faster word
 select). Its one failing family came from a scan flop that repair was barred from sizing up, and run P5
@@ -307,5 +384,7 @@ Records of the runs that decided something:
 - `Sign-off runs of R1 <signoff_r1.rst>`_ (whole runs of the partitions and a partial run of the top)
 - `Second routed pass <second_route.rst>`_ (routed-area sizing, early memory clocks and the bank's pin plan, runs R2 to R5)
 - `Sign-off runs of R5 and R6 <signoff_r5.rst>`_ (whole runs of the bank and the top, the dispatch's run, flat checks)
+- `Third routed pass <third_route.rst>`_ (slice regions, pin room and straps in the bank, the top's tap balance, runs E1 to R13)
+- `Sign-off runs of R7 and R13 <signoff_r13.rst>`_ (whole runs of the bank and the dispatch, partial runs of the top, flat checks)
 
 RTL freeze: commit a9105a1, after the sign-off runs of R1 (see the README).

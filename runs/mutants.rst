@@ -311,3 +311,67 @@ caught the fault of mutant 100 in the simulator but are not part of the mutation
 The configuration copy with the kept module lies outside the repository. Until signoff/qrs_top.toml and
 signoff/qrs_dispatch.toml carry the same entry, or the session register writes use constant indices, the
 mutation check of the top and the dispatch stops at its run without a mutant.
+
+Dispatch Runs D1 and D2
+-----------------------
+
+The dispatch's draw runs through ``signoff/qrs_dispatch_mutants.toml``, a copy of its configuration that keeps
+the session register module out of the draw, as the top's copy does. Run D1 caught 21 of 30 (70% against 85%)
+and 18 of 20. The survivors broke the session buckets' reload and token count, the underlying buckets'
+prescaler, refill depth, tick history and initialization sweep, the bank order of the arbiter and the
+window's reset. New checks, each resting on the specification's token bucket and arbitration window sections,
+went into the credit and buckets runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run
+     - First caught
+   * - With every bank offering and credits four cycles apart, each quote comes from the bank after the last one
+     - credit
+     - 27 (last_bank inverted)
+   * - Sessions of depth 2 with no refill send exactly two of five series
+     - credit
+     - 91 (tokens stuck after a take)
+   * - Each session alone sends 1280 / interval quotes in 1,280 cycles, within the depth and 2
+     - credit
+     - 26 (interval bit stuck in the reload)
+   * - Underlyings 448 and 449 (one in each register file) send 100 quotes in 1,600 cycles at shift 4
+     - buckets
+     - 22 (prescaler compare)
+   * - One-token winners one to four cycles apart, on both halves of a word and in both files
+     - buckets
+     - 104 (nonzero inverted)
+   * - At depth 3 a winner on the other half of the word leaves exactly two tokens, then two more are sent
+     - buckets
+     - 25 (refill depth bit stuck)
+   * - At shift 2 and depth 1, winners four cycles apart are one tick apart and both are sent
+     - buckets
+     - 17 (a constant bit of the tick history)
+
+Run D2 caught 26 of 30 and 18 of 20, and the bench's eleven runs took about 26 s in the sign-off command's
+build at every level. The survivors were traced by reading the RTL against the ports, not proved:
+
+- 15 (refill_valid stuck at 1) and 101 (a lane's initialization write enable stuck at 1) differ only in
+  phantom pipeline entries in the first cycles after init_done, which write word 0 before the sweep's own write
+  of word 0 replaces them (101), or leave word 0 of one file below full, which refills to 255 before the first
+  choice can reach it (15).
+- 19 (a history register's reset inverted) and 109 (one window offer bit's reset inverted) lose a reset that
+  the next edge repairs: 19 feeds only read forwarding, whose reads start 128 cycles later, and 109's stale bit
+  leaves as one returned verdict during the slices' sweep, which the slices ignore.
+- 31 (session 1's reset write goes to session 3) leaves session 1's count unreset, and an interval of 1 refills
+  it before any choice.
+- 23 (the initialization sweep skips half the words) shows only when the tick was just past a wrap with the
+  bucket empty before the reset, and shift 15 is written first after it. No short run reaches it, so it is
+  listed as reached by no test, not as equivalent.
+
+The rate checks allow the depth plus two quotes either way, so an interval off by one cycle, or a high interval
+bit stuck at 0, would pass them. Nothing checks that the first choice after reset goes to bank 0.
+
+Bank Run B5
+-----------
+
+With the testbench of these checks, the bank's own draw caught 26 of 30 and 18 of 20, as in B4, and left the
+same survivors: 8, 14, 16 and 25 in the 'all' draw, 90 and 103 in the control draw. They have no better test
+yet.

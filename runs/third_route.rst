@@ -107,6 +107,16 @@ Top
      - 0
      - 6.1
      - 5.3
+   * - R10
+     - every tap padded to the latest insertion, scan inputs timed again
+     - 0
+     - -5.3
+     - 6.5
+   * - R13
+     - slew mended in the repair stage on the routed database
+     - 0
+     - -5.0
+     - 6.3
 
 In R7 the regions' registers sat 380 to 390 ps below their taps and the banks' 333 ps, because the H-tree had
 read no insertion from the partitions' views: the clock pin's delay is a table, and only a single value was
@@ -117,13 +127,25 @@ partitions' taps get pad buffers up to the latest region, two for each bank and 
 
 All of the top's router violations in R7 and R8 sat on M6 and V6 over the dispatch's north pins (y 313 um),
 about a hundred configuration, reset and scan pins 0.096 um apart. With the dispatch's pins 0.192 um apart
-(R9) the top routes clean, and the repair stage ran one round (686 nets routed again). The via stacks from M5
+(R9) the top routes clean, and the repair stage ran one round (686 nets routed again).
+
+R9 padded the regions only up to the partitions' insertion, so the register port region, 40 ps later than the
+others, set the removal of the reset synchronizers in shift mode (-95 ps at sign-off) and the configuration bus
+registers' port skew, and leaving the scan inputs' setup out of the flow cost 236 ps on scan_in into u_bank1 at
+sign-off, which times that path into the bank's view whatever scan_en's case. From R10 every tap is padded to the
+latest insertion of either kind (360 to 384 ps below the taps), and the scan inputs are timed again. From R13 the
+repair stage also mends slew, which took the pins over the limit from 8 to 4 in the flow's extraction. The via stacks from M5
 to M8 of the top's grid now hold at most six rows of one column of cuts, since a stack over the whole 1.6 um
 crossing left M6 pads taller than the deck's 640 nm limit (the 669 M6.W.2 markers of R6).
 
 Not Done
 --------
 
-The bank's router violations, and with them its LVS shorts, DRC markers and four slew pins, are open. The bank
-of R7 was built before the edits to the top's via stacks, the dispatch's pin spacing and a comment in the
-bank's floorplan script, which leave the bank's layout as it was. A clean build makes the bank again.
+The bank's router violations, and with them its LVS shorts, DRC markers and four slew pins, are open. After the
+edits to the top's via stacks, the dispatch's pin spacing and a comment in the bank's floorplan script, the bank
+was built once more from floorplan to views with the flow of commit 07688bd, and its routed DEF came out the same
+as that of R7, byte for byte. The top of R13 was built on that flow too. Four tries on the top were not kept: the removal
+check kept in the flow's constraints (R11) changed nothing, since the flow's hold repair does not take removal;
+a 25 ps setup margin in the repair stage (R14) changed nothing either; in a build folder of their own, a 20%
+slew margin in repair left more pins over the limit (12 against 8), and a 150 um wire limit cleared the slew
+but cost 14 ps of setup on oe_credit.
