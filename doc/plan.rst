@@ -1147,12 +1147,15 @@ by someone other than the RTL's author.
        the same series, and in every local slice a one-series stream that must be sent exactly once and a stream
        interleaved with configuration writes to its series
    * - +test=buckets
-     - one session and one underlying repeating at distances 1 to 4 with one token, quotes to the underlyings of
-       one register file only for longer than a full sweep, an underlying kept empty for 2,000 cycles, and a session
-       and an underlying idle past the wrap time
+     - one session and one underlying repeating at distances 1 to 4 with one token, on both halves of a word and in
+       both register files, quotes to the underlyings of one register file only for longer than a full sweep, an
+       underlying kept empty for 2,000 cycles, a session and an underlying idle past the wrap time, forwarding at
+       depth 3 after a winner on the other half of the word, winners one tick apart at shift 2, and the refill
+       rate of one underlying in each file at shift 4
    * - +test=credit
      - credits returned at reduced and irregular rates (one every fourth cycle included), no credit for long periods,
-       and credits beyond the encoder's depth
+       credits beyond the encoder's depth, the bank order of choices under contention, sessions of depth 2 with no
+       refill, and the refill rate of each session
    * - +test=reset_core
      - rst_n alone in mid-traffic, at its minimum length, in each cycle of a register transfer, and an access in the
        first cycle after it ends
