@@ -375,3 +375,11 @@ Bank Run B5
 With the testbench of these checks, the bank's own draw caught 26 of 30 and 18 of 20, as in B4, and left the
 same survivors: 8, 14, 16 and 25 in the 'all' draw, 90 and 103 in the control draw. They have no better test
 yet.
+
+Top Run M5
+----------
+
+CI ran the top's stand-in configuration with the same testbench: 29 of 30 and 16 of 20 caught (15 of 20 in M4).
+Mutant 17 of the 'all' draw (the underlying sweep's word reset stuck) survives as before, and in the control draw
+99, 100, 107 and 108 survive (a slice's verdict turn, the back-off search, the lock compare with a
+configuration index, one bit of the initialization count). They have no better test yet.
