@@ -70,7 +70,7 @@ FLOW_COMMON := flow/common.tcl flow/report.tcl
 FLOORPLAN_SCRIPTS = $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/floorplan_$(1).tcl flow/$(1).tcl \
   $(wildcard flow/scan_swap.tcl)
 PLACE_SCRIPTS = $(FLOW_COMMON) flow/place.tcl flow/$(1).tcl $(wildcard flow/scan_stitch.tcl)
-CTS_SCRIPTS = $(FLOW_COMMON) flow/cts.tcl flow/$(1).tcl $(if $(filter qrs_top,$(1)),flow/htree.tcl flow/tap_report.tcl,flow/cts_partition.tcl)
+CTS_SCRIPTS = $(FLOW_COMMON) flow/cts.tcl flow/$(1).tcl $(if $(filter qrs_top,$(1)),flow/htree.tcl flow/tap_report.tcl flow/removal.tcl,flow/cts_partition.tcl)
 ROUTE_SCRIPTS = $(FLOW_COMMON) flow/route.tcl flow/$(1).tcl
 ECO_SCRIPTS = $(FLOW_COMMON) flow/eco_extract.tcl flow/eco.tcl flow/$(1).tcl
 FINAL_SCRIPTS = $(FLOW_COMMON) flow/final.tcl flow/gds.py flow/$(1).tcl $(if $(filter qrs_top,$(1)),flow/tap_report.tcl)
@@ -144,6 +144,8 @@ $(BUILD)/$(1)/cts.key: $(BUILD)/$(1)/place.key FORCE
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.key $(BUILD)/$(1)/place.odb
 	@$(call level_env,$(1)) $(call lock,$(1)) $(LAYOUT_RUN) flow/cts.tcl > $(BUILD)/$(1)/cts.log 2>&1
+	$(if $(filter qrs_top,$(1)),@SIGNOFF_MODE=shift $(call level_env,$(1)) $(call lock,$(1)) $(LAYOUT_RUN) flow/removal.tcl \
+	  > $(BUILD)/$(1)/removal.log 2>&1 || { tail -3 $(BUILD)/$(1)/removal.log; exit 1; }; grep '^removal:' $(BUILD)/$(1)/removal.log)
 	@$(call level_env,$(1)) STAGE=cts $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$(1)/cts_picture.log 2>&1
 	@cat $(BUILD)/$(1)/reports/cts_summary.txt
 

@@ -49,8 +49,13 @@ foreach iterm $memory_clock_pins {
 puts [format "cts: %d memory clock pins taken off the clock" [llength $memory_clock_pins]]
 
 # tree of one threshold flavour
+# A level may choose which levels of the tree get the wider wires of a non-default rule (cts_apply_ndr).
+set cts_options {}
+if {[info exists cts_apply_ndr]} {
+  lappend cts_options -apply_ndr $cts_apply_ndr
+}
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
-  -distance_between_buffers $cts_buffer_distance
+  -distance_between_buffers $cts_buffer_distance {*}$cts_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -92,10 +92,56 @@ if {($setup_before < $eco_setup_margin || $hold_before < 0 || $slew_before > 0) 
 puts "eco: $eco_rounds rounds"
 
 # counts as after routing
+set drc_report $reports/route_drc.rpt
 if {$eco_rounds > 0} {
-  set file [open $reports/eco_drc.rpt]
+  set drc_report $reports/eco_drc.rpt
+  set file [open $drc_report]
   set router_violations [regexp -all -line {^violation type:} [read $file]]
   close $file
+}
+
+# A few violations that the router's own calls leave: the signal nets that they name lose their wires and are
+# routed again, for up to eco_cleanup_rounds rounds while the count falls (run E16 left one spacing violation
+# beside a memory's pin after two calls).
+proc drc_report_nets {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set names {}
+  foreach {- name} [regexp -all -inline -line {net:(\S+)} $text] {
+    lappend names $name
+  }
+  return [lsort -unique $names]
+}
+set eco_cleanup_rounds 3
+for {set round 0} {$round < $eco_cleanup_rounds && $router_violations > 0 &&
+                   $router_violations <= $eco_violation_limit} {incr round} {
+  set nets {}
+  foreach name [drc_report_nets $drc_report] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  if {[llength $nets] == 0} break
+  global_route -start_incremental
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  set drc_report $reports/eco_drc.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1 \
+    -or_seed [expr {$round + 11}]
+  set before $router_violations
+  set file [open $drc_report]
+  set router_violations [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  puts [format "eco: cleanup round %d, %d nets routed again, %d violations before, %d after" [expr {$round + 1}] \
+    [llength $nets] $before $router_violations]
+  if {$router_violations >= $before} break
 }
 set antenna_violations [check_antennas -report_file $reports/eco_antennas.txt]
 set unrouted_nets 0

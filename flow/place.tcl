@@ -27,6 +27,13 @@ if {[info exists padded_masters]} {
 global_placement -density $place_density
 source_hook scan_stitch
 # Routability weighs in, because the strips between the memory columns leave the horizontal layers little room.
+# The level's settings may cut the global router's capacity for this placement alone (place_route_adjustments),
+# so that the placer sees as crowded what the detailed router cannot fill.
+if {[info exists place_route_adjustments]} {
+  foreach {layer adjustment} $place_route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 global_placement -timing_driven -routability_driven -incremental -density $place_density
 
 # Regions that only steer the placer (placement_regions in the level's settings) go now, so that repair buffers,

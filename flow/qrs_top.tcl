@@ -18,6 +18,10 @@ set hold_margin 5
 
 # routing
 set route_layer_adjustments {M2-M7 0.1}
+# The configuration bus runs about 200 um from the middle channel to the west banks' pins, much of it over the
+# banks, and sign-off read up to 396 ps of slew at six of those pins where the flow read under 320 ps (run R13).
+# A 150 um wire limit cleared them in a build of its own, at a cost of 14 ps on oe_credit (run R13, tries).
+set route_max_wire_length 150
 set route_allow_congestion 0
 set route_end_iteration 64
 

@@ -30,6 +30,42 @@ proc global_route_overflow {args} {
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# Bands along the memories' pin edges keep part of their capacity for the wires into the pins
+# (pin_band_adjustments in the level's settings: the band's width in um, then pairs of layer and share).
+if {[info exists pin_band_adjustments]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  lassign $pin_band_adjustments band_width layer_shares
+  set bands 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    # the side that holds most of the signal pins
+    set box [$inst getBBox]
+    set west 0
+    set east 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} continue
+      set pin [$iterm getBBox]
+      if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} { incr west } else { incr east }
+    }
+    if {$west >= $east} {
+      set x1 [expr {max([$die xMin], [$box xMin] - round($band_width * $dbu))}]
+      set x2 [$box xMin]
+    } else {
+      set x1 [$box xMax]
+      set x2 [expr {min([$die xMax], [$box xMax] + round($band_width * $dbu))}]
+    }
+    set region [list [expr {double($x1) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+      [expr {double($x2) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    foreach {layer share} $layer_shares {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment $share
+    }
+    incr bands
+  }
+  puts "route: $bands pin bands of $band_width um keep part of their capacity: $layer_shares"
+}
 set options [list -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose]
 if {$route_allow_congestion} {
   lappend options -allow_congestion
@@ -45,7 +81,13 @@ puts [format "route: after global routing, setup %.1f ps at ss, hold %.1f ps at 
 # repair on the global routes, then route the changed nets again; hold buffers from SLVT as after the tree
 set hold_barred_buffers [get_lib_cells {*/BUF*_R */BUF*_L}]
 global_route -start_incremental
-repair_design
+# A level may bound the length of unbuffered wires here (route_max_wire_length, um), where long wires pass
+# over hardened blocks whose neighbours' switching slows their edges at sign-off.
+set design_options {}
+if {[info exists route_max_wire_length]} {
+  lappend design_options -max_wire_length $route_max_wire_length
+}
+repair_design {*}$design_options
 repair_timing -setup -setup_margin 0.0
 set_dont_use $hold_barred_buffers
 repair_timing -hold -hold_margin $hold_margin

@@ -92,6 +92,19 @@ proc scan_foreign_input {inst clock_of} {
   return 0
 }
 
+# flops by their Manhattan distance from a port's pin, nearest first
+proc scan_nearest {block port flops} {
+  set pin_box [[$block findBTerm $port] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set by_distance {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend by_distance [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $inst]
+  }
+  return [lmap item [lsort -integer -index 0 $by_distance] {lindex $item 1}]
+}
+
 # position along a Hilbert curve of side 2^order
 proc scan_hilbert_index {order x y} {
   set side [expr {1 << $order}]
@@ -175,7 +188,7 @@ dict for {clock count} $chains_by_clock {
       lappend members $inst
     }
   }
-  if {[llength $members] < $count} {
+  if {[llength $members] < 2 * $count} {
     error "scan stitch: $clock has [llength $members] scan flops for $count chains"
   }
   set xs {}
@@ -204,17 +217,8 @@ dict for {clock count} $chains_by_clock {
   set ends {}
   for {set chain 0} {$chain < $count} {incr chain} {
     set bit [lindex $free_in [expr {$port_index + $chain}]]
-    set pin_box [[$scan_block findBTerm "scan_out\[$bit\]"] getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set by_distance {}
-    foreach inst $ordered {
-      lassign [$inst getLocation] x y
-      lappend by_distance [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $inst]
-    }
     set end ""
-    foreach item [lsort -integer -index 0 $by_distance] {
-      set inst [lindex $item 1]
+    foreach inst [scan_nearest $scan_block "scan_out\[$bit\]" $ordered] {
       if {![scan_foreign_input $inst $clock_of]} {
         set end $inst
         break
@@ -227,11 +231,25 @@ dict for {clock count} $chains_by_clock {
     set ordered [lsearch -all -inline -not -exact $ordered $end]
   }
 
+  # Each chain also begins on the flop nearest its scan input, unless the level's settings say otherwise
+  # (scan_start_at_input 0). In functional mode the scan input is still timed into a partition's view, whose
+  # setup then holds the whole way from the pin to the first flop (run R13: 366 ps at SS inside the bank, to a
+  # flop in another slice, and -26.6 ps at the top).
+  set starts {}
+  set start_at_input [expr {[info exists ::scan_start_at_input] ? $::scan_start_at_input : 1}]
+  for {set chain 0} {$start_at_input && $chain < $count} {incr chain} {
+    set bit [lindex $free_in [expr {$port_index + $chain}]]
+    set first [lindex [scan_nearest $scan_block "scan_in\[$bit\]" $ordered] 0]
+    lappend starts $first
+    set ordered [lsearch -all -inline -not -exact $ordered $first]
+  }
+
   set total [llength $ordered]
   set start 0
   for {set chain 0} {$chain < $count} {incr chain} {
     set end [expr {($chain + 1) * $total / $count}]
-    set members [concat [lrange $ordered $start [expr {$end - 1}]] [list [lindex $ends $chain]]]
+    set members [concat [lrange $starts $chain $chain] [lrange $ordered $start [expr {$end - 1}]] \
+      [list [lindex $ends $chain]]]
     set start $end
     lappend chains [list [lindex $free_in $port_index] $clock $members]
     incr port_index
