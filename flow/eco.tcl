@@ -43,6 +43,60 @@ if {($setup_before < $eco_setup_margin || $hold_before < 0 || $slew_before > 0) 
   # configuration bus at the banks' pins up to 395 ps against 320 ps at sign-off).
   global_route -start_incremental
   repair_design
+  # Inputs of hardened blocks whose slew stays above eco_block_slew_limit (ps, in the level's settings) each get
+  # buffers of their own, one for every eco_block_slew_spacing um between the net's driver and the pin, kept from
+  # later repairs. Sign-off,
+  # which counts the neighbours' switching, read up to 11 ps more slew than the flow at such pins over the banks
+  # (run R15), and a routed net is not cut for its length alone.
+  if {[info exists eco_block_slew_limit]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set mended 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set pin [get_pins [$iterm getName]]
+        if {[get_property $pin slew_max] <= $eco_block_slew_limit} continue
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver $other
+          }
+        }
+        if {$driver eq ""} continue
+        set from [$driver getBBox]
+        set to [$iterm getBBox]
+        set x0 [expr {([$from xMin] + [$from xMax]) / 2.0 / $dbu}]
+        set y0 [expr {([$from yMin] + [$from yMax]) / 2.0 / $dbu}]
+        set x1 [expr {([$to xMin] + [$to xMax]) / 2.0 / $dbu}]
+        set y1 [expr {([$to yMin] + [$to yMax]) / 2.0 / $dbu}]
+        # one buffer for every eco_block_slew_spacing um of the way, evenly spread, the last one nearest the pin
+        set count [expr {max(1, int((abs($x1 - $x0) + abs($y1 - $y0)) / $eco_block_slew_spacing))}]
+        set load $iterm
+        for {set step $count} {$step >= 1} {incr step -1} {
+          set share [expr {double($step) / ($count + 1)}]
+          insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list [get_pins [$load getName]]] \
+            -location [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]] \
+            -buffer_name block_slew -net_name block_slew_net
+          # the new buffer now drives the load; the next one goes in front of it
+          foreach other [[$load getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+              set load [[$other getInst] findITerm A]
+            }
+          }
+        }
+        incr mended
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[string first block_slew [$inst getName]] == 0} {
+        $inst setDoNotTouch 1
+      }
+    }
+    puts "eco: $mended block inputs above $eco_block_slew_limit ps of slew got a buffer of their own"
+  }
   repair_timing -setup -setup_margin $eco_setup_margin
   set hold_barred_buffers [get_lib_cells {*/BUF*_R */BUF*_L}]
   set_dont_use $hold_barred_buffers

@@ -22,6 +22,10 @@ set route_layer_adjustments {M2-M7 0.1}
 # banks, and sign-off read up to 396 ps of slew at six of those pins where the flow read under 320 ps (run R13).
 # A 150 um wire limit cleared them in a build of its own, at a cost of 14 ps on oe_credit (run R13, tries).
 set route_max_wire_length 150
+# The repair stage gives each block input still over 250 ps of slew a buffer of its own (run R15: cb_wdata[21] of
+# u_bank1 at 351 ps in the flow and 361 ps at sign-off, on a 629 um net that setup repair had built).
+set eco_block_slew_limit 250
+set eco_block_slew_spacing 100.0
 set route_allow_congestion 0
 set route_end_iteration 64
 
