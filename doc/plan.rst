@@ -848,10 +848,12 @@ dispatch's two register files stand in one column with their pins toward its log
 sides that do not abut another macro.
 
 The memories block M2 to M4, so wires between the bank's logic strips cross the macro columns only where the columns
-leave room. The bank has a middle channel of 24 um across its whole width, which carries the update, offer, verdict
+leave room. The bank has a middle channel of 30 um across its whole width, which carries the update, offer, verdict
 and configuration buses of all four slices, and every column leaves a gap of 3 um (a whole number of M4 tracks)
 between its stacked memories, kept free of cells. With a 12 um channel and abutting memories, global routing
-overflowed by about 31,700 tracks.
+overflowed by about 31,700 tracks; with 24 um the detailed router ran out of tracks in the channel (run R7). A band of
+3 um along each memory's pin edge keeps half of M4 and 30% of M3 from the global routes, since the memories' pins can
+be reached only along M4 from outside.
 
 Partition Outlines
 ~~~~~~~~~~~~~~~~~~
@@ -889,7 +891,7 @@ A partition's outline follows from its core area at the utilization target, with
 arrangement, and is recorded in the run records. At this core area the die comes to about 1.6 to 1 only when the bank
 is about 1.4 to 1.5 times as wide as it is tall, so the bank's macro columns must keep it at most about 145 um tall.
 The landscape banks that were tried either missed timing or overflowed global routing, so the bank is portrait
-(145.15 x 200.07 um) and the die does not reach 1.6 to 1.
+(148.39 x 206.28 um with the 30 um channel, run R15) and the die does not reach 1.6 to 1.
 
 Layers
 ~~~~~~

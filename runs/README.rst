@@ -363,6 +363,39 @@ macros. Overflow and DRC counts are empty until a level reaches global and detai
      - 0
      - 11,741
      - 1,427
+   * - R15
+     - qrs_bank
+     - a9105a1
+     - routed, GDS
+     - 6.7
+     - 0
+     - 8.2
+     - 406
+     - 1
+     - 49,771
+     - 7,406
+   * - R15
+     - qrs_dispatch
+     - a9105a1
+     - routed, GDS
+     - 11.4
+     - 0
+     - 7.0
+     - 1
+     - 0
+     - 16,242
+     - 2,697
+   * - R19
+     - qrs_top
+     - a9105a1
+     - routed, GDS
+     - -2.4
+     - -5.6
+     - -0.9
+     - 0
+     - 0
+     - 10,635
+     - 1,338
 
 Run P4 was the flow from a clean checkout on the current RTL (the pick lock rule and the faster word
 select). Its one failing family came from a scan flop that repair was barred from sizing up, and run P5
@@ -386,5 +419,10 @@ Records of the runs that decided something:
 - `Sign-off runs of R5 and R6 <signoff_r5.rst>`_ (whole runs of the bank and the top, the dispatch's run, flat checks)
 - `Third routed pass <third_route.rst>`_ (slice regions, pin room and straps in the bank, the top's tap balance, runs E1 to R13)
 - `Sign-off runs of R7 and R13 <signoff_r13.rst>`_ (whole runs of the bank and the dispatch, partial runs of the top, flat checks)
+- `Fourth routed pass <fourth_route.rst>`_ (the bank's channel, routing capacity and pin bands, the top's removal, scan inputs and block-input slew, runs E4 to R19)
 
 RTL freeze: commit a9105a1, after the sign-off runs of R1 (see the README).
+
+``runs/signoff.csv`` holds the main figures of the bank's and the dispatch's whole sign-off runs of R15, written by
+the sign-off command itself (``signoff run CONFIG --record``); later runs compare their figures with it. The top has
+no recorded row yet.

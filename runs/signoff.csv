@@ -1,0 +1,29 @@
+name,figure,value
+qrs_bank,bench_quotes_per_cycle,1
+qrs_bank,bench_uncontended_latency_cycles,25
+qrs_bank,cell_area_um2,7405.95
+qrs_bank,core_area_um2,30610.3
+qrs_bank,die_area_um2,30610.3
+qrs_bank,excepted_endpoints,0
+qrs_bank,exceptions,1
+qrs_bank,hold_slack_ns,0.007135
+qrs_bank,period_ns,0.8
+qrs_bank,power_mw,219.318
+qrs_bank,setup_slack_ns,0.013666
+qrs_bank,synth_cells,41484
+qrs_bank,timed_endpoints,48806
+qrs_bank,wire_length_um,539289
+qrs_dispatch,bench_quotes_per_cycle,1
+qrs_dispatch,bench_uncontended_latency_cycles,25
+qrs_dispatch,cell_area_um2,2696.64
+qrs_dispatch,core_area_um2,4910.54
+qrs_dispatch,die_area_um2,4910.54
+qrs_dispatch,excepted_endpoints,0
+qrs_dispatch,exceptions,1
+qrs_dispatch,hold_slack_ns,0.000821
+qrs_dispatch,period_ns,0.8
+qrs_dispatch,power_mw,29.2568
+qrs_dispatch,setup_slack_ns,0.015471
+qrs_dispatch,synth_cells,13071
+qrs_dispatch,timed_endpoints,21408
+qrs_dispatch,wire_length_um,95390.3
