@@ -227,3 +227,18 @@ The bank's whole sign-off run of R15 (``runs/signoff/qrs_bank_r15.txt``, with ``
 open on the one M4 spacing violation. DRC, LVS, electrical and record failed only on the pending rows that they no
 longer need, which are gone. The dispatch's whole run of R15 passed 26 checks, and a second one with ``--record``
 wrote its figures; its mutation check stays open ('tool:').
+
+Sign-off of the Top
+-------------------
+
+The top of R19 was checked in two partial runs, every check but drc in one (``runs/signoff/qrs_top_r19_partial.txt``)
+and drc alone in another. The first passed 23 checks, LVS, routing, clocks, crossings, sdc, bench, gatesim,
+coverage and power among them, with hold met by 0.3 ps at its worst; slack stays open on oe_credit (-5.4 ps),
+electrical on one pin (321.6 ps), ir and mutants on their 'tool:' rows (the lumped drop now reads 65.7% at u_bank3),
+levels on the partitions' own open items, and record until a whole run records the top. The drc run had read 55 of
+the die's 326 windows after 45 minutes on a machine shared with CI, and was stopped so that CI could finish
+before the session's end: the layout of R19 has no DRC verdict.
+
+CI (``.ci/run``, empty HOME) ran on a checkout of commit cd67009 with a build folder of its own and passed all 21
+steps. Its flow step rebuilt the three levels from the synthesized netlists, and their final DEFs are byte for byte
+those of R15 (bank, dispatch) and R19 (top).
