@@ -225,8 +225,10 @@ Sign-off of the Partitions
 The bank's whole sign-off run of R15 (``runs/signoff/qrs_bank_r15.txt``, with ``--record``) passed 23 checks, DRC
 (68 sampled windows), LVS, slew, slack, IR, bench, gatesim and mutants (26 of 30 and 18 of 20) among them; routing is
 open on the one M4 spacing violation. DRC, LVS, electrical and record failed only on the pending rows that they no
-longer need, which are gone. The dispatch's whole run of R15 passed 26 checks, and a second one with ``--record``
-wrote its figures; its mutation check stays open ('tool:').
+longer need, which are gone; a partial run after their removal passed LVS, electrical and record, with routing
+open (``runs/signoff/qrs_bank_r15b.txt``). The dispatch's whole run of R15 passed 26 checks, a second one with
+``--record`` wrote its figures, and a third ends OPEN with 27 checks passed, its mutation check open ('tool:')
+(``runs/signoff/qrs_dispatch_r15b.txt``).
 
 Sign-off of the Top
 -------------------
