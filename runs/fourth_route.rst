@@ -238,8 +238,8 @@ and drc alone in another. The first passed 23 checks, LVS, routing, clocks, cros
 coverage and power among them, with hold met by 0.3 ps at its worst; slack stays open on oe_credit (-5.4 ps),
 electrical on one pin (321.6 ps), ir and mutants on their 'tool:' rows (the lumped drop now reads 65.7% at u_bank3),
 levels on the partitions' own open items, and record until a whole run records the top. The drc run had read 55 of
-the die's 326 windows after 45 minutes on a machine shared with CI, and was stopped so that CI could finish
-before the session's end: the layout of R19 has no DRC verdict.
+the die's 326 windows after 45 minutes on a machine shared with CI, and was stopped, since at that rate it
+would have needed about 100 minutes more: the layout of R19 has no DRC verdict.
 
 CI (``.ci/run``, empty HOME) ran on a checkout of commit cd67009 with a build folder of its own and passed all 21
 steps. Its flow step rebuilt the three levels from the synthesized netlists, and their final DEFs are byte for byte
