@@ -654,3 +654,71 @@ dict for {name tap} $taps {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Registers that capture an input listed in htree_early_inputs (the level's settings) take their clock
+# htree_early_stages tree buffers early. Sign-off times such an input against the register nearest the mean
+# arrival at each corner, and its hold delay at ff then costs about twice as much delay at ss, while an earlier
+# capture clock gains hold at ff for about 1.5 times as much setup at ss, since the ss check takes the capture
+# clock's early delay and the ff check its late one. Run R19 met hold at ff by 0.3 ps with 66 ps of data delay on
+# oe_credit and missed setup at ss by 5.4 ps; one stage early left -0.4 ps and -0.05 ps (run E25), two stages
+# +7.1 ps and +1.7 ps (run E26).
+proc hoist_clock_pin {iterm} {
+  set leaf [$iterm getNet]
+  set driver {}
+  foreach other [$leaf getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "htree: the clock of [[$iterm getInst] getName] comes from no tree buffer"
+  }
+  set parent [[$driver findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $parent
+  puts "htree: [[$iterm getInst] getName] clocked from [$parent getName] ahead of [$driver getName]"
+}
+# registers within a few cells of an input port, found through the database
+proc capturing_registers {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "htree: no input $port"
+  }
+  set found {}
+  set nets [list [$bterm getNet]]
+  for {set depth 0} {$depth < 12 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [load_pins $net] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+          if {$inst ni $found} {
+            lappend found $inst
+          }
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+if {[info exists htree_early_inputs]} {
+  foreach port $htree_early_inputs {
+    set registers [capturing_registers $port]
+    if {[llength $registers] == 0} {
+      error "htree: no register captures $port"
+    }
+    foreach inst $registers {
+      for {set stage 0} {$stage < $htree_early_stages} {incr stage} {
+        hoist_clock_pin [$inst findITerm CLK]
+      }
+    }
+  }
+  estimate_parasitics -placement
+}
