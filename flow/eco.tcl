@@ -155,47 +155,105 @@ if {$eco_rounds > 0} {
 }
 
 # A few violations that the router's own calls leave: the signal nets that they name lose their wires and are
-# routed again, for up to eco_cleanup_rounds rounds while the count falls (run E16 left one spacing violation
-# beside a memory's pin after two calls).
-proc drc_report_nets {file} {
+# routed again, and later rounds go on from the wires as they are, for up to eco_cleanup_rounds rounds. In R15 the
+# last violation was the M4 metal of a via from M5 just inside a memory's edge, too close to the memory's
+# obstruction, and rerouting the net alone moved it along the edge. Where a marker touches a macro, M5 is therefore
+# kept free over the macro's edge within eco_cleanup_reach um of the marker while the net is routed again, so that
+# the via lands outside. The first round left two shorts beside it and the second cleared them (run E30).
+proc drc_report_markers {file} {
   set handle [open $file]
   set text [read $handle]
   close $handle
-  set names {}
-  foreach {- name} [regexp -all -inline -line {net:(\S+)} $text] {
-    lappend names $name
+  set markers {}
+  foreach {- sources x0 y0 x1 y1} [regexp -all -inline -line \
+      {srcs:(.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    set nets {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      lappend nets $name
+    }
+    set insts {}
+    foreach {- name} [regexp -all -inline {inst:(\S+)} $sources] {
+      lappend insts [string map {\\ {}} $name]
+    }
+    lappend markers [list $nets [list $x0 $y0 $x1 $y1] $insts]
   }
-  return [lsort -unique $names]
+  if {[llength $markers] != [regexp -all -line {^violation type:} $text]} {
+    error "eco: unparsed markers in $file"
+  }
+  return $markers
 }
+
+# M5 strips over the macro edge nearest each marker that names a macro, 0.1 um outside the edge and 0.4 um inside
+proc edge_obstructions {block markers reach} {
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [[$block getTech] findLayer M5]
+  set made {}
+  foreach marker $markers {
+    lassign $marker nets box insts
+    lassign $box x0 y0 x1 y1
+    foreach name $insts {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+      set edge [$inst getBBox]
+      set left [expr {[$edge xMin] / double($dbu)}]
+      set right [expr {[$edge xMax] / double($dbu)}]
+      set bottom [expr {[$edge yMin] / double($dbu)}]
+      set top [expr {[$edge yMax] / double($dbu)}]
+      set gaps [list [expr {abs($x0 - $left)}] [expr {abs($x1 - $right)}] [expr {abs($y0 - $bottom)}] \
+        [expr {abs($y1 - $top)}]]
+      switch [lsearch -real $gaps [tcl::mathfunc::min {*}$gaps]] {
+        0 { set strip [list [expr {$left - 0.1}] [expr {$y0 - $reach}] [expr {$left + 0.4}] [expr {$y1 + $reach}]] }
+        1 { set strip [list [expr {$right - 0.4}] [expr {$y0 - $reach}] [expr {$right + 0.1}] [expr {$y1 + $reach}]] }
+        2 { set strip [list [expr {$x0 - $reach}] [expr {$bottom - 0.1}] [expr {$x1 + $reach}] [expr {$bottom + 0.4}]] }
+        3 { set strip [list [expr {$x0 - $reach}] [expr {$top - 0.4}] [expr {$x1 + $reach}] [expr {$top + 0.1}]] }
+      }
+      lappend made [odb::dbObstruction_create $block $layer {*}[lmap value $strip {expr {round($value * $dbu)}}]]
+    }
+  }
+  return $made
+}
+
 set eco_cleanup_rounds 3
+set eco_cleanup_reach 3.0
 for {set round 0} {$round < $eco_cleanup_rounds && $router_violations > 0 &&
                    $router_violations <= $eco_violation_limit} {incr round} {
-  set nets {}
-  foreach name [drc_report_nets $drc_report] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend nets $net
+  set obstructions {}
+  if {$round == 0} {
+    set markers [drc_report_markers $drc_report]
+    set nets {}
+    foreach marker $markers {
+      foreach name [lindex $marker 0] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+          lappend nets $net
+        }
+      }
     }
-  }
-  if {[llength $nets] == 0} break
-  global_route -start_incremental
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    if {[llength $nets] == 0} break
+    set obstructions [edge_obstructions $block $markers $eco_cleanup_reach]
+    global_route -start_incremental
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
   }
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
   set drc_report $reports/eco_drc.rpt
   detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1 \
     -or_seed [expr {$round + 11}]
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
   set before $router_violations
   set file [open $drc_report]
   set router_violations [regexp -all -line {^violation type:} [read $file]]
   close $file
-  puts [format "eco: cleanup round %d, %d nets routed again, %d violations before, %d after" [expr {$round + 1}] \
-    [llength $nets] $before $router_violations]
-  if {$router_violations >= $before} break
+  puts [format "eco: cleanup round %d, %s, %d violations before, %d after" [expr {$round + 1}] \
+    [expr {$round == 0 ? "[llength $nets] nets routed again" : "from the wires as they are"}] $before \
+    $router_violations]
+  if {$router_violations > 2 * $before} break
 }
 set antenna_violations [check_antennas -report_file $reports/eco_antennas.txt]
 set unrouted_nets 0
