@@ -15,9 +15,9 @@ set place_density 0.55
 
 # clock tree: the H-tree and the region trees below its taps
 set hold_margin 5
-# the egress credit register takes its clock two tree stages early (see the H-tree script)
+# the egress credit register takes its clock three tree stages early (see the H-tree script)
 set htree_early_inputs {oe_credit}
-set htree_early_stages 2
+set htree_early_stages 3
 
 # routing
 set route_layer_adjustments {M2-M7 0.1}
