@@ -12,7 +12,7 @@ qrs_bank,power_mw,219.318
 qrs_bank,setup_slack_ns,0.013666
 qrs_bank,synth_cells,41484
 qrs_bank,timed_endpoints,48806
-qrs_bank,wire_length_um,539289
+qrs_bank,wire_length_um,539292
 qrs_dispatch,bench_quotes_per_cycle,1
 qrs_dispatch,bench_uncontended_latency_cycles,25
 qrs_dispatch,cell_area_um2,2696.64
