@@ -1146,8 +1146,9 @@ by someone other than the RTL's author.
    * - +test=locks
      - back-to-back updates and configuration writes to one series, updates, picks and reinserts on one leaf word in
        one slot, an update waiting behind a returned verdict, alone and together with a configuration access to
-       the same series, and in every local slice a one-series stream that must be sent exactly once and a stream
-       interleaved with configuration writes to its series
+       the same series, in every local slice a one-series stream that must be sent exactly once and a stream
+       interleaved with configuration writes to its series, and in every slice a write that clears enable while an
+       update of its series is in the pipeline, after which the series must never be sent
    * - +test=buckets
      - one session and one underlying repeating at distances 1 to 4 with one token, on both halves of a word and in
        both register files, quotes to the underlyings of one register file only for longer than a full sweep, an

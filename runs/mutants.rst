@@ -383,3 +383,40 @@ CI ran the top's stand-in configuration with the same testbench: 29 of 30 and 16
 Mutant 17 of the 'all' draw (the underlying sweep's word reset stuck) survives as before, and in the control draw
 99, 100, 107 and 108 survive (a slice's verdict turn, the back-off search, the lock compare with a
 configuration index, one bit of the initialization count). They have no better test yet.
+
+Bank Run B6 and Dispatch Run D3
+-------------------------------
+
+A new case in the locks run, from the specification's locks and slot order sections, sends a write that clears
+enable into each slice while an update of the same series is in the pipeline. The write must wait for the update,
+the pick in between must leave the series alone, and the write then dequeues it, so the series is never sent. The
+case finds the cycle in which an update is granted and the slot in which a write is loaded from the quotes of an
+update alone and of a write that sets enable on another series, and then times the update one slot ahead of the
+write. Three checks of its own fail it when it is mistimed: the planned request cycle, the planned accept cycle of
+the update, and a read-back of the update's level (24), which shows that the update went first. A hand-made copy
+of mutant 25 and one of mutant 16 failed it in the simulator, and so did the unmutated RTL with the update pushed
+8 cycles late (``reads level 12 after the write, expected 24``). The locks run now takes 2.7 s (1.7 s before) and
+the eleven runs 26.8 s on an idle machine. Under load up to 40.0 s was seen once, so the 40 s limit has little
+margin there.
+
+Run B6 (``signoff/qrs_bank.toml``, the bench and mutants checks) caught 28 of 30 in the 'all' draw and 18 of 20
+in the control draw; 16 and 25 are now caught by the locks run. It ran on the testbench before its last edits,
+which changed only messages, comments and the form of one condition. The four survivors were traced by reading
+the RTL against the ports, not proved by a tool; copies of 8 and 14 also passed all eleven runs in the simulator:
+
+- 8 (slice 2's holding-register clock gate held open) lets the holding registers load from the bank's bus
+  registers every cycle. They are read only while a configuration access is pending or in the cycle after its
+  grant, the bus registers change only when the bus starts an access from idle, and the bus leaves its wait state
+  only on the slice's answer, which comes after the grant.
+- 14 (the structure's clear issued for a series found in the back-off table) clears a bit that is already 0,
+  since the pick cleared it and nothing sets it while the series is in flight or backed off, and rewrites the
+  summary word with the same value.
+- 90 and 103 (slice 0's verdict-valid register stuck at 1) differ only in a verdict turn in which the verdict is
+  not valid but its kind is sent or throttled. The dispatch's window drives kind 0 whenever the verdict is not
+  valid, from the same reset, and the bank's copy differs only at an edge where the slices also clear their
+  in-flight tables, so the case needs a bench on the bank's own pins.
+
+Run D3 (``signoff/qrs_dispatch_mutants.toml``, the final testbench) caught 26 of 30 and 18 of 20, with the
+survivors of D2 (15, 19, 23, 31, 101 and 109) and the reasoning given there. The dispatch's own configuration was
+tried again with the command's version 1.6d on 2026-12-25 and stopped as before, with no mutant on, on
+``register 2001 reads 00000000, expected 00089f86`` in the registers run.

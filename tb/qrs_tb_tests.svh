@@ -317,6 +317,117 @@ task automatic test_registers();
   check_counters(1, 64'h7fff_ffff);
 endtask
 
+// queue an update once edge push has passed, so that its transfer edge is a fixed number of edges later
+task automatic send_at(input int lane, input longint push, input int id, input quote_t quote);
+  while (cycle < push) @(negedge clk);
+  send(lane, id, quote);
+endtask
+
+// A write that clears enable reaches the slice while an update of its series is in the pipeline. The write waits for
+// the update, the pick in between must leave the series alone, and the write then dequeues it, so it is never sent.
+// The cycle in which an update is granted is found from the quote of an update alone, and the slot in which a write
+// is loaded from the quote of a write that sets enable on another series of the slice. The clk side sees a request
+// at the same edge of its period when it starts a whole number of common periods of both clocks later, so the
+// update is timed to be granted one slot before the slot in which that write would be granted.
+task automatic write_during_update(input int slice);
+  int target;
+  int other;
+  int common_cycles;
+  int count;
+  longint push;
+  longint update_accept;
+  longint update_seen;
+  longint enable_request;
+  longint enable_seen;
+  longint periods;
+  longint planned_push;
+  realtime enable_time;
+  realtime common_ns;
+  realtime request_ns;
+  logic [31:0] data;
+  attr_t word;
+  bit seen;
+
+  common_ns = 8 * CFG_PERIOD_NS;
+  common_cycles = int'(common_ns / period_ns);
+  if (common_cycles * period_ns - common_ns > 0.001 || common_ns - common_cycles * period_ns > 0.001 ||
+      common_cycles % SLOT_CYCLES != 0) begin
+    fail($sformatf("clk period %0.3f ns gives no common period of whole slots with cfg_clk", period_ns));
+    return;
+  end
+
+  target = series_id(slice, 3 * 64 + 17);
+  other = series_id(slice, 3 * 64 + 50);
+  word = attr_with(target, current_attr(target).underlying, current_attr(target).session, 1, 1, 1'b1);
+  if (current_attr(target) != word) reg_write(16'(target), word);
+  reg_write(16'(other), attr_with(other, current_attr(other).underlying, current_attr(other).session, 1, 1, 1'b0));
+  send(0, other, quote_at_level(other, 20));
+  wait_lanes_idle();
+  wait_cycles(30);
+
+  // update alone
+  push = cycle + 2;
+  send_at(0, push, target, quote_at_level(target, 12));
+  wait_quote_of(target, 200, seen);
+  if (!seen) begin
+    fail($sformatf("series %0d of slice %0d not sent after an update alone", target, slice));
+    return;
+  end
+  update_accept = accept_cycle_of[target];
+  update_seen = model.last_sent_cycle[target];
+
+  // write that sets enable alone
+  count = model.sent_count[other];
+  reg_write(16'(other), attr_with(other, current_attr(other).underlying, current_attr(other).session, 1, 1, 1'b1));
+  enable_request = cfg_request_cycle;
+  enable_time = cfg_request_time;
+  wait_sent_since(other, count, 200, seen);
+  if (!seen) begin
+    fail($sformatf("series %0d of slice %0d not sent after enable was set", other, slice));
+    return;
+  end
+  enable_seen = model.last_sent_cycle[other];
+
+  // write that clears enable, with the update one slot ahead of it
+  periods = longint'(($realtime - enable_time) / common_ns) + 1;
+  request_ns = enable_time + periods * common_ns;
+  planned_push = push + (enable_seen - update_seen) + periods * common_cycles - SLOT_CYCLES;
+  count = model.sent_count[target];
+  fork
+    begin
+      while ($realtime < request_ns - CFG_PERIOD_NS - 0.1) @(negedge cfg_clk);
+      reg_write(16'(target), attr_with(target, current_attr(target).underlying, current_attr(target).session, 1, 1, 1'b0));
+    end
+    send_at(1, planned_push, target, quote_at_level(target, 24));
+  join
+  if (cfg_request_cycle != enable_request + periods * common_cycles) begin
+    fail($sformatf("write to series %0d started at cycle %0d, planned %0d", target, cfg_request_cycle,
+                   enable_request + periods * common_cycles));
+  end
+  if (accept_cycle_of[target] != update_accept + (planned_push - push)) begin
+    fail($sformatf("update of series %0d accepted at cycle %0d, planned %0d", target, accept_cycle_of[target],
+                   update_accept + (planned_push - push)));
+  end
+  wait_cycles(20);
+  if (model.sent_count[target] != count) begin
+    fail($sformatf("series %0d of slice %0d sent while the write that clears its enable waited for its update", target,
+                   slice));
+  end
+
+  // the write does not score, so the series keeps the level of the update, which shows that the update went first
+  reg_read(16'(target), data);
+  word = attr_t'(data);
+  if (int'(word.level) != 24) begin
+    fail($sformatf("series %0d of slice %0d reads level %0d after the write, expected 24 from the update before it", target,
+                   slice, word.level));
+  end
+
+  // enable again, which sends the update
+  reg_write(16'(target), attr_with(target, current_attr(target).underlying, current_attr(target).session, 1, 1, 1'b1));
+  wait_sent_since(target, count, 200, seen);
+  if (!seen) fail($sformatf("series %0d of slice %0d not sent after enable was set again", target, slice));
+endtask
+
 task automatic test_locks();
   int target;
   int slice;
@@ -505,6 +616,9 @@ task automatic test_locks();
   encoder_blocked = 1'b0;
   wait_quote_of(target, 400, seen);
   if (!seen) fail($sformatf("series %0d not sent after the encoder resumed", target));
+  drain();
+
+  for (int g = 0; g < SLICES; g++) write_during_update(g);
   drain();
   check_counters(SLICES, 3 * SLICES);
 endtask
