@@ -660,9 +660,9 @@ estimate_parasitics -placement
 # arrival at each corner, and its hold delay at ff then costs about twice as much delay at ss, while an earlier
 # capture clock gains hold at ff for about 1.5 times as much setup at ss, since the ss check takes the capture
 # clock's early delay and the ff check its late one. Run R19 met hold at ff by 0.3 ps with 66 ps of data delay on
-# oe_credit and missed setup at ss by 5.4 ps; one stage early left -0.4 ps and -0.05 ps (run E25), and two
-# stages met both in one build (run E26) and missed setup by 3.0 ps on the routed bank of E30 (run E31). Three
-# stages met setup by 3.5 ps and hold by 6.9 ps there (run E32).
+# oe_credit and missed setup at ss by 5.4 ps. Sign-off also holds every port register within 40 ps of the mean
+# arrival, so one stage (about 30 ps at ss) is the most there is room for: three stages put the register 86 ps
+# early (run R21), and one stage with a hold margin of 2 ps met setup by 2.2 ps and hold by 3.8 ps (run E39).
 proc hoist_clock_pin {iterm} {
   set leaf [$iterm getNet]
   set driver {}

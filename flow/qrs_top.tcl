@@ -14,10 +14,13 @@ set upper_pitch 21.6
 set place_density 0.55
 
 # clock tree: the H-tree and the region trees below its taps
-set hold_margin 5
-# the egress credit register takes its clock three tree stages early (see the H-tree script)
+# With the early credit clock, a margin of 3 ps left oe_credit 2.4 ps short of setup at ss and 5.6 ps over hold
+# at ff in sign-off, whose reference register at ff differs from the flow's (run E36). Margins of 0 to 2 ps vary
+# by a few ps from build to build, and 2 ps met both (runs E37 to E39).
+set hold_margin 2
+# the egress credit register takes its clock one tree stage early (see the H-tree script)
 set htree_early_inputs {oe_credit}
-set htree_early_stages 3
+set htree_early_stages 1
 
 # routing
 set route_layer_adjustments {M2-M7 0.1}
