@@ -989,6 +989,11 @@ Macro clock pins are joined to the register tree after it is built. They may be 
 registers, so that the macros' 50 ps hold on their inputs needs no hold buffers. The setup of the paths into the
 macros carries that offset.
 
+The egress credit register, which captures oe_credit, takes its clock one tree stage ahead of its leaf buffer. Sign-off
+times that input against the register nearest the mean arrival at each corner, and its hold delay at FF costs about
+twice as much delay at SS, while the earlier capture clock costs about 1.4 times as much at SS as it gains at FF. One
+stage is the most that the 40 ps limit on a port register's distance from the mean arrival allows.
+
 The H-tree script writes a report of the tap arrivals at every corner, which is part of the hand-off.
 
 Timing

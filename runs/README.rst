@@ -396,6 +396,28 @@ macros. Overflow and DRC counts are empty until a level reaches global and detai
      - 0
      - 10,635
      - 1,338
+   * - R21
+     - qrs_bank
+     - a9105a1
+     - routed, GDS
+     - 6.7
+     - 0
+     - 8.2
+     - 406
+     - 0
+     - 49,771
+     - 7,406
+   * - R22
+     - qrs_top
+     - a9105a1
+     - routed, GDS
+     - 1.9
+     - 0
+     - 4.0
+     - 0
+     - 0
+     - 11,169
+     - 1,369
 
 Run P4 was the flow from a clean checkout on the current RTL (the pick lock rule and the faster word
 select). Its one failing family came from a scan flop that repair was barred from sizing up, and run P5
@@ -420,6 +442,7 @@ Records of the runs that decided something:
 - `Third routed pass <third_route.rst>`_ (slice regions, pin room and straps in the bank, the top's tap balance, runs E1 to R13)
 - `Sign-off runs of R7 and R13 <signoff_r13.rst>`_ (whole runs of the bank and the dispatch, partial runs of the top, flat checks)
 - `Fourth routed pass <fourth_route.rst>`_ (the bank's channel, routing capacity and pin bands, the top's removal, scan inputs and block-input slew, runs E4 to R19)
+- `Fifth routed pass <fifth_route.rst>`_ (the egress credit register's early clock, the bank's last router violation, runs E25 to R22)
 
 RTL freeze: commit a9105a1, after the sign-off runs of R1 (see the README).
 
