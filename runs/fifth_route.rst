@@ -183,3 +183,28 @@ checks passed, routing, DRC (68 sampled windows), LVS, slack, electrical, IR, be
 and 18 of 20, with the testbench of that time) among them. Its figures in ``runs/signoff.csv`` differ from R15
 only in wire length (539,292 um against 539,289 um). The dispatch of R21 is byte for byte that of R15, so its
 sign-off runs of R15 stand.
+
+Sign-off of the Dispatch and the Top
+------------------------------------
+
+The dispatch's whole run of R21 with ``--record`` (``runs/signoff/qrs_dispatch_r21.txt``) ended OPEN with 26 checks
+passed and its figures unchanged; only the mutation check stays open on its 'tool:' row, whose failure with no
+mutant on is the same as in R13.
+
+The top's whole run of R22 with ``--record`` (``runs/signoff/qrs_top_r22.txt``) passed 25 checks, among them DRC on
+326 sampled windows of the die's 1,628 (the first DRC verdict since R6), LVS, routing, slack (setup +2.2 ps, hold
++3.8 ps), electrical and clocks. It ended SIGNOFF FAIL only because the drc check found nothing under the pending
+row that stood for it, which is gone now. Mutants and ir stay open on their 'tool:' rows. The levels check reads
+each partition's verdict from the default output folder of its own runs (``build/signoff/LEVEL``), which held no
+run of the current GDS at that time, so it read the dispatch as unjudged. With those folders pointing at the
+partitions' runs of R21 (links in the build folder), a partial run of the levels check alone reads the bank as
+passed and the dispatch as OPEN.
+
+The project's target scripts on R22's sign-off extractions (``scripts/targets``) pass the channels, the tap window
+(9.5 ps at SS, 6.9 ps at FF), the top's drop estimate (0.68%, 1.54% summed with the bank on VSS), flat hold in both
+modes (+21.1 ps at SS, +6.4 ps at FF) and hold across partition boundaries (+25.3 ps). They fail the hold-buffer
+share (23.8%), the SLVT share (41.4%), the flat insertion delay at SS (733.7 ps against 650 ps) and flat setup at
+SS in functional mode, -11.9 ps on oe_credit, whose reference register the flat reading takes from every register
+of the flat design (708.6 ps of latency, against 694.5 ps in sign-off's reading of the top alone).
+
+CI was not run in this pass; its last run was on commit cd67009.
