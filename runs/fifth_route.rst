@@ -207,4 +207,6 @@ share (23.8%), the SLVT share (41.4%), the flat insertion delay at SS (733.7 ps 
 SS in functional mode, -11.9 ps on oe_credit, whose reference register the flat reading takes from every register
 of the flat design (708.6 ps of latency, against 694.5 ps in sign-off's reading of the top alone).
 
-CI was not run in this pass; its last run was on commit cd67009.
+CI (``.ci/run``, empty HOME) ran on a checkout of commit 09fe778 with a build folder of its own and passed all 21
+steps in about 72 minutes. Its mutation steps caught 28 of 30 and 18 of 20 in the bank's draw with the new locks
+case, and its flow step rebuilt the three levels with final DEFs byte for byte those of R21 and R22.
