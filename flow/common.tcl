@@ -66,6 +66,72 @@ proc bar_cells {} {
   unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 }
 
+# Hold repair takes its cells from each set of hold_cell_sets in turn, so that a later set serves only the ends
+# that the cells of an earlier one cannot mend without breaking setup. Ends with less setup slack at ss than
+# hold_setup_reserve (ps) are left to the last set, and the cells on their hold paths become SLVT before it.
+# With hold_missed_only, ends that already meet the margin get no padding. The default is SLVT buffers, whose
+# delay differs least between ss and ff, so that the hold delay needed at ff costs the least setup at ss.
+set hold_cell_sets {{*/BUF*_SL}}
+set hold_setup_reserve 0
+set hold_missed_only 0
+# SLVT twins have the least delay at ss for a given delay at ff, so the hold delay that a setup-critical end needs
+# at ff costs it the least setup at ss.
+proc swap_to_slvt {ends} {
+  set swapped 0
+  foreach end $ends {
+    foreach path [find_timing_paths -to $end -path_delay min -corner ff] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+        set inst [get_property $pin instance]
+        set master [get_property [get_property $inst liberty_cell] name]
+        if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master - stem] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} continue
+        set twin [get_lib_cells -quiet */${stem}SL]
+        if {[llength $twin] == 0 || [get_property [lindex $twin 0] dont_use]} continue
+        replace_cell $inst [lindex $twin 0]
+        incr swapped
+      }
+    }
+  }
+  puts "repair: $swapped cells on the hold paths of setup-critical ends swapped to SLVT"
+}
+
+proc repair_hold {margin} {
+  set options [list -hold_margin $margin]
+  if {$::hold_missed_only} {
+    lappend options -hold_missed_only
+  }
+  set reserved {}
+  if {$::hold_setup_reserve > 0} {
+    foreach path [find_timing_paths -path_delay max -corner ss -slack_max $::hold_setup_reserve \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      lappend reserved [get_property $path endpoint]
+    }
+    puts "repair: [llength $reserved] ends within $::hold_setup_reserve ps of setup wait for the last hold cells"
+  }
+  set buffers [get_lib_cells {*/BUF* */HB*}]
+  set last [expr {[llength $::hold_cell_sets] - 1}]
+  set index 0
+  foreach pattern $::hold_cell_sets {
+    set held [expr {$index < $last && [llength $reserved] > 0}]
+    if {$held} {
+      set_false_path -hold -to $reserved
+    }
+    if {$index == $last && [llength $reserved] > 0} {
+      swap_to_slvt $reserved
+    }
+    set_dont_use $buffers
+    unset_dont_use [get_lib_cells $pattern]
+    repair_timing -hold {*}$options
+    unset_dont_use $buffers
+    bar_cells
+    if {$held} {
+      unset_path_exceptions -hold -to $reserved
+    }
+    incr index
+  }
+}
+
 # hooks written alongside the flow, run only where present
 proc source_hook {name} {
   global flow

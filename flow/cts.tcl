@@ -20,14 +20,10 @@ load_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Setup, then hold at ff with a small margin. Hold buffers come from SLVT, whose delay differs least
-# between ss and ff, so that the hold delay needed at ff costs the least setup at ss on port paths.
-set hold_barred_buffers [get_lib_cells {*/BUF*_R */BUF*_L}]
+# setup, then hold with a small margin
 repair_design
 repair_timing -setup -setup_margin 0.0
-set_dont_use $hold_barred_buffers
-repair_timing -hold -hold_margin $hold_margin
-unset_dont_use $hold_barred_buffers
+repair_hold $hold_margin
 bar_cells
 restore_port_buffers
 join_regions

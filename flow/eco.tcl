@@ -49,6 +49,13 @@ if {($setup_before < $eco_setup_margin || $hold_before < 0 || $slew_before > 0) 
   # which counts the neighbours' switching, read up to 11 ps more slew than the flow at such pins over the banks
   # (run R15), and a routed net is not cut for its length alone.
   if {[info exists eco_block_slew_limit]} {
+    # Nets that repair_design has just made have no extracted wires, and without an estimate their slew reads
+    # low (run E41: u_bank0/cb_wdata[24] at 400 ps in sign-off, behind a buffer that this stage had split off).
+    # They take estimates from the placement, and every other net its extracted wires again.
+    estimate_parasitics -placement
+    foreach corner $corners {
+      read_spef -corner $corner $build/route_extracted.spef
+    }
     set dbu [$block getDbUnitsPerMicron]
     set mended 0
     foreach inst [$block getInsts] {
@@ -98,10 +105,7 @@ if {($setup_before < $eco_setup_margin || $hold_before < 0 || $slew_before > 0) 
     puts "eco: $mended block inputs above $eco_block_slew_limit ps of slew got a buffer of their own"
   }
   repair_timing -setup -setup_margin $eco_setup_margin
-  set hold_barred_buffers [get_lib_cells {*/BUF*_R */BUF*_L}]
-  set_dont_use $hold_barred_buffers
-  repair_timing -hold -hold_margin $eco_hold_margin
-  unset_dont_use $hold_barred_buffers
+  repair_hold $eco_hold_margin
   bar_cells
   restore_port_buffers
   join_regions

@@ -18,6 +18,12 @@ set place_density 0.55
 # at ff in sign-off, whose reference register at ff differs from the flow's (run E36). Margins of 0 to 2 ps vary
 # by a few ps from build to build, and 2 ps met both (runs E37 to E39).
 set hold_margin 2
+# Delay cells give about three times the hold delay of an SLVT buffer for the same area, and SLVT buffers mend
+# only the ends whose setup cannot pay for a delay cell, whose delay at ss is about twice that at ff. With SLVT
+# buffers alone, hold buffers took 23.8% of the cell area (run R22), and 5.8% this way (run E44).
+set hold_cell_sets {{*/HB*xp67_ASAP7_75t_R} {*/BUF*_SL}}
+set hold_setup_reserve 40
+set hold_missed_only 1
 # the egress credit register takes its clock one tree stage early (see the H-tree script)
 set htree_early_inputs {oe_credit}
 set htree_early_stages 1

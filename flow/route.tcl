@@ -78,8 +78,7 @@ report_checks -corner ss -path_delay max -group_path_count 10 -digits 1 > $repor
 puts [format "route: after global routing, setup %.1f ps at ss, hold %.1f ps at ff" \
   [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
 
-# repair on the global routes, then route the changed nets again; hold buffers from SLVT as after the tree
-set hold_barred_buffers [get_lib_cells {*/BUF*_R */BUF*_L}]
+# repair on the global routes, then route the changed nets again
 global_route -start_incremental
 # A level may bound the length of unbuffered wires here (route_max_wire_length, um), where long wires pass
 # over hardened blocks whose neighbours' switching slows their edges at sign-off.
@@ -89,9 +88,7 @@ if {[info exists route_max_wire_length]} {
 }
 repair_design {*}$design_options
 repair_timing -setup -setup_margin 0.0
-set_dont_use $hold_barred_buffers
-repair_timing -hold -hold_margin $hold_margin
-unset_dont_use $hold_barred_buffers
+repair_hold $hold_margin
 bar_cells
 restore_port_buffers
 join_regions
