@@ -1153,7 +1153,8 @@ by someone other than the RTL's author.
        one slot, an update waiting behind a returned verdict, alone and together with a configuration access to
        the same series, in every local slice a one-series stream that must be sent exactly once and a stream
        interleaved with configuration writes to its series, and in every slice a write that clears enable while an
-       update of its series is in the pipeline, after which the series must never be sent
+       update of its series is in the pipeline, after which the series must never be sent, and reads of free series
+       in every slice and every cfg_clk phase, whose answer time must not change while every slice offers
    * - +test=buckets
      - one session and one underlying repeating at distances 1 to 4 with one token, on both halves of a word and in
        both register files, quotes to the underlyings of one register file only for longer than a full sweep, an
@@ -1166,7 +1167,8 @@ by someone other than the RTL's author.
        refill, and the refill rate of each session
    * - +test=reset_core
      - rst_n alone in mid-traffic, at its minimum length, in each cycle of a register transfer, and an access in the
-       first cycle after it ends
+       first cycle after it ends, and the underlying buckets' sweep after a reset in mid-sweep, which must start
+       again at word 0 (a lowered depth clamps the swept buckets only)
    * - +test=reset_cfg
      - cfg_rst_n alone, likewise
    * - +test=reset_both

@@ -420,3 +420,53 @@ Run D3 (``signoff/qrs_dispatch_mutants.toml``, the final testbench) caught 26 of
 survivors of D2 (15, 19, 23, 31, 101 and 109) and the reasoning given there. The dispatch's own configuration was
 tried again with the command's version 1.6d on 2026-12-25 and stopped as before, with no mutant on, on
 ``register 2001 reads 00000000, expected 00089f86`` in the registers run.
+
+Sweep After a Reset and Answer Times (Run D4)
+---------------------------------------------
+
+Two new checks take on the survivors that change state rather than stay equivalent. Both rest on the
+specification's sections on the underlying buckets, resets, and locks and slot order.
+
+- reset_core now resets the core while the underlying buckets' sweep is near word 64. After the reset the dispatch
+  writes word w in cycle w and sweeps it in cycle 128 + w, so with the tick stopped, depth 1 written and then depth 3,
+  the buckets swept between the two writes keep one token and the others three (a raised depth refills nothing).
+  One bucket of each register file is probed in the middle of each part. The cycles from cfg_req to the write
+  reaching the buckets (26) were measured in the simulator, not derived, and the probes stand at least ten words
+  from the ends of the swept words.
+- locks now times reads of series that nothing holds, in every slice and in each of the eight cfg_clk phases of the
+  common period of the two clocks (8 cfg_clk periods are 100 clk cycles, 25 slots), first idle and then with the
+  encoder blocked and every slice offering in every slot. A free series takes the first update turn of its slice, so
+  the answer time must not change. The check needs that common period and fails at any other clock ratio.
+
+Hand-made copies with exactly each mutant's change failed them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - Message
+   * - top 17 (sweep word not reset)
+     - reset_core
+     - ``underlying 340 (word 85) sent 3 of 3 quotes, expected 1 with words 35 to 6 swept at depth 1 after the core
+       reset``, and three more probes, from zero, all-ones and random starts
+   * - dispatch 23 (initialization skips half the words)
+     - reset_core
+     - the same four messages, since the shortened initialization also starts the sweep 64 words late
+   * - top 107 (lock compare with the configuration index inverted, u_bank1 slice 3)
+     - locks
+     - ``read of series 4807 in slice 7 answered after 7 cfg_clk edges while the slice offers, 6 when idle (phase
+       6)``; the same change in lock entries 0 to 4 and in slices 0 and 10 failed too
+
+The dispatch's stand-in draw (signoff/qrs_dispatch_mutants.toml) with this testbench caught 27 of 30 (one of them
+by a hang) and 18 of 20 (two by hangs) in 514 s, against 26 and 18 in D3, with 23 now caught. The survivors are
+15, 19 and 31 in the first draw and 101 and 109 in the control draw, traced before (run D2). For 15 no test was
+found: after initialization every lane has an access in every cycle, so refill_valid is 1 there anyway, and the
+phantom entries of the 128 initialization cycles leave word 0 of file 0 at about 126 tokens, which an access from
+about cycle 257 refills to the depth, before any offer can reach the dispatch. That argument is not proved. The RTL's
+own init_without_access assertion fires on this mutant, but the mutation runs carry no assertions.
+
+The eleven runs took 27.5 s at the top, 28.4 s at the bank and 30.5 s at the dispatch (sign-off bench checks, with
+other runs on the machine), about 1.6 s more than before. Not run with this testbench: the top's and the bank's
+draws, so 107's catch inside the sign-off draw is not confirmed, and mutant 95 (slice 5, lock entry unknown) was not
+built by hand. Lock entry 5, the pick's own lock, was caught only by an RTL assertion in the hand-made copies.

@@ -428,6 +428,85 @@ task automatic write_during_update(input int slice);
   if (!seen) fail($sformatf("series %0d of slice %0d not sent after enable was set again", target, slice));
 endtask
 
+// A configuration access to a series that is not locked takes the first update turn of its slice, whatever the other
+// series of the slice do. Eight cfg_clk periods are a whole number of slots and of in-flight table rounds, so the
+// answer time of such a read, in cfg_clk edges, depends only on the cfg_clk phase in that period and on the slice's
+// turn. It is taken in every phase with the block idle, and must not change with every slice offering in every slot,
+// where each entry of the in-flight table holds another series in most update turns.
+task automatic answer_time_with_offers();
+  localparam int COMMON_EDGES = 8;
+  localparam int FLIGHT_ENTRIES = 5;
+  localparam int READS_PER_SLICE = 3 * COMMON_EDGES;
+  real common_cycles;
+  int idle_edges [SLOT_CYCLES][COMMON_EDGES];
+  bit timed [COMMON_EDGES];
+  int missing;
+  int phase;
+  int slice;
+  int id;
+  int errors_before;
+  logic [31:0] data;
+
+  common_cycles = COMMON_EDGES * CFG_PERIOD_NS / period_ns;
+  if (common_cycles != real'(int'(common_cycles)) || int'(common_cycles) % (SLOT_CYCLES * FLIGHT_ENTRIES) != 0) begin
+    fail($sformatf("clk period %0.3f ns gives no common period of whole slot rounds with cfg_clk", period_ns));
+    return;
+  end
+
+  // idle, in slices 0, 5, 10 and 15
+  for (int turn = 0; turn < SLOT_CYCLES; turn++) begin
+    slice = (SLOT_CYCLES + 1) * turn % SLICES;
+    foreach (timed[k]) timed[k] = 1'b0;
+    missing = COMMON_EDGES;
+    for (int n = 0; n < READS_PER_SLICE && missing > 0; n++) begin
+      id = series_id(slice, 100 + n);
+      reg_read(16'(id), data);
+      phase = int'(cfg_request_edge % COMMON_EDGES);
+      if (!timed[phase]) begin
+        timed[phase] = 1'b1;
+        missing--;
+        idle_edges[turn][phase] = cfg_answer_edges;
+      end else if (cfg_answer_edges != idle_edges[turn][phase]) begin
+        fail($sformatf("idle read of series %0d answered after %0d cfg_clk edges in phase %0d, an earlier one after %0d", id,
+                       cfg_answer_edges, phase, idle_edges[turn][phase]));
+      end
+    end
+    if (missing > 0) fail($sformatf("idle reads of slice %0d met only %0d of %0d cfg_clk phases", slice, COMMON_EDGES - missing, COMMON_EDGES));
+  end
+
+  // every slice offering eight series that are all returned
+  block_encoder();
+  for (int k = 0; k < 8; k++) begin
+    for (int g = 0; g < SLICES; g++) begin
+      id = series_id(g, 200 + k);
+      send(g % 2, id, quote_at_level(id, 20));
+    end
+  end
+  wait_lanes_idle();
+  wait_cycles(100);
+
+  errors_before = model.errors;
+  for (int g = 0; g < SLICES && model.errors == errors_before; g++) begin
+    foreach (timed[k]) timed[k] = 1'b0;
+    missing = COMMON_EDGES;
+    for (int n = 0; n < READS_PER_SLICE && missing > 0 && model.errors == errors_before; n++) begin
+      id = series_id(g, 300 + n);
+      reg_read(16'(id), data);
+      phase = int'(cfg_request_edge % COMMON_EDGES);
+      if (timed[phase]) continue;
+      timed[phase] = 1'b1;
+      missing--;
+      if (cfg_answer_edges != idle_edges[g % SLOT_CYCLES][phase]) begin
+        fail($sformatf("read of series %0d in slice %0d answered after %0d cfg_clk edges while the slice offers, %0d when idle (phase %0d)",
+                       id, g, cfg_answer_edges, idle_edges[g % SLOT_CYCLES][phase], phase));
+      end
+    end
+    if (missing > 0 && model.errors == errors_before) fail($sformatf("reads of slice %0d met only %0d of %0d cfg_clk phases", g, COMMON_EDGES - missing, COMMON_EDGES));
+  end
+  encoder_blocked = 1'b0;
+  drain();
+endtask
+
 task automatic test_locks();
   int target;
   int slice;
@@ -620,6 +699,7 @@ task automatic test_locks();
 
   for (int g = 0; g < SLICES; g++) write_during_update(g);
   drain();
+  answer_time_with_offers();
   check_counters(SLICES, 3 * SLICES);
 endtask
 
@@ -1148,12 +1228,71 @@ task automatic test_random();
   check_counters(0, 64'h7fff_ffff);
 endtask
 
+// After a core reset the dispatch writes word w of both underlying register files in cycle w, and sweeps it in cycle
+// 128 + w and every 128 cycles after that while no quote uses the file. With the tick stopped, depth 1 followed by
+// depth 3 leaves one token in the buckets swept between the two writes and three in the others, since a raised depth
+// refills nothing. One bucket of each file is probed in the middle of the swept words and one in the middle of the rest.
+task automatic sweep_after_reset();
+  // The partition leaves reset three edges after the bench sees rst_n high, and reads the depth one cycle after the
+  // sweep's read. A write takes effect about 26 cycles after cfg_req rises, as measured; the probes stand at least
+  // ten words from the ends of the swept words, so a few cycles either way do not matter.
+  localparam int SWEEP_START = 3 + 128 + 1;
+  localparam int WRITE_REACH = 26;
+  localparam int MARGIN = 10;
+  longint first_request;
+  int first_word;
+  int window;
+  int word;
+  int underlying [4];
+  int counted [4];
+  int expected;
+  int count;
+
+  // a sweep that kept its word through the reset would start near word 64
+  wait_cycles(int'(core_release_cycle + SWEEP_START + 192 - cycle));
+  core_reset_pulse();
+  wait_ready();
+
+  reg_write(DISPATCH_PAGE + 16'h8, {12'h000, 4'd15, 16'd1});
+  first_request = cfg_request_cycle;
+  reg_write(DISPATCH_PAGE + 16'h8, {12'h000, 4'd15, 16'd3});
+  window = int'(cfg_request_cycle - first_request);
+  first_word = int'((first_request + WRITE_REACH - core_release_cycle - SWEEP_START) % 128);
+  if (window < 2 * MARGIN || window > 128 - 2 * MARGIN) begin
+    fail($sformatf("underlying register writes %0d cycles apart leave no margin around the swept words", window));
+  end
+
+  // probes 0 and 1 inside the swept words, 2 and 3 outside
+  for (int probe = 0; probe < 4; probe++) begin
+    if (probe < 2) word = (first_word + window / 2) % 128;
+    else word = (first_word + window + (128 - window) / 2) % 128;
+    underlying[probe] = 4 * word + 2 * ((probe + probe / 2) % 2) + probe % 2;
+    counted[probe] = underlying_quotes[underlying[probe]];
+    for (int k = 0; k < 3; k++) begin
+      send(k % 2, series_id(5 * k + probe, underlying[probe]), quote_at_level(series_id(5 * k + probe, underlying[probe]), 12));
+    end
+  end
+  wait_lanes_idle();
+  wait_cycles(100);
+  for (int probe = 0; probe < 4; probe++) begin
+    expected = (probe < 2) ? 1 : 3;
+    count = underlying_quotes[underlying[probe]] - counted[probe];
+    if (count != expected) begin
+      fail($sformatf("underlying %0d (word %0d) sent %0d of 3 quotes, expected %0d with words %0d to %0d swept at depth 1 after the core reset",
+                     underlying[probe], underlying[probe] / 4, count, expected, first_word, (first_word + window - 1) % 128));
+    end
+  end
+  reg_write(DISPATCH_PAGE + 16'h8, 32'h0000_00ff);
+  drain();
+endtask
+
 // the clk domain alone, in mid-traffic, with accesses right after the reset and after initialization
 task automatic test_reset_core();
   logic [31:0] data;
   logic [31:0] written;
   int id;
   bit done;
+  sweep_after_reset();
   auto_exclude_index = SERIES_PER_SLICE - 1;
   for (int round = 0; round < 2; round++) begin
     id = series_id(random_range(0, 0, SLICES - 1), SERIES_PER_SLICE - 1);
