@@ -232,7 +232,10 @@ def main():
         kinds = sorted(set(missing) | set(hollow))
         sys.exit(f"gds: vias missing or empty: {', '.join(kinds[:8]) or 'none in the DEF'}")
 
-    result.write(args.out)
+    # no time stamps, so that the same layout gives the same file and its hash in sign-off reports stays valid
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(args.out, options)
     print(f"gds: wrote {args.out} with {result.cells()} cells")
 
 
