@@ -989,10 +989,12 @@ Macro clock pins are joined to the register tree after it is built. They may be 
 registers, so that the macros' 50 ps hold on their inputs needs no hold buffers. The setup of the paths into the
 macros carries that offset.
 
-The egress credit register, which captures oe_credit, takes its clock one tree stage ahead of its leaf buffer. Sign-off
-times that input against the register nearest the mean arrival at each corner, and its hold delay at FF costs about
-twice as much delay at SS, while the earlier capture clock costs about 1.4 times as much at SS as it gains at FF. One
-stage is the most that the 40 ps limit on a port register's distance from the mean arrival allows.
+The egress credit register, which captures oe_credit, has the tightest port path of the top. Sign-off times that
+input against the register nearest the mean arrival at each corner, with 5% OCV on the whole clock latency of both,
+so its window between setup at SS and hold at FF shrinks as the latency grows. The path is held to SLVT cells, whose
+delay at SS is the least multiple of their delay at FF. The H-tree script can clock the register of a listed input
+some tree stages early, within the 40 ps limit on a port register's distance from the mean arrival, but with the root
+at the crossing of the channels the credit register needs no early clock.
 
 The H-tree script writes a report of the tap arrivals at every corner, which is part of the hand-off.
 

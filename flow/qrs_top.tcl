@@ -14,9 +14,6 @@ set upper_pitch 21.6
 set place_density 0.55
 
 # clock tree: the H-tree and the region trees below its taps
-# With the early credit clock, a margin of 3 ps left oe_credit 2.4 ps short of setup at ss and 5.6 ps over hold
-# at ff in sign-off, whose reference register at ff differs from the flow's (run E36). Margins of 0 to 2 ps vary
-# by a few ps from build to build, and 2 ps met both (runs E37 to E39).
 set hold_margin 2
 # Delay cells give about three times the hold delay of an SLVT buffer for the same area, and SLVT buffers mend
 # only the ends whose setup cannot pay for a delay cell, whose delay at ss is about twice that at ff. With SLVT
@@ -24,9 +21,9 @@ set hold_margin 2
 set hold_cell_sets {{*/HB*xp67_ASAP7_75t_R} {*/BUF*_SL}}
 set hold_setup_reserve 40
 set hold_missed_only 1
-# the egress credit register takes its clock one tree stage early (see the H-tree script)
-set htree_early_inputs {oe_credit}
-set htree_early_stages 1
+# With the root at the crossing of the channels, the egress credit register meets setup on oe_credit by 16.5 ps
+# and hold by 1.8 ps in sign-off without an early clock, where one stage early missed hold by 2.9 ps (runs E46
+# and E45).
 
 # routing
 set route_layer_adjustments {M2-M7 0.1}
