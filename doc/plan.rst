@@ -971,8 +971,8 @@ crosses them. All figures here are estimates, and the static IR analysis of each
 Clock Distribution
 ------------------
 
-The top clock is a scripted H-tree on M6 and M7. The clk pin is on the north edge above the channel between the bank
-columns, and a trunk on M7 runs south to the root at the crossing of the channels. From the root the tree branches west
+The top clock is a scripted H-tree on M6 and M7. The clk pin is on the north edge among the register-port pins, and a
+trunk on M6 and M7 runs to the root at the crossing of the channels. From the root the tree branches west
 and east along the middle channel to the clock pins of the four banks, which sit on their west edges in the bank's
 own middle channel, so that the four bank taps form a symmetric rectangle around the root. Further branches reach the ingress strip, the register-port
 strip, the dispatch's clock pin and the egress strip. Each branch is matched in length to the longest one (the egress

@@ -418,6 +418,39 @@ macros. Overflow and DRC counts are empty until a level reaches global and detai
      - 0
      - 11,169
      - 1,369
+   * - R24
+     - qrs_bank
+     - a9105a1
+     - routed, GDS (as R21)
+     - 6.7
+     - 0
+     - 8.2
+     - 406
+     - 0
+     - 49,771
+     - 7,406
+   * - R24
+     - qrs_dispatch
+     - a9105a1
+     - routed, GDS (as R15)
+     - 11.4
+     - 0
+     - 7.0
+     - 1
+     - 0
+     - 16,242
+     - 2,697
+   * - R24
+     - qrs_top
+     - a9105a1
+     - routed, GDS
+     - 14.3
+     - 0
+     - 2.1
+     - 0
+     - 0
+     - 8,084
+     - 1,101
 
 Run P4 was the flow from a clean checkout on the current RTL (the pick lock rule and the faster word
 select). Its one failing family came from a scan flop that repair was barred from sizing up, and run P5
@@ -443,6 +476,7 @@ Records of the runs that decided something:
 - `Sign-off runs of R7 and R13 <signoff_r13.rst>`_ (whole runs of the bank and the dispatch, partial runs of the top, flat checks)
 - `Fourth routed pass <fourth_route.rst>`_ (the bank's channel, routing capacity and pin bands, the top's removal, scan inputs and block-input slew, runs E4 to R19)
 - `Fifth routed pass <fifth_route.rst>`_ (the egress credit register's early clock, the bank's last router violation, runs E25 to R22)
+- `Sixth routed pass <sixth_route.rst>`_ (the top's hold cells, its clock root, block-input slew and reproducible GDS files, runs E40 to R24)
 
 RTL freeze: commit a9105a1, after the sign-off runs of R1 (see the README).
 

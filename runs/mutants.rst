@@ -467,6 +467,9 @@ about cycle 257 refills to the depth, before any offer can reach the dispatch. T
 own init_without_access assertion fires on this mutant, but the mutation runs carry no assertions.
 
 The eleven runs took 27.5 s at the top, 28.4 s at the bank and 30.5 s at the dispatch (sign-off bench checks, with
-other runs on the machine), about 1.6 s more than before. Not run with this testbench: the top's and the bank's
-draws, so 107's catch inside the sign-off draw is not confirmed, and mutant 95 (slice 5, lock entry unknown) was not
-built by hand. Lock entry 5, the pick's own lock, was caught only by an RTL assertion in the hand-made copies.
+other runs on the machine), about 1.6 s more than before. Mutant 95 (slice 5, lock entry unknown) was not built by
+hand, and lock entry 5, the pick's own lock, was caught only by an RTL assertion in the hand-made copies.
+
+CI on commit f1dc9fd then ran every draw with this testbench. The top's stand-in draw caught 30 of 30 and 17 of 20
+(run M6): 17 and 107 are caught, and 99, 100 and 108 survive, each traced above as equivalent. The bank caught 28
+of 30 and 18 of 20 (8, 14, 90 and 103 survive, as in B6), and so did its whole sign-off run of R24.
