@@ -36,3 +36,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.024]
+
+# outline at the planned utilization of 64%, set at the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 5100

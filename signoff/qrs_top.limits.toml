@@ -87,3 +87,8 @@ min = 0.95
 [[goal]]
 figure = "bench_uncontended_latency_cycles"
 max = 36
+
+# outline of four banks, the dispatch, channels of at most 12 um and the top's edge regions, set at the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 166000
