@@ -210,16 +210,18 @@ FORCE:
 # equivalence of each level's last netlist, and the four-state reset check
 include tools/eqcheck.mk tools/reset_xcheck.mk
 
+include handoff.mk
+
 # the project's own target scripts, for every level
 .PHONY: targets
 targets:
 	@status=0; for level in $(LEVELS); do THREADS=$(THREADS) scripts/targets $$level || status=1; done; exit $$status
 
-# Every level from the checkout to GDS, then the sign-off command on each, partitions first, and the
-# project's own target scripts. A failure of one level does not stop the others; the last line fails the
-# target if any did.
+# Every level from the checkout to GDS with its hand-off views, then the sign-off command on each, partitions
+# first, and the project's own target scripts. A failure of one level does not stop the others; the last line
+# fails the target if any did.
 .PHONY: signoff
-signoff: final views
+signoff: final views handoff
 	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/failed
 	@for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(THREADS) || echo $$level >> $(BUILD)/signoff/failed; \
