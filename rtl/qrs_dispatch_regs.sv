@@ -31,6 +31,8 @@ module qrs_dispatch_regs
   logic [7:0]  offset;
   logic [23:0] write_data;
   logic        session_hit;
+  logic [7:0]  depth [SESSIONS];
+  logic [15:0] interval [SESSIONS];
   logic [31:0] read_data;
   logic [31:0] sent_count;
   logic [31:0] throttled_count;
@@ -56,16 +58,18 @@ module qrs_dispatch_regs
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      session_depth <= {SESSIONS{8'd255}};
-      session_interval <= {SESSIONS{16'd1}};
+      for (int session = 0; session < SESSIONS; session++) begin
+        depth[session] <= 8'd255;
+        interval[session] <= 16'd1;
+      end
       session_restart <= '0;
       underlying_depth <= 16'd255;
       underlying_shift <= 4'd0;
     end else begin
       session_restart <= '0;
       if (request && write && session_hit) begin
-        session_depth[8*offset[2:0] +: 8] <= write_data[7:0];
-        session_interval[16*offset[2:0] +: 16] <= write_data[23:8];
+        depth[offset[2:0]] <= write_data[7:0];
+        interval[offset[2:0]] <= write_data[23:8];
         session_restart[offset[2:0]] <= 1'b1;
       end
       if (request && write && (offset == UNDERLYING_OFFSET)) begin
@@ -73,6 +77,11 @@ module qrs_dispatch_regs
         underlying_shift <= write_data[19:16];
       end
     end
+  end
+
+  for (genvar session = 0; session < SESSIONS; session++) begin : g_session
+    assign session_depth[8*session +: 8] = depth[session];
+    assign session_interval[16*session +: 16] = interval[session];
   end
 
   // counters
@@ -92,7 +101,7 @@ module qrs_dispatch_regs
   always_comb begin
     read_data = '0;
     if (session_hit) begin
-      read_data = {8'd0, session_interval[16*offset[2:0] +: 16], session_depth[8*offset[2:0] +: 8]};
+      read_data = {8'd0, interval[offset[2:0]], depth[offset[2:0]]};
     end
     case (offset)
       UNDERLYING_OFFSET : read_data = {12'd0, underlying_shift, underlying_depth};
