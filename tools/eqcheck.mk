@@ -53,3 +53,15 @@ $(foreach l,$(LEVELS),$(eval $(call eqcheck_rules,$(l))))
 .PHONY: equivalence $(foreach l,$(LEVELS),$(l)_equivalence)
 equivalence: eqcheck
 $(foreach l,$(LEVELS),$(eval $(l)_equivalence: $(l)_eqcheck))
+
+# the session registers of the dispatch as arrays, against their last packed form
+REGS_FROZEN_REVISION ?= e40dba65ae4d7a0eb8a314703ba2336b52fd8984
+REGS_CANDIDATE ?= rtl/qrs_dispatch_regs.sv
+
+.PHONY: qrs_dispatch_regs_rtl_equivalence
+qrs_dispatch_regs_rtl_equivalence:
+	@MODULE=qrs_dispatch_regs GOLDEN_REVISION=$(REGS_FROZEN_REVISION) GOLDEN_FILE=rtl/qrs_dispatch_regs.sv \
+	  CANDIDATE_FILE=$(REGS_CANDIDATE) PACKAGE_FILES=rtl/qrs_pkg.sv \
+	  REGISTER_MAP="depth:session_depth:8 interval:session_interval:16" \
+	  WORK_DIR=$(EQCHECK_DIR)/qrs_dispatch_regs_rtl LIB_FILES="$(LIB_FILES_SS)" THREADS=$(EQCHECK_THREADS) \
+	  WALL_S=$(EQCHECK_WALL_S) tools/eqcheck_rtl
