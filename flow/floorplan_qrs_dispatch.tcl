@@ -58,7 +58,10 @@ set east_pins [get_ports {qt_* credit}]
 set east_low [expr {$column_height + $macro_halo + 1}]
 set_io_pin_constraint -pin_names $east_pins -region right:$east_low-[expr {$core_height - 1}]
 set north_pins [get_ports {rst_n init_done cb_* scan_*}]
-set_io_pin_constraint -pin_names [concat [get_ports clk] $north_pins] -region top:1-[expr {$core_width - 1}]
+set_io_pin_constraint -pin_names $north_pins -region top:1-[expr {$core_width - 1}]
+# The clock enters on the west edge between the north and the south banks' offers, where the H-tree's middle
+# channel meets the dispatch. On the north edge its branch was the die's longest.
+set_io_pin_constraint -pin_names [get_ports clk] -region left:[expr {2 * $quarter - 0.5}]-[expr {2 * $quarter + 0.5}]
 
 # Port registers next to their pins. The north region comes first, and the west regions end below it, since
 # a cell standing in two regions is out of place for one of them.
