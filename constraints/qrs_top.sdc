@@ -45,9 +45,23 @@ if {$mode eq "shift"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Port delays count from the top register nearest the mean clock arrival of the top's own registers. Flat timing,
+# which also sees the partitions' registers, finds that register itself and names it in ::port_reference.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
-set register_port [at_mean_arrival cfg_clk]
+if {[info exists ::port_reference]} {
+  set outside [list -clock clk -reference_pin [get_pins [dict get $::port_reference clk]]]
+  set register_port [list -clock cfg_clk -reference_pin [get_pins [dict get $::port_reference cfg_clk]]]
+} else {
+  set outside [at_mean_arrival clk]
+  set register_port [at_mean_arrival cfg_clk]
+}
+
+# The pricing engine's, the encoder's and the host's registers may be clocked up to outside_window (ps) before or
+# after the reference. Their ports are timed at both ends of that window at once, with every maximum delay raised
+# and every minimum delay lowered by it, because a maximum delay binds setup at one end and a minimum delay hold at
+# the other.
+set outside_window 10
+set early [expr {-$outside_window}]
 
 # budgets of the host and of the tester (a fifth of each period)
 set host 5000
@@ -88,24 +102,25 @@ if {$mode eq "shift"} {
 set_false_path -setup -from [get_ports {rst_n cfg_rst_n}] -to [get_ports {pe0_ready pe1_ready cfg_ack}]
 
 # pricing-engine lanes
-set west [expr {$mode eq "shift" ? $tester : 320}]
+set west [expr {($mode eq "shift" ? $tester : 320) + $outside_window}]
 set_input_delay {*}$outside -max $west [get_ports {pe0_valid pe0_data* pe1_valid pe1_data*}]
-set_input_delay {*}$outside -min 0 [get_ports {pe0_valid pe0_data* pe1_valid pe1_data*}]
+set_input_delay {*}$outside -min $early [get_ports {pe0_valid pe0_data* pe1_valid pe1_data*}]
 set_output_delay {*}$outside -max $west [get_ports {pe0_ready pe1_ready}]
-set_output_delay {*}$outside -min 0 [get_ports {pe0_ready pe1_ready}]
+set_output_delay {*}$outside -min $early [get_ports {pe0_ready pe1_ready}]
 
 # order-entry encoder
-set east [expr {$mode eq "shift" ? $tester : 520}]
+set east [expr {($mode eq "shift" ? $tester : 520) + $outside_window}]
 set_output_delay {*}$outside -max $east [get_ports {oe_valid oe_data*}]
-set_output_delay {*}$outside -min 0 [get_ports {oe_valid oe_data*}]
+set_output_delay {*}$outside -min $early [get_ports {oe_valid oe_data*}]
 set_input_delay {*}$outside -max $east [get_ports oe_credit]
-set_input_delay {*}$outside -min 0 [get_ports oe_credit]
+set_input_delay {*}$outside -min $early [get_ports oe_credit]
 
 # register port
-set_input_delay {*}$register_port -max $host [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
-set_input_delay {*}$register_port -min 0 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
-set_output_delay {*}$register_port -max $host [get_ports {cfg_ack cfg_rdata*}]
-set_output_delay {*}$register_port -min 0 [get_ports {cfg_ack cfg_rdata*}]
+set north [expr {$host + $outside_window}]
+set_input_delay {*}$register_port -max $north [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set_input_delay {*}$register_port -min $early [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set_output_delay {*}$register_port -max $north [get_ports {cfg_ack cfg_rdata*}]
+set_output_delay {*}$register_port -min $early [get_ports {cfg_ack cfg_rdata*}]
 
 # scan chains: the last one holds the register port's registers, so the enable is timed against both clocks
 set core_scan_in {}

@@ -39,6 +39,7 @@ link_design $design
 
 # Each copy of a partition gets that level's parasitics under its own instance path.
 set copies 0
+set partitions {}
 dict for {module file} $parasitics {
   if {$module eq $design} {
     read_spef $file
@@ -51,13 +52,66 @@ dict for {module file} $parasitics {
   }
   foreach instance $instances {
     read_spef -path [get_full_name $instance] $file
+    lappend partitions [get_full_name $instance]
     incr copies
   }
 }
 
+# clock arrival at each register of the top's own logic, midway between early and late
+proc top_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[lindex [split $name /] 0] in $::partitions} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {abs($early) < 1e6 && abs($late) < 1e6} {
+      dict set arrivals $name [expr {($early + $late) / 2.0}]
+    }
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# The port delays count from the top's own registers, as they do where the partitions are read by their timing
+# views. Bare clocks on the clock ports find the top register nearest the mean arrival of the top's registers and
+# then give way to the constraints' own clocks. The port's driver, which the bare clocks lack, delays every register
+# alike and leaves the order unchanged.
+set port_clocks {clk cfg_clk}
+foreach clock $port_clocks {
+  create_clock -name $clock -period 1000 [get_ports $clock]
+}
+set_propagated_clock [all_clocks]
+set port_reference {}
+foreach clock $port_clocks {
+  set arrivals [top_arrivals $clock]
+  if {[dict size $arrivals] == 0} {
+    puts "FAIL  flat_timing/$tag  no register of the top is clocked by $clock"
+    exit 1
+  }
+  set middle [mean [dict values $arrivals]]
+  set nearest {}
+  dict for {name arrival} $arrivals {
+    if {$nearest eq {} || abs($arrival - $middle) < abs([dict get $arrivals $nearest] - $middle)} {
+      set nearest $name
+    }
+  }
+  dict set port_reference $clock $nearest
+}
+delete_clock [all_clocks]
+set ::port_reference $port_reference
+
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+dict for {clock pin} $port_reference {
+  set arrivals [top_arrivals $clock]
+  puts [format "reference %s  %s at %.1f ps, mean of %d registers of the top %.1f ps" $clock $pin \
+    [dict get $arrivals $pin] [dict size $arrivals] [mean [dict values $arrivals]]]
+}
 
 # setup and hold over the whole design
 set setup [worst_slack -max]
@@ -73,12 +127,8 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > ${stem}_hold.txt
 
 # registers by region: each partition instance, and the top's own logic
 set regions {}
-foreach module [dict keys $parasitics] {
-  if {$module ne $design} {
-    foreach instance [get_cells * -filter "ref_name == $module"] {
-      dict set regions [get_full_name $instance] {}
-    }
-  }
+foreach instance $partitions {
+  dict set regions $instance {}
 }
 set top_registers {}
 foreach register [all_registers -cells] {
@@ -122,6 +172,40 @@ foreach crossing [lsort -real -index 2 $crossings] {
 }
 close $channel
 
+# The constraints time each interface's ports at both ends of the outside registers' window at once. A maximum
+# delay binds at the late end for an input and at the early end for an output, a minimum delay the other way round.
+set interfaces {
+  pe0 {pe0_valid pe0_data*} pe0_ready
+  pe1 {pe1_valid pe1_data*} pe1_ready
+  oe oe_credit {oe_valid oe_data*}
+  cfg {cfg_req cfg_we cfg_addr* cfg_wdata*} {cfg_ack cfg_rdata*}
+}
+set port_paths {}
+foreach {interface inputs outputs} $interfaces {
+  set checks [list \
+    input -from $inputs max setup late input -from $inputs min hold early \
+    output -to $outputs max setup early output -to $outputs min hold late]
+  foreach {direction option ports side check end} $checks {
+    set paths [find_timing_paths -path_delay $side $option [get_ports $ports] -sort_by_slack -group_path_count 1 \
+      -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      lappend port_paths [list $interface $direction $check $end none - -]
+      continue
+    }
+    set path [lindex $paths 0]
+    lappend port_paths [list $interface $direction $check $end [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+set channel [open ${stem}_ports.txt w]
+puts $channel [format "%-10s %-9s %-6s %-6s %9s  %s" interface direction check end "slack ps" path]
+foreach row $port_paths {
+  lassign $row interface direction check end slack from to
+  set shown [expr {$slack eq "none" ? $slack : [format %.1f $slack]}]
+  puts $channel [format "%-10s %-9s %-6s %-6s %9s  %s -> %s" $interface $direction $check $end $shown $from $to]
+}
+close $channel
+
 set worst_crossing {}
 foreach crossing $crossings {
   if {$worst_crossing eq {} || [lindex $crossing 2] < [lindex $worst_crossing 2]} {
@@ -150,5 +234,28 @@ if {$worst_crossing eq {}} {
   }
   puts [format "%s  crossing_hold/%s  %.1f ps from %s to %s against 0 ps (%d region pairs, %s)" \
     $state $tag $slack $from $to [llength $crossings] ${stem}_crossings.txt]
+}
+set worst_port {}
+foreach row $port_paths {
+  if {[lindex $row 4] eq "none"} {
+    set worst_port $row
+    break
+  }
+  if {$worst_port eq {} || [lindex $row 4] < [lindex $worst_port 4]} {
+    set worst_port $row
+  }
+}
+lassign $worst_port interface direction check end slack from to
+if {$slack eq "none"} {
+  puts "FAIL  port_window/$tag  no $check path at the $direction ports of $interface"
+  set ok 0
+} else {
+  set state pass
+  if {$slack < 0} {
+    set state FAIL
+    set ok 0
+  }
+  puts [format "%s  port_window/%s  %.1f ps, %s %s at the %s end (%s to %s), against 0 ps (%d port paths, %s)" \
+    $state $tag $slack $interface $check $end $from $to [llength $port_paths] ${stem}_ports.txt]
 }
 exit [expr {$ok ? 0 : 1}]
