@@ -1,4 +1,4 @@
-# The dispatch is tall and narrow, about as tall as the span between the banks' offer pins, so that the
+# The dispatch is tall and narrow, about as tall as the span of the banks' offer pins, so that the
 # offers of the north and the south banks come straight in from the west.
 # The two register files stand in one column in the south-east corner, pins west, and the quote leaves
 # east above them.
@@ -49,7 +49,7 @@ proc bank_bits {bank} {
   return $bits
 }
 set quarter [expr {$core_height / 4}]
-foreach bank {0 1 2 3} slot {3 2 1 0} {
+foreach bank {0 1 2 3} slot {3 1 2 0} {
   set low [expr {$slot * $quarter + 1}]
   set high [expr {($slot + 1) * $quarter - 1}]
   set_io_pin_constraint -pin_names [bank_bits $bank] -region left:$low-$high
@@ -67,7 +67,7 @@ set_io_pin_constraint -pin_names [get_ports clk] -region left:[expr {2 * $quarte
 # a cell standing in two regions is out of place for one of them.
 port_region control_ports $north_pins top 0 $core_width
 set control_low [expr {[[lindex [[$block findRegion control_ports] getBoundaries] 0] yMin] / double($dbu)}]
-foreach bank {0 1 2 3} slot {3 2 1 0} {
+foreach bank {0 1 2 3} slot {3 1 2 0} {
   set high [expr {min(($slot + 1) * $quarter, $control_low)}]
   port_region bank${bank}_ports [bank_bits $bank] left [expr {$slot * $quarter}] $high
 }
