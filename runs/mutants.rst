@@ -473,3 +473,47 @@ hand, and lock entry 5, the pick's own lock, was caught only by an RTL assertion
 CI on commit f1dc9fd then ran every draw with this testbench. The top's stand-in draw caught 30 of 30 and 17 of 20
 (run M6): 17 and 107 are caught, and 99, 100 and 108 survive, each traced above as equivalent. The bank caught 28
 of 30 and 18 of 20 (8, 14, 90 and 103 survive, as in B6), and so did its whole sign-off run of R24.
+
+Recoded Session Registers (Runs D5 and M7)
+------------------------------------------
+
+The session depths and intervals of qrs_dispatch_regs are now arrays of words indexed by the session number, so the
+mutation flow no longer meets a variable part-select. The module was proved equal to the frozen one by the
+equivalence tool, register by register (``make qrs_dispatch_regs_rtl_equivalence``; copies with a wrong reset value
+or a wrong read-back index fail it). The levels' own configurations then drew and ran their mutants, and the stand-in
+configurations that kept the module out of the draw were removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+     - Caught, first draw
+     - Caught, control draw
+     - Survivors
+   * - D5
+     - ``signoff/qrs_dispatch.toml``
+     - 28 of 30
+     - 18 of 20
+     - 16 and 20; 101 and 109
+   * - M7
+     - ``signoff/qrs_top.toml``
+     - 30 of 30
+     - 17 of 20
+     - 98, 99 and 107
+
+A mutant inside qrs_dispatch_regs is now drawn and caught at both levels. The draws are new, so their survivors carry
+new numbers:
+
+- dispatch 16: the refill-valid flag of underlying lane 0 stuck at 1
+- dispatch 20: the reset of the lane's second history-valid bit inverted
+- dispatch 101: the initialization write of underlying lane 1 stuck at 1
+- dispatch 109: the clear of the window's offered flags inverted
+- top 98: slice 3 of bank 2 loads its verdict-valid register inverted in turn 1
+- top 99: the back-off search of that slice stuck at 0
+- top 107: bit 7 of the initialization count of slice 1 of bank 2 inverted
+
+The top's three are the same kinds of fault as its survivors 99, 100 and 108 of run M6, in other slices, and the
+dispatch's 16 is of the kind of its 15 in run D4. None of the seven is proved equivalent yet, and no test catches
+them. The runs' reports are ``runs/signoff/qrs_dispatch_d5_mutants.txt`` and
+``runs/signoff/qrs_top_m7_mutants.txt``.
