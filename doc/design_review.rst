@@ -8,7 +8,7 @@ across boundaries and corners, the clock and power plans, and the design's own h
 reported only faults that they could show with a failing case. The plan was then changed as each row says. Rows R1 to
 R11 come from the first review and rows S1 to S5 from the second. Rows F1 to F3 are faults found in the RTL after
 that, F1 and F2 when the specification was checked against the RTL and F3 during the dispatch's design, and each was
-fixed in the RTL. Rows F4 to F13 are faults found by the layout runs and the sign-off runs. Tests are the testbench runs, named by their
+fixed in the RTL. Rows F4 to F18 are faults found by the layout runs and the sign-off runs. Tests are the testbench runs, named by their
 ``+test`` argument, and the runs of the flow.
 
 Findings
@@ -175,8 +175,11 @@ Findings
      - The landscape bank that the die's 1.6 to 1 needs puts the memories in columns three high over a band. The
        buses then cross the columns only in the band, and global routing overflowed by 65,146 tracks.
      - High
-     - None yet. The bank stays portrait and the die outline is listed as a miss.
-     - Landscape trial 3j
+     - The crossings are designed from the bank's net counts: two 3 um gaps in every column, attribute strips that
+       only the attribute memories' wires use, and a band for the bank's own logic, all closed to cells
+       (Sundial-QRS Specification, section Bank Arrangement). Global routing overflowed by 82 tracks, and the die
+       is 1.55 to 1. The bank is 1.3% over the area set at the freeze (open).
+     - Landscape trials L1 to L11, closure run R25
    * - F6
      - Synthesis merged the test-mode bypass of the register port's reset synchronizer into the logic behind it. The
        merged gate still read the raw cfg_rst_n with test_mode low, so the raw reset reached two clock-gate enables
@@ -236,6 +239,123 @@ Findings
      - Low
      - Those cells are written empty, as stock flows write them, and sign-off takes them as their LEF pins.
      - DRC of the dispatch in its sign-off run of R13
+
+   * - F14
+     - The specification gave the outside registers 145 ps of tolerance about the reference, but no check timed it,
+       and the tightest port path (oe_credit) closed with 16.5 ps of setup at SS and 10.7 ps of hold at FF. An
+       outside register 145 ps from the reference fails that setup and the hold of every input. Flat timing also
+       took its reference from every register of the flat design (614.0 ps at SS), where sign-off takes the top's
+       own registers (553.1 ps), so oe_credit missed setup by 5.3 ps in flat timing and met it by 16.5 ps at
+       sign-off.
+     - Medium
+     - One reference, the mean arrival at the top's own registers, in the top's constraints and in flat timing.
+       The outside registers are held to 10 ps of it, and the constraints time every pricing-engine, encoder and
+       register-port path at both ends of that window.
+     - Flat timing's port window check in both modes at SS and FF, the top's sign-off slack check
+   * - F15
+     - Sign-off read the top's hold several ps worse than the flow at some egress and configuration-bus registers
+       (up to 4.4 ps short in run E48). The flow times its own extraction and sign-off extracts the layout again
+       with another extractor, which puts the FF clock 5 to 18 ps later on some branches; of the ends that the
+       flow read within 15 ps, sign-off read up to 6.8 ps less in run R24. Derates, the clock pessimism removal and
+       the partitions' views changed nothing.
+     - Medium
+     - The top's flow and its routed repair keep 8 ps of hold at FF instead of 2.
+     - Sign-off slack check of the top, closure run R25
+   * - F16
+     - The sign-off mutation flow read the variable part-select writes of the dispatch's session registers wrongly,
+       so the testbench failed with no mutant on and the dispatch's and the top's mutation checks could not run.
+     - Medium
+     - The registers are arrays of words indexed by the session number, proved equal to the frozen module by the
+       equivalence tool. Both levels' own mutation checks pass.
+     - ``make qrs_dispatch_regs_rtl_equivalence``, runs D5 and M7
+   * - F17
+     - Surviving mutants were called equivalent by reading the RTL only.
+     - Low
+     - Each survivor is proved equivalent with the equivalence tool or caught by a new test, or listed as a weakness
+       of the testbench (runs/mutants.rst).
+     - The survivors' section of runs/mutants.rst
+   * - F18
+     - Flat insertion was 650.1 ps at SS against 650 ps, with the latest register 363 ps behind its bank tap, where
+       the specification plans 200 ps for the H-tree and 250 ps for each partition's tree.
+     - Medium
+     - On the landscape die the banks' clock pins stand beside the middle channel and the dispatch's on its west
+       edge, so the longest H-tree branch falls from 277.4 um to about 259 um.
+     - Clock check over every register of the flat design, closure run R25
+
+Review of the Landscape Floorplan
+---------------------------------
+
+The landscape floorplan's derivation (sections Floorplan, Bank Arrangement, Partition Outlines, Clock Distribution
+and the port budgets of the Sundial-QRS Specification) was reviewed before its closure runs in the same way, by a
+reviewer who had no part in it and was given only the requirements and the plan. Finding V1 was read in the text
+before the port window of F14 replaced the 145 ps tolerance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - With the outside clock at both ends of a 145 ps window, oe_credit leaves 800 - 24 - 520 - 145 = 111 ps for
+       setup at SS and needs 145 + 8 = 153 ps of hold delay at FF, so no cell choice closes it.
+     - High
+     - The window is 10 ps (F14).
+     - Flat timing's port window check
+   * - V2
+     - The core is sized for a growth of 1.15 while run R1 measured 1.17, which would give 63.1% routed in the bank.
+     - Medium
+     - None. The portrait bank so sized came to 61.4% routed in run R15, within the check's 2 points.
+     - Utilization check of the routed bank
+   * - V3
+     - The text said the gaps are blocked across the whole bank, which would close another 366 um2 of strip.
+     - Medium
+     - The gaps are closed only inside the columns and their halos, as the floorplan builds them. The text says so.
+     - Floorplan of the bank (area closed to cells printed by the script)
+   * - V4
+     - The dispatch's clock pin on its north edge is 354 um from the root, the longest branch, and the bank taps do
+       not stand symmetric about the root (west 234 um, east 18 um).
+     - Medium
+     - The dispatch's clock pin is on its west edge at the middle channel's height (about 233 um). The east banks'
+       branches are lengthened by spurs, as before.
+     - H-tree report and tap arrivals of closure run R25
+   * - V5
+     - The skew budget of 115 ps leaves no room for OCV on the unshared clock paths, about 38 ps more if skew is
+       read with the 5% derate.
+     - Medium
+     - None in the plan. Skew is measured over every register of the flat design at SS by the clock check.
+     - Clock check of closure run R25
+   * - V6
+     - The configuration bus runs at least 343 um to bank 1 or the dispatch, not the 300 um of the setup split.
+     - Medium
+     - None. The bus is registered at both ends, and the top's setup is measured.
+     - Sign-off slack of the top
+   * - V7
+     - The top's 424 ps share counts only the tap window between partitions, while the clock differs by about 69 ps
+       between them with the targets' spread and OCV.
+     - Low
+     - None. Flat timing times every path across a partition boundary with both levels' extractions.
+     - Flat timing of closure run R25
+   * - V8
+     - The regions table gave the ingress and north strips as 12 um, the die as 14 um.
+     - Low
+     - The table gives 14 um, as the floorplan builds them.
+     - Floorplan of the top
+   * - V9
+     - Only 243 of a slice's 761 nets to the bank's own logic are counted in the band's crossing.
+     - Low
+     - The bank's own cells for each slice stand in the band below it, so the rest run down the slice's strip
+       and need no crossing. The text says so.
+     - Global routing of trial L10 (82 tracks of overflow)
+   * - V10
+     - The power table's current densities (4.0 and 3.8 uA/um2) are above what its own figures give at 0.7 V (3.74
+       and 3.38).
+     - Low
+     - None. They err on the safe side, and the bump pitch stands.
+     - Static IR checks of every level
 
 Points Found Consistent
 -----------------------
