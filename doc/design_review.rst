@@ -175,11 +175,12 @@ Findings
      - The landscape bank that the die's 1.6 to 1 needs puts the memories in columns three high over a band. The
        buses then cross the columns only in the band, and global routing overflowed by 65,146 tracks.
      - High
-     - The crossings are designed from the bank's net counts: two 3 um gaps in every column, attribute strips that
-       only the attribute memories' wires use, and a band for the bank's own logic, all closed to cells
-       (Sundial-QRS Specification, section Bank Arrangement). Global routing overflowed by 82 tracks, and the die
-       is 1.55 to 1. The bank is 1.3% over the area set at the freeze (open).
-     - Landscape trials L1 to L11, closure run R25
+     - Crossings designed from the bank's net counts (two 3 um gaps in every column, attribute strips for the
+       attribute memories' wires alone, a band for the bank's own logic) took the placed bank's global route to 82
+       tracks of overflow at 1.55 to 1. After the clock tree it overflowed by 2,125 to 10,974 tracks, because the
+       bank's own logic could not be held in the band. The portrait bank stays, and the die outline is listed as
+       a miss (open).
+     - Landscape trials L1 to L11 and run R25 (runs/landscape_bank.rst)
    * - F6
      - Synthesis merged the test-mode bypass of the register port's reset synchronizer into the logic behind it. The
        merged gate still read the raw cfg_rst_n with test_mode low, so the raw reset reached two clock-gate enables
@@ -259,8 +260,8 @@ Findings
        flow read within 15 ps, sign-off read up to 6.8 ps less in run R24. Derates, the clock pessimism removal and
        the partitions' views changed nothing.
      - Medium
-     - The top's flow and its routed repair keep 8 ps of hold at FF instead of 2.
-     - Sign-off slack check of the top, closure run R25
+     - The top's clock tree and routing stages keep 8 ps of hold at FF instead of 2.
+     - Sign-off slack check of the top, run R26
    * - F16
      - The sign-off mutation flow read the variable part-select writes of the dispatch's session registers wrongly,
        so the testbench failed with no mutant on and the dispatch's and the top's mutation checks could not run.
@@ -278,17 +279,19 @@ Findings
      - Flat insertion was 650.1 ps at SS against 650 ps, with the latest register 363 ps behind its bank tap, where
        the specification plans 200 ps for the H-tree and 250 ps for each partition's tree.
      - Medium
-     - On the landscape die the banks' clock pins stand beside the middle channel and the dispatch's on its west
-       edge, so the longest H-tree branch falls from 277.4 um to about 259 um.
-     - Clock check over every register of the flat design, closure run R25
+     - None on the portrait die (open). On the landscape die the banks' clock pins stand beside the middle channel
+       and the dispatch's on its west edge, which would bring the longest H-tree branch from 277.4 um to about
+       259 um; that die was not built.
+     - Clock check over every register of the flat design
 
 Review of the Landscape Floorplan
 ---------------------------------
 
-The landscape floorplan's derivation (sections Floorplan, Bank Arrangement, Partition Outlines, Clock Distribution
-and the port budgets of the Sundial-QRS Specification) was reviewed before its closure runs in the same way, by a
-reviewer who had no part in it and was given only the requirements and the plan. Finding V1 was read in the text
-before the port window of F14 replaced the 145 ps tolerance.
+The landscape floorplan's derivation, then in the sections Floorplan, Bank Arrangement, Partition Outlines and Clock
+Distribution of the Sundial-QRS Specification and now in the record of the landscape bank, was reviewed before its
+closure run in the same way, by a reviewer who had no part in it and was given only the requirements and the plan.
+Finding V1 was read in the text before the port window of F14 replaced the 145 ps tolerance. The fixes of V3, V4, V8
+and V9 went into that derivation, which the portrait design does not use.
 
 .. list-table::
    :header-rows: 1

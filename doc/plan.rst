@@ -793,10 +793,10 @@ edge and the register-port and reset strip along the north edge.
      - Position
      - Contents
    * - Ingress strip (top)
-     - west edge, 14 um wide, south edge to the north strip
+     - west edge, 12 um wide, south edge to the north strip
      - pe lane registers, steering registers, update credit counters, dropped-id counter
    * - Register-port and reset strip (top)
-     - north edge, 14 um tall, whole width
+     - north edge, 12 um tall, whole width
      - register port, reset synchronizers, configuration bus, clock and reset pins
    * - u_bank0, R0
      - west column, north row
@@ -817,28 +817,28 @@ edge and the register-port and reset strip along the north edge.
      - between the dispatch and the east edge, 12 um wide, as tall as the dispatch
      - oe registers, credit register
 
-The channels between the bank columns, between the east column and the dispatch, and between the bank rows are 10 um
+The channels between the bank columns, between the east column and the dispatch, and between the bank rows are 12 um
 wide. The rest of the east side, north and south of the dispatch, is top area and takes the repeaters of the buses
 that cross it. The die's width is the ingress strip, two banks, two channels, the dispatch and the egress strip, and
 its height is two banks, the middle channel and the north strip. The die and the coordinates of every region therefore
 follow from the partitions' outlines, and are recorded with them in the run records.
 
 Every partition pin faces the partition or top region it connects to. The bank's pins are placed in its own R0
-frame at the two ends of its band along the south edge:
+frame as follows:
 
-* west edge: update port (upd\_ and upd_credit), clock, reset, phase, init_done, scan and the configuration requests
-  (cb_req, cb_we, cb_slice, cb_index, cb_wdata)
-* east edge: offer and verdict ports (off\_ and vrd\_) and the configuration answers (cb_ack, cb_rdata)
+* west edge, in the middle channel: update port (upd\_ and upd_credit), clock, reset, phase, init_done, scan and the
+  configuration requests (cb_req, cb_we, cb_slice, cb_index, cb_wdata)
+* east edge, in the middle channel: offer and verdict ports (off\_ and vrd\_) and the configuration answers
+  (cb_ack, cb_rdata)
 
-Every one of these reaches all four slices, and the band is the only place where wires cross all the memory columns
-at full width. With the clock, reset and scan pins at the south edge of one strip, their trees crowded that strip, and
-the configuration bus, entering at the south edge of the east strips, reached the west slices only through the gaps of
-the columns. Neither bank could be routed (runs R2 and R3).
+Every one of these reaches all four slices, and the middle channel is the only place where wires cross the memory
+columns at full width. With the clock, reset and scan pins at the south edge of one strip, their trees crowded that
+strip, and the configuration bus, entering at the south edge of the east strips, reached the west slices only through
+the 3 um gaps of the columns. Neither bank could be routed (runs R2 and R3).
 
 The north-row banks are placed R0 and the south-row banks MX, so both rows face the die's middle channel with their
-bands and keep their west and east edges. The dispatch has its offer and verdict pins on its west edge, its quote and credit
-pins on its east edge, its clock pin on its west edge between the north and the south banks' offers, and its
-reset, init_done, configuration bus and scan pins on its north edge. The pe pins
+south edges and keep their west and east edges. The dispatch has its offer and verdict pins on its west edge, its quote and credit
+pins on its east edge, and its clock, reset, init_done, configuration bus and scan pins on its north edge. The pe pins
 are on the west edge of the die, the oe pins on the east edge beside the egress strip, and the register port, clock,
 reset and scan pins on the north edge.
 
@@ -847,98 +847,54 @@ logic, with their pin edges toward it. A column east of the logic is placed R0 a
 dispatch's two register files stand in one column with their pins toward its logic. Each macro has a 1 um halo on the
 sides that do not abut another macro.
 
-Bank Arrangement
-~~~~~~~~~~~~~~~~
-
-The memories block M2 to M4, and a partition routes only up to M5, which runs north-south. A wire can therefore cross
-a memory column from east to west only where the column leaves room on M2 and M4, and every memory pin can be
-reached only along M4 from the side that faces it. The bank is arranged from the connections of its memories and
-slices, counted on the synthesized netlist:
-
-.. list-table:: Connections of one slice
-   :header-rows: 1
-
-   * - Between
-     - Nets
-   * - each theoretical memory and the slice logic
-     - 139
-   * - each last-sent memory and the slice logic
-     - 139
-   * - each attribute memory and the slice logic
-     - 75
-   * - each leaf file and the leaf logic
-     - 210
-   * - the leaf logic and the rest of the slice
-     - 619
-   * - the slice and the bank's own logic (the offer and answer multiplexers, the bus registers)
-     - 761
-
-A strip of slice logic faces at most three memories on each side in a column three high, six in all, while a slice
-has eight. The two attribute memories have the fewest pins, so they face a narrow attribute strip instead, back to
-back with the leaf files, and only their 150 nets cross a column. The leaf logic shares its strip with the rest of the
-slice, since its 619 nets would otherwise cross a column as well.
-
-From west to east, each pair of slices is a quote column, a slice strip, a leaf column, an attribute strip, a leaf
-column, a slice strip and a quote column, the second slice mirrored. The quote column holds theoretical 0 and 1 and
-last-sent 0. The leaf column holds the two leaf files, back to back with the attribute memories, under last-sent 1.
-The quote columns of slices 1 and 2 stand back to back. The columns stand on a band along the south edge, which
-holds the pins, the port registers and the bank's own logic, and which belongs to no slice's placement region.
-
-The buses cross the columns in the band and in two gaps of 3 um between the stacked memories, which stand at the
-same heights in every column. The gaps are closed to cells inside the columns and their halos, and open rows of the
-strips beside them. The widest crossing is between slices 2 and 3, where the offers and answers of three slices (3 x 122 nets)
-and the update and configuration buses (121 nets) pass, about 490 nets. The rest of a slice's 761 nets to the bank's
-own logic run from the slice strip down into the band, where the bank's cells for that slice stand below it. The band gives 802 tracks on M2 and M4 at
-16.5 um, and each gap 145. The attribute memories' 150 nets of a slice cross the leaf column through the two gaps and
-the band, which are beside them, and reach their pins through the 4.32 um attribute strip (120 M3 and 90 M5 tracks
-for the 150 pins of the two memories at each height). The attribute strips and the gaps carry wires only and are
-closed to cells by placement blockages.
-
-A band of 3 um along each memory's pin edge keeps half of M4 and 30% of M3 from the global routes, since the memories'
-pins can be reached only along M4 from outside.
+The memories block M2 to M4, so wires between the bank's logic strips cross the macro columns only where the columns
+leave room. The bank has a middle channel of 30 um across its whole width, which carries the update, offer, verdict
+and configuration buses of all four slices, and every column leaves a gap of 3 um (a whole number of M4 tracks)
+between its stacked memories, kept free of cells. With a 12 um channel and abutting memories, global routing
+overflowed by about 31,700 tracks; with 24 um the detailed router ran out of tracks in the channel (run R7). A band of
+3 um along each memory's pin edge keeps half of M4 and 30% of M3 from the global routes, since the memories' pins can
+be reached only along M4 from outside.
 
 Partition Outlines
 ~~~~~~~~~~~~~~~~~~
 
-Utilization is the standard-cell area over the core area outside macros, their halos and placement blockages,
-measured on the routed partition. It is 62% in the bank and 64% in the dispatch. The clock tree, the hold buffers and
-timing repair add to the cell area after placement, by a factor of 1.17 in both partitions of run R1, so the core is
-sized for 1.15 times the area placed with scan. The portrait bank so sized came to 61.4% routed (run R15):
+Utilization is the standard-cell area over the core area outside macros and their halos, measured on the routed
+partition. It is 62% in the bank and 64% in the dispatch. The clock tree, the hold buffers and timing repair add to
+the cell area after placement, by a factor of 1.17 in both partitions of run R1, so the core is sized for 1.15 times
+the area placed with scan:
 
-   core area = area closed to cells + 1.15 x cell area / utilization
+   core area = macro area + halo area + 1.15 x cell area / utilization
 
-The area closed to cells is that of the macros with their halos, the gaps between stacked memories and, in the bank,
-the two attribute strips. Placed, before the tree, a partition's utilization is therefore about 54% in the bank and
-56% in the dispatch.
+The halo area depends on the macro arrangement and is the planned figure. Placed, before the tree, a partition's
+utilization is therefore about 54% in the bank and 56% in the dispatch.
 
 .. list-table:: Core area
    :header-rows: 1
 
    * - Partition
      - Macro area (um2)
-     - Closed to cells (um2)
-     - Cell area, synthesized with scan (um2)
+     - Halo area (um2)
+     - Cell area, placed with scan (um2)
      - Core area (um2)
    * - qrs_bank
      - 16,292
-     - 20,050
-     - 6,547
-     - 32,193
+     - 3,000
+     - 6,779
+     - 31,870
    * - qrs_dispatch
      - 562
-     - 738
+     - 176
      - 2,440
      - 5,120
 
-The bank's columns are three memories and two gaps high (132 um) on a band of 16.5 um with a 1 um halo, 149.58 um in
-all. Its width then follows from the core area: each slice strip is 15.23 um, and the bank is 215.35 x 149.58 um. The
-attribute strips and the gaps add 1,290 um2 that a bank without them would not need, so the bank is 1.3% over the
-31,800 um2 set at the RTL freeze. Narrower gaps (2.4 um) and attribute strips (3.24 um), which come within it,
-overflowed global routing by 6,494 tracks, against 82 (see the record of the landscape bank trials).
-
-The die's width is the ingress strip, two banks, two channels, the dispatch and the egress strip, 14 + 2 x 215.35 +
-2 x 10 + 22.73 + 12 = 499.4 um, and its height two banks, the middle channel and the north strip, 2 x 149.58 + 10 +
-14 = 323.2 um, which is 1.55 to 1.
+A partition's outline follows from its core area at the utilization target, with its proportions set by the macro
+arrangement, and is recorded in the run records. At this core area the die comes to about 1.6 to 1 only when the bank
+is about 1.4 to 1.5 times as wide as it is tall, so the bank's macro columns must keep it at most about 145 um tall.
+The landscape banks that were tried either missed timing or overflowed global routing. With crossings designed
+from the bank's net counts (gaps in every column, strips for the attribute memories' wires and a band for the bank's
+own logic), a landscape bank of 215.35 x 149.58 um routed globally after placement with 82 tracks of overflow, but
+after its clock tree with 2,125 or more (runs L1 to L11 and R25, in the record of the landscape bank). The bank is
+therefore portrait (148.39 x 206.28 um with the 30 um channel, run R15) and the die does not reach 1.6 to 1.
 
 Layers
 ~~~~~~
@@ -1019,15 +975,12 @@ Clock Distribution
 ------------------
 
 The top clock is a scripted H-tree on M6 and M7. The clk pin is on the north edge among the register-port pins, and a
-trunk on M6 and M7 runs to the root at the crossing of the channels. From the root the tree branches west and east
-along the middle channel to the clock pins of the four banks, which sit on their west edges in their bands beside the
-middle channel, and to the dispatch's clock pin on its west edge at the same height. Further branches reach the
-ingress strip, the register-port strip and the egress strip. With the root at about (234, 154) um, the west banks'
-pins are about 234 um from it along the channels, the dispatch's about 233 um and the egress strip's tap about 259 um,
-which is the longest. Each branch is matched in length to the longest one and buffered at the same number of stages,
-so the east banks' branches, 18 um long, are lengthened by spurs into the vertical channels. There is one tap at each
-bank, at the dispatch, and at each top region (ingress, register port, egress), eight in all. Tap arrivals must lie
-within 25 ps of each other at SS.
+trunk on M6 and M7 runs to the root at the crossing of the channels. From the root the tree branches west
+and east along the middle channel to the clock pins of the four banks, which sit on their west edges in the bank's
+own middle channel, so that the four bank taps form a symmetric rectangle around the root. Further branches reach the ingress strip, the register-port
+strip, the dispatch's clock pin and the egress strip. Each branch is matched in length to the longest one (the egress
+tap) and buffered at the same number of stages. There is one tap at each bank, at the dispatch, and at each top region
+(ingress, register port, egress), eight in all. Tap arrivals must lie within 25 ps of each other at SS.
 
 Each partition and each top region builds its own tree from its tap to a common target insertion delay of 250 ps at
 SS, within 15 ps, and keeps its own skew within 60 ps. The H-tree is planned at about 200 ps from the pin to the taps,
@@ -1110,7 +1063,8 @@ reset gate after the register (section Top Level). The budgets are locked.
      - 2 ns
      - 2 ns
 
-The register port keeps its 5 ns in both modes. The minimum input and output delays are 0 before the window below. In mode func the scan
+The register port keeps its 5 ns in both modes. The minimum input and output delays are 0 before the window below.
+In mode func the scan
 ports are not sampled and carry 20% of the period. Every port is driven by a BUFx4 cell and loaded with 5 fF. The
 resets are asynchronous inputs to the reset synchronizers.
 

@@ -129,8 +129,7 @@ proc ungated_leaf_buffers {} {
 set leaves [ungated_leaf_buffers]
 
 # Whether a wire from x y along the row to lx and then up or down to ly crosses a macro, which leaves
-# horizontal wires no room. A memory that faces a strip closed to cells reaches its buffer the other way
-# round, up or down the strip on M5 and then along a row.
+# horizontal wires no room.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -166,7 +165,7 @@ dict for {name iterms} $memory_pins {
   set best 1e30
   foreach leaf $leaves {
     lassign [$leaf getLocation] lx ly
-    if {[crosses_macro $x $y $lx $ly] && [crosses_macro $x $ly $lx $ly]} continue
+    if {[crosses_macro $x $y $lx $ly]} continue
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$distance < $best} {
       set best $distance

@@ -9,9 +9,7 @@ if {$level eq "qrs_top"} {
 }
 set block [ord::get_db_block]
 set eco_violation_limit 100
-if {![info exists eco_hold_margin]} {
-  set eco_hold_margin 2
-}
+set eco_hold_margin 2
 # The route's own extraction read setup 3 ps better than sign-off's on the dispatch (run R6: +1.4 against
 # -1.5 ps), so the stage repairs to a margin.
 set eco_setup_margin 5

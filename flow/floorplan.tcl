@@ -37,22 +37,6 @@ set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance 24 \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Taps and end caps leave the rows that a placement blockage closes, since those carry wires only.
-set removed 0
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} continue
-  set box [$blockage getBBox]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $tap_cell} continue
-    set cell [$inst getBBox]
-    if {[$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin] && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]} {
-      odb::dbInst_destroy $inst
-      incr removed
-    }
-  }
-}
-puts "floorplan: $removed taps and end caps removed from blocked rows"
-
 source $flow/pdn.tcl
 
 if {![info exists pin_distance]} {

@@ -19,151 +19,121 @@ if {[llength $slices] != 4} {
   error "floorplan: expected 4 slices with memories, found [llength $slices]"
 }
 
-# Each slice has one logic strip between two memory columns three high, which stand on a band along the south
-# edge. The quote column (theoretical 0 and 1, last-sent 0) and the leaf files and last-sent 1 of the other
-# column face the strip. The attribute memories stand back to back with the leaf files and face a narrow
-# attribute strip between two slices, so that only their 75 pins a memory cross a column. Odd slices are
-# mirrored, and the quote columns of slices 1 and 2 stand back to back.
+# Each slice is one vertical strip of logic. Its quote memories stand west of it (mirrored, pins east),
+# its attribute and leaf memories east of it (pins west), two high in each half. Neighbouring slices
+# meet back to back, and a channel across the middle carries the update, offer and configuration buses.
 set wide_width 16.72
 set narrow_width 8.36
 set memory_height 42.0
 set leaf_height 33.6
+
+# Memories block M2 to M4, so wires between the strips cross the columns only in the middle channel and
+# in gaps left between the memories of a column. Each gap is a whole number of M4 tracks.
+set track 0.048
+set stack_pitch [expr {ceil(($memory_height + $stack_gap) / $track) * $track}]
+set leaf_pitch [expr {ceil(($leaf_height + $stack_gap) / $track) * $track}]
+set half_height [expr {$stack_pitch + $memory_height}]
+
+set macro_area 0.0
+set blocked_area 0.0
+foreach {width height} [list $wide_width $half_height $narrow_width $half_height \
+                              $wide_width $half_height $narrow_width [expr {$leaf_pitch + $leaf_height}]] {
+  set blocked_area [expr {$blocked_area + 4 * ($width + $macro_halo) * ($height + $macro_halo)}]
+}
+foreach {count width height} [list 16 $wide_width $memory_height 8 $narrow_width $memory_height \
+                                   8 $narrow_width $leaf_height] {
+  set macro_area [expr {$macro_area + $count * $width * $height}]
+}
+
+# the strip width follows from the cell area at the target utilization
 set site_width 0.054
 set row_height 0.27
-set track 0.048
-set snap_x {value {expr {round($value / 0.054) * 0.054}}}
-
-# slots of the columns from the top down, each gap a whole number of M4 tracks
-lassign $stack_gaps lower_gap upper_gap
-set core_height [expr {$band + $macro_halo + 3 * $memory_height + $lower_gap + $upper_gap}]
+set core_height [expr {2 * $half_height + 2 * $macro_halo + $channel}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set top_slot [expr {floor(($core_height - $memory_height) / $track) * $track}]
-set middle_slot [expr {$top_slot - ceil(($memory_height + $upper_gap) / $track) * $track}]
-set bottom_slot [expr {$middle_slot - ceil(($memory_height + $lower_gap) / $track) * $track}]
-set slots [list $bottom_slot $middle_slot $top_slot]
-set band_top [expr {$bottom_slot - $macro_halo}]
-
-# Area closed to cells: eight columns with their halos and gaps, less the halos that the back-to-back quote
-# columns and the core edges do not need and the rows above the leaf files, and the two attribute strips.
-set attr_strip [apply $snap_x $attr_strip]
-set column_height [expr {$core_height - $band_top}]
-set pocket [expr {$narrow_width * ($memory_height - $leaf_height - $macro_halo)}]
-set blocked_area [expr {(8 * ($wide_width + 2 * $macro_halo) - 4 * $macro_halo + 2 * $attr_strip) * $column_height \
-  - 8 * $pocket}]
-set macro_area [expr {16 * $wide_width * $memory_height + 8 * $narrow_width * $memory_height \
-  + 8 * $narrow_width * $leaf_height}]
-
-# the slice strips follow from the cell area at the target utilization
 set core_area [expr {$blocked_area + $cell_area * $cell_growth / $utilization}]
-set fixed_width [expr {8 * $wide_width + 12 * $macro_halo + 2 * $attr_strip}]
-set strip [apply $snap_x [expr {($core_area / $core_height - $fixed_width) / 4}]]
+set core_width [expr {$core_area / $core_height}]
+set slice_pitch [expr {ceil($core_width / 4 / $site_width) * $site_width}]
+set strip [expr {$slice_pitch - $wide_width - $narrow_width - 2 * $macro_halo}]
 if {$strip < 8.0} {
   error "floorplan: the strips come to $strip um, too narrow for the memories' pins"
 }
-set pair_width [expr {4 * $wide_width + 6 * $macro_halo + 2 * $strip + $attr_strip}]
-set core_width [expr {ceil(2 * $pair_width / $site_width) * $site_width}]
+set core_width [expr {4 * $slice_pitch}]
+# M5 straps, a VDD and VSS pair each, every slice pitch: two over the quote memories, one over the strip and one
+# over the narrow memories. Each pair's vias reach down to the M2 rails in every row and block M3 and M4 tracks
+# around them; at one pair every 5.4 um the strips held two or three pairs, and 31% of the router's violations
+# lay within 0.5 um of a pair (run E1).
+set strap_pitch $slice_pitch
+set pair_width [expr {2 * 0.12 + 0.072}]
+set strap_offsets [lmap centre [list [expr {$wide_width / 4}] [expr {3 * $wide_width / 4}] \
+    [expr {$wide_width + $macro_halo + $strip / 2}] [expr {$slice_pitch - $narrow_width / 2}]] {
+  expr {round(($centre - $pair_width / 2) / 0.024) * 0.024}
+}]
 initialize_floorplan -site $site -die_area [list 0 0 $core_width $core_height] \
   -core_area [list 0 0 $core_width $core_height]
 source $platform/openRoad/make_tracks.tcl
-puts [format "floorplan: core %.2f x %.2f um, strips %.2f um, attribute strips %.2f um, band %.2f um" \
-  $core_width $core_height $strip $attr_strip $band_top]
-puts [format "floorplan: macros %.0f um2, blocked %.0f um2, utilization %.3f of the rows with the expected growth" \
-  $macro_area $blocked_area [expr {$cell_area * $cell_growth / ($core_width * $core_height - $blocked_area)}]]
+puts [format "floorplan: core %.2f x %.2f um, strip %.2f um, macros %.0f um2, macros and halos %.0f um2" \
+  $core_width $core_height $strip $macro_area $blocked_area]
+puts [format "floorplan: utilization %.3f outside macros and halos, with the expected growth" \
+  [expr {$cell_area * $cell_growth / ($core_width * $core_height - $blocked_area)}]]
 
-# columns from west to east: quote, strip, leaf, attribute strip, leaf, strip, quote, for each pair of slices
-set columns {}
-foreach pair {0 1} {
-  set x [expr {$pair * $pair_width}]
-  set quote_west $x
-  set leaf_west [expr {$x + $wide_width + 2 * $macro_halo + $strip}]
-  set leaf_east [expr {$leaf_west + $wide_width + 2 * $macro_halo + $attr_strip}]
-  set quote_east [expr {$leaf_east + $wide_width + 2 * $macro_halo + $strip}]
-  lappend columns [list [lindex $slices [expr {2 * $pair}]] $quote_west $leaf_west west] \
-    [list [lindex $slices [expr {2 * $pair + 1}]] $quote_east $leaf_east east]
-}
-
-foreach entry $columns {
-  lassign $entry slice quote_x leaf_x side
-  set toward [expr {$side eq "west" ? "MY" : "R0"}]
-  set away [expr {$side eq "west" ? "R0" : "MY"}]
+# columns: quote memories paired by their wrapper's name (last-sent south, theoretical north)
+# The M4 tracks are 0.048 um apart, so the north columns stand on a multiple of that, and the placer
+# has no reason to shift one memory of a column into its neighbour.
+set north_base [expr {floor(($core_height - $half_height) / $track) * $track}]
+foreach slice $slices {
+  set index [lsearch -exact $slices $slice]
+  set west [expr {$index * $slice_pitch}]
+  set east [expr {$west + $slice_pitch - $narrow_width}]
 
   set keyed [lmap name [dict get $memories $slice,$wide_master] {list [lindex [split $name .] end-1] $name}]
   set quotes [lmap item [lsort -dictionary -index 0 [lsort -dictionary -index 1 $keyed]] {lindex $item 1}]
-  # sent 0, sent 1, theoretical 0, theoretical 1
-  lassign $quotes sent0 sent1 theoretical0 theoretical1
-  place_memory $theoretical0 $quote_x [lindex $slots 0] $toward
-  place_memory $theoretical1 $quote_x [lindex $slots 1] $toward
-  place_memory $sent0 $quote_x [lindex $slots 2] $toward
-  place_memory $sent1 $leaf_x [lindex $slots 2] $away
-
-  # leaf files face the slice strip, attribute memories the attribute strip
-  set leaf_files [lsort -dictionary [dict get $memories $slice,$leaf_master]]
-  set attributes [lsort -dictionary [dict get $memories $slice,$attr_master]]
-  if {$side eq "west"} {
-    set leaf_file_x $leaf_x
-    set attribute_x [expr {$leaf_x + $narrow_width}]
-  } else {
-    set leaf_file_x [expr {$leaf_x + $narrow_width}]
-    set attribute_x $leaf_x
+  foreach name $quotes row {0 1 2 3} {
+    set y [expr {$row < 2 ? $row * $stack_pitch : $north_base + ($row - 2) * $stack_pitch}]
+    place_memory $name $west $y MY
   }
-  foreach leaf_file $leaf_files attribute $attributes slot {0 1} {
-    place_memory $leaf_file $leaf_file_x [lindex $slots $slot] $away
-    place_memory $attribute $attribute_x [lindex $slots $slot] $toward
+  foreach name [lsort -dictionary [dict get $memories $slice,$leaf_master]] row {0 1} {
+    place_memory $name $east [expr {$row * $leaf_pitch}] R0
+  }
+  foreach name [lsort -dictionary [dict get $memories $slice,$attr_master]] row {0 1} {
+    place_memory $name $east [expr {$north_base + $row * $stack_pitch}] R0
   }
 
-  # the gaps between stacked memories stay free of cells, for the wires that cross the columns
-  set dbu [$block getDbUnitsPerMicron]
-  foreach x [list $quote_x $leaf_x] {
-    foreach low [lrange $slots 0 1] high [lrange $slots 1 2] {
-      set low [expr {ceil(($low + $memory_height + $macro_halo) / $row_height) * $row_height}]
-      set high [expr {floor(($high - $macro_halo) / $row_height) * $row_height}]
-      if {$high - $low < $row_height} continue
-      odb::dbBlockage_create $block [expr {round(($x - $macro_halo) * $dbu)}] [expr {round($low * $dbu)}] \
-        [expr {round(($x + $wide_width + $macro_halo) * $dbu)}] [expr {round($high * $dbu)}]
-    }
+  # the gaps stay free of cells, for the wires that cross the columns
+  foreach {x width low high} [list \
+      $west $wide_width $memory_height $stack_pitch \
+      $west $wide_width [expr {$north_base + $memory_height}] [expr {$north_base + $stack_pitch}] \
+      $east $narrow_width $leaf_height $leaf_pitch \
+      $east $narrow_width [expr {$north_base + $memory_height}] [expr {$north_base + $stack_pitch}]] {
+    set dbu [$block getDbUnitsPerMicron]
+    odb::dbBlockage_create $block [expr {round(($x - $macro_halo) * $dbu)}] [expr {round($low * $dbu)}] \
+      [expr {round(($x + $width + $macro_halo) * $dbu)}] [expr {round($high * $dbu)}]
   }
-}
-
-# The attribute strips carry only the wires to the attribute memories' pins. Cells that the placer put there
-# reached the slice strips across the leaf columns, which have no room for them.
-foreach pair {0 1} {
-  set x0 [expr {$pair * $pair_width + 2 * $wide_width + 3 * $macro_halo + $strip}]
-  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($band_top * $dbu)}] \
-    [expr {round(($x0 + $attr_strip) * $dbu)}] [expr {round($core_height * $dbu)}]
 }
 
 # Pins: updates, clock, reset, phase, scan and the configuration requests west, offers, verdicts and the
-# configuration answers east, at the ends of the band, which is the only place where wires cross every column at
-# full width.
+# configuration answers east, all in the channel. Every one of these buses reaches all four slices, and the
+# channel is the only place where wires cross the memory columns at full width. The clock, reset and scan
+# trees crowded one strip when they entered at its south edge, and so did the configuration bus, which had
+# to reach the west slices through the 3 um gaps (runs R2 and R3).
+set channel_low [expr {$half_height + $macro_halo}]
+set channel_high [expr {$core_height - $half_height - $macro_halo}]
 set west_pins [get_ports {upd_* clk rst_n phase* init_done scan_* cb_req cb_we cb_slice* cb_index* cb_wdata*}]
 set east_pins [get_ports {off_* vrd_* cb_ack cb_rdata*}]
-set_io_pin_constraint -pin_names $west_pins -region left:0-$band_top
-set_io_pin_constraint -pin_names $east_pins -region right:0-$band_top
-port_region west_ports $west_pins left 0 $band_top
-port_region east_ports $east_pins right 0 $band_top
+set_io_pin_constraint -pin_names $west_pins -region left:$channel_low-$channel_high
+set_io_pin_constraint -pin_names $east_pins -region right:$channel_low-$channel_high
 
-# M5 strap pairs: one over each half of every column and one over each strip, repeated for the two pairs of slices
-set strap_pitch $pair_width
-set pair_width_um [expr {2 * 0.12 + 0.072}]
-set centres {}
-foreach entry [lrange $columns 0 1] {
-  lassign $entry slice quote_x leaf_x side
-  foreach x [list $quote_x $leaf_x] {
-    lappend centres [expr {$x + $wide_width / 4}] [expr {$x + 3 * $wide_width / 4}]
-  }
-}
-lappend centres [expr {$wide_width + $macro_halo + $strip / 2}]
-lappend centres [expr {$pair_width - $wide_width - $macro_halo - $strip / 2}]
-lappend centres [expr {$pair_width / 2}]
-set strap_offsets [lmap centre [lsort -real $centres] {
-  expr {round(($centre - $pair_width_um / 2) / 0.024) * 0.024}
-}]
+# port registers next to their pins, so that the 176 ps left inside the partition holds
+port_region west_ports $west_pins left $channel_low $channel_high
+port_region east_ports $east_pins right $channel_low $channel_high
 
-# Slice regions: each cell joins the slice whose cells its nets reach most, and the cells that the slices reach
-# equally stay free. A slice's region is its columns and its strip above the band. The band belongs to no slice,
-# so that the bank's own logic (the offer and answer multiplexers and the bus registers), which meets all four
-# slices alike, stands there. Left free in the strips' gaps, the offer multiplexer went high into one slice strip,
-# and the other slice's offers crossed the leaf columns where they have no gap.
+# Slice regions. The placer sees only wire length, and put up to a third of one slice's logic in its
+# neighbour's strip, where every wire to its own memories has to cross a memory column through a 3 um gap
+# or the channel (1,100 um2 so placed with the flow of run R5, and the router's worst spot at such a gap's mouth).
+# Each cell joins the slice whose cells its nets reach most: the slices' named cells are the seeds, and
+# labels spread over nets of at most slice_label_fanout pins until no cell changes. Cells that the slices
+# reach equally (the bank's own logic) stay free. Each slice's region is its share of the core (its
+# columns, its strip and its part of the channel) but for the port register regions and a free gap of
+# slice_region_gap um in the channel on each border between slices, where the free cells go.
 proc slice_labels {slices fanout} {
   set block [ord::get_db_block]
   set labels [dict create]
@@ -222,27 +192,53 @@ proc slice_labels {slices fanout} {
 }
 
 set labels [slice_labels $slices $slice_label_fanout]
-foreach entry $columns {
-  lassign $entry slice quote_x leaf_x side
+set dbu [$block getDbUnitsPerMicron]
+set port_boxes {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend port_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  }
+}
+foreach slice $slices {
   set index [lsearch -exact $slices $slice]
-  if {$side eq "west"} {
-    set west $quote_x
-    set east [expr {$leaf_x + $wide_width + $macro_halo}]
-  } else {
-    set west [expr {$leaf_x - $macro_halo}]
-    set east [expr {$quote_x + $wide_width}]
+  set west [expr {$index * $slice_pitch + ($index > 0 ? $slice_region_gap / 2 : 0)}]
+  set east [expr {($index + 1) * $slice_pitch - ($index < 3 ? $slice_region_gap / 2 : 0)}]
+  set channel_west [expr {$index * $slice_pitch}]
+  set channel_east [expr {($index + 1) * $slice_pitch}]
+  # in the channel, the region gives way to the gaps and to any port register region in its share
+  set low_x $west
+  set high_x $east
+  foreach box $port_boxes {
+    lassign $box bx0 bx1
+    if {$bx0 <= $low_x + 1e-6 && $bx1 > $low_x} { set low_x $bx1 }
+    if {$bx1 >= $high_x - 1e-6 && $bx0 < $high_x} { set high_x $bx0 }
   }
   set region [odb::dbRegion_create $block slice$index]
-  odb::dbBox_create $region [expr {round($west * $dbu)}] [expr {round($band_top * $dbu)}] \
-    [expr {round($east * $dbu)}] [expr {round($core_height * $dbu)}]
+  foreach {x0 y0 x1 y1} [list $channel_west 0 $channel_east $channel_low \
+                              $low_x $channel_low $high_x $channel_high \
+                              $channel_west $channel_high $channel_east $core_height] {
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region slice$index]
   set count 0
+  set area 0.0
   dict for {id label} $labels {
     if {$label != $index} continue
-    $group addInst [odb::dbInst_getInst $block $id]
+    set inst [odb::dbInst_getInst $block $id]
+    $group addInst $inst
     incr count
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
   }
-  puts [format "floorplan: region slice%d holds %d cells, x %.2f to %.2f" $index $count $west $east]
+  puts [format "floorplan: region slice%d holds %d cells (%.0f um2 before scan), channel part %.2f to %.2f um" \
+    $index $count $area $low_x $high_x]
 }
-
+set free 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]} {
+    incr free
+  }
+}
+puts "floorplan: $free cells belong to no region"

@@ -1,4 +1,4 @@
-# The dispatch is tall and narrow, about as tall as the span of the banks' offer pins, so that the
+# The dispatch is tall and narrow, about as tall as the span between the banks' offer pins, so that the
 # offers of the north and the south banks come straight in from the west.
 # The two register files stand in one column in the south-east corner, pins west, and the quote leaves
 # east above them.
@@ -49,7 +49,7 @@ proc bank_bits {bank} {
   return $bits
 }
 set quarter [expr {$core_height / 4}]
-foreach bank {0 1 2 3} slot {3 1 2 0} {
+foreach bank {0 1 2 3} slot {3 2 1 0} {
   set low [expr {$slot * $quarter + 1}]
   set high [expr {($slot + 1) * $quarter - 1}]
   set_io_pin_constraint -pin_names [bank_bits $bank] -region left:$low-$high
@@ -58,16 +58,13 @@ set east_pins [get_ports {qt_* credit}]
 set east_low [expr {$column_height + $macro_halo + 1}]
 set_io_pin_constraint -pin_names $east_pins -region right:$east_low-[expr {$core_height - 1}]
 set north_pins [get_ports {rst_n init_done cb_* scan_*}]
-set_io_pin_constraint -pin_names $north_pins -region top:1-[expr {$core_width - 1}]
-# The clock enters on the west edge between the north and the south banks' offers, where the H-tree's middle
-# channel meets the dispatch. On the north edge its branch was the die's longest.
-set_io_pin_constraint -pin_names [get_ports clk] -region left:[expr {2 * $quarter - 0.5}]-[expr {2 * $quarter + 0.5}]
+set_io_pin_constraint -pin_names [concat [get_ports clk] $north_pins] -region top:1-[expr {$core_width - 1}]
 
 # Port registers next to their pins. The north region comes first, and the west regions end below it, since
 # a cell standing in two regions is out of place for one of them.
 port_region control_ports $north_pins top 0 $core_width
 set control_low [expr {[[lindex [[$block findRegion control_ports] getBoundaries] 0] yMin] / double($dbu)}]
-foreach bank {0 1 2 3} slot {3 1 2 0} {
+foreach bank {0 1 2 3} slot {3 2 1 0} {
   set high [expr {min(($slot + 1) * $quarter, $control_low)}]
   port_region bank${bank}_ports [bank_bits $bank] left [expr {$slot * $quarter}] $high
 }

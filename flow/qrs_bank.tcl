@@ -4,14 +4,15 @@ set utilization 0.62
 # 1.17 times the placed area with scan in run R1, so the core is sized for 1.15 times that area.
 set cell_growth 1.15
 set macro_halo 1.0
-# The columns stand three memories high on a band along the south edge, which holds the pins, the port
-# registers, the bank's own logic and the buses to the four slices. The gaps between stacked memories carry the
-# wires that cross a column elsewhere, and the attribute strips only the wires to the attribute memories.
-set band 16.5
-set stack_gaps {3.0 3.0}
-set attr_strip 4.32
-# slice regions: labels spread over nets of at most this many pins
+# The channel across the middle holds the port registers, the configuration bus and each slice's share of the
+# bank's logic. At 24 um its cells stood at up to 80% in places and the router's first pass left 35,430 violations,
+# a third of them in slice 2's share of it (run R7); at 30 um that pass left 5,902 (run E9), while the strips
+# narrowed from 11.15 to 10.02 um.
+set channel 30.0
+set stack_gap 3.0
+# slice regions: labels spread over nets of at most this many pins; free gap in the channel between slices (um)
 set slice_label_fanout 24
+set slice_region_gap 6.0
 # the slice regions steer global placement only; repairs, legalization and the clock tree place freely
 set placement_regions slice*
 # Cells with seven to ten pins get a site of room on each side, since the router's worst spots held a quarter more

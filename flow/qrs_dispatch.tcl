@@ -4,9 +4,7 @@ set utilization 0.64
 # 1.17 times the placed area with scan in run R1, so the core is sized for 1.15 times that area.
 set cell_growth 1.15
 set macro_halo 1.0
-# The banks' offer pins stand in their bands beside the die's middle channel, so the dispatch is only as tall as
-# it must be to take them with its west edge (the north banks above the middle, the south banks below).
-set aspect 6.0
+set aspect 9.5
 
 # Pins stand four M5 tracks apart: at two, the top's M6 stubs and V5 vias down to the hundred north pins broke
 # their end-of-line and cut spacing (run R8: 157 router violations, all there).

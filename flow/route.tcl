@@ -57,17 +57,6 @@ if {[info exists pin_band_adjustments]} {
       set x1 [$box xMax]
       set x2 [expr {min([$die xMax], [$box xMax] + round($band_width * $dbu))}]
     }
-    # A pin edge that faces a strip closed to cells keeps its whole capacity, since only the wires to these pins
-    # run there, and a band across such a strip left its M3 short of tracks (run R25).
-    set closed 0
-    foreach blockage [$block getBlockages] {
-      if {[$blockage isSoft]} continue
-      set other [$blockage getBBox]
-      if {[$other xMin] < $x2 && [$other xMax] > $x1 && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
-        set closed 1
-      }
-    }
-    if {$closed} continue
     set region [list [expr {double($x1) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
       [expr {double($x2) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
     foreach {layer share} $layer_shares {

@@ -48,8 +48,6 @@ set margin [expr {round($halo * $dbu)}]
 set core [$block getCoreArea]
 set keep_outs {}
 set cell_area 0.0
-set macros 0
-set blockages 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -58,21 +56,10 @@ foreach inst [$block getInsts] {
                             [expr {max([$box yMin] - $margin, [$core yMin])}] \
                             [expr {min([$box xMax] + $margin, [$core xMax])}] \
                             [expr {min([$box yMax] + $margin, [$core yMax])}]]
-    incr macros
     continue
   }
   if {[$master getType] eq "CORE_SPACER"} continue
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-}
-
-# Rows that a placement blockage closes carry wires only, so they leave the free area as halos do. Soft
-# blockages only steer the placer and stay in it.
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} continue
-  set box [$blockage getBBox]
-  lappend keep_outs [list [expr {max([$box xMin], [$core xMin])}] [expr {max([$box yMin], [$core yMin])}] \
-                          [expr {min([$box xMax], [$core xMax])}] [expr {min([$box yMax], [$core yMax])}]]
-  incr blockages
 }
 
 # union of the macros with their halos, on the grid of their edges, since halos of neighbours overlap
@@ -110,7 +97,7 @@ if {$free <= 0 || $cell_area <= 0} {
 set figure [expr {100.0 * $cell_area / $free}]
 set ok [expr {abs($figure - $target) <= $tolerance}]
 set um2 [expr {double($dbu) * $dbu}]
-puts [format "%s  utilization  %.1f%% against %.1f%% +/- %.1f (cells %.0f um2 over %.0f um2 outside %d macros with %.1f um halos and %d placement blockages)" \
+puts [format "%s  utilization  %.1f%% against %.1f%% +/- %.1f (cells %.0f um2 over %.0f um2 outside %d macros with %.1f um halos)" \
   [expr {$ok ? "pass" : "FAIL"}] $figure $target $tolerance [expr {$cell_area / $um2}] [expr {$free / $um2}] \
-  $macros $halo $blockages]
+  [llength $keep_outs] $halo]
 exit [expr {$ok ? 0 : 1}]
