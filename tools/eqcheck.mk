@@ -65,3 +65,37 @@ qrs_dispatch_regs_rtl_equivalence:
 	  REGISTER_MAP="depth:session_depth:8 interval:session_interval:16" \
 	  WORK_DIR=$(EQCHECK_DIR)/qrs_dispatch_regs_rtl LIB_FILES="$(LIB_FILES_SS)" THREADS=$(EQCHECK_THREADS) \
 	  WALL_S=$(EQCHECK_WALL_S) tools/eqcheck_rtl
+
+# Mutants of the sign-off draw, each a patch of the RTL, proved against the RTL from reset in both directions.
+# A case names the patch, the top, and the context module that stands for the interface rules at its pins.
+MUTANT_DIR := tests/cases/mutants
+MUTANT_WALL_S ?= 900
+MUTANT_CASES := bank_8_update bank_8_context bank_14_slice bank_90_bank bank_90_context bank_103_bank \
+  bank_103_context bank_1_context bank_21_update update_rewrite
+MUTANT_bank_8_update := bank_8 qrs_slice_update
+MUTANT_bank_8_context := bank_8 qrs_bank_context qrs_bank_context
+MUTANT_bank_14_slice := bank_14 qrs_slice
+MUTANT_bank_90_bank := bank_90 qrs_bank
+MUTANT_bank_90_context := bank_90 qrs_bank_context qrs_bank_context
+MUTANT_bank_103_bank := bank_103 qrs_bank
+MUTANT_bank_103_context := bank_103 qrs_bank_context qrs_bank_context
+# mutants that the testbench catches, which every proof must refuse
+MUTANT_bank_1_context := bank_1 qrs_bank_context qrs_bank_context
+MUTANT_bank_21_update := bank_21 qrs_slice_update
+# a rewrite that keeps the function, which the proof must pass
+MUTANT_update_rewrite := update_rewrite qrs_slice_update
+
+.PHONY: $(foreach c,$(MUTANT_CASES),$(c)_mutant_eqcheck)
+define mutant_rules
+$(1)_mutant_eqcheck:
+	@CASE=$(1) PATCH=$(MUTANT_DIR)/$(word 1,$(MUTANT_$(1))).patch TOP=$(word 2,$(MUTANT_$(1))) \
+	  CONTEXT_FILES="$(foreach m,$(word 3,$(MUTANT_$(1))),$(MUTANT_DIR)/$(m).sv)" \
+	  WORK_DIR=$(EQCHECK_DIR)/mutants/$(1) RTL_FILES="$(RTL_qrs_bank)" LIB_FILES="$(LIB_FILES_SS)" \
+	  MACRO_LIB_FILES="$(foreach m,$(MEMORIES_qrs_bank),$(LIB_DIR)/$(m).lib)" THREADS=$(EQCHECK_THREADS) \
+	  WALL_S=$(MUTANT_WALL_S) RESET_CYCLES=3 tools/mutant_eqcheck
+endef
+$(foreach c,$(MUTANT_CASES),$(eval $(call mutant_rules,$(c))))
+
+# the same, free of the tool's name
+.PHONY: $(foreach c,$(MUTANT_CASES),$(c)_mutant_proof)
+$(foreach c,$(MUTANT_CASES),$(eval $(c)_mutant_proof: $(c)_mutant_eqcheck))
