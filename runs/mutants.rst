@@ -517,3 +517,117 @@ The top's three are the same kinds of fault as its survivors 99, 100 and 108 of 
 dispatch's 16 is of the kind of its 15 in run D4. None of the seven is proved equivalent yet, and no test catches
 them. The runs' reports are ``runs/signoff/qrs_dispatch_d5_mutants.txt`` and
 ``runs/signoff/qrs_top_m7_mutants.txt``.
+
+Proofs of the Bank's Survivors (Run B7)
+---------------------------------------
+
+The four survivors of the bank's draw in run R24, 8 and 14 of the first draw and 90 and 103 of the control draw,
+were each written as a patch of the RTL in ``tests/cases/mutants/`` and compared with the RTL by the equivalence
+checker (``make CASE_mutant_proof``, described in tools/README.rst). A proof runs from three cycles of reset in both
+directions, with the memories compared at their pins and scan_en at 0, and passes only when both directions are
+proved. A patch changes the module, so every slice of the copy carries the change, where the draw changed one
+instance.
+
+The module alone can differ from the RTL where the bank's surroundings never let it. The context cases therefore
+drive the bank through ``qrs_bank_context``, which keeps the configuration fields still from cb_req to cb_ack, starts
+one access at a time, and raises vrd_valid exactly for the valid offers of twelve cycles before, with any kind
+(Sundial-QRS Interface, section Partition Interfaces). Every other input is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Mutant
+     - Compared at
+     - Result, each direction
+     - Time, forward and backward (s)
+   * - bank_8_update
+     - 8
+     - qrs_slice_update alone
+     - different: wait_index[11] in frame 7
+     - 8, 6
+   * - bank_8_context
+     - 8
+     - bank in context
+     - undecided: no relation between the registers found
+     - 738, 740
+   * - bank_14_slice
+     - 14
+     - qrs_slice alone
+     - different: ren_in of leaf file 0 in frame 644
+     - 38, 35
+   * - bank_90_bank
+     - 90
+     - bank alone
+     - undecided at the 300 s budget, no difference found
+     - 300, 300
+   * - bank_90_context
+     - 90
+     - bank in context
+     - undecided at the 300 s budget
+     - 300, 300
+   * - bank_103_context
+     - 103
+     - bank in context
+     - undecided at the 300 s budget: no relation between the registers found
+     - 284, 299
+   * - bank_1_context
+     - 1, caught by latency
+     - bank in context
+     - different: a leaf file's pins in frame 4
+     - 90, 81
+   * - bank_21_update
+     - 21, caught by reset_cfg
+     - qrs_slice_update alone
+     - different: access_write in frame 10
+     - 4, 1
+   * - update_rewrite
+     - none (the parked test written with De Morgan's law)
+     - qrs_slice_update alone
+     - equivalent, certificate accepted
+     - 1, 1
+
+The two caught mutants fail and the rewrite passes, so the proof can both fail and pass. The context cases of 90
+and 103 ran with ``MUTANT_WALL_S=300``, the others with the default of 900 s. None of the four survivors is proved
+equivalent:
+
+- 8 differs on the module alone because wait_index carries the holding register in every cycle, and the mutant
+  loads it from the bus while no access is pending. The pick reads that index only under wait_valid, and in
+  context the bus is still while the access is pending, so the difference should not reach a pin. That needs a
+  relation that holds only while an access is pending, and the checker found none.
+- 14 differs at the pins of the leaf files. For a series that an access finds in the back-off table, the mutant
+  reads the series' word in turn 0 and writes its bit, already 0, in turn 1. The summary is then rewritten with the
+  value it holds. Because the memories are compared at their pins, this proof cannot pass. The RTL's own
+  clear_present assertion names the same event.
+- 90 and 103 need a valid offer without a valid verdict, which the context rules out. A proof in context needs
+  the relation between each offer and its verdict twelve cycles later, and none was found within 300 s. On the
+  bank alone a difference needs the 258-cycle initialization and an offer first, and none was found in that time
+  either.
+
+No test was written, since the testbench drives only the top's ports and none of the four can be seen there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What would show it
+     - Why the testbench cannot
+   * - 8
+     - cb_index or cb_wdata changing at a bank's pins while its access is pending
+     - the top holds the bus still until the next access, and starts one access at a time
+   * - 14
+     - an extra read and a masked write of a 0 bit in a leaf file
+     - no port of the bank or the top changes
+   * - 90, 103
+     - a valid offer whose verdict comes with vrd_valid 0 and kind sent or throttled
+     - the dispatch returns a verdict with vrd_valid 1 for every valid offer
+
+The four therefore stay open, with these reasons, and the testbench is unchanged. For that reason the sign-off bench
+and mutants checks were not run again.
+
+Not checked. The context module was not compared with the top's bus or the dispatch's window, and was seen to
+fail only with mutant 1, whose difference shows four cycles after reset. A proof of the copies with the change in
+one slice was not tried. Mode ``reset`` of the checker was tried first and left even the RTL against its own
+netlist undecided. Case bank_103_bank was not run, because 103 needs the same long run to differ as 90. Whether
+the testbench reaches the event of mutant 14 was not checked with the RTL's assertions on the copy, because the
+local build with the clock gate model did not settle at time zero.
