@@ -67,11 +67,16 @@ qrs_dispatch_regs_rtl_equivalence:
 	  WALL_S=$(EQCHECK_WALL_S) tools/eqcheck_rtl
 
 # Mutants of the sign-off draw, each a patch of the RTL, proved against the RTL from reset in both directions.
-# A case names the patch, the top, and the context module that stands for the interface rules at its pins.
+# A case names the patch, the top, and the context modules, such as one that stands for the interface rules at
+# its pins or a stand-in for a source file of the same name.
+# MUTANT_LEVEL_case names the level whose sources and memories the case reads, the bank unless set.
 MUTANT_DIR := tests/cases/mutants
 MUTANT_WALL_S ?= 900
 MUTANT_CASES := bank_8_update bank_8_context bank_14_slice bank_90_bank bank_90_context bank_103_bank \
-  bank_103_context bank_1_context bank_21_update update_rewrite
+  bank_103_context bank_1_context bank_21_update update_rewrite \
+  dispatch_16_lane dispatch_16_buckets dispatch_20_lane dispatch_101_lane dispatch_101_buckets \
+  dispatch_109_window dispatch_109_dispatch top_98_slice top_99_backoff top_99_slice top_107_slice \
+  dispatch_20_masked dispatch_90_lane dispatch_90_masked lane_rewrite_masked
 MUTANT_bank_8_update := bank_8 qrs_slice_update
 MUTANT_bank_8_context := bank_8 qrs_bank_context qrs_bank_context
 MUTANT_bank_14_slice := bank_14 qrs_slice
@@ -85,13 +90,37 @@ MUTANT_bank_21_update := bank_21 qrs_slice_update
 # a rewrite that keeps the function, which the proof must pass
 MUTANT_update_rewrite := update_rewrite qrs_slice_update
 
+# survivors of the dispatch's draw (run D5); each patch changes the module, so both lanes carry 16, 20 and 101
+MUTANT_dispatch_16_lane := dispatch_16 qrs_dispatch_bucket_lane
+MUTANT_dispatch_16_buckets := dispatch_16 qrs_dispatch_underlying_buckets
+MUTANT_dispatch_20_lane := dispatch_20 qrs_dispatch_bucket_lane
+MUTANT_dispatch_20_masked := dispatch_20 qrs_dispatch_bucket_lane qrs_regfile_128x64
+MUTANT_dispatch_101_lane := dispatch_101 qrs_dispatch_bucket_lane
+MUTANT_dispatch_101_buckets := dispatch_101 qrs_dispatch_underlying_buckets
+MUTANT_dispatch_109_window := dispatch_109 qrs_dispatch_window
+MUTANT_dispatch_109_dispatch := dispatch_109 qrs_dispatch
+# caught by the buckets run in D5, which every proof must refuse
+MUTANT_dispatch_90_lane := dispatch_90 qrs_dispatch_bucket_lane
+MUTANT_dispatch_90_masked := dispatch_90 qrs_dispatch_bucket_lane qrs_regfile_128x64
+# the write enable written with De Morgan's law, which the proof must pass with the masked file
+MUTANT_lane_rewrite_masked := lane_rewrite qrs_dispatch_bucket_lane qrs_regfile_128x64
+$(foreach c,$(filter dispatch_% lane_%,$(MUTANT_CASES)),$(eval MUTANT_LEVEL_$(c) := qrs_dispatch))
+
+# survivors of the top's draw (run M7), in one slice of bank 2 there and in every slice of the copy
+MUTANT_top_98_slice := top_98 qrs_slice
+MUTANT_top_99_backoff := top_99 qrs_slice_backoff
+MUTANT_top_99_slice := top_99 qrs_slice
+MUTANT_top_107_slice := top_107 qrs_slice
+
+mutant_level = $(or $(MUTANT_LEVEL_$(1)),qrs_bank)
+
 .PHONY: $(foreach c,$(MUTANT_CASES),$(c)_mutant_eqcheck)
 define mutant_rules
 $(1)_mutant_eqcheck:
 	@CASE=$(1) PATCH=$(MUTANT_DIR)/$(word 1,$(MUTANT_$(1))).patch TOP=$(word 2,$(MUTANT_$(1))) \
-	  CONTEXT_FILES="$(foreach m,$(word 3,$(MUTANT_$(1))),$(MUTANT_DIR)/$(m).sv)" \
-	  WORK_DIR=$(EQCHECK_DIR)/mutants/$(1) RTL_FILES="$(RTL_qrs_bank)" LIB_FILES="$(LIB_FILES_SS)" \
-	  MACRO_LIB_FILES="$(foreach m,$(MEMORIES_qrs_bank),$(LIB_DIR)/$(m).lib)" THREADS=$(EQCHECK_THREADS) \
+	  CONTEXT_FILES="$(foreach m,$(wordlist 3,9,$(MUTANT_$(1))),$(MUTANT_DIR)/$(m).sv)" \
+	  WORK_DIR=$(EQCHECK_DIR)/mutants/$(1) RTL_FILES="$(RTL_$(call mutant_level,$(1)))" LIB_FILES="$(LIB_FILES_SS)" \
+	  MACRO_LIB_FILES="$(foreach m,$(MEMORIES_$(call mutant_level,$(1))),$(LIB_DIR)/$(m).lib)" THREADS=$(EQCHECK_THREADS) \
 	  WALL_S=$(MUTANT_WALL_S) RESET_CYCLES=3 tools/mutant_eqcheck
 endef
 $(foreach c,$(MUTANT_CASES),$(eval $(call mutant_rules,$(c))))
