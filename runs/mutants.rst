@@ -631,3 +631,189 @@ one slice was not tried. Mode ``reset`` of the checker was tried first and left 
 netlist undecided. Case bank_103_bank was not run, because 103 needs the same long run to differ as 90. Whether
 the testbench reaches the event of mutant 14 was not checked with the RTL's assertions on the copy, because the
 local build with the clock gate model did not settle at time zero.
+
+Survivors of the Dispatch and the Top (Run B8)
+----------------------------------------------
+
+The seven survivors of runs D5 and M7 were each written as a patch of the RTL in ``tests/cases/mutants/`` and
+compared with the RTL by the equivalence checker, as in run B7 (``make CASE_mutant_proof``, described in
+tools/README.rst). The dispatch's cases read the dispatch's sources and its register file. A patch changes the
+module, so the copy carries mutants 16, 20 and 101 in both bucket lanes and mutants 98, 99 and 107 in every slice
+of every bank, where the draw changed one instance. Every job ran with three threads. The budget was 300 s a
+direction, and 600 s for dispatch_20_masked and top_98_slice.
+
+On a module alone the checker compares the register file at its pins, so a value on the data pins of an idle
+write port counts as a difference. The ``_masked`` cases therefore take a stand-in of ``qrs_regfile_128x64`` that
+holds the address and data pins at 0 while their enable is low, in both designs. Mutant 90 of the dispatch's
+draw, which the buckets run catches, fails with the stand-in as it does without it, and a rewrite of the lane's
+write enable by De Morgan's law passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Mutant
+     - Compared at
+     - Result, each direction
+     - Time, forward and backward (s)
+   * - dispatch_20_lane
+     - dispatch 20
+     - bucket lane alone
+     - different: write data pin of the register file in frame 11, with the write enable low
+     - 2, 3
+   * - dispatch_20_masked
+     - dispatch 20
+     - bucket lane, idle pins held at 0
+     - undecided at the 600 s budget: no relation between the registers found
+     - 536, 536
+   * - dispatch_16_lane
+     - dispatch 16
+     - bucket lane alone
+     - different: quote_ready in frame 8
+     - 2, 1
+   * - dispatch_16_buckets
+     - dispatch 16
+     - underlying buckets alone
+     - different: ready in frame 8
+     - 5, 3
+   * - dispatch_101_lane
+     - dispatch 101
+     - bucket lane alone
+     - different: write enable of the register file in frames 2 and 1
+     - 2, 2
+   * - dispatch_101_buckets
+     - dispatch 101
+     - underlying buckets alone
+     - different: write enable of a register file in frames 262 and 1
+     - 11, 3
+   * - dispatch_109_window
+     - dispatch 109
+     - offer window alone
+     - different: eligible[10] in frames 7 and 14
+     - 2, 3
+   * - dispatch_109_dispatch
+     - dispatch 109
+     - dispatch alone
+     - different: vrd_kind in frames 26 and 34
+     - 12, 13
+   * - top_98_slice
+     - top 98
+     - qrs_slice alone
+     - undecided at the 600 s budget: no relation between the registers found
+     - 445, 448
+   * - top_99_backoff
+     - top 99
+     - qrs_slice_backoff alone
+     - different: found in frame 9
+     - 1, 1
+   * - top_99_slice
+     - top 99
+     - qrs_slice alone
+     - different: read enable of leaf file 0 in frame 644
+     - 34, 33
+   * - top_107_slice
+     - top 107
+     - qrs_slice alone
+     - different: address bit 7 of an attribute memory in frame 2
+     - 26, 18
+   * - dispatch_90_lane
+     - dispatch 90, caught by buckets
+     - bucket lane alone
+     - different: write data pin of the register file in frames 11 and 22
+     - 2, 3
+   * - dispatch_90_masked
+     - dispatch 90, caught by buckets
+     - bucket lane, idle pins held at 0
+     - different: write data pin of the register file in frames 14 and 22
+     - 2, 3
+   * - lane_rewrite_masked
+     - none (the lane's write enable by De Morgan's law)
+     - bucket lane, idle pins held at 0
+     - equivalent, certificate accepted
+     - 1, 1
+
+None of the seven survivors is proved equivalent. The reasons, read from the RTL and the checker's traces:
+
+- Dispatch 20 (the reset of the second history-valid bit of lane 0 inverted) leaves that bit at its old value
+  while the reset is applied, so it can be 1 only then and in the first cycle after it. In those cycles no access
+  is in the read stage, and the forwarding that the bit selects serves an entry that is never written back or
+  forwarded, because its own valid bits are 0. The difference on the module alone is the data of that entry on
+  the idle write port. With idle pins held at 0 the checker found no difference and no proof.
+- Dispatch 16 (refill_valid of lane 0 stuck at 1) fills the lane's pipeline with entries of word 0 during the
+  reset and the 128 initialization cycles. Four of them are written to word 0 of file 0 in the cycles after
+  init_done, and the sweep's first access to word 0 takes its count from them rather than from the file. That
+  count is the count of the lane's last access before the reset if that access was to word 0, and otherwise the
+  value of an idle read, raised by one for every tick since the release and limited to the depth. It is not
+  equivalent: word 0 of file 0 (underlyings 0 and 2) can start with fewer tokens than the depth. With the default
+  shift of 0 the count is at least the number of cycles since the release, up to the depth, and the next sweep
+  of word 0, 128 cycles later, fills the bucket. On the modules alone the inputs that carry a quote are free
+  during initialization, which the dispatch rules out, so the checker's differences come from there first.
+  A simulator harness of the underlying buckets outside the repository showed the case, from three random
+  starts. With the tick stopped, underlying 0 drained at depth 3 and offered in every cycle up to a reset, and
+  depth 255 after it, the copy sent 0 of 20 quotes of underlying 0 and 3 of 20 of underlying 2, where the RTL
+  sent all 40. The copy's own init_without_access assertion failed in that run, as in run D4.
+- Dispatch 101 (the write enable of lane 1 held at 1) writes word 0 of file 1 in the four cycles after
+  init_done with the data of entries that are not valid. The sweep read word 0 in the cycle of init_done and
+  writes its result in the fifth cycle, and a quote that reads word 0 in between takes its count from the sweep's
+  access by forwarding. The register file then holds what the RTL holds, and nothing that reaches a port
+  changes. The proof cannot pass, because the write enable pin itself differs.
+- Dispatch 109 (the reset of offered[2] in the window inverted) keeps that flag through the reset. After the
+  release the stale flag makes one entry eligible for two cycles, while the arbiter accepts nothing before
+  init_done, and nine cycles later it leaves as a verdict with vrd_valid 1 and kind returned. At the dispatch's
+  pins this is a real difference: a verdict without an offer. At the top the verdict reaches a bank whose slices
+  have just cleared their in-flight tables on the same core reset, so no series is returned and nothing changes
+  at the top's ports. A proof at the top would need the four banks with their memories, and was not tried.
+- Top 98 (the verdict-valid register of slice 3 of bank 2 loaded inverted) toggles in every cycle outside turn 1,
+  so it holds the loaded value again in turn 3, which is the only turn that reads it. It equals the RTL's
+  register in turns 1 and 3 and its complement in turns 0 and 2, a relation that the checker did not find.
+- Top 99 (the back-off search of that slice stuck at 0) is the fault of bank mutant 14 in another place. The
+  series is cleared once more at its old level, which reads the leaf word and writes a bit that is already 0.
+  Because the memories are compared at their pins, this proof cannot pass.
+- Top 107 (bit 7 of the initialization count of slice 1 of bank 2 inverted) makes the sweep write the same 256
+  words in another order (128, 1, 130, 3 and so on), and it ends in the same cycle. It differs at the memories'
+  address pins from the second frame, so this proof cannot pass either.
+
+No test was written, and the testbench is unchanged. For that reason the sign-off bench checks were not run
+again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What would show it
+     - Why the testbench does not
+   * - dispatch 20
+     - nothing, as traced above
+     - no port changes
+   * - dispatch 16
+     - fewer than depth quotes from underlying 0 or 2 after a core reset, with the tick stopped
+     - it needs the lane's last access before the reset to fall on word 0 of a nearly empty bucket, a shift
+       written right after the release (the reset sets it to 0), and more quotes than the leftover count. The
+       slices cannot offer underlying 0 in every cycle, so the last access falls on word 0 only by chance, and
+       after any other last access the count is the depth
+   * - dispatch 101
+     - nothing, as traced above
+     - no port changes
+   * - dispatch 109
+     - a verdict on a bank's pins without an offer
+     - the slices ignore it, and the testbench drives only the top's ports
+   * - top 98
+     - nothing, as traced above
+     - no port changes
+   * - top 99
+     - an extra read and a masked write of a 0 bit in a leaf file
+     - no port of the bank or the top changes
+   * - top 107
+     - the order of the initialization writes
+     - every word is written before init_done, in the same cycles as before
+
+The bank's cases update_rewrite (equivalent) and bank_21_update (different) gave their earlier results after
+the changes to the proof script.
+
+Not checked. The traces for 20, 101, 109 and the three top mutants were read from the RTL and the checker's
+waves, and were not run in the simulator on hand-made copies beyond the draw's own runs. The stand-in of the
+register file was seen to fail only with mutant 90. No context module was written for the dispatch: 16 and 109
+differ also where the interface allows it, 101 differs at the write enable in any context, and 20 was undecided
+on the lane alone, where a context would only narrow a search that found no relation. A proof of the copies
+with the change in one lane or one slice was not tried. Mutant 16 stays open as reached by no test, and 20, 98,
+99, 101, 107 and 109 stay open as equivalent by reading, with no proof.
