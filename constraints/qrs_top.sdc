@@ -55,6 +55,22 @@ if {[info exists ::port_reference]} {
   set outside [at_mean_arrival clk]
   set register_port [at_mean_arrival cfg_clk]
 }
+# The layout flow loads both corners, and its own pick of that register lay up to 7 ps from sign-off's at FF, where
+# the port paths' hold binds (runs R24 and R26). Its routed repair therefore names the registers found at SS and at
+# FF alone in ::setup_reference and ::hold_reference, which the maximum and minimum delays of the windowed ports
+# take.
+set outside_min $outside
+set register_port_min $register_port
+set outside_max $outside
+set register_port_max $register_port
+if {[info exists ::setup_reference]} {
+  set outside_max [list -clock clk -reference_pin [get_pins [dict get $::setup_reference clk]]]
+  set register_port_max [list -clock cfg_clk -reference_pin [get_pins [dict get $::setup_reference cfg_clk]]]
+}
+if {[info exists ::hold_reference]} {
+  set outside_min [list -clock clk -reference_pin [get_pins [dict get $::hold_reference clk]]]
+  set register_port_min [list -clock cfg_clk -reference_pin [get_pins [dict get $::hold_reference cfg_clk]]]
+}
 
 # The pricing engine's, the encoder's and the host's registers may be clocked up to outside_window (ps) before or
 # after the reference. Their ports are timed at both ends of that window at once, with every maximum delay raised
@@ -103,24 +119,24 @@ set_false_path -setup -from [get_ports {rst_n cfg_rst_n}] -to [get_ports {pe0_re
 
 # pricing-engine lanes
 set west [expr {($mode eq "shift" ? $tester : 320) + $outside_window}]
-set_input_delay {*}$outside -max $west [get_ports {pe0_valid pe0_data* pe1_valid pe1_data*}]
-set_input_delay {*}$outside -min $early [get_ports {pe0_valid pe0_data* pe1_valid pe1_data*}]
-set_output_delay {*}$outside -max $west [get_ports {pe0_ready pe1_ready}]
-set_output_delay {*}$outside -min $early [get_ports {pe0_ready pe1_ready}]
+set_input_delay {*}$outside_max -max $west [get_ports {pe0_valid pe0_data* pe1_valid pe1_data*}]
+set_input_delay {*}$outside_min -min $early [get_ports {pe0_valid pe0_data* pe1_valid pe1_data*}]
+set_output_delay {*}$outside_max -max $west [get_ports {pe0_ready pe1_ready}]
+set_output_delay {*}$outside_min -min $early [get_ports {pe0_ready pe1_ready}]
 
 # order-entry encoder
 set east [expr {($mode eq "shift" ? $tester : 520) + $outside_window}]
-set_output_delay {*}$outside -max $east [get_ports {oe_valid oe_data*}]
-set_output_delay {*}$outside -min $early [get_ports {oe_valid oe_data*}]
-set_input_delay {*}$outside -max $east [get_ports oe_credit]
-set_input_delay {*}$outside -min $early [get_ports oe_credit]
+set_output_delay {*}$outside_max -max $east [get_ports {oe_valid oe_data*}]
+set_output_delay {*}$outside_min -min $early [get_ports {oe_valid oe_data*}]
+set_input_delay {*}$outside_max -max $east [get_ports oe_credit]
+set_input_delay {*}$outside_min -min $early [get_ports oe_credit]
 
 # register port
 set north [expr {$host + $outside_window}]
-set_input_delay {*}$register_port -max $north [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
-set_input_delay {*}$register_port -min $early [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
-set_output_delay {*}$register_port -max $north [get_ports {cfg_ack cfg_rdata*}]
-set_output_delay {*}$register_port -min $early [get_ports {cfg_ack cfg_rdata*}]
+set_input_delay {*}$register_port_max -max $north [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set_input_delay {*}$register_port_min -min $early [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set_output_delay {*}$register_port_max -max $north [get_ports {cfg_ack cfg_rdata*}]
+set_output_delay {*}$register_port_min -min $early [get_ports {cfg_ack cfg_rdata*}]
 
 # scan chains: the last one holds the register port's registers, so the enable is timed against both clocks
 set core_scan_in {}

@@ -1,6 +1,10 @@
 source $::env(FLOW_DIR)/common.tcl
 read_db $build/route.odb
 set ::clock_tree_built 1
+if {$level eq "qrs_top"} {
+  source $build/setup_reference.tcl
+  source $build/hold_reference.tcl
+}
 load_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
@@ -9,7 +13,9 @@ if {$level eq "qrs_top"} {
 }
 set block [ord::get_db_block]
 set eco_violation_limit 100
-set eco_hold_margin 2
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 2
+}
 # The route's own extraction read setup 3 ps better than sign-off's on the dispatch (run R6: +1.4 against
 # -1.5 ps), so the stage repairs to a margin.
 set eco_setup_margin 5
@@ -105,6 +111,13 @@ if {($setup_before < $eco_setup_margin || $hold_before < 0 || $slew_before > 0) 
     puts "eco: $mended block inputs above $eco_block_slew_limit ps of slew got a buffer of their own"
   }
   repair_timing -setup -setup_margin $eco_setup_margin
+  # The block-input buffers are held only against setup repair, which would take them out again, since hold
+  # repair swaps cells on the hold paths of setup-critical ends to SLVT and stopped on them (run R26).
+  foreach inst [$block getInsts] {
+    if {[string first block_slew [$inst getName]] == 0} {
+      $inst setDoNotTouch 0
+    }
+  }
   repair_hold $eco_hold_margin
   bar_cells
   restore_port_buffers

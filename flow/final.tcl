@@ -1,6 +1,11 @@
 source $::env(FLOW_DIR)/common.tcl
 read_db $build/eco.odb
 set ::clock_tree_built 1
+# the port references that the routed repair took, so that this report reads the port paths as it did
+if {$level eq "qrs_top"} {
+  source $build/setup_reference.tcl
+  source $build/hold_reference.tcl
+}
 load_constraints
 set_propagated_clock [all_clocks]
 
