@@ -15,18 +15,18 @@ qrs_bank,timed_endpoints,48806
 qrs_bank,wire_length_um,539292
 qrs_dispatch,bench_quotes_per_cycle,1
 qrs_dispatch,bench_uncontended_latency_cycles,25
-qrs_dispatch,cell_area_um2,2696.64
+qrs_dispatch,cell_area_um2,2722.23
 qrs_dispatch,core_area_um2,4910.54
 qrs_dispatch,die_area_um2,4910.54
 qrs_dispatch,excepted_endpoints,0
 qrs_dispatch,exceptions,1
-qrs_dispatch,hold_slack_ns,0.000821
+qrs_dispatch,hold_slack_ns,0.003587
 qrs_dispatch,period_ns,0.8
-qrs_dispatch,power_mw,29.2568
-qrs_dispatch,setup_slack_ns,0.015471
+qrs_dispatch,power_mw,29.4083
+qrs_dispatch,setup_slack_ns,0.020807
 qrs_dispatch,synth_cells,13071
 qrs_dispatch,timed_endpoints,21408
-qrs_dispatch,wire_length_um,95390.3
+qrs_dispatch,wire_length_um,96307.7
 qrs_top,bench_quotes_per_cycle,1
 qrs_top,bench_uncontended_latency_cycles,25
 qrs_top,cell_area_um2,1101.01
