@@ -260,8 +260,11 @@ Findings
        flow read within 15 ps, sign-off read up to 6.8 ps less in run R24. Derates, the clock pessimism removal and
        the partitions' views changed nothing.
      - Medium
-     - The top's clock tree and routing stages keep 8 ps of hold at FF instead of 2.
-     - Sign-off slack check of the top, run R26
+     - The flow also picked the register that the port delays count from with both corners loaded, up to 7 ps from
+       sign-off's pick at each corner. The top's routed repair and final report now take the register found at SS
+       and at FF in sessions of their own, and the repair keeps 8 ps of hold at FF. One shift-mode end at the reset
+       bypass still misses by 4.1 ps (open).
+     - Partial and whole sign-off runs of the top in R26 (runs/seventh_route.rst)
    * - F16
      - The sign-off mutation flow read the variable part-select writes of the dispatch's session registers wrongly,
        so the testbench failed with no mutant on and the dispatch's and the top's mutation checks could not run.

@@ -1072,8 +1072,9 @@ Port delays are counted from the block's clock reference, not from the clk pin. 
 arrival of that clock at the top's own registers (the registers of the ingress, register-port and egress regions and
 the reset synchronizers), taken at each corner midway between the early and the late arrival. Registers inside the
 partitions, memories and clock gates do not count. The port delays of each clock use the top register nearest that
-mean as their reference pin. The layout flow, sign-off and flat timing all take this reference, so a port path is
-timed against the same clock at every level. Flat timing reports the reference register and the mean at each corner.
+mean as their reference pin. Sign-off and flat timing find it at each corner alone, and the top's routed repair and
+final report do the same in sessions of their own, so a port path is timed against the same clock everywhere. Flat
+timing reports the reference register and the mean at each corner.
 
 The pricing engine's, the encoder's and the host's registers on these paths must be clocked within 10 ps of the
 reference at every corner. This is an integration requirement. The block times its ports at both ends of that window

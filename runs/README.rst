@@ -451,6 +451,50 @@ macros. Overflow and DRC counts are empty until a level reaches global and detai
      - 0
      - 8,084
      - 1,101
+   * - L10
+     - qrs_bank
+     - a9105a1 (landscape, branch landscape)
+     - placement, global route
+     - 18.6
+     - 0
+     - 1.1
+     - 82
+     -
+     - 47,025
+     - 6,984
+   * - R25
+     - qrs_bank
+     - a9105a1 (landscape, branch landscape)
+     - clock tree, global route
+     - -1.6
+     - -1.6
+     - 5.0
+     - 7,854
+     -
+     - 50,874
+     - 7,462
+   * - R26
+     - qrs_dispatch
+     - 3992912
+     - routed, GDS
+     - 16.0
+     - 0
+     - 5.8
+     - 0
+     - 0
+     - 16,541
+     - 2,722
+   * - R26
+     - qrs_top
+     - 3992912
+     - routed, GDS
+     - 8.0
+     - 0
+     - 0.5
+     - 0
+     - 0
+     - 8,053
+     - 1,095
 
 Run P4 was the flow from a clean checkout on the current RTL (the pick lock rule and the faster word
 select). Its one failing family came from a scan flop that repair was barred from sizing up, and run P5
@@ -477,6 +521,8 @@ Records of the runs that decided something:
 - `Fourth routed pass <fourth_route.rst>`_ (the bank's channel, routing capacity and pin bands, the top's removal, scan inputs and block-input slew, runs E4 to R19)
 - `Fifth routed pass <fifth_route.rst>`_ (the egress credit register's early clock, the bank's last router violation, runs E25 to R22)
 - `Sixth routed pass <sixth_route.rst>`_ (the top's hold cells, its clock root, block-input slew and reproducible GDS files, runs E40 to R24)
+- `Landscape bank with designed crossings <landscape_bank.rst>`_ (its derivation, trials L1 to L11 and the closure attempt R25)
+- `Seventh routed pass <seventh_route.rst>`_ (the recoded dispatch, the top's port references and window, run R26)
 
 RTL freeze: commit a9105a1, after the sign-off runs of R1 (see the README).
 
