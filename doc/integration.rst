@@ -7,8 +7,9 @@ qrs_dispatch (u_dispatch), with 130 memory macros in all. The block takes theore
 edge, sends quotes to the order-entry encoder on its east edge, and is configured and clocked from its north edge.
 Its function and ports are defined in the Sundial-QRS Specification and the Sundial-QRS Interface.
 
-Every figure here is from run R24 (flow of commit f1dc9fd, RTL of commit a9105a1), and each is named with its
-source. The bank is signed off. The dispatch and the top are not, and their open items are listed under Open
+Every figure here is from run R24 (flow of commit f1dc9fd, RTL of commit a9105a1) unless it names run R26, which
+rebuilt the dispatch with its recoded session registers and the top with its port window (flow of commit 083e7e4),
+and each is named with its source. The bank is signed off. The dispatch and the top are not, and their open items are listed under Open
 Items. The outline, the pin positions, the clock figures and the power grid will change with the landscape
 floorplan that is still to come, so every such figure below is that of R24.
 
@@ -351,10 +352,11 @@ input.
 The bank's pins sit on its west and east edges between 88 and 119 um from its south edge, in the bank's own middle
 channel. The dispatch, 22.734 x 216.0 um, has its offer and verdict pins between 30 and 186 um on its west edge.
 
-The top's port budgets hold only if the pricing engine's and the encoder's registers see the same clock latency as
-the block's registers. At every corner the clock latency at those outside registers must equal the mean clock arrival
-at the block's registers within 145 ps (Sundial-QRS Specification, section Top Port Budgets). The arrivals of R24
-are given under Clock.
+The top's port budgets count from the block's clock reference, the top register nearest the mean clock arrival at
+the top's own registers at each corner (Sundial-QRS Specification, section Top Port Budgets). The pricing engine's,
+the encoder's and the host's registers must be clocked within 10 ps of that reference at every corner, and the port
+paths are closed at both ends of that window. Flat timing of R26 meets it by 3.7 ps at SS (oe_credit setup) and by
+3.9 ps at FF (oe_credit hold). The arrivals of R24 are given under Clock.
 
 Clock
 -----
@@ -592,7 +594,7 @@ The memories' layout is not in the GDS, so DRC and LVS inside them are unchecked
 Open Items
 ----------
 
-These rows of ``signoff/pending`` stand open in run R24.
+These rows of ``signoff/pending`` stand open in run R26.
 
 .. list-table::
    :header-rows: 1
@@ -600,25 +602,20 @@ These rows of ``signoff/pending`` stand open in run R24.
    * - Row
      - Figure
    * - floorplan-qrs_top
-     - die 365.63 x 436.86 um (0.84 to 1) against about 1.6 to 1 (run R24), because the landscape banks that were
-       tried missed placed timing or global routing, and the routable bank is portrait (148.39 x 206.28 um, run R15)
+     - die 365.63 x 436.86 um (0.84 to 1) against about 1.6 to 1, because the landscape bank that gives about 1.55 to 1
+       overflowed global routing after its clock tree (runs L1 to L11 and R25); the routable bank is portrait
+       (148.39 x 206.28 um, run R15)
    * - clock-flat-qrs_top
-     - flat insertion delay 650.1 ps at SS against 650 ps, skew 117.6 ps (met), and 433.8 ps and 88.9 ps at FF
-       (run R24)
-   * - flat-qrs_top
-     - flat setup at SS -5.3 ps on oe_credit into the egress credit register, where the flat reading takes its
-       reference register from the whole flat design, while sign-off meets the path by 16.5 ps. Flat hold is met by
-       1.8 ps at FF, and by 6.3 ps across the partition boundaries (run R24).
+     - flat insertion delay 651.0 ps at SS against 650 ps, skew 111.3 ps (met), and 433.4 ps and 82.7 ps at FF
+       (run R26)
+   * - qrs_top:slack:hold/shift/FF
+     - hold in shift mode at FF misses by 4.1 ps at one end, rst_n through the test-mode reset bypass to
+       u_cfg_port.u_bus.region_rst_n (run R26)
    * - qrs_top:ir
-     - sign-off reads 65.7% on VDD and 59.3% on VSS at u_bank3 (run R24), because it injects each partition's whole
-       current at one node of the top grid. This is a fault of the command, and the project's estimate of 0.68%
-       stands in.
-   * - qrs_top:mutants, qrs_dispatch:mutants
-     - the command's mutation flow misreads one dispatch module (a fault of the command, seen again in R24). The
-       configurations that keep that module out of the draw catch 30 of 30 and 17 of 20 at the top (run M6) and 27
-       of 30 and 18 of 20 in the dispatch (run D4).
-   * - qrs_top:levels
-     - the dispatch's whole run of R24 ends OPEN on its mutation check, so the top's levels check stays open
+     - sign-off injects each partition's whole current at one node of the top grid (65.7% on VDD at u_bank3 in run
+       R24). This is a fault of the command, and the project's estimate of 0.68% stands in, 1.78% with the partitions
+       at their workload power from sign-off (219.3 mW a bank, 29.4 mW the dispatch) instead of the specification's
+       estimates (run R26)
 
 Not Yet Measured
 ----------------

@@ -105,5 +105,22 @@ build.
 The flow's final report now takes the same references, and reads setup +8.0 ps and hold +0.5 ps for R26. It read
 -10.3 and -9.9 ps with its own pick of the reference, on the same layout.
 
-Not checked here: flat timing and the clock check on the sign-off extractions of R26, which the target scripts run
-after the top's whole sign-off run.
+The top's drop estimate (``scripts/estimate_top_ir.py``) reads 0.68% at worst with the specification's partition
+powers (84.3 mW a bank, 12.1 mW the dispatch) and 1.78% with sign-off's workload powers (219.3 mW and 29.4 mW), both
+under the top's share of 2%::
+
+   VSS u_dispatch: 42.0 mA over 40 stacks of 6 cuts, stacks 4.94 mV, M8 2.45 mV, V8 0.12 mV, 1.07%
+   pass  top_ir  worst 1.78% against 2.0%
+
+Flat timing of R26 (``scripts/targets qrs_top`` on the sign-off extractions of the three levels) meets every reading
+but two: hold in shift mode at FF, -4.1 ps at the same end as sign-off's, and the insertion delay at SS, 651.0 ps over
+39,816 registers against 650 ps (650.1 ps in R24). The port window is met at both ends (oe_credit setup +3.7 ps at
+SS, its hold +3.9 ps at FF), and hold across the partition boundaries by 10.5 ps::
+
+   pass  port_window/func/ss  3.7 ps, oe setup at the late end (oe_credit to u_egress.credit$_DFF_P_/D)
+   pass  port_window/func/ff  3.9 ps, oe hold at the early end (oe_credit to u_egress.credit$_DFF_P_/D)
+   FAIL  flat_hold/shift/ff  -4.1 ps against 0 ps (5 partition copies with parasitics)
+   FAIL  clock/qrs_top/ss  insertion 651.0 ps against 650 ps, skew 111.3 ps against 120 ps, over 39816 registers
+
+CI (``.ci/run`` with an empty HOME, commit ac684b2, a build folder of its own) passed all 21 steps in 72 minutes and
+rebuilt the three levels with final DEF and GDS files byte for byte those of R26.
