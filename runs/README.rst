@@ -527,5 +527,5 @@ Records of the runs that decided something:
 RTL freeze: commit a9105a1, after the sign-off runs of R1 (see the README).
 
 ``runs/signoff.csv`` holds the main figures of the levels' last whole sign-off runs, written by the sign-off command
-itself (``signoff run CONFIG --record``): the bank's of R24, the dispatch's and the top's of R26. Later runs compare
+itself (``signoff run CONFIG --record``), all of R26. Later runs compare
 their figures with it.

@@ -124,3 +124,8 @@ SS, its hold +3.9 ps at FF), and hold across the partition boundaries by 10.5 ps
 
 CI (``.ci/run`` with an empty HOME, commit ac684b2, a build folder of its own) passed all 21 steps in 72 minutes and
 rebuilt the three levels with final DEF and GDS files byte for byte those of R26.
+
+The top's whole run of R26 (runs/signoff/qrs_top_r26.txt) passed 26 checks and failed its levels check, since the
+bank's whole run of R24 had read the dispatch's session registers before they were recoded. The bank's whole run was
+made again on the same layout and ends SIGNOFF PASS with 28 checks, the die-area goal among them
+(runs/signoff/qrs_bank_r26.txt); the top's whole run was not repeated in this pass.
