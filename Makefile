@@ -72,7 +72,7 @@ FLOORPLAN_SCRIPTS = $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/floorpla
 PLACE_SCRIPTS = $(FLOW_COMMON) flow/place.tcl flow/$(1).tcl $(wildcard flow/scan_stitch.tcl)
 CTS_SCRIPTS = $(FLOW_COMMON) flow/cts.tcl flow/$(1).tcl $(if $(filter qrs_top,$(1)),flow/htree.tcl flow/tap_report.tcl flow/removal.tcl,flow/cts_partition.tcl)
 ROUTE_SCRIPTS = $(FLOW_COMMON) flow/route.tcl flow/$(1).tcl
-ECO_SCRIPTS = $(FLOW_COMMON) flow/eco_extract.tcl $(if $(filter qrs_top,$(1)),flow/port_reference.tcl) flow/eco.tcl flow/$(1).tcl
+ECO_SCRIPTS = $(FLOW_COMMON) flow/eco_extract.tcl $(if $(filter qrs_top,$(1)),flow/port_reference.tcl flow/shift_hold.tcl) flow/eco.tcl flow/$(1).tcl
 FINAL_SCRIPTS = $(FLOW_COMMON) flow/final.tcl flow/gds.py flow/$(1).tcl $(if $(filter qrs_top,$(1)),flow/tap_report.tcl)
 
 # A stage is redone when the hash of its inputs and settings changes. Each key file is rewritten
@@ -169,6 +169,13 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.key $(BUILD)/$(1)/route.odb
 	done)
 	@$(call level_env,$(1)) $(call lock,$(1)) $(LAYOUT_RUN) flow/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1
 	@grep '^eco:' $(BUILD)/$(1)/eco.log
+	$(if $(filter qrs_top,$(1)),@for step in extract:func:ss protect:func:ss repair:shift:ff; do \
+	  set -- $$$$(echo $$$$step | tr : ' '); \
+	  SHIFT_HOLD_STEP=$$$$1 SIGNOFF_MODE=$$$$2 VIEW_CORNER=$$$$3 $(call level_env,$(1)) $(call lock,$(1)) \
+	    $(LAYOUT_RUN) flow/shift_hold.tcl > $(BUILD)/$(1)/shift_hold_$$$$1.log 2>&1 \
+	    || { tail -3 $(BUILD)/$(1)/shift_hold_$$$$1.log; exit 1; }; \
+	  grep '^shift hold:' $(BUILD)/$(1)/shift_hold_$$$$1.log | grep -v ' before$$$$\| after$$$$'; \
+	done)
 	@cat $(BUILD)/$(1)/reports/eco_summary.txt
 
 $(BUILD)/$(1)/final.key: $(BUILD)/$(1)/eco.key FORCE
@@ -179,7 +186,7 @@ $(BUILD)/$(1)/final.key: $(BUILD)/$(1)/eco.key FORCE
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds &: $(BUILD)/$(1)/final.key $(BUILD)/$(1)/eco.odb
 	@$(call level_env,$(1)) $(call lock,$(1)) $(LAYOUT_RUN) flow/final.tcl > $(BUILD)/$(1)/final.log 2>&1
 	@$(GDS_RUN) flow/gds.py --def $(BUILD)/$(1)/final.def --top $(1) --tech $(LAYER_MAP) \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(foreach m,$(MEMORIES_$(1)),$(LEF_DIR)/$(m).lef) $(BLOCK_LEFS_$(1)) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(foreach m,$(MEMORIES_$(1)),$(LEF_DIR)/$(m).lef) $(abspath $(BLOCK_LEFS_$(1))) \
 	  --gds $(CELL_GDS) $(foreach p,$(BLACK_BOXES_$(1)),$(BUILD)/$(p)/final.gds) --allow-empty $(foreach g,$(GDS_ALLOW_EMPTY),'$(g)') \
 	  --out $(BUILD)/$(1)/final.gds > $(BUILD)/$(1)/gds.log 2>&1 || { tail -3 $(BUILD)/$(1)/gds.log; exit 1; }
 	@grep '^gds:' $(BUILD)/$(1)/gds.log
