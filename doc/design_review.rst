@@ -8,7 +8,7 @@ across boundaries and corners, the clock and power plans, and the design's own h
 reported only faults that they could show with a failing case. The plan was then changed as each row says. Rows R1 to
 R11 come from the first review and rows S1 to S5 from the second. Rows F1 to F3 are faults found in the RTL after
 that, F1 and F2 when the specification was checked against the RTL and F3 during the dispatch's design, and each was
-fixed in the RTL. Rows F4 to F18 are faults found by the layout runs and the sign-off runs. Tests are the testbench runs, named by their
+fixed in the RTL. Rows F4 to F19 are faults found by the layout runs and the sign-off runs. Tests are the testbench runs, named by their
 ``+test`` argument, and the runs of the flow.
 
 Findings
@@ -262,8 +262,8 @@ Findings
      - Medium
      - The flow also picked the register that the port delays count from with both corners loaded, up to 7 ps from
        sign-off's pick at each corner. The top's routed repair and final report now take the register found at SS
-       and at FF in sessions of their own, and the repair keeps 8 ps of hold at FF. One shift-mode end at the reset
-       bypass still misses by 4.1 ps (open).
+       and at FF in sessions of their own, and the repair keeps 8 ps of hold at FF. The one shift-mode end left
+       short, at the reset bypass, is F19.
      - Partial and whole sign-off runs of the top in R26 (runs/seventh_route.rst)
    * - F16
      - The sign-off mutation flow read the variable part-select writes of the dispatch's session registers wrongly,
@@ -282,10 +282,24 @@ Findings
      - Flat insertion was 650.1 ps at SS against 650 ps, with the latest register 363 ps behind its bank tap, where
        the specification plans 200 ps for the H-tree and 250 ps for each partition's tree.
      - Medium
-     - None on the portrait die (open). On the landscape die the banks' clock pins stand beside the middle channel
-       and the dispatch's on its west edge, which would bring the longest H-tree branch from 277.4 um to about
-       259 um; that die was not built.
-     - Clock check over every register of the flat design
+     - None on the portrait die (open, 651.0 ps in R27 and R28). The latest register is in u_bank1, whose H-tree
+       branch is 44 um longer than the common length, because the spur that lengthens the west banks' branches must
+       end on a stage point. Direct branches there met the target (636.5 ps) but moved the routed repair on
+       oe_credit, whose port window then failed setup at sign-off by 4.5 ps (trials E50 and E51), so they were not
+       taken. On the landscape die the banks' clock pins stand beside the middle channel and the dispatch's on its
+       west edge, which would bring the longest H-tree branch from 277.4 um to about 259 um; that die was not built.
+     - Clock check over every register of the flat design; trials E50 and E51 (Eighth Routed Pass record)
+   * - F19
+     - Hold in shift mode at FF missed by 4.1 ps at u_cfg_port.u_bus.region_rst_n (D), on the path from rst_n
+       through the test-mode reset bypass (R26). The routed repair times the functional mode, in which the bypass is
+       closed and the resets have no hold check, and it had buffered the bypass's output net for functional setup.
+       The flow's extraction read that end at +14.9 ps, with the register port's clock branch 17 ps earlier than
+       sign-off's.
+     - Medium
+     - A stage after the routed repair times shift mode at FF and puts a delay cell in front of every pin that a
+       path from a reset port reaches with under 25 ps of hold, leaving alone the pins within 160 ps of functional
+       setup at SS. On R26 it padded that one pin.
+     - The top's sign-off slack check in R27 and in the whole run of R28 (Eighth Routed Pass record)
 
 Review of the Landscape Floorplan
 ---------------------------------

@@ -267,3 +267,150 @@ routed in detail, and the portrait bank of R24 stays the design. The die stays 0
 branch keeps the landscape scripts. What remains to be tried there is a placement region of the band for exactly the
 bank's own logic, found from the fan-in of its output registers and the fan-out of its input registers, since a
 name or a vote from the slices' labels does not find it.
+
+Region for the Bank's Own Logic (Trials L12 to L14)
+---------------------------------------------------
+
+These trials, on branch ``landscape`` (commit 570fea7), give the bank's own logic a placement region of the band. It
+was found on the netlist of the floorplan database, after synthesis and the scan swap and before placement (the bank's
+netlist of run R24, as in every trial). A register, clock gate or memory belongs to the slice in its name, or else to
+the bank. Every gate is marked with the owners whose registers, memories and ports reach it through gates alone,
+forward from their outputs and back from their data inputs, so that each cone stops at a register or memory pin. The
+clock and scan nets are left out. A gate that meets one slice alone, that one slice alone feeds, or that feeds one
+slice alone belongs to that slice. Every other gate meets the bank's registers or ports, or more than one slice, and
+is the bank's own. The slice regions are filled by the same rule, in place of the labels of run R25.
+
+.. list-table:: Owners of the cells
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Area (um2)
+   * - gates of the bank's own logic
+     - 1,309
+     - 154
+   * - of these, the multiplexers, whose paths end only at the bank's registers and outputs
+     - 1,174
+     - 145
+   * - registers of the bank
+     - 260
+     - 95
+   * - gates of slices 0, 1, 2 and 3
+     - 7,885, 7,760, 7,785 and 8,076
+     - 811, 799, 802 and 828
+
+Of the bank's registers, 255 are port registers and keep their port regions. The other five join the band:
+cb_req_q, upd_valid_q and vrd_valid_q, which have a gate of the synchronous reset after their port, and the two bits
+of offer_select. Five gates meet
+nothing, the tie cell and the four buffers to scan_out, and stay with the bank, so the band region holds 1,319 cells
+(156 um2). Each slice meets the bank's own logic on 629, 627, 629 and 630 nets, where the Sundial-QRS Specification
+(section Bank Arrangement) counts 761. On the same netlist the label rule of commit 5ba179c put 478 of the bank's
+1,314 cells outside the port regions into slice regions (245 into slice 0, 209 into slice 1 and 12 into each of
+slices 2 and 3), left 836 free, and left 93 gates of the slices free. It put no gate into a wrong slice.
+
+Regions are closed to all other cells in the layout tool. With every gate in a region, the timing-driven placement
+found no row for its buffers and stopped ("Region top-level has no free row area for its instances"), so every trial
+leaves rows of the band outside all regions:
+
+- L12 keeps the bank's cells in the upper 1.94 um of the band (seven rows) between the port register regions, at 40%
+  as the port registers are, and leaves the 14.6 um below free.
+- L13 gives them the band above its lowest eight rows (y 2.16 to 16.52 um), 5.4% full. The eight rows (435 um2) are
+  for the 131 um2 of buffers that the timing-driven placement added in L12.
+- L14 is L13 with the multiplexers in a region of their own under slice 3, next to the output registers (x 163.64 to
+  208.29 um, 22.7% full), and the other 145 cells in the rest of the band.
+
+The regions stay through the flow, and repair and tree buffers that land in them join them. Each trial was placed and
+given its clock tree with the branch's flow at four threads (LAYOUT_THREADS_qrs_bank=4), where R25 ran at eight, and
+routed globally as the trials above were. The placed figure of R25 was routed here from its placed database. L13 was
+built twice with the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Placed WNS at SS (ps)
+     - Overflow, placed (tracks)
+     - Tightest area, placed
+     - Overflow after the tree (tracks)
+     - Tightest area after the tree
+     - Hold buffers
+   * - R25, labels of commit 5ba179c
+     - +22.1
+     - 9,423
+     - 270%
+     - 10,974
+     - 362%
+     - 2,120
+   * - L12
+     - +22.4
+     - 18,742
+     - 392%
+     - 17,842
+     - 396%
+     - 980
+   * - L13
+     - +26.4
+     - 0
+     - 143%
+     - 0
+     - 146%
+     - 1,351
+   * - L14
+     - +24.4
+     - 38,470
+     - 1,362%
+     - 40,461
+     - 1,423%
+     - 1,330
+
+L12 overflowed by 18,742 tracks at placement, 13,907 of them north of the band. Of the 4,001 nets through overflowing
+gcells, 1,206 joined cells of the region alone, half of them 20 to 55 um apart along its seven rows, and the
+router took many of them north over the back-to-back quote columns of slices 1 and 2 (x 88 to 127 um), where 11,268
+tracks of the overflow lay::
+
+   M2              526497        219231           41.64%             3 /  0 / 8688
+   M4              566254        286349           50.57%             6 /  0 / 9983
+   Total          2959433       1293414           43.70%             9 /  4 / 18742
+   Tightest area (118.6, 18.2) (120.8, 20.5) um: 392% of what detailed routing can fill
+
+L13 routes globally with no overflow at placement or after the tree, and its tightest area after the tree is close to
+the portrait's 141% at placement. The wire length falls from 896,000 um in L12 to 749,000 um at placement. The tree
+took 1,351 hold buffers, against 1,437 in the portrait and 1,982 in R25::
+
+   M2              525850        179357           34.11%             0 /  0 /  0
+   M4              566254        254757           44.99%             0 /  0 /  0
+   Total          2958786       1104233           37.32%             0 /  0 /  0
+   Tightest area (185.8, 61.6) (188.1, 63.8) um: 146% of what detailed routing can fill
+
+After placement the region holds 1,667 cells (183 um2, 6.3% of it) and the free rows below it only 19 cells. After the
+tree the region is 6.2% full. The placement check passes after placement and after the tree, and fails on a cell of
+the region moved out of it (DPL-0008). The first legalization moved 165 cells by more than 5 um, 0.2 um on average.
+Setup repair had moved a buffer of the west port region (rebuffer831) to (131.9, 60.8) um and 147 cells of the bank's
+region out of it, some up to 76 um into the strip of slice 0. The legalizer took them back into their regions, the
+buffer by 169.8 um, and the second repair on the legal placement mended the one end that then failed. After the tree,
+setup reads -0.7 ps at SS on placement parasitics, on the input path of upd_quote[21] through five hold buffers.
+
+The flow's own global route of the tree, with the pin bands and 100 congestion iterations, leaves 294 tracks of
+overflow (7,854 in R25), but setup on the global routes reads -404.3 ps at SS (-502.8 ps in R25)::
+
+   M3              693402        325827           46.99%             0 / 10 / 282
+   Total          2853380       1152417           40.39%             2 / 10 / 294
+   route: after global routing, setup -404.3 ps at ss, hold -18.7 ps at ff
+
+The worst paths run from the flight registers of slice 3 and from offer_select to the offer registers. The placer
+spreads the cells of the band region along it, two thirds of them between x 60 and 160 um, so the offers of slice 3
+come down its strip at x 184 um, run west to the multiplexer gates and back east to the output registers. On the
+worst path (flight_index[4][3] to off_index[3]) an INVx3 drives a 92 um wire to an OA332x1 at (119.2, 16.2) um,
+which then takes 440.8 ps, and an inverter after it drives 88 um east to the register. The launch clock also arrives
+118 ps after the capture clock (482.1 against 363.7 ps).
+
+L14 held the multiplexers beside the output registers to shorten these paths and overflowed by 38,470 tracks, most
+of them at the west edge of the multiplexer region (tightest area 1,362% at (165.3, 18.2) um). Of the 4,012 nets
+through overflowing gcells, 597 join the two band regions and 493 lie inside the multiplexer region. The slices'
+nets to the multiplexers then all pass under slice 3, where the band has 802 tracks, whereas in L13 they reach the
+gates along the whole band. L14 was taken back, and the branch's flow is L13.
+
+The landscape bank of L13 is therefore routable at global route after the clock tree, and its timing on the global
+routes is what remains. Not checked: the repair on the global routes, detailed routing and timing after routing, so
+whether the 404 ps can be repaired is open; the spread between placement seeds and thread counts, since each figure
+is one placement at four threads; other numbers of free rows than eight. The sign-off command was not run.
