@@ -229,9 +229,21 @@ include handoff.mk
 targets:
 	@status=0; for level in $(LEVELS); do THREADS=$(THREADS) scripts/targets $$level || status=1; done; exit $$status
 
+# The scan shift simulation through every chain of the top's final netlist, the partitions' chains reached
+# through the top's scan pins in the order of the top's scan ports (four of each bank, then the dispatch's).
+SCAN_CHAIN_REPORTS = $(BUILD)/qrs_top/scan_chains.rpt \
+  $(foreach offset,0 4 8 12,$(BUILD)/qrs_bank/scan_chains.rpt@$(offset)) $(BUILD)/qrs_dispatch/scan_chains.rpt@16
+.PHONY: scan_shift
+scan_shift: final
+	@mkdir -p $(BUILD)/scan_shift
+	@tclsh scripts/scan_shift_sim -top qrs_top -out $(BUILD)/scan_shift/qrs_top \
+	  $(foreach report,$(SCAN_CHAIN_REPORTS),-chains $(report)) $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.v) \
+	  > $(BUILD)/scan_shift/qrs_top.log 2>&1 || { tail -3 $(BUILD)/scan_shift/qrs_top.log; exit 1; }
+	@tail -1 $(BUILD)/scan_shift/qrs_top.log
+
 # Every level from the checkout to GDS with its hand-off views, then the sign-off command on each, partitions
-# first, and the project's own target scripts. A failure of one level does not stop the others; the last line
-# fails the target if any did.
+# first, the project's own target scripts, and the scan shift and four-state reset simulations of the final
+# netlists. A failure of one level does not stop the others; the last line fails the target if any did.
 .PHONY: signoff
 signoff: final views handoff
 	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/failed
@@ -241,4 +253,6 @@ signoff: final views handoff
 	@for level in $(LEVELS); do \
 	  THREADS=$(THREADS) scripts/targets $$level || echo targets/$$level >> $(BUILD)/signoff/failed; \
 	done
+	@$(MAKE) --no-print-directory scan_shift || echo scan_shift >> $(BUILD)/signoff/failed
+	@$(MAKE) --no-print-directory reset_xcheck_final || echo reset_xcheck_final >> $(BUILD)/signoff/failed
 	@if [ -s $(BUILD)/signoff/failed ]; then echo "signoff: failed:" $$(cat $(BUILD)/signoff/failed); exit 1; fi
