@@ -8,3 +8,6 @@ LAYOUT_RUN = laypnr -no_init -no_splash -exit -threads $(THREADS)
 
 # pictures: OpenROAD itself
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# the scan shift simulation of scripts/scan_shift_sim: Poppy
+SCAN_SIM_RUN = $(abspath tools/scan_shift_run)
