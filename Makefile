@@ -236,7 +236,7 @@ SCAN_CHAIN_REPORTS = $(BUILD)/qrs_top/scan_chains.rpt \
 .PHONY: scan_shift
 scan_shift: final
 	@mkdir -p $(BUILD)/scan_shift
-	@tclsh scripts/scan_shift_sim -top qrs_top -out $(BUILD)/scan_shift/qrs_top \
+	@SCAN_SIM_RUN="$(SCAN_SIM_RUN)" THREADS=$(THREADS) tclsh scripts/scan_shift_sim -top qrs_top -out $(BUILD)/scan_shift/qrs_top \
 	  $(foreach report,$(SCAN_CHAIN_REPORTS),-chains $(report)) $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.v) \
 	  > $(BUILD)/scan_shift/qrs_top.log 2>&1 || { tail -3 $(BUILD)/scan_shift/qrs_top.log; exit 1; }
 	@tail -1 $(BUILD)/scan_shift/qrs_top.log
