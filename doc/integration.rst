@@ -7,11 +7,13 @@ qrs_dispatch (u_dispatch), with 130 memory macros in all. The block takes theore
 edge, sends quotes to the order-entry encoder on its east edge, and is configured and clocked from its north edge.
 Its function and ports are defined in the Sundial-QRS Specification and the Sundial-QRS Interface.
 
-Every figure here is from run R24 (flow of commit f1dc9fd, RTL of commit a9105a1) unless it names run R26, which
-rebuilt the dispatch with its recoded session registers and the top with its port window (flow of commit 083e7e4),
-and each is named with its source. The bank is signed off. The dispatch and the top are not, and their open items are listed under Open
-Items. The outline, the pin positions, the clock figures and the power grid will change with the landscape
-floorplan that is still to come, so every such figure below is that of R24.
+Every figure here is from run R24 (flow of commit f1dc9fd, RTL of commit a9105a1) unless it names a later run. R26
+rebuilt the dispatch with its recoded session registers and the top with its port window (flow of commit 083e7e4), R27
+added the top's shift-mode hold stage (commit b2f844e), and R28, the release build, is the flow of commit b2f844e
+rebuilt from an empty build folder, with the stage summaries of R26 for the partitions and of R27 for the top. Each
+figure is named with its source. The bank and the dispatch are signed off (their release runs of R28 end SIGNOFF
+PASS). The top is not, and its open items are listed under Open Items. A landscape floorplan, if one is built, would
+change the outline, the pin positions, the clock figures and the power grid.
 
 Hand-off Views
 --------------
@@ -352,21 +354,23 @@ input.
 The bank's pins sit on its west and east edges between 88 and 119 um from its south edge, in the bank's own middle
 channel. The dispatch, 22.734 x 216.0 um, has its offer and verdict pins between 30 and 186 um on its west edge.
 
-The top's port budgets count from the block's clock reference, the top register nearest the mean clock arrival at
-the top's own registers at each corner (Sundial-QRS Specification, section Top Port Budgets). The pricing engine's,
-the encoder's and the host's registers must be clocked within 10 ps of that reference at every corner, and the port
-paths are closed at both ends of that window. Flat timing of R26 meets it by 3.7 ps at SS (oe_credit setup) and by
-3.9 ps at FF (oe_credit hold). The arrivals of R24 are given under Clock.
+The top's port budgets count from the block's clock reference, the top register nearest the mean clock arrival at the
+top's own registers at each corner (Sundial-QRS Specification, section Top Port Budgets). The pricing engine's, the
+encoder's and the host's registers must be clocked within 10 ps of that reference at every corner, and the port paths
+are closed at both ends of that window. Flat timing of R28 meets it by 3.8 ps at SS (oe_credit setup) and by 3.9 ps at
+FF (oe_credit hold) in func, and by 27.2 ps at SS and 3.9 ps at FF (oe_credit hold at both) in shift. The arrivals are
+given under Clock.
 
 Clock
 -----
 
-clk enters at the north edge on M5, 118.4 um from the west corner, and cfg_clk 231.6 um from it (run R24). From the
-clk pin a trunk on M6 and M7 runs to the root of the H-tree at the crossing of the channels (167.5, 211.4 um), and
-the tree reaches eight taps: the four banks, the dispatch, and the ingress, register-port and egress regions. Each
-partition and top region builds its own tree below its tap. cfg_clk has a tree of its own in the register-port strip.
+clk enters at the north edge on M5, 118.4 um from the west corner, and cfg_clk 231.6 um from it (runs R24 to R28).
+From the clk pin a trunk on M6 and M7 runs to the root of the H-tree at the crossing of the channels (167.5, 211.4
+um), and the tree reaches eight taps: the four banks, the dispatch, and the ingress, register-port and egress regions.
+Each partition and top region builds its own tree below its tap. cfg_clk has a tree of its own in the register-port
+strip.
 
-.. list-table:: Clock figures of run R24
+.. list-table:: Clock figures of run R28
    :header-rows: 1
 
    * - Figure
@@ -375,34 +379,34 @@ partition and top region builds its own tree below its tap. cfg_clk has a tree o
      - FF
      - Source
    * - Tap arrivals from the clk pin
-     - 263.3 to 286.8 ps (window 23.5 ps)
+     - 264.6 to 287.4 ps (window 22.8 ps)
      - not measured
-     - 173.5 to 193.0 ps (window 19.5 ps)
+     - 174.4 to 194.4 ps (window 20.0 ps)
      - tap-arrival report, limit 25 ps
    * - Mean clk arrival at the top's registers
-     - 552.2 ps
-     - 418.7 ps
-     - 342.6 ps
+     - 560.0 ps
+     - 424.6 ps
+     - 347.4 ps
      - sign-off clocks check
    * - Largest distance of a top port register from that mean
-     - 14.1 ps
-     - 11.5 ps
-     - 15.2 ps
+     - 10.2 ps
+     - 16.1 ps
+     - 19.1 ps
      - sign-off clocks check, limit 40 ps in func
    * - Mean cfg_clk arrival at the register port's registers
-     - 175.6 ps
-     - 127.2 ps
-     - 100.4 ps
+     - 185.4 ps
+     - 134.5 ps
+     - 106.9 ps
      - sign-off clocks check
    * - Flat insertion delay over 39,816 registers
-     - 650.1 ps
+     - 651.0 ps (limit missed by 1.0 ps)
      - not measured
-     - 433.8 ps
+     - 433.4 ps
      - ``scripts/check_clock.tcl``, limit 650 ps
    * - Flat skew over the same registers
-     - 117.6 ps
+     - 111.3 ps
      - not measured
-     - 88.9 ps
+     - 82.7 ps
      - ``scripts/check_clock.tcl``, limit 120 ps
    * - Mean arrival from the partition's clk pin, qrs_bank
      - 306.2 ps
@@ -411,13 +415,13 @@ partition and top region builds its own tree below its tap. cfg_clk has a tree o
      - the bank's sign-off clocks check
    * - Mean arrival from the partition's clk pin, qrs_dispatch
      - 290.6 ps
-     - 218.5 ps
-     - 177.3 ps
+     - 218.9 ps
+     - 178.0 ps
      - the dispatch's sign-off clocks check
 
-The worst clock slew at a register's clock pin of the top is 24.0 ps at TT (limit 60 ps). The flat figures count the
-memories' clock pins, which are joined to the register trees after the trees are built and may run up to 50 ps ahead
-of the registers. The clk pin is driven in sign-off by a BUFx4_ASAP7_75t_R cell.
+The worst clock slew at a register's clock pin of the top is 28.9 ps at TT (limit 60 ps, run R28). The flat figures
+count the memories' clock pins, which are joined to the register trees after the trees are built and may run up to 50
+ps ahead of the registers. The clk pin is driven in sign-off by a BUFx4_ASAP7_75t_R cell.
 
 Resets
 ------
@@ -426,8 +430,8 @@ rst_n resets the clk domain and cfg_rst_n the register port's cfg_clk domain. Ea
 released through a synchronizer in its own domain two edges after the pin rises. In func the resets are timed as
 asynchronous inputs, bounded to one core cycle (800 ps) at every register they reach, with no hold or removal
 check. In shift, test_mode selects the reset pins in place of the synchronizers, and the tester drives rst_n within
-2 ns of clk and cfg_rst_n within 5 ns of cfg_clk. The recovery slack of rst_n at the core synchronizer is 561 ps at
-SS in func (sign-off slack check, run R24).
+2 ns of clk and cfg_rst_n within 5 ns of cfg_clk. The recovery slack of rst_n at the core synchronizer is 526 ps at
+SS in func (sign-off slack check, run R28).
 
 .. list-table:: Minimum reset lengths (Sundial-QRS Specification, section Resets)
    :header-rows: 1
@@ -493,7 +497,7 @@ The sign-off drop analysis of the top is not usable (Open Items), so the top's s
 sum of the top's and the bank's drop is 1.54% on VSS at the specification's power (``scripts/check_ir_sum.py``),
 and 2.64% at the workload power.
 
-.. list-table:: Power on the sustained workload, TT, func, 0.8 ns (sign-off power checks of run R24)
+.. list-table:: Power on the sustained workload, TT, func, 0.8 ns (sign-off power checks of run R28)
    :header-rows: 1
 
    * - Instance
@@ -501,11 +505,11 @@ and 2.64% at the workload power.
    * - each qrs_bank
      - 219.3 mW
    * - qrs_dispatch
-     - 29.26 mW
+     - 29.41 mW
    * - the top's own logic
      - 3.8 mW (the top's total less its partitions)
    * - one qrs_top
-     - 910.3 mW
+     - 910.5 mW
    * - four qrs_top
      - 3.64 W
 
@@ -521,7 +525,7 @@ chain 23 by cfg_clk. Scan shift runs at 10 ns on both clocks with test_mode at 1
 replaces the reset synchronizers' outputs with the reset pins, and every clock gate is opened by scan_en. In func
 both must be held at 0.
 
-.. list-table:: Scan chains (the chain reports of run R24)
+.. list-table:: Scan chains (the chain reports of run R28, as in R24)
    :header-rows: 1
 
    * - scan_in, scan_out bits
@@ -551,8 +555,9 @@ both must be held at 0.
      - none
 
 The kit's scan flop has only an inverted output, so a chain can leave its data inverted, as the column gives. The
-chain reports give the order of every flop. The scan shift simulation has not been recorded for R24, so the lengths
-and inversions through the top's pins rest on the chain reports of the levels alone.
+chain reports give the order of every flop. The scan shift simulation of R28 (``make scan_shift``, on the final
+netlists of the three levels) shifted a pattern in at the top's scan_in pins and out at its scan_out pins through all
+24 chains, with these lengths and inversions and no mismatch.
 
 Register Port
 -------------
@@ -594,7 +599,7 @@ The memories' layout is not in the GDS, so DRC and LVS inside them are unchecked
 Open Items
 ----------
 
-These rows of ``signoff/pending`` stand open in run R26.
+These rows of ``signoff/pending`` stand open in the release runs of R28. The bank and the dispatch have none.
 
 .. list-table::
    :header-rows: 1
@@ -602,24 +607,23 @@ These rows of ``signoff/pending`` stand open in run R26.
    * - Row
      - Figure
    * - floorplan-qrs_top
-     - die 365.63 x 436.86 um (0.84 to 1) against about 1.6 to 1, because the landscape bank that gives about 1.55 to 1
-       overflowed global routing after its clock tree (runs L1 to L11 and R25); the routable bank is portrait
-       (148.39 x 206.28 um, run R15)
+     - die 365.63 x 436.86 um (0.84 to 1) against about 1.6 to 1. A landscape bank that gives about 1.55 to 1
+       overflowed global routing after its clock tree (runs L1 to L11 and R25); with a band region for the bank's own
+       logic it routed globally with no overflow, but setup on the global routes read -404.3 ps at SS (trial L13),
+       and it was not routed in detail. The routable bank is portrait (148.39 x 206.28 um, run R15)
    * - clock-flat-qrs_top
      - flat insertion delay 651.0 ps at SS against 650 ps, skew 111.3 ps (met), and 433.4 ps and 82.7 ps at FF
-       (run R26)
-   * - qrs_top:slack:hold/shift/FF
-     - hold in shift mode at FF misses by 4.1 ps at one end, rst_n through the test-mode reset bypass to
-       u_cfg_port.u_bus.region_rst_n (run R26)
+       (run R28). Direct H-tree branches to the west banks met it (636.5 ps, trial E51) but failed setup on oe_credit
+       at sign-off, and were not taken
    * - qrs_top:ir
-     - sign-off injects each partition's whole current at one node of the top grid (65.7% on VDD at u_bank3 in run
-       R24). This is a fault of the command, and the project's estimate of 0.68% stands in, 1.78% with the partitions
-       at their workload power from sign-off (219.3 mW a bank, 29.4 mW the dispatch) instead of the specification's
-       estimates (run R26)
+     - sign-off injects each partition's whole current at one node of the top grid (65.7% on VDD and 59.3% on VSS at
+       u_bank3 in run R28, the command's version 1.6d). This is a fault of the command, and the project's estimate
+       of 0.68% stands in, 1.78% with the partitions at their workload power from sign-off (219.3 mW a bank, 29.4 mW
+       the dispatch) instead of the specification's estimates (run R26)
 
 Not Yet Measured
 ----------------
 
-The following are not yet measured: the tap arrivals and the flat clock figures at TT, the power at SS and FF, the
-block's drop at the chip's bump positions, and the scan shift simulation through the top's pins. The top's own
-timing models have not been compared with flat timing of the block.
+The following are not yet measured: the tap arrivals and the flat clock figures at TT, the power at SS and FF, and
+the block's drop at the chip's bump positions. The top's own timing models have not been compared with flat timing
+of the block.

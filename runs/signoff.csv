@@ -29,16 +29,16 @@ qrs_dispatch,timed_endpoints,21408
 qrs_dispatch,wire_length_um,96307.7
 qrs_top,bench_quotes_per_cycle,1
 qrs_top,bench_uncontended_latency_cycles,25
-qrs_top,cell_area_um2,1094.78
+qrs_top,cell_area_um2,1094.84
 qrs_top,core_area_um2,159731
 qrs_top,die_area_um2,159731
 qrs_top,excepted_endpoints,343
 qrs_top,exceptions,10
-qrs_top,hold_slack_ns,-0.004086
+qrs_top,hold_slack_ns,0.003907
 qrs_top,max_delays_ns,0.8
 qrs_top,period_ns,0.8
 qrs_top,power_mw,910.522
-qrs_top,setup_slack_ns,0.003718
+qrs_top,setup_slack_ns,0.003719
 qrs_top,synth_cells,3455
 qrs_top,timed_endpoints,8481
 qrs_top,wire_length_um,255982
