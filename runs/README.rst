@@ -495,6 +495,72 @@ macros. Overflow and DRC counts are empty until a level reaches global and detai
      - 0
      - 8,053
      - 1,095
+   * - R27
+     - qrs_top
+     - 3992912
+     - routed, GDS
+     - 8.0
+     - 0
+     - 0.5
+     - 0
+     - 0
+     - 8,054
+     - 1,095
+   * - E50
+     - qrs_top
+     - 3992912 (branch htree-direct)
+     - routed, GDS
+     - -27.8
+     - -27.8
+     - 8.9
+     - 0
+     - 0
+     - 8,042
+     - 1,100
+   * - E51
+     - qrs_top
+     - 3992912 (branch htree-direct)
+     - routed, GDS
+     - 1.4
+     - 0
+     - 5.9
+     - 0
+     - 0
+     - 8,069
+     - 1,127
+   * - R28
+     - qrs_bank
+     - 3992912
+     - routed, GDS
+     - 6.7
+     - 0
+     - 8.2
+     - 0
+     - 0
+     - 49,771
+     - 7,406
+   * - R28
+     - qrs_dispatch
+     - 3992912
+     - routed, GDS
+     - 16.0
+     - 0
+     - 5.8
+     - 0
+     - 0
+     - 16,541
+     - 2,722
+   * - R28
+     - qrs_top
+     - 3992912
+     - routed, GDS
+     - 8.0
+     - 0
+     - 0.5
+     - 0
+     - 0
+     - 8,054
+     - 1,095
 
 Run P4 was the flow from a clean checkout on the current RTL (the pick lock rule and the faster word
 select). Its one failing family came from a scan flop that repair was barred from sizing up, and run P5
@@ -521,11 +587,12 @@ Records of the runs that decided something:
 - `Fourth routed pass <fourth_route.rst>`_ (the bank's channel, routing capacity and pin bands, the top's removal, scan inputs and block-input slew, runs E4 to R19)
 - `Fifth routed pass <fifth_route.rst>`_ (the egress credit register's early clock, the bank's last router violation, runs E25 to R22)
 - `Sixth routed pass <sixth_route.rst>`_ (the top's hold cells, its clock root, block-input slew and reproducible GDS files, runs E40 to R24)
-- `Landscape bank with designed crossings <landscape_bank.rst>`_ (its derivation, trials L1 to L11 and the closure attempt R25)
+- `Landscape bank with designed crossings <landscape_bank.rst>`_ (its derivation, trials L1 to L11, the closure attempt R25 and trials L12 to L14)
 - `Seventh routed pass <seventh_route.rst>`_ (the recoded dispatch, the top's port references and window, run R26)
+- `Eighth routed pass <eighth_route.rst>`_ (the top's shift-mode hold from the reset ports, trials E50 and E51 on the H-tree's branches, and the release runs of R28)
 
 RTL freeze: commit a9105a1, after the sign-off runs of R1 (see the README).
 
 ``runs/signoff.csv`` holds the main figures of the levels' last whole sign-off runs, written by the sign-off command
-itself (``signoff run CONFIG --record``), all of R26. Later runs compare
-their figures with it.
+itself (``signoff run CONFIG --record``): the bank's and the dispatch's from their whole runs of R26, and the top's
+from its whole run of R28. Later runs compare their figures with it.
