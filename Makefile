@@ -224,10 +224,12 @@ include tools/eqcheck.mk tools/reset_xcheck.mk
 
 include handoff.mk
 
-# the project's own target scripts, for every level
+# the project's own target scripts, for every level; the top's first, since each partition's drop sum reads the
+# top's own drop estimate
+TARGET_LEVELS := qrs_top $(PARTITIONS)
 .PHONY: targets
 targets:
-	@status=0; for level in $(LEVELS); do THREADS=$(THREADS) scripts/targets $$level || status=1; done; exit $$status
+	@status=0; for level in $(TARGET_LEVELS); do THREADS=$(THREADS) scripts/targets $$level || status=1; done; exit $$status
 
 # The scan shift simulation through every chain of the top's final netlist, the partitions' chains reached
 # through the top's scan pins in the order of the top's scan ports (four of each bank, then the dispatch's).
@@ -250,7 +252,7 @@ signoff: final views handoff
 	@for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(THREADS) || echo $$level >> $(BUILD)/signoff/failed; \
 	done
-	@for level in $(LEVELS); do \
+	@for level in $(TARGET_LEVELS); do \
 	  THREADS=$(THREADS) scripts/targets $$level || echo targets/$$level >> $(BUILD)/signoff/failed; \
 	done
 	@$(MAKE) --no-print-directory scan_shift || echo scan_shift >> $(BUILD)/signoff/failed
