@@ -228,3 +228,16 @@ Not checked in this pass: ``make signoff`` as one command (R28 ran its steps one
 views, the sign-off runs, the target scripts and the two simulations); the shift-mode hold of paths from the reset
 ports at SS in the flow (sign-off met it); and the flow's reading of the other shift-mode ends against sign-off's,
 which the sign-off runs judge.
+
+make signoff from a Fresh Checkout
+----------------------------------
+
+``make signoff THREADS=8`` was run in a fresh checkout of commit 8241829, with a build folder holding copies of R28's
+level folders, so that no stage was redone (every stage key matched). It rebuilt the hand-off views and ran the
+sign-off command on every level without --record: qrs_bank SIGNOFF PASS (28 checks), qrs_dispatch SIGNOFF PASS
+(28 checks) and qrs_top SIGNOFF OPEN on the 'tool:' drop row alone (28 checks); the lock items read N/A there, since
+no lock folder stands beside that checkout. The target scripts then ran in the order of LEVELS, so each partition's
+drop sum looked for the top's drop estimate before the top's scripts had written it, and failed on the missing file.
+Commit 6168e9a runs the top's scripts first. The run was still in the top's flat timing when this was written, and
+its remaining steps (the top's target scripts, the scan shift and the reset simulations) are recorded above from
+their runs on R28, not from this one.
