@@ -112,7 +112,7 @@ class qrs_bucket;
     last_cycle = cycle;
   endfunction
 
-  // the bench saw the bucket empty: offers were throttled for longer than a back-off
+  // the bench saw the bucket empty: a series of it was still held after a refill would have released it
   function void empty(longint cycle);
     advance(cycle);
     foreach (tokens[phase]) begin

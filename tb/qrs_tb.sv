@@ -14,6 +14,12 @@ module qrs_tb;
   localparam int LANE_STALL_LIMIT = 3000;
   localparam int WRITE_AFTER_STREAM = 600;
   localparam int SWEEP_STRETCH = 10000;
+  // A held series is offered again once a release reaches its slice, RELEASE_DELAY cycles after its bucket refills.
+  // Its quote is seen at most HELD_OFFER_CYCLES after the release leaves the dispatch: the bank's pin register, up
+  // to a slot for the pick, 13 cycles from the pick to the bench, and a few cycles of margin.
+  localparam int UNCONTENDED_LATENCY = 36;
+  localparam int RELEASE_DELAY = 16;
+  localparam int HELD_OFFER_CYCLES = 24;
 
   // clocks, resets and ports
   logic clk = 1'b0;
@@ -725,6 +731,7 @@ module qrs_tb;
       "registers": test_registers();
       "locks": test_locks();
       "buckets": test_buckets();
+      "throttle": test_throttle();
       "credit": test_credit();
       "reset_core": test_reset_core();
       "reset_cfg": test_reset_cfg();

@@ -85,6 +85,73 @@ task automatic expect_sent_state(input int id);
   if (word.level != model.last_sent_level[id]) fail($sformatf("series %0d reads level %0d, it was sent at level %0d", id, word.level, model.last_sent_level[id]));
 endtask
 
+// Time for every held series to go out after its bucket refills: the release, a walk over every index of the slice
+// at one a cycle, every other slot of the slice for its held offers, one quote a cycle at the dispatch, and the
+// uncontended latency.
+function automatic int release_limit(int per_slice, int total);
+  return RELEASE_DELAY + SERIES_PER_SLICE + 2 * SLOT_CYCLES * per_slice + total + UNCONTENDED_LATENCY;
+endfunction
+
+task automatic wait_none_waiting(input int ids[$], input int limit, output int waiting);
+  for (int waited = 0; ; waited++) begin
+    waiting = 0;
+    foreach (ids[k]) begin
+      if (model.expects_send(ids[k])) waiting++;
+    end
+    if (waiting == 0 || waited >= limit) break;
+    @(posedge clk);
+  end
+endtask
+
+// series of ids not sent since sent_before, waiting up to limit cycles, with the first and last quote among the rest
+task automatic wait_all_sent(input int ids[$], input int sent_before[$], input int limit, output int waiting,
+                             output longint first_quote, output longint last_quote);
+  for (int waited = 0; ; waited++) begin
+    waiting = 0;
+    first_quote = 0;
+    last_quote = 0;
+    foreach (ids[k]) begin
+      if (model.sent_count[ids[k]] == sent_before[k]) begin
+        waiting++;
+      end else begin
+        if (first_quote == 0 || model.last_sent_cycle[ids[k]] < first_quote) first_quote = model.last_sent_cycle[ids[k]];
+        if (model.last_sent_cycle[ids[k]] > last_quote) last_quote = model.last_sent_cycle[ids[k]];
+      end
+    end
+    if (waiting == 0 || waited >= limit) break;
+    @(posedge clk);
+  end
+endtask
+
+// Updates for ids at the given levels on both lanes together. Every one must be sent within limit cycles of the
+// first transfer. After a miss the bench waits 1,000 cycles more, so that the failure tells late quotes from none.
+task automatic send_group(input string label, input int ids[$], input int levels[$], input int limit);
+  int sent_before [$];
+  int waiting;
+  int late;
+  longint first_accept;
+  longint first_quote;
+  longint last_quote;
+  foreach (ids[k]) begin
+    sent_before.push_back(model.sent_count[ids[k]]);
+    send(k % 2, ids[k], quote_at_level(ids[k], levels[k]));
+  end
+  wait_lanes_idle();
+  first_accept = accept_cycle_of[ids[0]];
+  foreach (ids[k]) begin
+    if (accept_cycle_of[ids[k]] < first_accept) first_accept = accept_cycle_of[ids[k]];
+  end
+  wait_all_sent(ids, sent_before, int'(first_accept + limit - cycle), waiting, first_quote, last_quote);
+  if (waiting == 0) begin
+    $display("%s: %0d series sent %0d to %0d cycles after the first transfer", label, ids.size(),
+             first_quote - first_accept, last_quote - first_accept);
+    return;
+  end
+  wait_all_sent(ids, sent_before, 1000, late, first_quote, last_quote);
+  fail($sformatf("%s: %0d of %0d series sent within %0d cycles of the first transfer at cycle %0d, %0d by cycle %0d",
+                 label, ids.size() - waiting, ids.size(), limit, first_accept, ids.size() - late, cycle));
+endtask
+
 // throughput with both lanes at full rate and a credit every cycle
 task automatic test_workload();
   longint first_quote;
@@ -275,15 +342,21 @@ task automatic test_registers();
     check_counters(0, 0);
   end
 
-  // Accesses to series in the back-off table. Session 6 keeps its one token, so fifteen series of every slice are
-  // throttled again at every offer and fill the table. Each round updates every one of them at a later point of
-  // the ring, and the first round also reads or disables some. The session is then refilled, and every series
-  // must be sent once with its last quote.
+  // Accesses to held series. Session 6 keeps its one token and gains none, so fifteen series of every slice are
+  // throttled and held, and no release comes. Each round updates every one of them, which takes it out of the held
+  // set, so it is offered again from the structure at its new level and held again. The first round also reads or
+  // disables some. The wait before the updates grows by 24 cycles a round, so that they find the series held, in
+  // flight or in the structure. The session is then refilled, and every series must be sent once with its last
+  // quote, within the time that the release and one walk of every slice take.
   for (int round = 0; round < 3; round++) begin
+    int held [$];
+    int waiting;
     reg_write(DISPATCH_PAGE + 16'h6, {8'h00, 16'hffff, 8'd1});
+    held.delete();
     for (int k = 0; k < 15; k++) begin
       for (int g = 0; g < SLICES; g++) begin
         id = series_id(g, 6 * 64 + k);
+        held.push_back(id);
         send(g % 2, id, quote_at_level(id, 12 + k));
       end
     end
@@ -304,7 +377,16 @@ task automatic test_registers();
     end
     wait_lanes_idle();
     wait_cycles(100);
+    for (int g = 0; g < SLICES; g += 5) begin
+      id = series_id(g, 6 * 64 + random_range(0, 0, 14));
+      if (model.expects_send(id)) expect_state(id, 1'b1, model.expected_level(id));
+    end
     reg_write(DISPATCH_PAGE + 16'h6, 32'h0000_01ff);
+    wait_none_waiting(held, release_limit(15, held.size()), waiting);
+    if (waiting > 0) begin
+      fail($sformatf("%0d held series of session 6 still wait %0d cycles after its refill was acknowledged", waiting,
+                     release_limit(15, held.size())));
+    end
     drain(300);
   end
   for (int k = 0; k < 15; k++) begin
@@ -513,7 +595,10 @@ task automatic test_locks();
   int word;
   int id;
   int sent_before;
+  int throttle_events;
   bit seen;
+
+  throttle_events = 0;
 
   // back-to-back updates and configuration writes to one series. A waiting update whose series has just had its
   // verdict goes ahead of the configuration access, so the first write may wait for the whole stream, and the limit
@@ -640,15 +725,19 @@ task automatic test_locks();
     drain(300);
   end
 
-  // A throttled series is offered again BACKOFF_CYCLES after its verdict. Session 7 holds one token and gains one
-  // every 32 cycles, so B, offered one slot after A of its slice, is throttled unless a token arrived in between.
+  // A throttled series is held until its session bucket gains a token, and is offered again once the release that
+  // follows reaches its slice. Session 7 holds one token and gains one every 32 cycles, so B, offered one slot after
+  // A of its slice, is throttled unless a token arrived in between. The token then comes back within 32 cycles of
+  // A's, the release RELEASE_DELAY cycles later, and the held offer reaches the bench within HELD_OFFER_CYCLES.
   reg_write(DISPATCH_PAGE + 16'h7, {8'h00, 16'd32, 8'd1});
   for (int g = 0; g < SLICES; g++) begin
     longint seen_a;
     longint seen_b;
+    longint latest;
     bit throttled;
     throttled = 1'b0;
-    for (int attempt = 0; attempt < 3 && !throttled; attempt++) begin
+    latest = SLOT_CYCLES + 32 + RELEASE_DELAY + HELD_OFFER_CYCLES;
+    for (int attempt = 0; attempt < 6 && !throttled; attempt++) begin
       int first;
       int second;
       int count_a;
@@ -671,11 +760,12 @@ task automatic test_locks();
         fail($sformatf("series %0d and %0d of slice %0d: quotes at cycles %0d and %0d", first, second, g, seen_a, seen_b));
         break;
       end
-      if (seen_b - seen_a == longint'(SLOT_CYCLES + VERDICT_DELAY + BACKOFF_CYCLES)) begin
+      if (seen_b - seen_a > longint'(SLOT_CYCLES + RELEASE_DELAY) && seen_b - seen_a <= latest) begin
         throttled = 1'b1;
+        throttle_events++;
       end else if (seen_b - seen_a != longint'(SLOT_CYCLES)) begin
-        fail($sformatf("throttled series %0d of slice %0d sent %0d cycles after series %0d, expected %0d", second, g,
-                       seen_b - seen_a, first, SLOT_CYCLES + VERDICT_DELAY + BACKOFF_CYCLES));
+        fail($sformatf("throttled series %0d of slice %0d sent %0d cycles after series %0d, expected %0d to %0d", second, g,
+                       seen_b - seen_a, first, SLOT_CYCLES + RELEASE_DELAY + 1, latest));
         break;
       end
     end
@@ -700,7 +790,9 @@ task automatic test_locks();
   for (int g = 0; g < SLICES; g++) write_during_update(g);
   drain();
   answer_time_with_offers();
-  check_counters(SLICES, 3 * SLICES);
+  // a held series offered after its release finds the token, so each throttled B gives at most one count, and none
+  // when its lookup found the bucket empty
+  check_counters(0, throttle_events);
 endtask
 
 // throttling and the bench's view of the token buckets
@@ -748,7 +840,7 @@ task automatic pair_quotes(input int id_a, input int id_b, input int offset, out
     if (seen_a == 0 && model.sent_count[id_a] != count_a) seen_a = cycle;
     if (seen_b == 0 && model.sent_count[id_b] != count_b) seen_b = cycle;
   end
-  // a throttled B leaves the back-off table and takes no more turns
+  // an update equal to its last quote takes a held B out of the held set and dequeues it
   if (seen_b == 0) send(1, id_b, model.last_sent[id_b]);
 endtask
 
@@ -1061,6 +1153,135 @@ task automatic test_buckets();
   reg_write(DISPATCH_PAGE + 16'h8, 32'h0000_00ff);
   reg_write(DISPATCH_PAGE + 16'h6, 32'h0000_01ff);
   drain(300);
+endtask
+
+// Throttled series of one bucket in slice A, then six series of other buckets in A, one of them at level 31. The six
+// must go out as if the throttled series were not there. The slice takes one update a slot and offers one series a
+// slot, so the last of the six leaves within the uncontended latency and five slots of the first transfer. No
+// release can come before they are out: depth 0 never refills, a token every 2,000 cycles comes long after, and the
+// tick at shift 15 advances once in 32,768 cycles. The bucket is then restored, and every held series must go out.
+task automatic throttled_slice(input string label, input int slice, input int first_index, input int count,
+                               input int underlying, input logic [15:0] address, input logic [31:0] setting);
+  localparam int OTHERS = 6;
+  int throttled [$];
+  int others [$];
+  int levels [$];
+  int session;
+  int waiting;
+  int id;
+
+  session = first_index / 64;
+  for (int k = 0; k < count; k++) throttled.push_back(series_id(slice, first_index + k));
+  for (int k = 0; k < OTHERS; k++) begin
+    others.push_back(series_id(slice, 64 * ((session + 1 + k) % SESSIONS) + 50 + k));
+    levels.push_back((k == 2) ? 31 : 4 + 5 * k);
+  end
+
+  // throttled series
+  if (underlying >= 0) begin
+    foreach (throttled[k]) begin
+      id = throttled[k];
+      reg_write(16'(id), attr_with(id, underlying, current_attr(id).session, 1, 1, 1'b1));
+    end
+  end
+  reg_write(address, setting);
+  foreach (throttled[k]) send(k % 2, throttled[k], quote_at_level(throttled[k], 2 + k % 30));
+  wait_lanes_idle();
+  wait_cycles(600);
+
+  send_group($sformatf("slice %0d beside %0d series of %s", slice, count, label), others, levels,
+             UNCONTENDED_LATENCY + (OTHERS - 1) * SLOT_CYCLES);
+
+  // restore and release
+  reg_write(address, (underlying >= 0) ? 32'h0000_00ff : 32'h0000_01ff);
+  wait_none_waiting(throttled, release_limit(count, count), waiting);
+  if (waiting > 0) begin
+    fail($sformatf("%0d of %0d series of %s still wait %0d cycles after the bucket was restored", waiting, count, label,
+                   release_limit(count, count)));
+  end
+  if (underlying >= 0) begin
+    foreach (throttled[k]) begin
+      id = throttled[k];
+      reg_write(16'(id), default_attr(INDEX_BITS'(id >> SLICE_BITS)));
+    end
+  end
+  drain();
+endtask
+
+task automatic test_throttle_slice();
+  throttled_slice("session 3 of depth 0", 5, 3 * 64, 40, -1, DISPATCH_PAGE + 16'h3, 32'h00ff_ff00);
+  throttled_slice("session 5 with a token every 2,000 cycles", 10, 5 * 64, 24, -1, DISPATCH_PAGE + 16'h5, 32'h0007_d001);
+  throttled_slice("underlying 500 of depth 1 at shift 15", 12, 64, 26, 500, DISPATCH_PAGE + 16'h8, 32'h000f_0001);
+  check_counters(0, 64'h7fff_ffff);
+endtask
+
+// Six series of one session at level 31 in every slice, held once its bucket is empty, then four series of other
+// sessions in every slice. The 64 share the dispatch's one choice a cycle, and a returned offer comes back a verdict
+// later, so each must leave within the uncontended latency and two cycles a series of the first transfer. A chosen
+// offer is throttled and counted only when its lookup still saw a token, so each token that the session can gain in the
+// window lets the lookup pipeline, eight cycles from a choice to its stage Z, count at most eight.
+task automatic throttled_block(input string label, input int session, input logic [31:0] setting);
+  localparam int HELD = 6;
+  localparam int OTHERS = 4;
+  localparam int PIPELINE_THROTTLES = 8;
+  int throttled [$];
+  int others [$];
+  int levels [$];
+  int tokens;
+  int waiting;
+  longint write_cycle;
+  logic [31:0] count_before;
+  logic [31:0] count_after;
+
+  for (int k = 0; k < HELD; k++) begin
+    for (int g = 0; g < SLICES; g++) throttled.push_back(series_id(g, 64 * session + k));
+  end
+  for (int k = 0; k < OTHERS; k++) begin
+    for (int g = 0; g < SLICES; g++) begin
+      others.push_back(series_id(g, 64 * ((session + 1 + k) % SESSIONS) + 20 + k));
+      levels.push_back(2 + (OTHERS * g + k) % 25);
+    end
+  end
+
+  reg_write(DISPATCH_PAGE + 16'(session), setting);
+  write_cycle = cfg_request_cycle;
+  reg_read(DISPATCH_PAGE + 16'h11, count_before);
+  foreach (throttled[k]) send(k % 2, throttled[k], quote_at_level(throttled[k], 31));
+  wait_lanes_idle();
+  wait_cycles(800);
+
+  send_group($sformatf("every slice beside %0d series of %s", throttled.size(), label), others, levels,
+             UNCONTENDED_LATENCY + 2 * others.size());
+
+  // throttled verdicts counted
+  reg_read(DISPATCH_PAGE + 16'h11, count_after);
+  tokens = (setting[7:0] == 0) ? 0 : 2 + int'(cycle - write_cycle) / int'(setting[23:8]);
+  $display("%s: register 2011 rose by %0d in %0d cycles", label, count_after - count_before, cycle - write_cycle);
+  if (count_after - count_before > PIPELINE_THROTTLES * tokens) begin
+    fail($sformatf("%s: register 2011 rose by %0d in %0d cycles, expected at most %0d", label, count_after - count_before,
+                   cycle - write_cycle, PIPELINE_THROTTLES * tokens));
+  end
+
+  // restore and release
+  reg_write(DISPATCH_PAGE + 16'(session), 32'h0000_01ff);
+  wait_none_waiting(throttled, release_limit(HELD, throttled.size()), waiting);
+  if (waiting > 0) begin
+    fail($sformatf("%0d of %0d series of %s still wait %0d cycles after the bucket was restored", waiting,
+                   throttled.size(), label, release_limit(HELD, throttled.size())));
+  end
+  drain();
+endtask
+
+task automatic test_throttle_block();
+  throttled_block("session 2 of depth 0", 2, 32'h00ff_ff00);
+  throttled_block("session 4 with a token every 1,000 cycles", 4, 32'h0003_e801);
+  check_counters(0, 64'h7fff_ffff);
+endtask
+
+// one run for both, since the bench's run count is limited
+task automatic test_throttle();
+  test_throttle_slice();
+  test_throttle_block();
 endtask
 
 task automatic test_credit();
