@@ -12,6 +12,7 @@
     "rtl/qrs_dispatch_session_buckets.sv",
     "rtl/qrs_dispatch_bucket_lane.sv",
     "rtl/qrs_dispatch_underlying_buckets.sv",
+    "rtl/qrs_dispatch_underlying_marks.sv",
     "rtl/qrs_dispatch_regs.sv",
     "rtl/qrs_dispatch.sv"
   ],
@@ -37,7 +38,6 @@
       "rtl/qrs_slice_queue.sv",
       "rtl/qrs_slice_leaf.sv",
       "rtl/qrs_slice_update.sv",
-      "rtl/qrs_slice_backoff.sv",
       "rtl/qrs_slice.sv",
       "rtl/qrs_bank.sv",
       "rtl/qrs_ingress_lane.sv",

@@ -22,6 +22,7 @@ module qrs_bank
   output logic [QUOTE_BITS-1:0] off_quote,
   input  logic vrd_valid,
   input  logic [1:0] vrd_kind,
+  input  logic vrd_release,
   input  logic cb_req,
   input  logic cb_we,
   input  logic [LOCAL_SLICE_BITS-1:0] cb_slice,
@@ -49,6 +50,7 @@ module qrs_bank
   logic [QUOTE_BITS-1:0] upd_quote_q;
   logic vrd_valid_q;
   logic [1:0] vrd_kind_q;
+  logic vrd_release_q;
   logic cb_req_q;
   logic cb_we_q;
   logic [LOCAL_SLICE_BITS-1:0] cb_slice_q;
@@ -59,10 +61,12 @@ module qrs_bank
     if (!reset_n_q) begin
       upd_valid_q <= 1'b0;
       vrd_valid_q <= 1'b0;
+      vrd_release_q <= 1'b0;
       cb_req_q <= 1'b0;
     end else begin
       upd_valid_q <= upd_valid;
       vrd_valid_q <= vrd_valid;
+      vrd_release_q <= vrd_release;
       cb_req_q <= cb_req;
     end
   end
@@ -115,6 +119,7 @@ module qrs_bank
       .upd_credit     (slice_credit[k]),
       .vrd_valid      (vrd_valid_q),
       .vrd_kind       (vrd_kind_q),
+      .vrd_release    (vrd_release_q),
       .cb_req         (cb_req_q && cb_slice_q == LOCAL_SLICE_BITS'(k)),
       .cb_we          (cb_we_q),
       .cb_index       (cb_index_q),

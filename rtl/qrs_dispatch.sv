@@ -16,6 +16,7 @@ module qrs_dispatch
   input  logic [BANKS*QUOTE_BITS-1:0]        off_quote,
   output logic [BANKS-1:0]                   vrd_valid,
   output logic [2*BANKS-1:0]                 vrd_kind,
+  output logic [BANKS-1:0]                   vrd_release,
   output logic                               qt_valid,
   output logic [OE_BITS-1:0]                 qt_data,
   input  logic                               credit,
@@ -33,6 +34,8 @@ module qrs_dispatch
   localparam int UNDERLYING_LSB = LEVEL_BITS;
   localparam int SESSION_LSB = UNDERLYING_LSB + UNDERLYING_BITS;
   localparam int BANK_LSB = SESSION_LSB + SESSION_BITS + QUOTE_BITS + LOCAL_SLICE_BITS;
+  localparam int RELEASE_DELAY = VERDICT_DELAY + SLOT_CYCLES;
+  localparam int RELEASE_BITS = $clog2(RELEASE_DELAY);
 
   logic                          reset_n;
   logic [ENTRIES-1:0]            eligible;
@@ -68,6 +71,21 @@ module qrs_dispatch
   logic [15:0]                   underlying_depth;
   logic [3:0]                    underlying_shift;
   logic [1:0]                    sweep_due;
+  logic [SESSIONS-1:0]           session_nonempty;
+  logic [SESSIONS-1:0]           session_nonempty_q;
+  logic                          tick_advance;
+  logic [19:0]                   underlying_config_q;
+  logic                          mark_valid;
+  logic [UNDERLYING_BITS-1:0]    mark_underlying;
+  logic                          marks_clear;
+  logic [BANKS*UNDERLYING_BITS-1:0] arrival_underlying;
+  logic [BANKS-1:0]              arrival_marked;
+  logic                          any_marked;
+  logic                          fresh_open;
+  logic                          release_event;
+  logic                          release_pending;
+  logic                          release_again;
+  logic [RELEASE_BITS-1:0]       release_count;
 
   // the flow stitches the chains
   assign scan_out = '0;
@@ -89,6 +107,10 @@ module qrs_dispatch
     .off_underlying (off_underlying),
     .off_quote      (off_quote),
     .sweep_due      (sweep_due),
+    .session_ready  (session_nonempty),
+    .arrival_underlying (arrival_underlying),
+    .arrival_marked (arrival_marked),
+    .fresh_open     (fresh_open),
     .eligible       (eligible),
     .level          (level),
     .winner         (winner),
@@ -186,6 +208,7 @@ module qrs_dispatch
     .shift             (underlying_shift),
     .ready             (underlying_ready),
     .sweep_due         (sweep_due),
+    .tick_advance      (tick_advance),
     .init_done         (init_done)
   );
 
@@ -197,12 +220,80 @@ module qrs_dispatch
     .restart  (session_restart),
     .session  (decide_offer[SESSION_LSB +: SESSION_BITS]),
     .take     (sent),
-    .ready    (session_ready)
+    .ready    (session_ready),
+    .nonempty (session_nonempty)
   );
 
   // decision
   assign sent = decide_valid && underlying_ready && session_ready;
   assign throttled = decide_valid && !sent;
+
+  // underlyings found empty, until the next tick or a change of their register
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      mark_valid <= 1'b0;
+      marks_clear <= 1'b0;
+    end else begin
+      mark_valid <= decide_valid && !underlying_ready;
+      marks_clear <= (tick_advance && underlying_depth != 16'd0) || ({underlying_depth, underlying_shift} != underlying_config_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mark_underlying <= decide_offer[UNDERLYING_LSB +: UNDERLYING_BITS];
+    underlying_config_q <= {underlying_depth, underlying_shift};
+  end
+
+  qrs_dispatch_underlying_marks u_marks (
+    .clk             (clk),
+    .rst_n           (reset_n),
+    .mark            (mark_valid),
+    .mark_underlying (mark_underlying),
+    .clear           (marks_clear),
+    .lookup_underlying (arrival_underlying),
+    .lookup_marked   (arrival_marked),
+    .any_marked      (any_marked)
+  );
+
+  // New offers are chosen at once only while no bucket is known to be short.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fresh_open <= 1'b1;
+      session_nonempty_q <= '1;
+    end else begin
+      fresh_open <= !any_marked && (&session_nonempty);
+      session_nonempty_q <= session_nonempty;
+    end
+  end
+
+  // A bucket that can give a token again releases the throttled series in every slice. The release leaves
+  // after the verdicts of all offers looked up before the event, so that no series is throttled behind its
+  // release. An event during the count is served by a second count.
+  assign release_event = (|(session_nonempty & ~session_nonempty_q)) || (marks_clear && any_marked);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      release_pending <= 1'b0;
+      release_again <= 1'b0;
+      release_count <= '0;
+      vrd_release <= '0;
+    end else begin
+      vrd_release <= {BANKS{release_pending && release_count == RELEASE_BITS'(RELEASE_DELAY - 2)}};
+      if (release_pending) begin
+        release_count <= release_count + 1'b1;
+        if (release_count == RELEASE_BITS'(RELEASE_DELAY - 2)) begin
+          release_pending <= release_again || release_event;
+          release_again <= 1'b0;
+          release_count <= '0;
+        end else if (release_event) begin
+          release_again <= 1'b1;
+        end
+      end else if (release_event) begin
+        release_pending <= 1'b1;
+        release_count <= '0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

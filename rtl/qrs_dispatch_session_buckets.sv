@@ -8,7 +8,8 @@ module qrs_dispatch_session_buckets
   input  logic [SESSIONS-1:0]          restart,
   input  logic [SESSION_BITS-1:0]      session,
   input  logic                         take,
-  output logic                         ready
+  output logic                         ready,
+  output logic [SESSIONS-1:0]          nonempty
 );
 
   logic [7:0]  tokens [SESSIONS];
@@ -80,6 +81,12 @@ module qrs_dispatch_session_buckets
   end
 
   assign ready = nonzero[session];
+
+  always_comb begin
+    for (int s = 0; s < SESSIONS; s++) begin
+      nonempty[s] = nonzero[s];
+    end
+  end
 
   for (genvar s = 0; s < SESSIONS; s++) begin : g_check
     no_take_from_empty : assert property (@(posedge clk) disable iff (!rst_n)

@@ -10,6 +10,7 @@ module qrs_dispatch_underlying_buckets
   input  logic [3:0]                 shift,
   output logic                       ready,
   output logic [1:0]                 sweep_due,
+  output logic                       tick_advance,
   output logic                       init_done
 );
 
@@ -35,6 +36,7 @@ module qrs_dispatch_underlying_buckets
   end
 
   assign advance = &(prescale | ~prescale_mask);
+  assign tick_advance = advance;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

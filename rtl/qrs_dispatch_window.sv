@@ -14,6 +14,10 @@ module qrs_dispatch_window
   input  logic [BANKS*UNDERLYING_BITS-1:0]     off_underlying,
   input  logic [BANKS*QUOTE_BITS-1:0]          off_quote,
   input  logic [1:0]                           sweep_due,
+  input  logic [SESSIONS-1:0]                  session_ready,
+  output logic [BANKS*UNDERLYING_BITS-1:0]     arrival_underlying,
+  input  logic [BANKS-1:0]                     arrival_marked,
+  input  logic                                 fresh_open,
   output logic [AGES*BANKS-1:0]                eligible,
   output logic [AGES*BANKS*LEVEL_BITS-1:0]     level,
   input  logic [AGES*BANKS-1:0]                winner,
@@ -46,6 +50,7 @@ module qrs_dispatch_window
   logic [BANKS-1:0]            offered [LAST:1];
   logic [BANKS-1:0]            chosen [LAST:1];
   logic [BANKS-1:0]            sent [LAST:FIRST_DECISION+1];
+  logic [BANKS-1:0]            blocked_now;
   logic [ENTRIES-1:0]          choice;
   logic                        choice_valid;
   logic [BANKS-1:0]            select [AGES];
@@ -123,9 +128,18 @@ module qrs_dispatch_window
     end
   end
 
+  // Buckets that can give no token are looked up as an offer arrives, and the result is registered for the
+  // later ages. Until then a new offer is eligible only while no bucket at all is known to be short.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      eligible[b] = open_entry[0][b];
+      arrival_underlying[UNDERLYING_BITS*b +: UNDERLYING_BITS] = arrival[b][LEVEL_BITS +: UNDERLYING_BITS];
+      blocked_now[b] = !session_ready[arrival[b][LEVEL_BITS+UNDERLYING_BITS +: SESSION_BITS]] || arrival_marked[b];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      eligible[b] = open_entry[0][b] && fresh_open;
       level[LEVEL_BITS*b +: LEVEL_BITS] = arrival[b][LEVEL_BITS-1:0];
       for (int a = 1; a < AGES; a++) begin
         eligible[a*BANKS+b] = open_entry[a][b] && !chosen[a][b];
@@ -142,8 +156,9 @@ module qrs_dispatch_window
         chosen[k] <= '0;
       end
     end else begin
+      // a blocked offer counts as chosen and never sent, so it is throttled without a choice
       offered[1] <= arrived;
-      chosen[1] <= choose ? winner[BANKS-1:0] : '0;
+      chosen[1] <= (choose ? winner[BANKS-1:0] : '0) | (arrived & blocked_now);
       for (int k = 2; k <= LAST; k++) begin
         offered[k] <= offered[k-1];
         chosen[k] <= chosen[k-1];

@@ -32,7 +32,6 @@ package qrs_pkg;
   localparam int VERDICT_DELAY = 12;
   localparam int SLICE_QUEUE_DEPTH = 8;
   localparam int INIT_CYCLES = 256;
-  localparam int BACKOFF_CYCLES = 64;
   localparam int OE_CREDITS = 16;
 
   // scan chains by partition
@@ -41,6 +40,9 @@ package qrs_pkg;
   localparam int TOP_CLK_CHAINS = 3;
   localparam int TOP_CFG_CHAINS = 1;
   localparam int SCAN_CHAINS = BANKS * BANK_CHAINS + DISPATCH_CHAINS + TOP_CLK_CHAINS + TOP_CFG_CHAINS;
+
+  // throttled series wait at a level that no score gives
+  localparam int BACKOFF_LEVEL = 1;
 
   // verdict kinds
   localparam logic [1:0] VERDICT_SENT = 2'd1;

@@ -12,6 +12,7 @@ module qrs_slice
   output logic upd_credit,
   input  logic vrd_valid,
   input  logic [1:0] vrd_kind,
+  input  logic vrd_release,
   input  logic cb_req,
   input  logic cb_we,
   input  logic [INDEX_BITS-1:0] cb_index,
@@ -135,7 +136,7 @@ module qrs_slice
   // offer, held for the bank from turn 3
   assign off_valid = flight_valid[flight_latest];
   assign off_index = flight_index[flight_latest];
-  assign off_level = flight_attr[flight_latest].level;
+  assign off_level = flight_attr[flight_latest].scored_level;
   assign off_session = flight_attr[flight_latest].session;
   assign off_underlying = flight_attr[flight_latest].underlying;
   assign off_quote = flight_quote[flight_latest];
@@ -150,7 +151,10 @@ module qrs_slice
   logic verdict_sent;
   logic verdict_throttled;
   logic return_request;
+  logic [LEVEL_BITS-1:0] return_level;
   logic sent_q;
+  logic relevel_q;
+  logic [LEVEL_BITS-1:0] verdict_level_q;
 
   always_ff @(posedge clk) begin
     if (turn[1]) begin
@@ -166,41 +170,33 @@ module qrs_slice
   assign answer_quote = flight_quote[flight_pointer];
   assign verdict_sent = verdict_valid_q && verdict_kind_q == VERDICT_SENT;
   assign verdict_throttled = verdict_valid_q && verdict_kind_q == VERDICT_THROTTLED;
-  assign return_request = turn[3] && answer_valid && !verdict_sent && !verdict_throttled;
+  assign return_request = turn[3] && answer_valid && !verdict_sent;
+  assign return_level = verdict_throttled ? LEVEL_BITS'(BACKOFF_LEVEL) : answer_attr.scored_level;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sent_q <= 1'b0;
+      relevel_q <= 1'b0;
     end else begin
       sent_q <= turn[3] && answer_valid && verdict_sent;
+      relevel_q <= turn[3] && answer_valid && !verdict_sent && answer_attr.level != return_level;
     end
   end
 
-  // back-off table
-  logic backoff_valid;
-  logic [INDEX_BITS-1:0] backoff_index;
+  // the attribute word follows the series into the back-off level and out of it
+  always_ff @(posedge clk) begin
+    if (turn[3]) begin
+      verdict_level_q <= verdict_sent ? answer_attr.scored_level : return_level;
+    end
+  end
+
   logic access_valid;
   logic access_update;
   logic access_write;
   logic [INDEX_BITS-1:0] access_index;
   quote_t access_quote;
-  logic parked;
 
-  qrs_slice_backoff u_backoff (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .advance      (turn[3]),
-    .insert       (answer_valid && verdict_throttled),
-    .insert_index (answer_index),
-    .consume      (turn[0]),
-    .head_valid   (backoff_valid),
-    .head_index   (backoff_index),
-    .search       (turn[2] && access_valid),
-    .search_index (access_index),
-    .found        (parked)
-  );
-
-  // staleness structure, which also chooses between the back-off entry and the pick
+  // staleness structure, with throttled series at the back-off level
   logic [1:0] wait_valid;
   logic [2*INDEX_BITS-1:0] wait_index;
   logic pending_valid;
@@ -214,8 +210,7 @@ module qrs_slice
     .clk            (clk),
     .rst_n          (rst_n),
     .turn           (turn),
-    .backoff_take   (backoff_valid),
-    .backoff_index  (backoff_index),
+    .release_round  (vrd_release),
     .lock_valid     (pending_valid),
     .lock_index     (pending_index),
     .lock_level     (pending_level),
@@ -230,7 +225,7 @@ module qrs_slice
     .set_levels     (set_levels),
     .set_index      (pending_index),
     .return_request (return_request),
-    .return_level   (answer_attr.level),
+    .return_level   (return_level),
     .return_index   (answer_index)
   );
 
@@ -278,7 +273,6 @@ module qrs_slice
     .access_write     (access_write),
     .access_index     (access_index),
     .access_quote     (access_quote),
-    .parked           (parked),
     .attr_data        (update_attr),
     .sent_data        (update_sent),
     .theoretical_data (update_theoretical),
@@ -308,11 +302,12 @@ module qrs_slice
   logic [MACRO_ADDRESS_BITS-1:0] theoretical_address;
   quote_t theoretical_wdata;
   quote_t theoretical_rdata [2];
-  attr_t answer_cleared;
+  attr_t answer_written;
 
   always_comb begin
-    answer_cleared = answer_attr;
-    answer_cleared.queued = 1'b0;
+    answer_written = answer_attr;
+    answer_written.queued = !sent_q;
+    answer_written.level = verdict_level_q;
     attr_ce = '0;
     attr_we = 1'b0;
     attr_address = access_index[MACRO_ADDRESS_BITS-1:0];
@@ -343,14 +338,14 @@ module qrs_slice
         attr_wdata[m] = default_attr({m[0], init_count});
       end
     end else if (turn[0]) begin
-      attr_ce[answer_index[INDEX_BITS-1]] = sent_q;
+      attr_ce[answer_index[INDEX_BITS-1]] = sent_q || relevel_q;
       attr_we = 1'b1;
       attr_address = answer_index[MACRO_ADDRESS_BITS-1:0];
       sent_ce[answer_index[INDEX_BITS-1]] = sent_q;
       sent_we = 1'b1;
       sent_address = answer_index[MACRO_ADDRESS_BITS-1:0];
       for (int m = 0; m < 2; m++) begin
-        attr_wdata[m] = answer_cleared;
+        attr_wdata[m] = answer_written;
       end
     end else if (turn[1]) begin
       attr_ce[chosen_index[INDEX_BITS-1]] = chosen_valid;

@@ -4,8 +4,7 @@ module qrs_slice_leaf
   input  logic clk,
   input  logic rst_n,
   input  logic [SLOT_CYCLES-1:0] turn,
-  input  logic backoff_take,
-  input  logic [INDEX_BITS-1:0] backoff_index,
+  input  logic release_round,
   input  logic lock_valid,
   input  logic [INDEX_BITS-1:0] lock_index,
   input  logic [LEVEL_BITS-1:0] lock_level,
@@ -104,7 +103,24 @@ module qrs_slice_leaf
   logic [LEVELS-1:0] level_vector;
   logic [WORDS-1:0] summary [LEVELS];
 
+  // Throttled series wait at BACKOFF_LEVEL, which no score gives. That level is left out of the ordinary
+  // select and is searched only by a retry round, from the round's pointer up, in every other pick at most.
+  logic round_open;
+  logic round_again;
+  logic last_retry;
+  logic [INDEX_BITS:0] round_pointer;
+  logic [WORDS-1:0] round_words;
+  logic retry_select;
+  logic round_done;
+
+  always_comb begin
+    round_words = round_pointer[INDEX_BITS] ? '0 : summary[BACKOFF_LEVEL] & ~((WORDS'(1) << round_pointer[INDEX_BITS-1:POSITION_BITS]) - 1'b1);
+    retry_select = round_open && !last_retry && |round_words;
+    round_done = turn[3] && round_open && !(|round_words);
+  end
+
   // level and word select: every level's lowest word is found beside the level search
+  logic [LEVELS-1:0] ordinary_levels;
   logic [LEVELS-1:0] level_above;
   logic [LEVELS-1:0] level_top;
   logic [WORD_BITS-1:0] first_word [LEVELS];
@@ -112,11 +128,12 @@ module qrs_slice_leaf
   logic [WORD_BITS-1:0] select_word;
 
   always_comb begin
-    level_above = level_vector >> 1;
+    ordinary_levels = level_vector & ~(LEVELS'(1) << BACKOFF_LEVEL);
+    level_above = ordinary_levels >> 1;
     for (int step = 1; step < LEVELS; step = step * 2) begin
       level_above = level_above | (level_above >> step);
     end
-    level_top = level_vector & ~level_above;
+    level_top = ordinary_levels & ~level_above;
     for (int l = 0; l < LEVELS; l++) begin
       first_word[l] = first_word_of(summary[l]);
     end
@@ -128,6 +145,10 @@ module qrs_slice_leaf
         select_word = select_word | first_word[l];
       end
     end
+    if (retry_select) begin
+      select_level = LEVEL_BITS'(BACKOFF_LEVEL);
+      select_word = first_word_of(round_words);
+    end
   end
 
   // leaf read: pick in turn 3, update clear in turn 0
@@ -135,6 +156,8 @@ module qrs_slice_leaf
   logic [ADDRESS_BITS-1:0] read_address;
   logic read_valid_q;
   logic read_pick_q;
+  logic read_retry_q;
+  logic [LEAF_BITS-1:0] pick_mask_q;
   logic [ADDRESS_BITS-1:0] read_address_q;
   logic [POSITION_BITS-1:0] read_position_q;
 
@@ -142,7 +165,7 @@ module qrs_slice_leaf
     read_request = 1'b0;
     read_address = {clear_level, clear_index[INDEX_BITS-1:POSITION_BITS]};
     if (turn[3]) begin
-      read_request = |level_vector;
+      read_request = retry_select || |ordinary_levels;
       read_address = {select_level, select_word};
     end else if (turn[0]) begin
       read_request = clear_request;
@@ -159,8 +182,18 @@ module qrs_slice_leaf
 
   always_ff @(posedge clk) begin
     read_pick_q <= turn[3];
+    read_retry_q <= turn[3] && retry_select;
     read_address_q <= read_address;
     read_position_q <= clear_index[POSITION_BITS-1:0];
+  end
+
+  // a retry read of the pointer's word searches from the pointer's position up
+  always_ff @(posedge clk) begin
+    if (retry_select && select_word == round_pointer[INDEX_BITS-1:POSITION_BITS]) begin
+      pick_mask_q <= ~((LEAF_BITS'(1) << round_pointer[POSITION_BITS-1:0]) - 1'b1);
+    end else begin
+      pick_mask_q <= '1;
+    end
   end
 
   // leaf files, split by the top address bit
@@ -193,6 +226,8 @@ module qrs_slice_leaf
   logic [LEAF_BITS-1:0] merged_last;
   logic [LEAF_BITS-1:0] merged_now;
   logic [LEAF_BITS-1:0] search_word;
+  logic [LEAF_BITS-1:0] candidates;
+  logic candidate_found;
   logic [LEAF_BITS-1:0] lowest;
   logic [POSITION_BITS-1:0] lowest_position;
   logic [1:0] search_count;
@@ -217,7 +252,9 @@ module qrs_slice_leaf
     // A series that a returned verdict sets in the select cycle is left out of the search, so that an access
     // waiting for it gets its turn first; it still keeps the word from being marked empty.
     search_word = read_pick_q ? merged_last : merged_now;
-    lowest = search_word & ~lower_any(search_word);
+    candidates = search_word & pick_mask_q;
+    candidate_found = |candidates;
+    lowest = candidates & ~lower_any(candidates);
     lowest_position = encode_position(lowest);
 
     // the word stays marked unless the pick takes its only series or the clear its last one
@@ -227,15 +264,15 @@ module qrs_slice_leaf
     // a pick that lands on the series in the update pipeline makes no offer
     lock_word = lock_valid && {lock_level, lock_index[INDEX_BITS-1:POSITION_BITS]} == read_address_q;
     lock_bit = decode_position(lock_index[POSITION_BITS-1:0]);
-    lock_hit = lock_word && |(search_word & lock_bit) && !(|(search_word & (lock_bit - 1'b1)));
+    lock_hit = lock_word && |(candidates & lock_bit) && !(|(candidates & (lock_bit - 1'b1)));
 
     // nor on a series whose update or configuration access waits
     for (int k = 0; k < 2; k++) begin
       wait_word[k] = wait_valid[k] && wait_index[k*INDEX_BITS+POSITION_BITS +: WORD_BITS] == read_address_q[WORD_BITS-1:0];
       wait_bit[k] = decode_position(wait_index[k*INDEX_BITS +: POSITION_BITS]);
-      wait_hit[k] = wait_word[k] && |(search_word & wait_bit[k]) && !(|(search_word & (wait_bit[k] - 1'b1)));
+      wait_hit[k] = wait_word[k] && |(candidates & wait_bit[k]) && !(|(candidates & (wait_bit[k] - 1'b1)));
     end
-    pick_commit = turn[0] && read_valid_q && read_pick_q && search_count[0] && !lock_hit && !(|wait_hit) && !backoff_take;
+    pick_commit = turn[0] && read_valid_q && read_pick_q && candidate_found && !lock_hit && !(|wait_hit);
     clear_commit = turn[1] && read_valid_q;
     kept = read_pick_q ? (search_count[1] || hit_now) : others_left;
   end
@@ -351,7 +388,7 @@ module qrs_slice_leaf
       write_now.valid <= write_next.valid;
       write_last.valid <= write_now.valid;
       if (turn[0]) begin
-        chosen_valid <= backoff_take || pick_commit;
+        chosen_valid <= pick_commit;
       end
     end
   end
@@ -367,10 +404,42 @@ module qrs_slice_leaf
     write_last.whole <= write_now.whole;
   end
 
-  // the back-off entry goes ahead of the structure
   always_ff @(posedge clk) begin
     if (turn[0]) begin
-      chosen_index <= backoff_take ? backoff_index : {read_address_q[WORD_BITS-1:0], lowest_position};
+      chosen_index <= {read_address_q[WORD_BITS-1:0], lowest_position};
+    end
+  end
+
+  // Retry rounds. A release starts one, or another after the open one, so every series that waits when it
+  // arrives is tried once after it. The pointer passes a series whose access waits, which the access then moves.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      round_open <= 1'b0;
+      round_again <= 1'b0;
+      last_retry <= 1'b0;
+      round_pointer <= '0;
+    end else begin
+      if (turn[0]) begin
+        last_retry <= read_retry_q;
+      end
+      if (turn[0] && read_retry_q) begin
+        if (candidate_found) begin
+          round_pointer <= {1'b0, read_address_q[WORD_BITS-1:0], lowest_position} + 1'b1;
+        end else begin
+          round_pointer <= {1'b0, read_address_q[WORD_BITS-1:0], POSITION_BITS'(0)} + (INDEX_BITS + 1)'(LEAF_BITS);
+        end
+      end
+      if (release_round && (!round_open || round_done)) begin
+        round_open <= 1'b1;
+        round_again <= 1'b0;
+        round_pointer <= '0;
+      end else if (release_round) begin
+        round_again <= 1'b1;
+      end else if (round_done) begin
+        round_open <= round_again;
+        round_again <= 1'b0;
+        round_pointer <= '0;
+      end
     end
   end
 

@@ -27,7 +27,6 @@ module qrs_slice_update
   output logic access_write,
   output logic [INDEX_BITS-1:0] access_index,
   output quote_t access_quote,
-  input  logic parked,
   input  attr_t attr_data,
   input  quote_t sent_data,
   input  quote_t theoretical_data,
@@ -150,15 +149,6 @@ module qrs_slice_update
   assign access_index = turn_index;
   assign access_quote = turn_quote;
 
-  // back-off search result of turn 2
-  logic parked_q;
-
-  always_ff @(posedge clk) begin
-    if (turn[2]) begin
-      parked_q <= parked;
-    end
-  end
-
   // stage 2 (turn 3): attribute decisions, and both differences of every field
   attr_t written;
   quote_t scored_quote;
@@ -211,7 +201,7 @@ module qrs_slice_update
     s2_scored <= turn_update ? attr_data.enable : (turn_write && !attr_data.enable && written.enable);
     s2_dequeue <= turn_write && attr_data.enable && !written.enable;
     s2_attr_write <= turn_write || (turn_update && attr_data.enable);
-    s2_in_structure <= attr_data.queued && !parked_q;
+    s2_in_structure <= attr_data.queued;
     s2_index <= turn_index;
     s2_old <= attr_data;
     s2_fields <= turn_write ? written : attr_data;
@@ -257,6 +247,7 @@ module qrs_slice_update
 
   // stage 5 (turn 2): level and reinsertion
   logic new_queued;
+  logic [LEVEL_BITS-1:0] kept_level;
   logic [LEVEL_BITS-1:0] new_level;
   logic s5_queued;
   logic [LEVEL_BITS-1:0] s5_level;
@@ -299,8 +290,10 @@ module qrs_slice_update
     end
   end
 
+  // an access that writes the word takes a series out of the back-off level, and a read leaves it there
   always_comb begin
-    new_level = s2_scored ? scored_level : s2_old.level;
+    kept_level = s2_attr_write ? s2_old.scored_level : s2_old.level;
+    new_level = s2_scored ? scored_level : kept_level;
     new_queued = s2_old.queued && !s2_dequeue;
     if (s2_scored) begin
       new_queued = |s4_score;
@@ -308,7 +301,7 @@ module qrs_slice_update
   end
 
   assign set_request = s2_valid && new_queued;
-  assign set_levels = s2_scored ? scored_levels : (LEVELS'(1) << s2_old.level);
+  assign set_levels = s2_scored ? scored_levels : (LEVELS'(1) << kept_level);
 
   always_ff @(posedge clk) begin
     if (turn[2]) begin
@@ -318,6 +311,8 @@ module qrs_slice_update
   end
 
   // stage 6 (turn 3): attribute write and acknowledge
+  attr_t read_data;
+
   always_comb begin
     attr_write_data = s2_fields;
     attr_write_data.queued = s5_queued;
@@ -335,18 +330,24 @@ module qrs_slice_update
     end
   end
 
+  // a read shows the scored level in both level fields, also while the series waits at the back-off level
+  always_comb begin
+    read_data = s2_old;
+    read_data.level = s2_old.scored_level;
+  end
+
   always_ff @(posedge clk) begin
     if (turn[3] && s2_valid) begin
-      cfg_rdata <= s2_read ? s2_old : '0;
+      cfg_rdata <= s2_read ? read_data : '0;
     end
   end
 
   difference_function: assert property (@(posedge clk) disable iff (!rst_n) (turn[3] && turn_valid && (turn_update || turn_write)) |-> ((forward[3][FIELD_BITS] ? {1'b0, backward[3]} : forward[3]) == absolute_difference(scored_quote.bid_price, sent_data.bid_price)));
   level_function: assert property (@(posedge clk) disable iff (!rst_n) (turn[2] && s2_valid && s2_scored) |-> ((scored_level == score_level(s4_score)) && (s4_score == '0 || scored_levels == (LEVELS'(1) << scored_level))));
 
-  // A waiting configuration access is granted at the latest after the verdict of its series, which the back-off
-  // table can offer in the pick turn before the access's first update turn. That bound of 23 cycles holds six
-  // update turns, so a sixth update turn without the grant fails.
+  // A waiting configuration access is granted at the latest after the verdict of its series, which can be picked
+  // in the turn before the access's first update turn. That bound of 23 cycles holds six update turns, so a sixth
+  // update turn without the grant fails.
 
   logic cfg_waiting;
 

@@ -53,6 +53,7 @@ module qrs_top
   logic [BANKS*QUOTE_BITS-1:0] off_quote;
   logic [BANKS-1:0] vrd_valid;
   logic [BANKS*2-1:0] vrd_kind;
+  logic [BANKS-1:0] vrd_release;
 
   logic cb_we;
   logic [LOCAL_SLICE_BITS-1:0] cb_slice;
@@ -169,6 +170,7 @@ module qrs_top
     .off_quote      (off_quote[0*QUOTE_BITS +: QUOTE_BITS]),
     .vrd_valid      (vrd_valid[0]),
     .vrd_kind       (vrd_kind[0*2 +: 2]),
+    .vrd_release    (vrd_release[0]),
     .cb_req         (bank_cb_req[0]),
     .cb_we          (cb_we),
     .cb_slice       (cb_slice),
@@ -200,6 +202,7 @@ module qrs_top
     .off_quote      (off_quote[1*QUOTE_BITS +: QUOTE_BITS]),
     .vrd_valid      (vrd_valid[1]),
     .vrd_kind       (vrd_kind[1*2 +: 2]),
+    .vrd_release    (vrd_release[1]),
     .cb_req         (bank_cb_req[1]),
     .cb_we          (cb_we),
     .cb_slice       (cb_slice),
@@ -231,6 +234,7 @@ module qrs_top
     .off_quote      (off_quote[2*QUOTE_BITS +: QUOTE_BITS]),
     .vrd_valid      (vrd_valid[2]),
     .vrd_kind       (vrd_kind[2*2 +: 2]),
+    .vrd_release    (vrd_release[2]),
     .cb_req         (bank_cb_req[2]),
     .cb_we          (cb_we),
     .cb_slice       (cb_slice),
@@ -262,6 +266,7 @@ module qrs_top
     .off_quote      (off_quote[3*QUOTE_BITS +: QUOTE_BITS]),
     .vrd_valid      (vrd_valid[3]),
     .vrd_kind       (vrd_kind[3*2 +: 2]),
+    .vrd_release    (vrd_release[3]),
     .cb_req         (bank_cb_req[3]),
     .cb_we          (cb_we),
     .cb_slice       (cb_slice),
@@ -288,6 +293,7 @@ module qrs_top
     .off_quote      (off_quote),
     .vrd_valid      (vrd_valid),
     .vrd_kind       (vrd_kind),
+    .vrd_release    (vrd_release),
     .qt_valid       (qt_valid),
     .qt_data        (qt_data),
     .credit         (credit),
