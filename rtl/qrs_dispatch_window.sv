@@ -45,7 +45,7 @@ module qrs_dispatch_window
   logic                        position_clk [AGES][BANKS];
   logic [ENTRY_BITS-1:0]       selected [AGES][BANKS];
   logic [LEVEL_BITS-1:0]       held_level [1:AGES-1][BANKS];
-  logic                        held_file [1:AGES-1][BANKS];
+  logic [BANKS-1:0]            held_file [1:AGES-1];
   logic [BANKS-1:0]            open_entry [AGES];
   logic [BANKS-1:0]            offered [LAST:1];
   logic [BANKS-1:0]            chosen [LAST:1];

@@ -64,14 +64,3 @@ load_ff = 10.0
 what = "unread_input"
 names = ["cb_wdata[24]", "cb_wdata[25]", "cb_wdata[26]", "cb_wdata[27]", "cb_wdata[28]", "cb_wdata[29]", "cb_wdata[30]", "cb_wdata[31]"]
 reason = "the configuration bus carries 32 data bits to every partition, and the dispatch's registers hold the low 24"
-
-# The rtl check's own reading of the RTL differs from the routed netlist at these registers from matching start
-# states, while the project's equivalence proof (make qrs_dispatch_equivalence on the final netlist, run R5)
-# proves every register of the same netlist equal to the RTL. What they feed rests on the check's random runs.
-[[retimed]]
-registers = ["read_carried*", "u_underlying.sweep_word*", "u_underlying.sweep_idle*", "u_underlying.sweep_due*",
-             "u_underlying.g_lane*.u_lane.read_word*", "u_underlying.g_lane*.u_lane.read_valid*",
-             "u_underlying.g_lane*.u_lane.read_quote*", "u_underlying.g_lane*.u_lane.read_half*",
-             "u_window.chosen*", "u_window.held_file*", "u_window.choice_valid*", "u_window.choice*",
-             "u_credit.free*", "u_arbiter.last_bank*"]
-reason = "the netlist is proved equal to the RTL by the project's own equivalence run; the check's reading differs"
