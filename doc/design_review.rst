@@ -123,14 +123,16 @@ Findings
      - One underlying's bucket is empty. Its series, demoted at most four levels, stay at the top of their slices and
        are offered and throttled in every slot, so those slices send nothing else until the bucket refills.
      - Medium
-     - A throttled series is held in a back-off table for 64 cycles outside the structure, then offered again at its
-       scored level.
-     - ``buckets``
+     - A throttled series waits at level 1, which the ordinary pick leaves out, until the dispatch releases a bucket
+       that gained a token. Each release lets every waiting series be offered once, in at most every other pick turn,
+       at its scored level. The dispatch gives no choice to an offer whose session bucket is empty or whose underlying
+       was found empty since the last tick.
+     - ``throttle``, ``buckets``
    * - S4
      - A write clears enable on a queued series. The series stays in the structure and is picked and sent although it
        is disabled.
      - High
-     - A write that clears enable dequeues the series, or takes it out of the back-off table, before it is acknowledged.
+     - A write that clears enable dequeues the series, also from the back-off level, before it is acknowledged.
        A series in flight is dequeued after its verdict.
      - ``registers``
    * - S5

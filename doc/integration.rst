@@ -296,7 +296,7 @@ input.
      -
      - 600 ps, 0
      - as above
-   * - vrd_valid, vrd_kind in
+   * - vrd_valid, vrd_kind, vrd_release in
      - east, M4
      - 600 ps, 15 ps
      -
@@ -330,7 +330,7 @@ input.
      - 600 ps, 15 ps
      - 600 ps, 0
      - as above
-   * - off_valid, off_slice, off_index, off_level, off_session, off_underlying, off_quote in, vrd_valid, vrd_kind out
+   * - off_valid, off_slice, off_index, off_level, off_session, off_underlying, off_quote in, vrd_valid, vrd_kind, vrd_release out
      - west, M4
      - 600 ps, 15 ps
      - 600 ps, 0
@@ -572,13 +572,13 @@ minimum of 0, in both modes.
    :header-rows: 1
 
    * - Access
-     - cfg_ack rises
+     - cfg_ack rises at cfg_clk edge (edge 1 is the first that sees cfg_req high)
    * - the top's page (0x2100 to 0x21FF) or an unmapped address
-     - at the fifth cfg_clk edge after the first edge that sees cfg_req high
+     - 5
    * - the dispatch
-     - that, plus 2 clk cycles rounded up to cfg_clk edges
+     - 5
    * - a bank
-     - that, plus 10 to 13 clk cycles when the series is not locked and at most 33, rounded up to cfg_clk edges
+     - 6 when the series is not locked, 8 at the latest
 
 No access is started until every partition has finished its initialization after a core reset. cfg_ack falls as soon
 as cfg_rst_n is asserted.

@@ -183,15 +183,17 @@ Order-Entry Encoder
 
 oe_valid is high for one cycle with each quote, and oe_data then holds the quote (Sundial-QRS Specification, section
 Formats). The block sends at most one quote a cycle. oe_data keeps the last quote while oe_valid is low, and it is not
-reset.
+reset. oe_valid can still be high at the first and second clk edges after rst_n is asserted, or after clk starts with
+rst_n low, and the encoder, which is reset with rst_n, must take no quote at those edges.
 
 The block holds credits for the encoder's buffer, which is 16 quotes deep (OE_CREDITS). After a core reset it holds 16
 credits. Each quote spends one credit, and no quote is sent while no credit is held. The encoder returns one credit by
 holding oe_credit high for one cycle when it frees one entry of its buffer, so the number of quotes sent minus the
 number of credits returned never exceeds 16. A credit on oe_credit can be spent on a quote that leaves on oe_valid nine
 cycles later at the earliest. A credit that would raise the credits held above 16 is dropped and counted in register
-0x2012. Credits sampled on oe_credit before the fourth clk edge after rst_n rises are dropped. Because the count
-restarts at 16, the encoder must be reset with rst_n and must return no credit for a quote sent before the reset.
+0x2012. Credits sampled on oe_credit before the fourth clk edge after rst_n rises are dropped and not counted in
+0x2012. Because the count restarts at 16, the encoder must be reset with rst_n and must return no credit for a quote
+sent before the reset.
 
 Register Port
 -------------
@@ -223,10 +225,12 @@ raise cfg_req for the next access once it has seen cfg_ack low.
    * - 2 edges after cfg_req falls
      - cfg_ack falls
 
-With the nominal clocks an access to the top's page or to an unmapped address raises cfg_ack at edge 5, and the
-host sees it at the sixth edge after it raised cfg_req. An access to a bank or to the dispatch adds its owner's time,
-rounded up to cfg_clk edges. A write answers with cfg_rdata 0. cfg_rdata is 0 after cfg_rst_n and otherwise keeps
-the last answer.
+With test_mode at 0, edge 1 after cfg_rst_n is at the earliest the third cfg_clk edge after the pin rises.
+
+With the nominal clocks cfg_ack rises at edge 5 for an access to the top's page, to an unmapped address or to the
+dispatch, at edge 6 for a bank access to a series that is not locked, and at edge 8 at the latest for any bank access.
+The host sees an answer of edge 5 at the sixth edge after it raised cfg_req. A write answers with cfg_rdata 0.
+cfg_rdata is 0 after cfg_rst_n and otherwise keeps the last answer.
 
 No access is started before every partition has finished its initialization after a core reset. An access started
 in that time waits and is then performed.
@@ -262,7 +266,7 @@ writes.
      - RO
      - 0
    * - 0x2011
-     - throttled verdicts
+     - throttled choices
      - RO
      - 0
    * - 0x2012
@@ -364,11 +368,13 @@ Sundial-QRS Specification, section Attribute Word.
    * - 0x2010
      - every quote, in the cycle it leaves the dispatch
    * - 0x2011
-     - every throttled verdict, one cycle after its decision
+     - every chosen offer that is not sent, one cycle after its decision (a blocked offer is throttled without a
+       choice and is not counted)
    * - 0x2012
      - every credit dropped because it would raise the credits held above 16
    * - 0x2013
-     - credits held, from 0 to 16, with reserved credits counted as held
+     - credits held, from 0 to 16, with reserved credits counted as held and a returned credit counted from the cycle
+       in which a choice can first use it
    * - 0x2100
      - every update dropped for an id at or above 8,192
 
@@ -411,6 +417,10 @@ partition's initialization is done. The port budgets are in the Sundial-QRS Spec
      - in
      - verdict for the offer on the off\_ pins exactly 12 cycles earlier, with vrd_valid 1 exactly when that offer
        was valid
+   * - vrd_release
+     - 1
+     - in
+     - one-cycle pulse when a bucket can give a token again, which opens a retry round in each slice
    * - cb_req, cb_we, cb_slice, cb_index, cb_wdata
      - 1, 1, 2, 9, 32
      - in
@@ -443,6 +453,10 @@ partition's initialization is done. The port budgets are in the Sundial-QRS Spec
      - 4, 8
      - out
      - the four banks' verdicts, 12 cycles after the offers on the same pins
+   * - vrd_release
+     - 4
+     - out
+     - one pulse for all four banks, 16 cycles after a bucket can give a token again
    * - qt_valid, qt_data
      - 1, 128
      - out
@@ -497,16 +511,16 @@ A configuration access during a reset or the initialization sweep
    during an access is described in the Sundial-QRS Specification, section Resets.
 
 A write that clears enable
-   A series in the structure or in the back-off table is dequeued before cfg_ack. A series in flight is locked, so the
+   A queued series that is not in flight, throttled or not, is dequeued before cfg_ack. A series in flight is locked, so the
    write waits for its verdict and then dequeues it. After a sent verdict the quote has gone out and the series is no
    longer queued. A series in the update pipeline is dequeued after that access.
 
 A write that sets enable
    The series is scored on its stored theoretical quote against its last-sent quote with the new weights, as an update
    would be, and is queued at the resulting level unless the score is 0. A series with no update since the last core
-   reset stays unqueued. A write that keeps enable at 1 leaves a queued series at its level. Any access to a series in
-   the back-off table takes it out of the table, and if it stays queued it returns to the structure at its level, so
-   it can be offered before its 64 cycles have passed.
+   reset stays unqueued. A write that keeps enable at 1 leaves a queued series at its level. A write or an update to a
+   throttled series puts it back at its level, so it can be offered before the next release. A read leaves it
+   throttled.
 
 A credit beyond the encoder's depth
    A credit that would raise the credits held above 16 is dropped and counted in register 0x2012. The credits held
@@ -519,6 +533,14 @@ Two winners on one bucket in consecutive cycles
    The second decision sees the first's token use, and a sweep access between them changes neither. With one token
    left, the first is sent and the second throttled. This holds for a session bucket and an underlying bucket, and for
    winners one to four cycles apart.
+
+A bucket with no token
+   Series of an empty session bucket, or of an underlying whose bucket was found empty, are throttled without taking
+   a choice, and are not offered again until a bucket gains a token (for an underlying, the next tick). Every other
+   series is sent as if they were not there, at up to one quote a cycle. Each slice offers its throttled series again
+   in a retry round that opens 18 cycles after the event, in every other offer turn at most. The dispatch remembers up
+   to four underlyings found empty between two ticks, so a throttled series of a fifth can take a choice when it is
+   offered again.
 
 A bucket register written while quotes use it
    A session register write takes effect two cycles after the dispatch gets cb_req and restarts that session's

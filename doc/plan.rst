@@ -206,15 +206,16 @@ update or configuration access, applies at most one verdict, and makes at most o
    * - In-flight table
      - 5 entries
      - index, attribute word and quote of each offer until its verdict
-   * - Back-off table
-     - 15 entries
-     - throttled series
+   * - Retry round
+     - 13 flops
+     - open and again flags, the last-pick flag and a 10-bit pointer over the back-off level
    * - Configuration holding register
      - 1 entry
      - one configuration access
 
-A series is queued when it waits to be sent, in the structure, in flight or in the back-off table. In the structure it
-has exactly one leaf bit set, at its level. The two leaf files act as one memory with one read and one write a cycle.
+A series is queued when it waits to be sent, in the structure or in flight. In the structure it has exactly one leaf
+bit set, at its level, or at the back-off level (BACKOFF_LEVEL, 1) while it is throttled. No score gives level 1.
+The two leaf files act as one memory with one read and one write a cycle.
 A summary bit of 0 means that its leaf word is empty, and the first set into an empty word writes the whole word, so
 the leaf files need no clearing after reset.
 
@@ -240,7 +241,7 @@ own turn:
      - read for the update's clear, write of the returned set
      - pick clear (B)
      - none
-     - back-off head taken, pick decided, offer on the off\_ pins
+     - pick decided, offer on the off\_ pins
    * - 1
      - attribute and theoretical read for the offer (P)
      - write of the pick clear
@@ -252,13 +253,13 @@ own turn:
      - write of the update clear
      - update set (U5)
      - update clear, then update set
-     - back-off search, offer data into the in-flight table
+     - offer data into the in-flight table
    * - 3
      - attribute write (U6)
      - pick read (A), write of the update set
      - returned set (V)
      - returned set
-     - verdict applied, back-off insert, cb_ack registered
+     - verdict applied, cb_ack registered
 
 Each turn decides at most one structure change, and every change reaches the word summaries and the level vector
 before the next decision that reads them. A clear depends on the leaf word read from the register file, which arrives
@@ -291,7 +292,7 @@ The update turn carries one access a slot, either the pending configuration acce
    * - U1
      - 2
      - read the attribute word and the last-sent quote, write the theoretical quote (update) or read it
-       (configuration write), and search the back-off table
+       (configuration write)
    * - U2
      - 3
      - decide whether the series is scored, dequeued or left alone, and whether it is in the structure, and form both
@@ -319,15 +320,15 @@ Pick and Offer
 ~~~~~~~~~~~~~~
 
 The pick reads in turn 3 (A) the leaf word of the highest non-empty level and the lowest non-empty word of that level.
-In turn 0 (B) it merges the word with the pending writes and takes its lowest set bit. So a slice offers, in this
-order:
+In turn 0 (B) it merges the word with the pending writes and takes its lowest set bit. The back-off level is left out
+of this search and is read only in a retry slot (section Verdicts and Back-Off). So a slice offers, in this order:
 
-#. the series at the head of the back-off table, when one is due,
+#. in a retry slot, the next throttled series of the retry round,
 #. else the series of the highest level, and within it the lowest index.
 
 The pick clears the series' bit, and its summary bit and level bit are written in turn 1. P reads the attribute word
 and the theoretical quote in turn 1, and in turn 3 the offer is held for the bank, which places it on the off\_ pins in
-turn 0 of the next slot. The offered level is the series' level. The pick and its summary update take three of the four
+turn 0 of the next slot. The offered level is the series' scored level. The pick and its summary update take three of the four
 cycles of a slot (A, B and the summary write), with the register file read between A and B, and the pick sees every
 structure change of the slot.
 
@@ -340,20 +341,26 @@ offer, in the slice's turn 0, and is applied in turn 3 (V):
 * A sent series gets its offered quote as its last-sent quote and queued 0, written in the next turn 0. Its level
   fields are kept.
 * A returned series is set again at its level.
-* A throttled series enters the back-off table.
+* A throttled series is set at the back-off level, and its attribute word gets level 1 in the next turn 0.
 
-A valid offer whose verdict is missing (vrd_valid low) is taken as returned, so no series is lost. The in-flight
-table holds five entries, because an entry lives from the pick of slot n to the verdict turn of slot n+4.
+A returned series is set at its scored level, and a series that was offered from the back-off level gets its level
+back in the same attribute write as a sent one. A valid offer whose verdict is missing (vrd_valid low) is taken as
+returned, so no series is lost. The in-flight table holds five entries, because an entry lives from the pick of slot n
+to the verdict turn of slot n+4.
 
-The back-off table is a ring of 15 entries (BACKOFF_CYCLES / SLOT_CYCLES - 1) with one pointer, written in turn 3 and
-read and cleared in turn 0 exactly 15 slots later. A throttled series whose verdict is on the vrd\_ pins in cycle T
-is therefore offered again on the off\_ pins in cycle T + 64 (BACKOFF_CYCLES), at its scored level and ahead of the
-structure. At most one verdict arrives a slot, so the table can never overflow, and throttled series come back in the
-order they were throttled. While in the table a series takes none of its slice's offers, so an empty bucket does not
-hold back the slice's other series, and its level is kept.
+A throttled series waits at the back-off level and takes none of its slice's offers until the dispatch sends a release
+(vrd_release, section Decision and Verdicts), which it does when a bucket can give a token again. A release opens a
+retry round. In a round, every other pick turn is a retry slot, in which the pick reads the lowest marked word of the
+back-off level at or above the round's pointer and takes the lowest series at or above the pointer, and the pointer
+moves past it. A retry read of a word that holds no series at or above the pointer makes no offer and moves the
+pointer to the next word. The round ends when no marked word is left at or above the pointer. A release that arrives
+during a round opens another one when it ends, so every series that waits when a release arrives is offered once
+after it. A series whose bucket is still short is throttled again and waits for the next release. An empty or slow
+bucket therefore holds back only its own series, whatever their number, and the structure keeps every pick turn
+outside retry rounds and at least every other one in them.
 
-Any access to a series in the back-off table (update, configuration read or write) takes it out of the table in U1.
-If the series stays queued, it is set in the structure at its level, which the access may have changed.
+A retry pick obeys the locks like any pick (section Locks and Slot Order). The pointer passes a series whose access
+waits, and the access then moves it.
 
 Locks and Slot Order
 ~~~~~~~~~~~~~~~~~~~~
@@ -370,13 +377,11 @@ stays in the structure. Within a slot the verdict turn comes first, then the upd
 
 The update turn goes to the pending configuration access if it is not locked, and else to the update at the head of
 the input queue if it is not locked. A series whose access waits is therefore not picked again before that access is
-applied, and a waiting configuration access gets the first update turn after its series' lock ends. The only
-exception is a throttled series that falls due in the back-off table. It is offered exactly 64 cycles after its
-verdict even while an access to it waits, and the access then waits for that offer's verdict.
+applied, and a waiting configuration access gets the first update turn after its series' lock ends.
 
 A configuration access is granted at most 23 cycles after it is loaded into the holding register. The longest wait
-is an access that arrives in turn 2 while its series is due in the back-off table: the series is offered in the next
-turn 0, and its verdict frees the series five slots after that offer's pick (section Verdicts and Back-Off). Note that
+is an access that is loaded after the select turn (A) of a pick that takes its series: the series is offered in the
+next turn 0, and its verdict frees the series five slots after that offer's pick (section Verdicts and Back-Off). Note that
 a stream of updates to one series keeps that series out of the pick until the stream ends, because each of them
 waits at the head of the queue in turn.
 
@@ -392,19 +397,23 @@ Attribute Word
 ~~~~~~~~~~~~~~
 
 Every series has a 32-bit attribute word. Software writes its underlying (9 bits), session (3), price weight (4), size
-weight (4) and enable (1). The slice keeps its state in the same word: queued, level and scored_level. level always
-equals scored_level. The bit positions and reset values are in the Sundial-QRS Interface, section Register Map. The
+weight (4) and enable (1). The slice keeps its state in the same word: queued, level and scored_level. level equals
+scored_level, except while the series waits at the back-off level, when level is 1. A read shows scored_level in both
+fields. The bit positions and reset values are in the Sundial-QRS Interface, section Register Map. The
 macro has no write mask, so every write of the word is a read-modify-write inside the slice, in U1 and U6.
 
 The rules for a configuration write are:
 
-* A write that clears enable on a queued series dequeues it before cb_ack, whether it is in the structure or in the
-  back-off table. A series in flight is locked, so the write waits for its verdict and then dequeues it.
+* A write that clears enable keeps scored_level, and level equals it afterwards. On a queued series it dequeues the
+  series before cb_ack, at its level or at the back-off level. A series in flight is locked, so the write waits for its
+  verdict and then dequeues it.
 * A write that sets enable (0 to 1) scores the stored theoretical quote against the last-sent quote with the new
   weights, as an update does. A series with no update since the last core reset is left unqueued.
 * Any other change of the weights, the session or the underlying takes effect at the next scoring or offer of the
-  series. A series that stays enabled keeps its level.
-* A read returns the whole word as it was at U1, state fields included.
+  series. A series that stays enabled keeps its scored level, and a write takes a throttled series from the back-off
+  level to that level, so it can be offered before the next release.
+* A read returns the whole word as it was at U1, state fields included, with scored_level in the level field. A read
+  leaves a throttled series at the back-off level.
 
 A disabled series is never queued.
 
@@ -451,10 +460,17 @@ Arbitration Window
 ~~~~~~~~~~~~~~~~~~
 
 An offer that is on the dispatch's off\_ pins in cycle t is registered and held in the window for one slot, from t+1 to
-t+4, at ages 0 to 3. The window holds 16 offers (four banks at four ages). An offer is eligible while it is held and not
-yet chosen, except in a cycle in which the register file of its underlying is kept for the sweep (section Underlying
-Buckets). In every cycle in which initialization is done, a credit is free and an offer is eligible, exactly one offer
-is chosen, by these rules in order:
+t+4, at ages 0 to 3. The window holds 16 offers (four banks at four ages). In age 0 each offer's session bucket and
+underlying are looked up, and the offer is blocked from age 1 on when its session bucket holds no token or its
+underlying is marked. An underlying is marked when a choice for it finds its bucket empty at stage Z, and every mark is
+cleared when the tick advances while the depth is above 0, or when the underlying register changes. Four underlyings
+can be marked at once, and a fifth replaces the oldest in turn.
+
+An offer is eligible while it is held, not yet chosen and not blocked, except in a cycle in which the register file of
+its underlying is kept for the sweep (section Underlying Buckets). In age 0, before its lookup, an offer is eligible
+only while no session bucket is empty and no underlying is marked, a condition registered one cycle earlier. A choice
+is therefore never spent on a bucket known to be short. In every cycle in which initialization is done, a credit is
+free and an offer is eligible, exactly one offer is chosen, by these rules in order:
 
 #. the highest level
 #. then the oldest (the largest age)
@@ -462,8 +478,9 @@ is chosen, by these rules in order:
    (modulo 4), where last is the bank of the most recent choice.
 
 last is 3 after reset, so bank 0 comes first, and it changes only when an offer is chosen. An offer not chosen by
-the end of age 3 is returned. Because every free credit goes to the best of the 16 held offers, a slowly returning
-encoder serves every bank and every slot phase.
+the end of age 3 is returned, or throttled if it was blocked. Because every free credit goes to the best of the 16
+held offers, a slowly returning encoder serves every bank and every slot phase. These rules do not balance the quotes
+among slices whose offers tie on level, so slices fed evenly at one level can get unequal shares.
 
 Decision and Verdicts
 ~~~~~~~~~~~~~~~~~~~~~
@@ -477,8 +494,13 @@ The verdict of the offer that was on the off\_ pins in cycle t is on the vrd\_ p
 (VERDICT_DELAY), from registers. vrd_valid is 1 exactly when that offer was valid. Its kind is:
 
 * VERDICT_SENT (1) when it was chosen and sent,
-* VERDICT_THROTTLED (3) when it was chosen and not sent,
-* VERDICT_RETURNED (2) when it was never chosen.
+* VERDICT_THROTTLED (3) when it was chosen and not sent, or never chosen because it was blocked,
+* VERDICT_RETURNED (2) when it was never chosen and not blocked.
+
+A release tells the slices that a bucket can give a token again. It is raised when a session bucket goes from empty to
+holding a token, and when the underlying marks are cleared while any was set. vrd_release is high for one cycle, for
+every bank, 16 cycles after that event (VERDICT_DELAY + SLOT_CYCLES), so that the verdict of every offer looked up
+before the event has been applied in its slice.
 
 Every decision is known by age 7 of the offer, well before its verdict leaves.
 
@@ -514,7 +536,8 @@ Underlying Buckets
 The 512 underlying buckets are kept in two register files of 128 words of 64 bits. Underlying u lies in file u[0],
 word u[8:2] and half u[1]. Half h of a word holds the token count in bits 32h+31 to 32h+16 and the stamp in bits 32h+15
 to 32h. A 16-bit tick advances once every 2\ :sup:`shift` cycles, and the stamp records the tick of a bucket's last
-refill.
+refill. The tick's phase is free, so after a write of shift the next tick can come at any time within 2\ :sup:`shift`
+cycles.
 
 Each file has one lane, which carries at most one access a cycle, either a quote's or the sweep's. Every access reads
 the whole word at stage A, refills both halves, and writes the whole word back from a register one cycle after stage Z.
@@ -671,7 +694,7 @@ A core reset alone (rst_n) does the following:
 * Every clk register resets, and the slices and the dispatch run their initialization sweeps. The attribute words,
   the bucket registers and the buckets return to their reset values, the last-sent and theoretical quotes to 0, and
   every counter to 0. The sequence number restarts at 0.
-* Every queued series is lost: the input queues, the structure, the in-flight tables and the back-off tables are
+* Every queued series is lost: the input queues, the structure, the in-flight tables and the retry rounds are
   cleared. Verdicts that arrive after the reset find no entry and are ignored.
 * pe0_ready and pe1_ready fall as soon as rst_n is asserted and stay low until every partition reports init_done, so
   no update is taken during the reset. The ingress credit counts return to 8.
@@ -713,7 +736,8 @@ Clocks, Modes and Scan
 
 The core clock is eight times the 156.25 MHz word clock of the 10GBASE-R order-entry ports. That word clock is not a
 port of this block, and the encoder takes the quote bus on clk. The two clocks are crossed only in the register port,
-through two-flop synchronizers (qrs_sync_bit).
+through two-flop synchronizers (qrs_sync_bit). cfg_clk may stop while cfg_req and cfg_ack are low and cfg_rst_n is
+high.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -729,7 +753,8 @@ through two-flop synchronizers (qrs_sync_bit).
      - scan_en (2 ns tester budget), every other port
 
 In shift, scan_en stays free, so its own paths and the clock gates' test enables are timed, and no scan enable is
-constant in every mode.
+constant in every mode. With test_mode at 1 and scan_en at 0 the block works as in func, with the resets taken from
+their pins.
 
 Scan
 ~~~~
@@ -793,10 +818,10 @@ edge and the register-port and reset strip along the north edge.
      - Position
      - Contents
    * - Ingress strip (top)
-     - west edge, 12 um wide, south edge to the north strip
+     - west edge, 14 um wide, south edge to the north strip
      - pe lane registers, steering registers, update credit counters, dropped-id counter
    * - Register-port and reset strip (top)
-     - north edge, 12 um tall, whole width
+     - north edge, 14 um tall, whole width
      - register port, reset synchronizers, configuration bus, clock and reset pins
    * - u_bank0, R0
      - west column, north row
@@ -817,9 +842,9 @@ edge and the register-port and reset strip along the north edge.
      - between the dispatch and the east edge, 12 um wide, as tall as the dispatch
      - oe registers, credit register
 
-The channels between the bank columns, between the east column and the dispatch, and between the bank rows are 12 um
-wide. The rest of the east side, north and south of the dispatch, is top area and takes the repeaters of the buses
-that cross it. The die's width is the ingress strip, two banks, two channels, the dispatch and the egress strip, and
+The channels between the bank columns, between the east column and the dispatch, and between the bank rows are 10 um
+wide, and the floorplan check allows at most 12 um for them and the egress strip. The rest of the east side, north
+and south of the dispatch, is top area and takes the repeaters of the buses that cross it. The die's width is the ingress strip, two banks, two channels, the dispatch and the egress strip, and
 its height is two banks, the middle channel and the north strip. The die and the coordinates of every region therefore
 follow from the partitions' outlines, and are recorded with them in the run records.
 
@@ -982,11 +1007,14 @@ strip, the dispatch's clock pin and the egress strip. Each branch is matched in 
 tap) and buffered at the same number of stages. There is one tap at each bank, at the dispatch, and at each top region
 (ingress, register port, egress), eight in all. Tap arrivals must lie within 25 ps of each other at SS.
 
-Each partition and each top region builds its own tree from its tap to a common target insertion delay of 250 ps at
-SS, within 15 ps, and keeps its own skew within 60 ps. The H-tree is planned at about 200 ps from the pin to the taps,
-so the mean clock arrival at the registers is planned at about 450 ps. Over every register of the flat design,
-insertion delay must be at most 650 ps and skew at most 120 ps. The tap window, the spread of the partitions' targets
-and their own skew add up to 115 ps, which fits that limit.
+Each partition builds its own tree and pads it at the root to a mean register insertion of 320 ps at SS. Each top
+region builds its own tree below its tap, and the H-tree then pads the top regions and the partitions below their taps
+to the largest insertion among them, within 10 ps. Over every register of the flat design, insertion delay must be at
+most 650 ps and skew at most 120 ps. In run R28 the taps arrive 264.6 to 287.4 ps after the clk pin at SS, and the
+bank's own registers and memory clock pins 259.0 to 357.8 ps after its clock pin (skew 98.8 ps). The latest tap and
+the bank's latest register give 645.2 ps, and the spread of the bank taps (274.6 to 287.4 ps, measured on R27, which R28
+rebuilt) and the bank's own skew give 111.6 ps. Flat timing of R28 measures 651.0 ps and 111.3 ps at SS, so the skew
+fits its limit and the insertion delay misses its limit by 1.0 ps.
 
 Macro clock pins are joined to the register tree after it is built. They may be clocked up to 50 ps ahead of the
 registers, so that the macros' 50 ps hold on their inputs needs no hold buffers. The setup of the paths into the
@@ -1132,11 +1160,11 @@ partition's mean clock arrival:
      - Output delay (min, max)
    * - every clk port of qrs_bank and qrs_dispatch but scan
      - func
-     - 0, 600 ps
+     - 15 ps, 600 ps
      - 0, 600 ps
    * - every port
      - shift
-     - 0, 2 ns
+     - 15 ps (0 for scan_en and scan_in), 2 ns
      - 0, 2 ns
 
 Ports are driven by a BUFx4 cell and loaded with 10 fF, about 50 um of top wire and a repeater's input. scan_en is
@@ -1170,7 +1198,7 @@ by someone other than the RTL's author.
        run prints
    * - +test=registers
      - every register and field, attribute writes to one slice while both lanes saturate it, and enable cleared and set
-       on queued, in-flight and backed-off series
+       on queued, in-flight and throttled series, and reads and updates of throttled series
    * - +test=locks
      - back-to-back updates and configuration writes to one series, updates, picks and reinserts on one leaf word in
        one slot, an update waiting behind a returned verdict, alone and together with a configuration access to
@@ -1184,6 +1212,12 @@ by someone other than the RTL's author.
        underlying kept empty for 2,000 cycles, a session and an underlying idle past the wrap time, forwarding at
        depth 3 after a winner on the other half of the word, winners one tick apart at shift 2, and the refill
        rate of one underlying in each file at shift 4
+   * - +test=throttle
+     - one slice holding 24 to 40 throttled series of an empty session, a slow session or an empty underlying beside
+       six other series, which must be sent within the uncontended latency and a slot each, and every slice holding
+       six throttled series of an empty or slow session at level 31 beside 64 others, which must be sent at one a
+       cycle while register 0x2011 rises by at most eight for each token that the session gains; afterwards every
+       throttled series must be sent once its bucket is restored
    * - +test=credit
      - credits returned at reduced and irregular rates (one every fourth cycle included), no credit for long periods,
        credits beyond the encoder's depth, the bank order of choices under contention, sessions of depth 2 with no
