@@ -493,9 +493,9 @@ M5 straps.
      - 1.78%
      - the same script on the same layout with the workload power below (219.3 mW a bank, 29.26 mW for the dispatch)
 
-The sign-off drop analysis of the top is not usable (Open Items), so the top's share is the project's estimate. The
-sum of the top's and the bank's drop is 1.54% on VSS at the specification's power (``scripts/check_ir_sum.py``),
-and 2.64% at the workload power.
+The sign-off drop analysis of the top is not usable (Open Items). The project's analysis of the whole path, from the
+bumps of the Sundial-QRS Specification through the top's grid and each partition's M5 straps to the cells
+(``scripts/check_ir_path.py``), misses the 3% limit by far (Sundial-QRS Specification, section Static Drop).
 
 .. list-table:: Power on the sustained workload, TT, func, 0.8 ns (sign-off power checks of run R28)
    :header-rows: 1

@@ -979,22 +979,123 @@ at 0.5 uW a cell until the workload run's activity is annotated.
 The cells are the placed counts of the Levels table, and the current densities are taken over the core areas of
 Partition Outlines.
 
-The bump pitch follows from the top's share. Each net's M8 and M9 straps cover 40% of their layer (2.0 um straps at
-5.0 um pitch), which gives an effective sheet resistance of 1.0 ohm a square for a net with 0.4 ohm a square assumed for
-M8 and M9 (the extracted resistance of M7). Bumps of one net sit on a square array of pitch p. Around each bump the
-drop across a cell of radius a = p / sqrt(pi) fed from a contact of radius r0 = 5 um is
+The sign-off runs annotate the workload run's activity and read far more than the estimate: 219.3 mW in each bank,
+29.4 mW in the dispatch and 910.5 mW for the die (run R28), which is 10.2 uA/um2 over the bank's core. The drop is
+judged at these powers.
 
-   drop = J R (a\ :sup:`2` / 2 ln(a / r0) - (a\ :sup:`2` - r0\ :sup:`2`) / 4)
+Power Grid
+~~~~~~~~~~
 
-With the bank's current density J of 4.0 uA/um2, R of 1.0 ohm a square, and 10 mV of the top's 14 mV left for the
-mesh (the rest for the via stacks down to M5), p must be at most 92 um. The pitch is 80 um (6.9 mV on the mesh), with
-the VSS array offset from the VDD array by 40 um in both directions. Each VDD bump over a bank then feeds about 25 mA,
-and the number of bumps follows from the die's outline. The power grid script places one feed point on M9 at each bump.
+.. list-table:: Power grid as built
+   :header-rows: 1
 
-Inside a partition the current enters the M5 straps at every crossing with an M8 strap above. With M5 straps at
-2.16 um pitch and M8 straps at 5.0 um pitch, each crossing feeds about 43 uA, and the drop along the straps, the rails
-and the M2 to M5 via stacks stays below 2 mV. The macros' own power pins on M4 are strapped by every M5 strap that
-crosses them. All figures here are estimates, and the static IR analysis of each level measures them.
+   * - Level
+     - Layer
+     - VDD and VSS shapes
+     - Joined to
+   * - every level
+     - M1, M2
+     - rails along the rows, 0.018 um wide
+     - the M5 straps by an M2 to M5 via stack at every crossing
+   * - qrs_bank
+     - M5
+     - 16 pairs of straps over the whole height, 0.12 um wide and 0.072 um apart, four pairs in each slice at the
+       slice pitch of 37.1 um (two over the quote memories, one over the logic strip, one over the narrow memories)
+     - the memories' M4 supply pins wherever a strap crosses them
+   * - qrs_dispatch
+     - M5
+     - 4 pairs of straps as in the bank, at 5.4 um pitch
+     - the register files' M4 supply pins wherever a strap crosses them
+   * - qrs_top, own regions
+     - M5
+     - pairs of straps as in the dispatch, at 5.4 um pitch
+     -
+   * - qrs_top
+     - M8 (horizontal), M9 (vertical)
+     - straps 1.6 um wide and 1.6 um apart at 21.6 um pitch over the whole die, the first (VSS) centred 2.0 um from
+       the die's edge
+     - each other by 14 x 14 V8 cuts at every crossing
+
+The partitions' M5 straps are their supply pins, and the top's M9 straps are its own. Every M5 strap, in a partition or
+in a top region, is joined to each M8 strap of its net that crosses it by a stack of one column of 6 cuts in each of
+V5, V6 and V7 at 0.078 um cut pitch (4.7 ohm), which keeps the M6 pad within the deck's 640 nm. An M5 strap is
+therefore fed every 21.6 um of its length, about ten times over the height of a bank.
+
+Bumps of each net sit on a square array of 80 um pitch, with the VSS array offset from the VDD array by 40 um in both
+directions. The flow places no bumps. The drop analysis places the arrays so that the die's centre lies midway between
+a VDD bump and the VSS bump offset from it, which puts 25 bumps of each net on the die of 365.63 x 436.86 um, and
+takes each bump as a 10 um pad joined to the M9 straps of its net beneath it. At 21.6 um strap pitch 15 of the 25 bumps
+of each net lie over no strap of their net, and the analysis joins each of those to the nearest one.
+
+Static Drop
+~~~~~~~~~~~
+
+The drop from the bumps to the cells is measured by ``scripts/check_ir_path.py``, one of the top's target scripts. It
+reads the final DEF of every level and solves one resistor network a rail: the top's M9 and M8 straps, the V8 arrays,
+the via stacks and each partition's M5 straps between their feeds, with every bump as an ideal source. Each partition
+draws the power of its own sign-off run from its straps. A macro draws the power that the sign-off configuration gives
+it, evenly over the M4 to M5 vias inside it, and the cells draw the rest in proportion to their area, each cell's share
+split between the nearest straps on either side along its rail. The top's own logic draws its power evenly over the
+stacks outside the partitions. The drop from the straps to the cells is the partition's own sign-off figure, which
+takes every strap as an ideal supply, and is added at the worst point of the straps, so the sum bounds the drop at
+every cell. Sheet resistances come from the platform's extraction rules (0.456 ohm a square on M5, 0.338 on M8 and
+0.356 on M9) and cut resistances from its RC settings. The check fails a rail whose sum exceeds 3%, and fails when a
+layout, a sign-off report or one of its figures is missing.
+
+Run IR1 measured the final layout built from commit 7c5a436, at the powers and partition drops of the sign-off runs of
+R28. Both rails miss the limit by far:
+
+.. list-table:: Static drop at the worst point, run IR1
+   :header-rows: 1
+
+   * - Rail
+     - Partition
+     - Bumps to M8 (mV)
+     - Via stack (mV)
+     - M5 strap (mV)
+     - Inside the partition (mV)
+     - Sum
+   * - VDD
+     - u_bank2
+     - 162.3
+     - 18.3
+     - 46.1
+     - 5.6
+     - 33.2%
+   * - VDD
+     - u_dispatch
+     - 73.9
+     - 9.9
+     - 23.4
+     - 3.3
+     - 15.8%
+   * - VSS
+     - u_bank1
+     - 207.2
+     - 16.2
+     - 53.7
+     - 6.0
+     - 40.4%
+   * - VSS
+     - u_dispatch
+     - 67.5
+     - 8.7
+     - 23.4
+     - 3.6
+     - 14.7%
+
+Most of the drop lies in the top's mesh. Each net's straps cover 7.4% of M8 and of M9, a bump feeds about 52 mA into
+one 1.6 um M9 strap, and the banks on the die's south and north edges lie up to 78 um from the nearest row of bumps of
+one net. Along a bank's M5 straps the worst drop is on the straps over the logic strips, which carry about 38 mA each,
+twice the bank's mean, and at strap ends beyond their last feed. At the estimate's powers, with the partitions' own
+drops scaled to them, the same layout reads 11.8% on VDD and 13.7% on VSS.
+
+The miss is open, and the top grid alone cannot close it. The densest grid that the deck allows on M8 and M9 (straps
+2.0 um wide and 1.0 um apart at 6.0 um pitch, which feeds every M5 strap every 6 um) reads 8.4% on VDD and 9.3% on VSS
+over the same partitions (run IR1, on a floorplan of that grid), and there the path inside u_bank1 alone (via stack,
+M5 strap and the bank's own drop) takes 26.7 mV (3.8%) on VDD. With 40 um bumps that grid still reads 4.5%. Meeting 3%
+at the workload's power needs less power in the bank, closer bumps and more feeds inside the bank together, so the grid
+stays as built until those are set.
 
 Clock Distribution
 ------------------
