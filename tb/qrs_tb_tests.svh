@@ -1278,10 +1278,93 @@ task automatic test_throttle_block();
   check_counters(0, 64'h7fff_ffff);
 endtask
 
-// one run for both, since the bench's run count is limited
+// Retry rounds in one slice. Thirty series of session 0 at depth 0 hold the lowest indices, and four series of
+// session 1, which gains one token every INTERVAL cycles, sit above them. Each of its tokens releases the slice, and
+// the round walks all 34 at one retry every other slot, about 280 cycles, so a round is open for most of each
+// interval. Eight series of unlimited sessions in the same slice are updated early in several rounds and must leave
+// within the uncontended latency and two slots a series. Every token of session 1 must be used by one of its series,
+// since each round reaches them after the held series below.
+task automatic retry_rounds(input int slice);
+  localparam int BLOCKED = 30;
+  localparam int SLOW = 4;
+  localparam int OTHERS = 8;
+  localparam int INTERVAL = 400;
+  localparam int ROUNDS = 8;
+  localparam int ROUND_START = 48;
+  localparam int SLOW_SESSION = 1;
+  int held [$];
+  int slow [$];
+  int others [$];
+  int levels [$];
+  int slow_before;
+  int slow_quotes;
+  int tokens;
+  int token_use;
+  int waiting;
+  longint write_cycle;
+  longint check_cycle;
+
+  for (int k = 0; k < BLOCKED; k++) held.push_back(series_id(slice, k));
+  for (int k = 0; k < SLOW; k++) begin
+    slow.push_back(series_id(slice, 64 * SLOW_SESSION + 40 + k));
+    held.push_back(slow[k]);
+  end
+  for (int k = 0; k < OTHERS; k++) begin
+    others.push_back(series_id(slice, 64 * (2 + k % 6) + 40 + k));
+    levels.push_back(4 + 3 * k);
+  end
+
+  reg_write(DISPATCH_PAGE + 16'h0, 32'h00ff_ff00);
+  reg_write(DISPATCH_PAGE + 16'(SLOW_SESSION), {8'h00, 16'(INTERVAL), 8'd1});
+  write_cycle = cfg_request_cycle;
+  slow_before = session_quotes[SLOW_SESSION];
+  foreach (held[k]) send(k % 2, held[k], quote_at_level(held[k], 2 + k % 30));
+  wait_lanes_idle();
+
+  // a round opens a release delay after each token
+  for (int round = 1; round <= ROUNDS; round++) begin
+    foreach (slow[k]) begin
+      if (!model.expects_send(slow[k])) send(k % 2, slow[k], quote_at_level(slow[k], 12));
+    end
+    while (cycle < write_cycle + round * INTERVAL + RELEASE_DELAY + ROUND_START) @(posedge clk);
+    if (round % 2 == 1) begin
+      send_group($sformatf("slice %0d in retry round %0d", slice, round), others, levels,
+                 UNCONTENDED_LATENCY + 2 * SLOT_CYCLES * OTHERS);
+    end
+  end
+
+  // A token reaches a series of session 1 at the latest a release after it, a retry every other slot for each held
+  // series and each word of the slice, and the uncontended latency. The countdown starts a few cycles after the
+  // write, so the last token may fall just short of the check.
+  token_use = RELEASE_DELAY + SLOT_CYCLES + 2 * SLOT_CYCLES * (held.size() + SERIES_PER_SLICE / 64) + UNCONTENDED_LATENCY;
+  check_cycle = write_cycle + ROUNDS * INTERVAL + token_use;
+  while (cycle < check_cycle) @(posedge clk);
+  tokens = 1 + int'(check_cycle - token_use - write_cycle) / INTERVAL;
+  slow_quotes = session_quotes[SLOW_SESSION] - slow_before;
+  $display("slice %0d retry rounds: session %0d sent %0d quotes for %0d tokens in %0d cycles", slice, SLOW_SESSION,
+           slow_quotes, tokens, cycle - write_cycle);
+  if (slow_quotes < tokens - 1) begin
+    fail($sformatf("slice %0d retry rounds: session %0d sent %0d quotes in %0d cycles, expected at least %0d of its %0d tokens",
+                   slice, SLOW_SESSION, slow_quotes, cycle - write_cycle, tokens - 1, tokens));
+  end
+
+  // restore and release
+  reg_write(DISPATCH_PAGE + 16'h0, 32'h0000_01ff);
+  reg_write(DISPATCH_PAGE + 16'(SLOW_SESSION), 32'h0000_01ff);
+  wait_none_waiting(held, release_limit(held.size(), held.size()), waiting);
+  if (waiting > 0) begin
+    fail($sformatf("slice %0d retry rounds: %0d of %0d held series still wait %0d cycles after the buckets were restored",
+                   slice, waiting, held.size(), release_limit(held.size(), held.size())));
+  end
+  drain();
+endtask
+
+// one run for all, since the bench's run count is limited
 task automatic test_throttle();
   test_throttle_slice();
   test_throttle_block();
+  retry_rounds(1);
+  check_counters(0, 64'h7fff_ffff);
 endtask
 
 task automatic test_credit();
