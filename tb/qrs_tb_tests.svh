@@ -1359,10 +1359,97 @@ task automatic retry_rounds(input int slice);
   drain();
 endtask
 
+// Underlying buckets of depth 0, which no tick refills, so a mark lasts from the first throttled choice of its
+// underlying until the register is written again. Single updates to series of underlying 3 are spaced well beyond the
+// eight cycles from a choice to its mark, so only the first of them may spend a choice. Underlying 3 differs from
+// underlying 500 of the slice checks in most bits, so a mark stored with a wrong bit is seen in one of them. Then five
+// underlyings are found empty in turn, each by two series offered together, and the fifth replaces the oldest mark,
+// so a further offer of the oldest takes a choice.
+task automatic empty_underlyings();
+  localparam int SPACED_SLICES = 8;
+  localparam int SPACED_ROUNDS = 3;
+  localparam int SPACED_UNDERLYING = 3;
+  localparam int FIRST_UNDERLYING = 40;
+  localparam int TURNS = 5;
+  localparam int SLICE_A = 0;
+  localparam int SLICE_B = 5;
+  int held [$];
+  int waiting;
+  int id;
+  logic [31:0] count_before;
+  logic [31:0] count_after;
+
+  // spaced offers of one empty underlying
+  for (int g = 0; g < SPACED_SLICES; g++) held.push_back(series_id(g, SPACED_UNDERLYING));
+  reg_write(DISPATCH_PAGE + 16'h8, 32'h000f_0000);
+  reg_read(DISPATCH_PAGE + 16'h11, count_before);
+  for (int round = 0; round < SPACED_ROUNDS; round++) begin
+    foreach (held[k]) begin
+      send(0, held[k], quote_at_level(held[k], 12));
+      wait_lanes_idle();
+      wait_cycles(40);
+    end
+  end
+  reg_read(DISPATCH_PAGE + 16'h11, count_after);
+  $display("underlying %0d of depth 0: register 2011 rose by %0d for %0d spaced offers", SPACED_UNDERLYING,
+           count_after - count_before, held.size() * SPACED_ROUNDS);
+  if (count_after - count_before != 1) begin
+    fail($sformatf("underlying %0d of depth 0: register 2011 rose by %0d for %0d spaced offers, expected 1",
+                   SPACED_UNDERLYING, count_after - count_before, held.size() * SPACED_ROUNDS));
+  end
+  reg_write(DISPATCH_PAGE + 16'h8, 32'h0000_00ff);
+  wait_none_waiting(held, release_limit(1, held.size()), waiting);
+  if (waiting > 0) begin
+    fail($sformatf("%0d of %0d series of underlying %0d still wait after the register was restored", waiting,
+                   held.size(), SPACED_UNDERLYING));
+  end
+  drain();
+
+  // five underlyings found empty in turn, one or two choices each
+  held.delete();
+  reg_write(DISPATCH_PAGE + 16'h8, 32'h000f_0000);
+  for (int turn = 0; turn < TURNS; turn++) begin
+    reg_read(DISPATCH_PAGE + 16'h11, count_before);
+    held.push_back(series_id(SLICE_A, FIRST_UNDERLYING + turn));
+    held.push_back(series_id(SLICE_B, FIRST_UNDERLYING + turn));
+    send(0, held[$-1], quote_at_level(held[$-1], 12));
+    send(1, held[$], quote_at_level(held[$], 12));
+    wait_lanes_idle();
+    wait_cycles(40);
+    reg_read(DISPATCH_PAGE + 16'h11, count_after);
+    $display("underlying %0d of depth 0: register 2011 rose by %0d for two offers", FIRST_UNDERLYING + turn,
+             count_after - count_before);
+    if (count_after - count_before < 1 || count_after - count_before > 2) begin
+      fail($sformatf("underlying %0d of depth 0: register 2011 rose by %0d for two offers, expected 1 or 2",
+                     FIRST_UNDERLYING + turn, count_after - count_before));
+    end
+  end
+
+  // oldest mark replaced
+  id = held[0];
+  reg_read(DISPATCH_PAGE + 16'h11, count_before);
+  send(0, id, quote_at_level(id, 12));
+  wait_lanes_idle();
+  wait_cycles(40);
+  reg_read(DISPATCH_PAGE + 16'h11, count_after);
+  if (count_after - count_before != 1) begin
+    fail($sformatf("underlying %0d, oldest of %0d found empty: register 2011 rose by %0d for one offer, expected 1",
+                   FIRST_UNDERLYING, TURNS, count_after - count_before));
+  end
+  reg_write(DISPATCH_PAGE + 16'h8, 32'h0000_00ff);
+  wait_none_waiting(held, release_limit(TURNS, held.size()), waiting);
+  if (waiting > 0) begin
+    fail($sformatf("%0d of %0d series of %0d underlyings still wait after the register was restored", waiting,
+                   held.size(), TURNS));
+  end
+  drain();
+endtask
+
 // one run for all, since the bench's run count is limited
 task automatic test_throttle();
   test_throttle_slice();
   test_throttle_block();
+  empty_underlyings();
   retry_rounds(1);
   check_counters(0, 64'h7fff_ffff);
 endtask
