@@ -109,14 +109,23 @@ module qrs_slice_leaf
   logic round_again;
   logic last_retry;
   logic [INDEX_BITS:0] round_pointer;
-  logic [WORDS-1:0] round_words;
+  logic round_past;
+  logic [WORDS-1:0] round_words_q;
   logic retry_select;
   logic round_done;
+  logic retry_found_q;
+  logic retry_again;
+
+  // The words left to the round are registered a cycle before the select turn. A word that the update clear of
+  // that cycle empties is read once more, finds no series and is passed.
+  always_ff @(posedge clk) begin
+    round_words_q <= round_pointer[INDEX_BITS] ? '0 : summary[BACKOFF_LEVEL] & ~((WORDS'(1) << round_pointer[INDEX_BITS-1:POSITION_BITS]) - 1'b1);
+  end
 
   always_comb begin
-    round_words = round_pointer[INDEX_BITS] ? '0 : summary[BACKOFF_LEVEL] & ~((WORDS'(1) << round_pointer[INDEX_BITS-1:POSITION_BITS]) - 1'b1);
-    retry_select = round_open && !last_retry && |round_words;
-    round_done = turn[3] && round_open && !(|round_words);
+    retry_again = round_past && chosen_index[INDEX_BITS-1:POSITION_BITS] == round_pointer[INDEX_BITS-1:POSITION_BITS] && chosen_index[POSITION_BITS-1:0] <= round_pointer[POSITION_BITS-1:0];
+    retry_select = round_open && !last_retry && |round_words_q;
+    round_done = turn[3] && round_open && !(|round_words_q);
   end
 
   // level and word select: every level's lowest word is found beside the level search
@@ -147,7 +156,7 @@ module qrs_slice_leaf
     end
     if (retry_select) begin
       select_level = LEVEL_BITS'(BACKOFF_LEVEL);
-      select_word = first_word_of(round_words);
+      select_word = first_word_of(round_words_q);
     end
   end
 
@@ -157,7 +166,6 @@ module qrs_slice_leaf
   logic read_valid_q;
   logic read_pick_q;
   logic read_retry_q;
-  logic [LEAF_BITS-1:0] pick_mask_q;
   logic [ADDRESS_BITS-1:0] read_address_q;
   logic [POSITION_BITS-1:0] read_position_q;
 
@@ -185,15 +193,6 @@ module qrs_slice_leaf
     read_retry_q <= turn[3] && retry_select;
     read_address_q <= read_address;
     read_position_q <= clear_index[POSITION_BITS-1:0];
-  end
-
-  // a retry read of the pointer's word searches from the pointer's position up
-  always_ff @(posedge clk) begin
-    if (retry_select && select_word == round_pointer[INDEX_BITS-1:POSITION_BITS]) begin
-      pick_mask_q <= ~((LEAF_BITS'(1) << round_pointer[POSITION_BITS-1:0]) - 1'b1);
-    end else begin
-      pick_mask_q <= '1;
-    end
   end
 
   // leaf files, split by the top address bit
@@ -226,7 +225,6 @@ module qrs_slice_leaf
   logic [LEAF_BITS-1:0] merged_last;
   logic [LEAF_BITS-1:0] merged_now;
   logic [LEAF_BITS-1:0] search_word;
-  logic [LEAF_BITS-1:0] candidates;
   logic candidate_found;
   logic [LEAF_BITS-1:0] lowest;
   logic [POSITION_BITS-1:0] lowest_position;
@@ -252,25 +250,24 @@ module qrs_slice_leaf
     // A series that a returned verdict sets in the select cycle is left out of the search, so that an access
     // waiting for it gets its turn first; it still keeps the word from being marked empty.
     search_word = read_pick_q ? merged_last : merged_now;
-    candidates = search_word & pick_mask_q;
-    candidate_found = |candidates;
-    lowest = candidates & ~lower_any(candidates);
+    lowest = search_word & ~lower_any(search_word);
     lowest_position = encode_position(lowest);
 
     // the word stays marked unless the pick takes its only series or the clear its last one
     search_count = count_bits(search_word);
+    candidate_found = search_count[0];
     others_left = |(search_word & ~decode_position(read_position_q));
 
     // a pick that lands on the series in the update pipeline makes no offer
     lock_word = lock_valid && {lock_level, lock_index[INDEX_BITS-1:POSITION_BITS]} == read_address_q;
     lock_bit = decode_position(lock_index[POSITION_BITS-1:0]);
-    lock_hit = lock_word && |(candidates & lock_bit) && !(|(candidates & (lock_bit - 1'b1)));
+    lock_hit = lock_word && |(search_word & lock_bit) && !(|(search_word & (lock_bit - 1'b1)));
 
     // nor on a series whose update or configuration access waits
     for (int k = 0; k < 2; k++) begin
       wait_word[k] = wait_valid[k] && wait_index[k*INDEX_BITS+POSITION_BITS +: WORD_BITS] == read_address_q[WORD_BITS-1:0];
       wait_bit[k] = decode_position(wait_index[k*INDEX_BITS +: POSITION_BITS]);
-      wait_hit[k] = wait_word[k] && |(candidates & wait_bit[k]) && !(|(candidates & (wait_bit[k] - 1'b1)));
+      wait_hit[k] = wait_word[k] && |(search_word & wait_bit[k]) && !(|(search_word & (wait_bit[k] - 1'b1)));
     end
     pick_commit = turn[0] && read_valid_q && read_pick_q && candidate_found && !lock_hit && !(|wait_hit);
     clear_commit = turn[1] && read_valid_q;
@@ -418,27 +415,35 @@ module qrs_slice_leaf
       round_again <= 1'b0;
       last_retry <= 1'b0;
       round_pointer <= '0;
+      round_past <= 1'b0;
     end else begin
       if (turn[0]) begin
         last_retry <= read_retry_q;
+        retry_found_q <= candidate_found;
       end
-      if (turn[0] && read_retry_q) begin
-        if (candidate_found) begin
-          round_pointer <= {1'b0, read_address_q[WORD_BITS-1:0], lowest_position} + 1'b1;
+      // The pick takes the word's lowest series, so once it comes back to one at or below the pointer, which the
+      // round has tried, the round goes on with the next word.
+      if (turn[1] && last_retry) begin
+        if (retry_found_q && !retry_again) begin
+          round_pointer <= {1'b0, chosen_index};
+          round_past <= 1'b1;
         end else begin
-          round_pointer <= {1'b0, read_address_q[WORD_BITS-1:0], POSITION_BITS'(0)} + (INDEX_BITS + 1)'(LEAF_BITS);
+          round_pointer <= {(WORD_BITS + 1)'(chosen_index[INDEX_BITS-1:POSITION_BITS]) + 1'b1, POSITION_BITS'(0)};
+          round_past <= 1'b0;
         end
       end
       if (release_round && (!round_open || round_done)) begin
         round_open <= 1'b1;
         round_again <= 1'b0;
         round_pointer <= '0;
+        round_past <= 1'b0;
       end else if (release_round) begin
         round_again <= 1'b1;
       end else if (round_done) begin
         round_open <= round_again;
         round_again <= 1'b0;
         round_pointer <= '0;
+        round_past <= 1'b0;
       end
     end
   end
@@ -446,7 +451,7 @@ module qrs_slice_leaf
   // a cleared series is in its word, a searched word is not empty, a waiting series is not picked, and a set names
   // one level
   clear_present: assert property (@(posedge clk) disable iff (!rst_n) clear_commit |-> merged_now[read_position_q]);
-  pick_nonempty: assert property (@(posedge clk) disable iff (!rst_n) (turn[0] && read_valid_q && read_pick_q) |-> |search_word);
+  pick_nonempty: assert property (@(posedge clk) disable iff (!rst_n) (turn[0] && read_valid_q && read_pick_q && !read_retry_q) |-> |search_word);
   summary_consistent: assert property (@(posedge clk) disable iff (!rst_n) (turn[1] && read_valid_q) |-> summary[read_address_q[ADDRESS_BITS-1:WORD_BITS]][read_address_q[WORD_BITS-1:0]]);
   waiting_not_picked: assert property (@(posedge clk) disable iff (!rst_n) pick_commit |-> !(wait_valid[0] && wait_index[INDEX_BITS-1:0] == {read_address_q[WORD_BITS-1:0], lowest_position}) && !(wait_valid[1] && wait_index[2*INDEX_BITS-1:INDEX_BITS] == {read_address_q[WORD_BITS-1:0], lowest_position}));
   single_level: assert property (@(posedge clk) disable iff (!rst_n) set_valid |-> ((set_select != '0) && ((set_select & (set_select - 1'b1)) == '0)));
