@@ -351,13 +351,19 @@ to the verdict turn of slot n+4.
 A throttled series waits at the back-off level and takes none of its slice's offers until the dispatch sends a release
 (vrd_release, section Decision and Verdicts), which it does when a bucket can give a token again. A release opens a
 retry round. In a round, every other pick turn is a retry slot, in which the pick reads the lowest marked word of the
-back-off level at or above the round's pointer and takes the lowest series at or above the pointer, and the pointer
-moves past it. A retry read of a word that holds no series at or above the pointer makes no offer and moves the
-pointer to the next word. The round ends when no marked word is left at or above the pointer. A release that arrives
-during a round opens another one when it ends, so every series that waits when a release arrives is offered once
-after it. A series whose bucket is still short is throttled again and waits for the next release. An empty or slow
-bucket therefore holds back only its own series, whatever their number, and the structure keeps every pick turn
-outside retry rounds and at least every other one in them.
+back-off level at or above the word of the round's pointer and takes its lowest series, as an ordinary pick does, and
+the pointer moves to that series. Once a retry slot takes a series at or below the pointer in the pointer's word, which
+the round has tried already and which has come back throttled, or finds the word empty, the round goes on with the
+next word. The words left to the round are taken from the word summaries a cycle before the select turn, so a word
+that an update has just emptied is read once more and passed. The round ends when no marked word is left at or above
+the pointer's word. A release that arrives during a round opens another one when it ends. A series whose bucket is
+still short is throttled again and waits for the next release. An empty or slow bucket therefore holds back only its
+own series, and the structure keeps every pick turn outside retry rounds and at least every other one in them.
+
+A retried series comes back throttled five slots after its pick, so a round tries at least three series of a word
+before it meets one of them again. Within one word of 64 series, three or more series of a bucket that never refills
+(a session of depth 0), below another throttled series of a different bucket, keep that series from being tried until
+an access moves them.
 
 A retry pick obeys the locks like any pick (section Locks and Slot Order). The pointer passes a series whose access
 waits, and the access then moves it.
@@ -464,7 +470,7 @@ t+4, at ages 0 to 3. The window holds 16 offers (four banks at four ages). In ag
 underlying are looked up, and the offer is blocked from age 1 on when its session bucket holds no token or its
 underlying is marked. An underlying is marked when a choice for it finds its bucket empty at stage Z, and every mark is
 cleared when the tick advances while the depth is above 0, or when the underlying register changes. Four underlyings
-can be marked at once, and a fifth replaces the oldest in turn.
+can be marked at once, and once all four are marked a new one takes their entries in turn.
 
 An offer is eligible while it is held, not yet chosen and not blocked, except in a cycle in which the register file of
 its underlying is kept for the sweep (section Underlying Buckets). In age 0, before its lookup, an offer is eligible
@@ -1318,7 +1324,9 @@ by someone other than the RTL's author.
        six other series, which must be sent within the uncontended latency and a slot each, and every slice holding
        six throttled series of an empty or slow session at level 31 beside 64 others, which must be sent at one a
        cycle while register 0x2011 rises by at most eight for each token that the session gains; afterwards every
-       throttled series must be sent once its bucket is restored
+       throttled series must be sent once its bucket is restored; and in one slice 30 series of an empty session at
+       low indices beside series of a session that gains a token every 400 cycles and eight unlimited series, which
+       must be sent within two slots a series while retry rounds are open, as the slow session must use its tokens
    * - +test=credit
      - credits returned at reduced and irregular rates (one every fourth cycle included), no credit for long periods,
        credits beyond the encoder's depth, the bank order of choices under contention, sessions of depth 2 with no
