@@ -54,6 +54,10 @@ set core_area [expr {$blocked_area + $cell_area * $cell_growth / $utilization}]
 set core_width [expr {$core_area / $core_height}]
 set slice_pitch [expr {ceil($core_width / 4 / $site_width) * $site_width}]
 set strip [expr {$slice_pitch - $wide_width - $narrow_width - 2 * $macro_halo}]
+if {$strip < $strip_min} {
+  set slice_pitch [expr {ceil(($strip_min + $wide_width + $narrow_width + 2 * $macro_halo) / $site_width) * $site_width}]
+  set strip [expr {$slice_pitch - $wide_width - $narrow_width - 2 * $macro_halo}]
+}
 if {$strip < 8.0} {
   error "floorplan: the strips come to $strip um, too narrow for the memories' pins"
 }

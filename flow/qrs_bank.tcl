@@ -10,6 +10,11 @@ set macro_halo 1.0
 # narrowed from 11.15 to 10.02 um.
 set channel 30.0
 set stack_gap 3.0
+# Each strip carries its slice's memory pin buses, whose wires do not shrink with the logic, on M3 across it. The
+# cell area of the RTL with the back-off level gives 9.48 um, which left 4,537 router violations (trial T1); at
+# 10.0 um its global route still left 600 to 5,509 tracks of overflow, nearly all on M3 (trials T2 to T13), and at
+# 10.5 um 76, which detailed routing cleared (trial T14).
+set strip_min 10.5
 # slice regions: labels spread over nets of at most this many pins; free gap in the channel between slices (um)
 set slice_label_fanout 24
 set slice_region_gap 6.0
