@@ -61,6 +61,7 @@
       "+test=registers",
       "+test=locks",
       "+test=buckets",
+      "+test=throttle",
       "+test=credit",
       "+test=reset_core",
       "+test=reset_cfg",
