@@ -925,7 +925,12 @@ The landscape banks that were tried either missed timing or overflowed global ro
 from the bank's net counts (gaps in every column, strips for the attribute memories' wires and a band for the bank's
 own logic), a landscape bank of 215.35 x 149.58 um routed globally after placement with 82 tracks of overflow, but
 after its clock tree with 2,125 or more (runs L1 to L11 and R25, in the record of the landscape bank). The bank is
-therefore portrait (148.39 x 206.28 um with the 30 um channel, run R15) and the die does not reach 1.6 to 1.
+therefore portrait and the die does not reach 1.6 to 1.
+
+Each strip of the bank between its memory columns carries its slice's memory pin buses on M3, whose demand does not
+shrink with the logic, so the floorplan keeps every strip at least 10.5 um wide, which sets the bank's width when its
+cell area would give less. In run R29 the bank is 150.34 x 206.28 um with the 30 um channel, the dispatch 23.11 x
+219.24 um, and the die 369.90 x 436.86 um.
 
 Layers
 ~~~~~~
@@ -1006,7 +1011,8 @@ Power Grid
    * - qrs_bank
      - M5
      - 16 pairs of straps over the whole height, 0.12 um wide and 0.072 um apart, four pairs in each slice at the
-       slice pitch of 37.1 um (two over the quote memories, one over the logic strip, one over the narrow memories)
+       slice pitch (37.6 um in run R29; two over the quote memories, one over the logic strip, one over the narrow
+       memories)
      - the memories' M4 supply pins wherever a strap crosses them
    * - qrs_dispatch
      - M5
@@ -1324,9 +1330,11 @@ by someone other than the RTL's author.
        six other series, which must be sent within the uncontended latency and a slot each, and every slice holding
        six throttled series of an empty or slow session at level 31 beside 64 others, which must be sent at one a
        cycle while register 0x2011 rises by at most eight for each token that the session gains; afterwards every
-       throttled series must be sent once its bucket is restored; and in one slice 30 series of an empty session at
-       low indices beside series of a session that gains a token every 400 cycles and eight unlimited series, which
-       must be sent within two slots a series while retry rounds are open, as the slow session must use its tokens
+       throttled series must be sent once its bucket is restored; and in each local slice of bank 0, 30 series of an
+       empty session in six words beside series of a session that gains a token every 400 cycles and eight unlimited
+       series, which must be sent within two slots a series while retry rounds are open, as the slow session must use
+       its tokens; and underlyings at depth 0, where one offer of an empty underlying may take a choice and a fifth
+       empty underlying takes the first one's entry
    * - +test=credit
      - credits returned at reduced and irregular rates (one every fourth cycle included), no credit for long periods,
        credits beyond the encoder's depth, the bank order of choices under contention, sessions of depth 2 with no

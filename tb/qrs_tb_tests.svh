@@ -1292,6 +1292,7 @@ task automatic retry_rounds(input int slice);
   localparam int ROUNDS = 8;
   localparam int ROUND_START = 48;
   localparam int SLOW_SESSION = 1;
+  localparam int BLOCKED_WORDS [6] = '{0, 2, 3, 4, 5, 6};
   int held [$];
   int slow [$];
   int others [$];
@@ -1304,7 +1305,8 @@ task automatic retry_rounds(input int slice);
   longint write_cycle;
   longint check_cycle;
 
-  for (int k = 0; k < BLOCKED; k++) held.push_back(series_id(slice, k));
+  // The blocked series fill six words, five each, so that a round lasts long enough for the other series to meet it.
+  for (int k = 0; k < BLOCKED; k++) held.push_back(series_id(slice, 64 * BLOCKED_WORDS[k / 5] + k % 5));
   for (int k = 0; k < SLOW; k++) begin
     slow.push_back(series_id(slice, 64 * SLOW_SESSION + 40 + k));
     held.push_back(slow[k]);
@@ -1314,6 +1316,9 @@ task automatic retry_rounds(input int slice);
     levels.push_back(4 + 3 * k);
   end
 
+  for (int k = 5; k < BLOCKED; k++) begin
+    reg_write(16'(held[k]), attr_with(held[k], current_attr(held[k]).underlying, 0, 1, 1, 1'b1));
+  end
   reg_write(DISPATCH_PAGE + 16'h0, 32'h00ff_ff00);
   reg_write(DISPATCH_PAGE + 16'(SLOW_SESSION), {8'h00, 16'(INTERVAL), 8'd1});
   write_cycle = cfg_request_cycle;
@@ -1450,7 +1455,11 @@ task automatic test_throttle();
   test_throttle_slice();
   test_throttle_block();
   empty_underlyings();
-  retry_rounds(1);
+
+  // every local slice of bank 0, the instance that a partition's own mutation runs change
+  for (int slice = 0; slice < SLICES_PER_BANK; slice++) begin
+    retry_rounds(slice);
+  end
   check_counters(0, 64'h7fff_ffff);
 endtask
 
