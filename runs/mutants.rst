@@ -817,3 +817,13 @@ differ also where the interface allows it, 101 differs at the write enable in an
 on the lane alone, where a context would only narrow a search that found no relation. A proof of the copies
 with the change in one lane or one slice was not tried. Mutant 16 stays open as reached by no test, and 20, 98,
 99, 101, 107 and 109 stay open as equivalent by reading, with no proof.
+
+The RTL of Run R29
+------------------
+
+The patches in ``tests/cases/mutants/`` were written against the RTL of release 1.0 (commit 7c5a436), and the proofs
+above were run there. The RTL of R29 changes the slices and the dispatch for throttled series, and on it the patches
+bank_14, bank_90, bank_103, top_98, top_99 and update_rewrite no longer apply (top_99 names the back-off table's
+module, which is gone); the others apply but were not run again. Their make targets (``CASE_mutant_eqcheck``) run
+on a checkout of commit 7c5a436. The survivors of R29's whole sign-off runs, and the checks that were added for the
+survivors of the new logic, are in the record of the ninth routed pass.
