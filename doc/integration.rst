@@ -7,13 +7,12 @@ qrs_dispatch (u_dispatch), with 130 memory macros in all. The block takes theore
 edge, sends quotes to the order-entry encoder on its east edge, and is configured and clocked from its north edge.
 Its function and ports are defined in the Sundial-QRS Specification and the Sundial-QRS Interface.
 
-Every figure here is from run R24 (flow of commit f1dc9fd, RTL of commit a9105a1) unless it names a later run. R26
-rebuilt the dispatch with its recoded session registers and the top with its port window (flow of commit 083e7e4), R27
-added the top's shift-mode hold stage (commit b2f844e), and R28, the release build, is the flow of commit b2f844e
-rebuilt from an empty build folder, with the stage summaries of R26 for the partitions and of R27 for the top. Each
-figure is named with its source. The bank and the dispatch are signed off (their release runs of R28 end SIGNOFF
-PASS). The top is not, and its open items are listed under Open Items. A landscape floorplan, if one is built, would
-change the outline, the pin positions, the clock figures and the power grid.
+Every figure here is from run R29 (flow of commit dfa3799, RTL of commit 7a7ff48) unless it names an earlier run. R29
+laid out every level after the change for throttled series, which added the port vrd_release from the dispatch to each
+bank. Each figure is named with its source. The dispatch is signed off (its whole run of R29 ends SIGNOFF PASS). The
+bank's run ends SIGNOFF OPEN on its static drop, and the top is not signed off; their open items are listed under Open
+Items. A landscape floorplan, if one is built, would change the outline, the pin positions, the clock figures and the
+power grid.
 
 Hand-off Views
 --------------
@@ -98,8 +97,8 @@ hand-off SDC files are read by no check of the sign-off command, since no level 
 Outline and Orientation
 -----------------------
 
-The block is a rectangle of 365.634 x 436.86 um (LEF CLASS BLOCK, origin at the lower left corner), 0.84 to 1 and
-taller than wide, against the specification's 1.6 to 1 with the long side east-west (run R24). Its north edge holds
+The block is a rectangle of 369.9 x 436.86 um (LEF CLASS BLOCK, origin at the lower left corner), 0.85 to 1 and
+taller than wide, against the specification's 1.6 to 1 with the long side east-west (run R29). Its north edge holds
 the register port, the clocks, the resets and the scan pins, its west edge the pricing-engine lanes, and its east
 edge the order-entry encoder. No pin is on the south edge. The views describe the block in R0. Inside it the four
 banks stand in two columns and two rows (u_bank0 and u_bank2 in the north row in R0, u_bank1 and u_bank3 in the south
@@ -115,77 +114,73 @@ Signal pins are on M5 along the north edge and on M4 along the west and east edg
 Positions are the pin centres in um from the lower left corner, along the edge. Within a bus the bits stand in the
 order that the pin placer chose for the data flow, not in bit order, and the LEF gives each pin's place.
 
-.. list-table:: Top pins (run R24)
+.. list-table:: Top pins (run R29)
    :header-rows: 1
 
    * - Pins
      - Edge
      - Layer
      - Position (um)
-   * - scan_in[23:22]
+   * - scan_in[23:20]
      - north
      - M5
-     - 2.0 to 2.2
+     - 2.0 to 2.3
    * - scan_in[7:0], scan_out[7:0]
      - north
      - M5
-     - 13.3 to 14.8
+     - 13.4 to 14.8
    * - cfg_wdata[31:0], cfg_addr[15:0], cfg_we
      - north
      - M5
-     - 89.7 to 110.2
+     - 89.9 to 101.1
    * - clk
      - north
      - M5
-     - 118.4
+     - 125.6
    * - scan_en
      - north
      - M5
-     - 120.2
+     - 126.9
    * - scan_out[23:20]
      - north
      - M5
-     - 161.4 to 161.8
+     - 164.7 to 164.9
    * - scan_in[15:8], scan_out[15:8]
      - north
      - M5
-     - 171.7 to 173.2
-   * - cfg_clk, cfg_req, cfg_ack, cfg_rst_n, test_mode, rst_n
+     - 173.6 to 175.3
+   * - cfg_clk, cfg_req, test_mode, cfg_rst_n, cfg_ack, rst_n
      - north
      - M5
-     - 231.5 to 233.6, in that order
+     - 249.4 to 251.0, in that order
    * - cfg_rdata[31:0]
      - north
      - M5
-     - 309.3 to 324.4
+     - 289.9 to 329.6
    * - scan_in[19:16]
      - north
      - M5
-     - 332.9 to 333.6
+     - 337.0 to 337.5
    * - scan_out[19:16]
      - north
      - M5
-     - 350.2 to 350.8
-   * - scan_in[21:20]
-     - north
-     - M5
-     - 363.2 to 363.4
+     - 343.1 to 345.0
    * - pe0_data[79:0], pe1_data[79:0], interleaved
      - west
      - M4
-     - 193.5 to 234.3
-   * - pe1_valid, pe0_valid, pe0_ready, pe1_ready
+     - 194.6 to 234.2
+   * - pe1_valid, pe1_ready, pe0_valid, pe0_ready
      - west
      - M4
-     - 214.8 to 215.3, in that order, among the data pins
+     - 214.1 to 214.7, in that order, among the data pins
    * - oe_data[127:0]
      - east
      - M4
-     - 195.9 to 281.1
-   * - oe_credit, oe_valid
+     - 212.6 to 281.7
+   * - oe_valid, oe_credit
      - east
      - M4
-     - 283.3 and 283.4
+     - 282.2 and 282.4
 
 The supply pins are described under Power.
 
@@ -351,26 +346,28 @@ input.
      -
      -
 
-The bank's pins sit on its west and east edges between 88 and 119 um from its south edge, in the bank's own middle
-channel. The dispatch, 22.734 x 216.0 um, has its offer and verdict pins between 30 and 186 um on its west edge.
+The bank, 150.336 x 206.28 um, has its pins on its west and east edges between 88 and 119 um from its south edge, in
+its own middle channel (run R29). The dispatch, 23.112 x 219.24 um, has its offer and verdict pins between 31 and 189
+um from its south edge on its west edge, and its quote and credit pins between 109 and 182 um on its east edge. Its
+register, clock, reset and scan pins are on its north edge between 2 and 22 um from its west corner (run R29).
 
 The top's port budgets count from the block's clock reference, the top register nearest the mean clock arrival at the
 top's own registers at each corner (Sundial-QRS Specification, section Top Port Budgets). The pricing engine's, the
 encoder's and the host's registers must be clocked within 10 ps of that reference at every corner, and the port paths
-are closed at both ends of that window. Flat timing of R28 meets it by 3.8 ps at SS (oe_credit setup) and by 3.9 ps at
-FF (oe_credit hold) in func, and by 27.2 ps at SS and 3.9 ps at FF (oe_credit hold at both) in shift. The arrivals are
+are closed at both ends of that window. Flat timing of R29 meets it by 4.8 ps at SS (oe_credit setup) and by 0.6 ps at
+FF (oe_credit hold) in func, and by 24.5 ps at SS and 0.6 ps at FF (oe_credit hold at both) in shift. The arrivals are
 given under Clock.
 
 Clock
 -----
 
-clk enters at the north edge on M5, 118.4 um from the west corner, and cfg_clk 231.6 um from it (runs R24 to R28).
-From the clk pin a trunk on M6 and M7 runs to the root of the H-tree at the crossing of the channels (167.5, 211.4
+clk enters at the north edge on M5, 125.6 um from the west corner, and cfg_clk 249.4 um from it (run R29).
+From the clk pin a trunk on M6 and M7 runs to the root of the H-tree at the crossing of the channels (169.4, 211.4
 um), and the tree reaches eight taps: the four banks, the dispatch, and the ingress, register-port and egress regions.
 Each partition and top region builds its own tree below its tap. cfg_clk has a tree of its own in the register-port
 strip.
 
-.. list-table:: Clock figures of run R28
+.. list-table:: Clock figures of run R29
    :header-rows: 1
 
    * - Figure
@@ -379,47 +376,47 @@ strip.
      - FF
      - Source
    * - Tap arrivals from the clk pin
-     - 264.6 to 287.4 ps (window 22.8 ps)
+     - 265.3 to 282.5 ps (window 17.2 ps)
      - not measured
-     - 174.4 to 194.4 ps (window 20.0 ps)
+     - 174.7 to 189.6 ps (window 14.9 ps)
      - tap-arrival report, limit 25 ps
    * - Mean clk arrival at the top's registers
-     - 560.0 ps
-     - 424.6 ps
-     - 347.4 ps
+     - 579.9 ps
+     - 437.3 ps
+     - 356.0 ps
      - sign-off clocks check
    * - Largest distance of a top port register from that mean
-     - 10.2 ps
-     - 16.1 ps
-     - 19.1 ps
+     - 39.1 ps
+     - 23.9 ps
+     - 14.5 ps
      - sign-off clocks check, limit 40 ps in func
    * - Mean cfg_clk arrival at the register port's registers
-     - 185.4 ps
-     - 134.5 ps
-     - 106.9 ps
+     - 225.5 ps
+     - 168.2 ps
+     - 135.9 ps
      - sign-off clocks check
-   * - Flat insertion delay over 39,816 registers
-     - 651.0 ps (limit missed by 1.0 ps)
+   * - Flat insertion delay over 37,896 registers
+     - 659.6 ps (limit missed by 9.6 ps)
      - not measured
-     - 433.4 ps
+     - 426.3 ps
      - ``scripts/check_clock.tcl``, limit 650 ps
    * - Flat skew over the same registers
-     - 111.3 ps
+     - 110.3 ps
      - not measured
-     - 82.7 ps
+     - 70.0 ps
      - ``scripts/check_clock.tcl``, limit 120 ps
    * - Mean arrival from the partition's clk pin, qrs_bank
-     - 306.2 ps
-     - 231.3 ps
-     - 190.2 ps
+     - 308.9 ps
+     - 232.6 ps
+     - 189.5 ps
      - the bank's sign-off clocks check
    * - Mean arrival from the partition's clk pin, qrs_dispatch
-     - 290.6 ps
-     - 218.9 ps
-     - 178.0 ps
+     - 288.1 ps
+     - 216.8 ps
+     - 175.9 ps
      - the dispatch's sign-off clocks check
 
-The worst clock slew at a register's clock pin of the top is 28.9 ps at TT (limit 60 ps, run R28). The flat figures
+The worst clock slew at a register's clock pin of the top is 31.0 ps at TT (limit 60 ps, run R29). The flat figures
 count the memories' clock pins, which are joined to the register trees after the trees are built and may run up to 50
 ps ahead of the registers. The clk pin is driven in sign-off by a BUFx4_ASAP7_75t_R cell.
 
@@ -455,15 +452,19 @@ Power
 
 The block runs from one supply, VDD at 0.7 V nominal (0.63 V at SS), with ground VSS. Both are pins of the top on
 M9: 17 vertical straps of each net, 1.6 um wide and running the whole height of the block, at a pitch of 21.6 um
-(VSS from x = 1.2 um, VDD from x = 4.4 um, run R24). The M8 straps below them run east-west at the same pitch. The
-chip feeds the block on these M9 straps. Sign-off and the project's estimate take the M9 straps as ideal sources,
-so the drop in the chip's own grid and bumps above them is outside the shares below.
+(VSS from x = 1.2 um, VDD from x = 4.4 um, run R29). The M8 straps below them run east-west across the whole width at
+the same pitch, 21 of VSS from y = 1.2 um and 20 of VDD from y = 4.4 um, with three shorter ones over the channel
+between the bank rows and north of the banks (run R29). The chip feeds the block on these M9 straps. The LEF's
+supply pins also list the ends of the M8 straps and of the M1 and M2 rails where they meet the block's edge, 0.018 to
+0.04 um deep, which the chip must not use. Sign-off and the
+project's estimate take the M9 straps as ideal sources, so the drop in the chip's own grid and bumps above them is
+outside the shares below.
 
 The static IR limit of 3% a rail is shared between the levels, because their drops add: 1% (7 mV) inside each
 partition from its M5 straps to its cells and macros, and 2% (14 mV) in the top from its M9 pins to the partitions'
 M5 straps.
 
-.. list-table:: Static drop, run R24
+.. list-table:: Static drop, run R29
    :header-rows: 1
 
    * - Level
@@ -473,45 +474,40 @@ M5 straps.
      - Source
    * - qrs_bank
      - 1%
-     - 0.80%
-     - 0.86%
-     - sign-off ir check
+     - 1.41% (not met)
+     - 1.23% (not met)
+     - sign-off ir check, at two memory clock buffers
    * - qrs_dispatch
      - 1%
-     - 0.47%
-     - 0.51%
+     - 0.46%
+     - 0.39%
      - sign-off ir check
    * - qrs_top
      - 2%
      - 0.68%
      - 0.68%
-     - ``scripts/estimate_top_ir.py``, with the specification's power estimate of 84.3 mW a bank and 12.1 mW for the
-       dispatch
-   * - qrs_top
-     - 2%
-     - 1.78%
-     - 1.78%
-     - the same script on the same layout with the workload power below (219.3 mW a bank, 29.26 mW for the dispatch)
+     - ``scripts/estimate_top_ir.py``, from the M9 straps taken as ideal sources, with the specification's power
+       estimate of 84.3 mW a bank and 12.1 mW for the dispatch
 
 The sign-off drop analysis of the top is not usable (Open Items). The project's analysis of the whole path, from the
 bumps of the Sundial-QRS Specification through the top's grid and each partition's M5 straps to the cells
 (``scripts/check_ir_path.py``), misses the 3% limit by far (Sundial-QRS Specification, section Static Drop).
 
-.. list-table:: Power on the sustained workload, TT, func, 0.8 ns (sign-off power checks of run R28)
+.. list-table:: Power on the sustained workload, TT, func, 0.8 ns (sign-off power checks of run R29)
    :header-rows: 1
 
    * - Instance
      - Power
    * - each qrs_bank
-     - 219.3 mW
+     - 217.8 mW
    * - qrs_dispatch
-     - 29.41 mW
+     - 29.72 mW
    * - the top's own logic
-     - 3.8 mW (the top's total less its partitions)
+     - 3.9 mW (the top's total less its partitions)
    * - one qrs_top
-     - 910.5 mW
+     - 904.8 mW
    * - four qrs_top
-     - 3.64 W
+     - 3.62 W
 
 The activity comes from the testbench's workload run (both lanes at full rate over every slice) without cell
 delays, so glitch power is left out. The memories' power is what their typical Liberty and the specification's
@@ -525,7 +521,7 @@ chain 23 by cfg_clk. Scan shift runs at 10 ns on both clocks with test_mode at 1
 replaces the reset synchronizers' outputs with the reset pins, and every clock gate is opened by scan_en. In func
 both must be held at 0.
 
-.. list-table:: Scan chains (the chain reports of run R28, as in R24)
+.. list-table:: Scan chains (the chain reports of run R29)
    :header-rows: 1
 
    * - scan_in, scan_out bits
@@ -536,13 +532,13 @@ both must be held at 0.
    * - 3:0, 7:4, 11:8, 15:12
      - u_bank0, u_bank1, u_bank2, u_bank3
      - clk
-     - 2,150
-     - none
+     - 2,024, 2,024, 2,024, 2,025
+     - 3, 7, 11 and 15
    * - 19:16
      - u_dispatch
      - clk
-     - 1,033, 1,034, 1,033, 1,034
-     - 16 and 18
+     - 1,056, 1,057, 1,056, 1,057
+     - 17 and 19
    * - 22:20
      - top
      - clk
@@ -555,7 +551,7 @@ both must be held at 0.
      - none
 
 The kit's scan flop has only an inverted output, so a chain can leave its data inverted, as the column gives. The
-chain reports give the order of every flop. The scan shift simulation of R28 (``make scan_shift``, on the final
+chain reports give the order of every flop. The scan shift simulation of R29 (``make scan_shift``, on the final
 netlists of the three levels) shifted a pattern in at the top's scan_in pins and out at its scan_out pins through all
 24 chains, with these lengths and inversions and no mismatch.
 
@@ -599,27 +595,38 @@ The memories' layout is not in the GDS, so DRC and LVS inside them are unchecked
 Open Items
 ----------
 
-These rows of ``signoff/pending`` stand open in the release runs of R28. The bank and the dispatch have none.
+These rows of ``signoff/pending`` stand open in the whole sign-off runs of R29. The dispatch has none.
 
 .. list-table::
    :header-rows: 1
 
    * - Row
      - Figure
-   * - floorplan-qrs_top
-     - die 365.63 x 436.86 um (0.84 to 1) against about 1.6 to 1. A landscape bank that gives about 1.55 to 1
+   * - floorplan-qrs_top/outline
+     - die 369.90 x 436.86 um (0.85 to 1) against about 1.6 to 1. A landscape bank that gives about 1.55 to 1
        overflowed global routing after its clock tree (runs L1 to L11 and R25); with a band region for the bank's own
        logic it routed globally with no overflow, but setup on the global routes read -404.3 ps at SS (trial L13),
-       and it was not routed in detail. The routable bank is portrait (148.39 x 206.28 um, run R15)
+       and it was not routed in detail
    * - clock-flat-qrs_top
-     - flat insertion delay 651.0 ps at SS against 650 ps, skew 111.3 ps (met), and 433.4 ps and 82.7 ps at FF
-       (run R28). Direct H-tree branches to the west banks met it (636.5 ps, trial E51) but failed setup on oe_credit
-       at sign-off, and were not taken
+     - flat insertion delay 659.6 ps at SS against 650 ps, skew 110.3 ps (met), and 426.3 ps and 70.0 ps at FF (run
+       R29)
    * - qrs_top:ir
-     - sign-off injects each partition's whole current at one node of the top grid (65.7% on VDD and 59.3% on VSS at
-       u_bank3 in run R28, the command's version 1.6d). This is a fault of the command, and the project's estimate
-       of 0.68% stands in, 1.78% with the partitions at their workload power from sign-off (219.3 mW a bank, 29.4 mW
-       the dispatch) instead of the specification's estimates (run R26)
+     - sign-off injects each partition's whole current at one node of the top grid (65.4% on VDD and 58.8% on VSS at
+       u_bank3 in run R29, the command's version 1.6d). This is a fault of the command, and the project's analysis
+       from the bumps stands in
+   * - ir-path-qrs_top
+     - the drop from the Specification's bumps through the top's grid and the partitions' M5 straps to the cells,
+       32.7% on VDD and 38.8% on VSS against 3% a rail (``scripts/check_ir_path.py``, run R29)
+   * - qrs_bank:ir
+     - the drop inside the bank, 1.41% on VDD and 1.23% on VSS against 1%, at two memory clock buffers and the cells
+       beside them (run R29)
+   * - utilization-qrs_bank
+     - routed utilization 55.1% against 62%, with the strips held at 10.5 um or more so that the bank routes
+   * - pick-cycles-qrs_bank
+     - a slice's pick and its summary update take three cycles against two
+   * - backoff-word-qrs_bank
+     - within one word of 64 series, three or more throttled series of a bucket that never refills, below a throttled
+       series of another bucket, keep it from being retried until an access moves them
 
 Not Yet Measured
 ----------------

@@ -1102,7 +1102,8 @@ one net. Along a bank's M5 straps the worst drop is on the straps over the logic
 twice the bank's mean, and at strap ends beyond their last feed. At the estimate's powers, with the partitions' own
 drops scaled to them, the same layout reads 11.8% on VDD and 13.7% on VSS.
 
-The miss is open, and the top grid alone cannot close it. The densest grid that the deck allows on M8 and M9 (straps
+On the layout of run R29, at the powers and partition drops of its own sign-off runs, the check reads 32.7% on VDD
+(u_bank2) and 38.8% on VSS (u_bank1). The miss is open, and the top grid alone cannot close it. The densest grid that the deck allows on M8 and M9 (straps
 2.0 um wide and 1.0 um apart at 6.0 um pitch, which feeds every M5 strap every 6 um) reads 8.4% on VDD and 9.3% on VSS
 over the same partitions (run IR1, on a floorplan of that grid), and there the path inside u_bank1 alone (via stack,
 M5 strap and the bank's own drop) takes 26.7 mV (3.8%) on VDD. With 40 um bumps that grid still reads 4.5%. Meeting 3%

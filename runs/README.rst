@@ -561,6 +561,116 @@ macros. Overflow and DRC counts are empty until a level reaches global and detai
      - 0
      - 8,054
      - 1,095
+   * - T2
+     - qrs_bank
+     - 373749e
+     - routed
+     - -5.0
+     - -5
+     - 6.9
+     - 2,115
+     - 2,823
+     - 49,111
+     - 7,269
+   * - T3
+     - qrs_bank
+     - 373749e with the mask decoded
+     - routed
+     - 3.8
+     - 0
+     - 6.5
+     - 5,497
+     - 9,189
+     - 48,990
+     - 7,182
+   * - T4
+     - qrs_bank
+     - 373749e with the round's words registered
+     - routed
+     - -39.1
+     - -576
+     - 6.4
+     - 8,261
+     - 95,019
+     - 49,910
+     - 7,264
+   * - T5
+     - qrs_bank
+     - 373749e with one count on the masked word
+     - routed
+     - -11.4
+     - -145
+     - 6.3
+     - 2,187
+     - 1,819
+     - 46,868
+     - 7,025
+   * - T10
+     - qrs_bank
+     - T7's RTL without the mask
+     - routed
+     - -18.9
+     - -259
+     - 5.3
+     - 559
+     - 203
+     - 45,908
+     - 6,898
+   * - T13
+     - qrs_bank
+     - 7a7ff48
+     - routed
+     - 8.3
+     - 0
+     - 7.3
+     - 613
+     - 1,732
+     - 46,725
+     - 7,008
+   * - T14
+     - qrs_bank
+     - 7a7ff48, strips of 10.5 um
+     - routed
+     - 7.5
+     - 0
+     - 7.6
+     - 108
+     - 0
+     - 45,343
+     - 6,851
+   * - R29
+     - qrs_bank
+     - 7a7ff48 (flow dfa3799)
+     - routed, GDS
+     - 7.5
+     - 0
+     - 7.6
+     - 108
+     - 0
+     - 45,343
+     - 6,851
+   * - R29
+     - qrs_dispatch
+     - 7a7ff48 (flow dfa3799)
+     - routed, GDS
+     - -1.5
+     - -5
+     - 8.6
+     - 6
+     - 0
+     - 17,016
+     - 2,807
+   * - R29
+     - qrs_top
+     - 7a7ff48 (flow dfa3799)
+     - routed, GDS
+     - 6.4
+     - 0
+     - -0.3
+     - 0
+     - 0
+     - 7,934
+     - 1,093
 
 Run P4 was the flow from a clean checkout on the current RTL (the pick lock rule and the faster word
 select). Its one failing family came from a scan flop that repair was barred from sizing up, and run P5
@@ -590,9 +700,10 @@ Records of the runs that decided something:
 - `Landscape bank with designed crossings <landscape_bank.rst>`_ (its derivation, trials L1 to L11, the closure attempt R25 and trials L12 to L14)
 - `Seventh routed pass <seventh_route.rst>`_ (the recoded dispatch, the top's port references and window, run R26)
 - `Eighth routed pass <eighth_route.rst>`_ (the top's shift-mode hold from the reset ports, trials E50 and E51 on the H-tree's branches, and the release runs of R28)
+- `Ninth routed pass <ninth_route.rst>`_ (throttled series: the mend, its tests B9 and B10, trials T0 to T16 of the bank, the drop from the bumps IR1, and run R29)
 
 RTL freeze: commit a9105a1, after the sign-off runs of R1 (see the README).
 
 ``runs/signoff.csv`` holds the main figures of the levels' last whole sign-off runs, written by the sign-off command
-itself (``signoff run CONFIG --record``): the bank's and the dispatch's from their whole runs of R26, and the top's
-from its whole run of R28. Later runs compare their figures with it.
+itself (``signoff run CONFIG --record``): every level's from its whole run of R29. Later runs compare their figures
+with it.
