@@ -149,6 +149,43 @@ proc crosses_macro {x y lx ly} {
   }
   return 0
 }
+# centres of the M5 strap pairs
+# A memory clock buffer draws more current than any other cell, and 3 to 4 um of rail between it and its strap
+# pair took the bank's drop to 1.4% (run R29), so it stands under the pair nearest to its leaf buffer.
+set supply_x {}
+foreach name {VDD VSS} {
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
+        dict lappend supply_x $name [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+}
+set pair_centres {}
+foreach power [lsort -unique -integer [dict get $supply_x VDD]] {
+  set ground [lindex [dict get $supply_x VSS] 0]
+  foreach x [dict get $supply_x VSS] {
+    if {abs($x - $power) < abs($ground - $power)} {
+      set ground $x
+    }
+  }
+  lappend pair_centres [expr {($power + $ground) / 2}]
+}
+set strap_reach [expr {round(6.0 * $dbu)}]
+proc strap_location {lx ly width} {
+  global pair_centres strap_reach macro_boxes
+  set best $lx
+  set distance $strap_reach
+  foreach centre $pair_centres {
+    set x [expr {$centre - $width / 2}]
+    if {abs($x - $lx) >= $distance || [crosses_macro $lx $ly $x $ly]} continue
+    set best $x
+    set distance [expr {abs($x - $lx)}]
+  }
+  return $best
+}
+
 set memory_pins {}
 foreach iterm $memory_clock_pins {
   dict lappend memory_pins [[$iterm getInst] getName] $iterm
@@ -187,6 +224,9 @@ dict for {name iterms} $memory_pins {
     lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
   }
   lassign [$nearest getLocation] lx ly
+  if {[info exists memory_clock_at_straps] && $memory_clock_at_straps} {
+    set lx [strap_location $lx $ly [[[ord::get_db] findMaster $memory_clock_buffer] getWidth]]
+  }
   set location [list [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}]]
   insert_buffer -buffer_cell $memory_clock_buffer -load_pins $pins -location $location \
     -buffer_name memory_clock_buffer -net_name memory_clock_net

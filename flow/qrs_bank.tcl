@@ -55,6 +55,7 @@ set cts_buffer_distance 80
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set memory_clock_levels_up 1
 set memory_clock_lead 25
+set memory_clock_at_straps 1
 set hold_margin 5
 
 # routing
