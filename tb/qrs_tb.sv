@@ -732,6 +732,7 @@ module qrs_tb;
       "locks": test_locks();
       "buckets": test_buckets();
       "throttle": test_throttle();
+      "throttle_word": test_throttle_word();
       "credit": test_credit();
       "reset_core": test_reset_core();
       "reset_cfg": test_reset_cfg();

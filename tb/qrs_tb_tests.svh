@@ -1283,16 +1283,20 @@ endtask
 // the round walks all 34 at one retry every other slot, about 280 cycles, so a round is open for most of each
 // interval. Eight series of unlimited sessions in the same slice are updated early in several rounds and must leave
 // within the uncontended latency and two slots a series. Every token of session 1 must be used by one of its series,
-// since each round reaches them after the held series below.
-task automatic retry_rounds(input int slice);
+// since each round reaches them after the held series below. In the crowded form ten of the thirty lie in the word of
+// session 1's series, below them, and come back throttled while the round is still in that word. Session 1 then has
+// eight series, updated only once, so that every token after the first is used by a retry round.
+task automatic retry_rounds(input int slice, input bit crowded);
   localparam int BLOCKED = 30;
   localparam int SLOW = 4;
+  localparam int CROWDED_SLOW = 8;
   localparam int OTHERS = 8;
   localparam int INTERVAL = 400;
   localparam int ROUNDS = 8;
   localparam int ROUND_START = 48;
   localparam int SLOW_SESSION = 1;
   localparam int BLOCKED_WORDS [6] = '{0, 2, 3, 4, 5, 6};
+  localparam int CROWDED_WORDS [6] = '{0, 1, 1, 2, 3, 4};
   int held [$];
   int slow [$];
   int others [$];
@@ -1305,9 +1309,12 @@ task automatic retry_rounds(input int slice);
   longint write_cycle;
   longint check_cycle;
 
-  // The blocked series fill six words, five each, so that a round lasts long enough for the other series to meet it.
-  for (int k = 0; k < BLOCKED; k++) held.push_back(series_id(slice, 64 * BLOCKED_WORDS[k / 5] + k % 5));
-  for (int k = 0; k < SLOW; k++) begin
+  // The blocked series fill six groups of five, so that a round lasts long enough for the other series to meet it.
+  for (int k = 0; k < BLOCKED; k++) begin
+    if (crowded) held.push_back(series_id(slice, 64 * CROWDED_WORDS[k / 5] + k % 5 + ((k / 5 == 2) ? 5 : 0)));
+    else held.push_back(series_id(slice, 64 * BLOCKED_WORDS[k / 5] + k % 5));
+  end
+  for (int k = 0; k < (crowded ? CROWDED_SLOW : SLOW); k++) begin
     slow.push_back(series_id(slice, 64 * SLOW_SESSION + 40 + k));
     held.push_back(slow[k]);
   end
@@ -1329,11 +1336,11 @@ task automatic retry_rounds(input int slice);
   // a round opens a release delay after each token
   for (int round = 1; round <= ROUNDS; round++) begin
     foreach (slow[k]) begin
-      if (!model.expects_send(slow[k])) send(k % 2, slow[k], quote_at_level(slow[k], 12));
+      if (!crowded && !model.expects_send(slow[k])) send(k % 2, slow[k], quote_at_level(slow[k], 12));
     end
     while (cycle < write_cycle + round * INTERVAL + RELEASE_DELAY + ROUND_START) @(posedge clk);
     if (round % 2 == 1) begin
-      send_group($sformatf("slice %0d in retry round %0d", slice, round), others, levels,
+      send_group($sformatf("slice %0d in %sretry round %0d", slice, crowded ? "crowded " : "", round), others, levels,
                  UNCONTENDED_LATENCY + 2 * SLOT_CYCLES * OTHERS);
     end
   end
@@ -1346,11 +1353,11 @@ task automatic retry_rounds(input int slice);
   while (cycle < check_cycle) @(posedge clk);
   tokens = 1 + int'(check_cycle - token_use - write_cycle) / INTERVAL;
   slow_quotes = session_quotes[SLOW_SESSION] - slow_before;
-  $display("slice %0d retry rounds: session %0d sent %0d quotes for %0d tokens in %0d cycles", slice, SLOW_SESSION,
-           slow_quotes, tokens, cycle - write_cycle);
+  $display("slice %0d %sretry rounds: session %0d sent %0d quotes for %0d tokens in %0d cycles", slice,
+           crowded ? "crowded " : "", SLOW_SESSION, slow_quotes, tokens, cycle - write_cycle);
   if (slow_quotes < tokens - 1) begin
-    fail($sformatf("slice %0d retry rounds: session %0d sent %0d quotes in %0d cycles, expected at least %0d of its %0d tokens",
-                   slice, SLOW_SESSION, slow_quotes, cycle - write_cycle, tokens - 1, tokens));
+    fail($sformatf("slice %0d %sretry rounds: session %0d sent %0d quotes in %0d cycles, expected at least %0d of its %0d tokens",
+                   slice, crowded ? "crowded " : "", SLOW_SESSION, slow_quotes, cycle - write_cycle, tokens - 1, tokens));
   end
 
   // restore and release
@@ -1358,8 +1365,8 @@ task automatic retry_rounds(input int slice);
   reg_write(DISPATCH_PAGE + 16'(SLOW_SESSION), 32'h0000_01ff);
   wait_none_waiting(held, release_limit(held.size(), held.size()), waiting);
   if (waiting > 0) begin
-    fail($sformatf("slice %0d retry rounds: %0d of %0d held series still wait %0d cycles after the buckets were restored",
-                   slice, waiting, held.size(), release_limit(held.size(), held.size())));
+    fail($sformatf("slice %0d %sretry rounds: %0d of %0d held series still wait %0d cycles after the buckets were restored",
+                   slice, crowded ? "crowded " : "", waiting, held.size(), release_limit(held.size(), held.size())));
   end
   drain();
 endtask
@@ -1458,7 +1465,16 @@ task automatic test_throttle();
 
   // every local slice of bank 0, the instance that a partition's own mutation runs change
   for (int slice = 0; slice < SLICES_PER_BANK; slice++) begin
-    retry_rounds(slice);
+    retry_rounds(slice, 1'b0);
+  end
+  check_counters(0, 64'h7fff_ffff);
+endtask
+
+// Retry rounds with tried series below others in one word, in each local slice of bank 0. The structure fails it
+// (Sundial-QRS Specification, section Verdicts and Back-Off), so it runs beside the bench and not in it.
+task automatic test_throttle_word();
+  for (int slice = 0; slice < SLICES_PER_BANK; slice++) begin
+    retry_rounds(slice, 1'b1);
   end
   check_counters(0, 64'h7fff_ffff);
 endtask
