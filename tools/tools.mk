@@ -11,3 +11,6 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -thre
 
 # the scan shift simulation of scripts/scan_shift_sim: Poppy
 SCAN_SIM_RUN = $(abspath tools/scan_shift_run)
+
+# single runs of the testbench: Verilator, where Poppy stopped at time 0 (tools/bench_run)
+BENCH_RUN = $(abspath tools/bench_run)
