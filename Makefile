@@ -224,6 +224,13 @@ include tools/eqcheck.mk tools/reset_xcheck.mk
 
 include handoff.mk
 
+# The testbench run throttle_word, which the bench leaves out: tried series below others in one word of each local
+# slice of bank 0. The structure fails it (signoff/pending, backoff-word-qrs_bank).
+.PHONY: throttle_word
+throttle_word:
+	@RUN_DIR=$(BUILD)/throttle_word SOURCES="$(RTL_qrs_top) $(wildcard models/*.v) tb/qrs_tb_pkg.sv tb/qrs_tb.sv" \
+	  INCLUDE=tb TEST=throttle_word PERIOD_NS=0.8 THREADS=$(THREADS) $(BENCH_RUN)
+
 # the project's own target scripts, for every level; the top's first, since each partition's drop sum reads the
 # top's own drop estimate
 TARGET_LEVELS := qrs_top $(PARTITIONS)
