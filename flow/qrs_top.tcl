@@ -23,7 +23,10 @@ set eco_hold_margin 8
 # only the ends whose setup cannot pay for a delay cell, whose delay at ss is about twice that at ff. With SLVT
 # buffers alone, hold buffers took 23.8% of the cell area (run R22), and 5.8% this way (run E44).
 set hold_cell_sets {{*/HB*xp67_ASAP7_75t_R} {*/BUF*_SL}}
-set hold_setup_reserve 40
+# A delay cell that the tree stage put on the port path from oe_credit left setup plus hold there 0.8 ps wide after
+# routing, and sign-off missed hold by 4.4 ps (run R30). Ends within 100 ps of setup at the tree stage therefore take
+# SLVT buffers, which met setup by 2.8 ps and hold by 6.4 ps there (trial T21).
+set hold_setup_reserve 100
 set hold_missed_only 1
 # With the root at the crossing of the channels, the egress credit register meets setup on oe_credit by 16.5 ps
 # and hold by 1.8 ps in sign-off without an early clock, where one stage early missed hold by 2.9 ps (runs E46
