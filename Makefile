@@ -72,7 +72,7 @@ FLOORPLAN_SCRIPTS = $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/floorpla
 PLACE_SCRIPTS = $(FLOW_COMMON) flow/place.tcl flow/$(1).tcl $(wildcard flow/scan_stitch.tcl)
 CTS_SCRIPTS = $(FLOW_COMMON) flow/cts.tcl flow/$(1).tcl $(if $(filter qrs_top,$(1)),flow/htree.tcl flow/tap_report.tcl flow/removal.tcl,flow/cts_partition.tcl)
 ROUTE_SCRIPTS = $(FLOW_COMMON) flow/route.tcl flow/$(1).tcl
-ECO_SCRIPTS = $(FLOW_COMMON) flow/eco_extract.tcl $(if $(filter qrs_top,$(1)),flow/port_reference.tcl flow/shift_hold.tcl) flow/eco.tcl flow/$(1).tcl
+ECO_SCRIPTS = $(FLOW_COMMON) flow/eco_extract.tcl flow/port_reference.tcl $(if $(filter qrs_top,$(1)),flow/shift_hold.tcl) flow/eco.tcl flow/$(1).tcl
 FINAL_SCRIPTS = $(FLOW_COMMON) flow/final.tcl flow/gds.py flow/$(1).tcl $(if $(filter qrs_top,$(1)),flow/tap_report.tcl)
 
 # A stage is redone when the hash of its inputs and settings changes. Each key file is rewritten
@@ -162,11 +162,11 @@ $(BUILD)/$(1)/eco.key: $(BUILD)/$(1)/route.key FORCE
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.key $(BUILD)/$(1)/route.odb
 	@$(call level_env,$(1)) $(call lock,$(1)) $(LAYOUT_RUN) flow/eco_extract.tcl > $(BUILD)/$(1)/eco_extract.log 2>&1
-	$(if $(filter qrs_top,$(1)),@for corner in ss ff; do \
+	@for corner in ss ff; do \
 	  $(call level_env,$(1)) VIEW_CORNER=$$$$corner $(call lock,$(1)) $(LAYOUT_RUN) flow/port_reference.tcl \
 	    > $(BUILD)/$(1)/port_reference_$$$$corner.log 2>&1 || { tail -3 $(BUILD)/$(1)/port_reference_$$$$corner.log; exit 1; }; \
 	  grep '^port reference:' $(BUILD)/$(1)/port_reference_$$$$corner.log; \
-	done)
+	done
 	@$(call level_env,$(1)) $(call lock,$(1)) $(LAYOUT_RUN) flow/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1
 	@grep '^eco:' $(BUILD)/$(1)/eco.log
 	$(if $(filter qrs_top,$(1)),@for step in extract:func:ss protect:func:ss repair:shift:ff; do \

@@ -25,6 +25,20 @@ set eco_setup_margin 5
 foreach corner $corners {
   read_spef -corner $corner $build/route_extracted.spef
 }
+
+# Sign-off takes the bank's port reference at each corner alone. At SS it read cb_wdata[21] 1.5 ps short of hold,
+# where this session, with the constraints' one reference for both corners, read 18.9 ps to spare (run R30). The
+# bank's inputs therefore also count their 15 ps minimum from the register that a session at SS alone finds.
+if {$level eq "qrs_bank"} {
+  source $build/setup_reference.tcl
+  set ports {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend ports $port
+    }
+  }
+  set_input_delay -clock clk -reference_pin [get_pins [dict get $::setup_reference clk]] -min 15 -add_delay $ports
+}
 set setup_before [worst_slack -max -corner ss]
 set hold_before [expr {min([worst_slack -min -corner ff], [worst_slack -min -corner ss])}]
 set slew_before [sta::max_slew_violation_count]

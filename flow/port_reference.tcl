@@ -8,11 +8,15 @@ read_spef -corner $corner $build/route_extracted.spef
 # and the routed repair then passed port paths that sign-off read 5 ps short of hold (run R26). This session finds
 # the register at one corner, SS for the maximum port delays and FF for the minimum ones, for the repair stage.
 set references {}
+set clocks {}
 foreach clock {clk cfg_clk} {
-  create_clock -name $clock -period 1000 [get_ports $clock]
+  if {[llength [get_ports -quiet $clock]] > 0} {
+    create_clock -name $clock -period 1000 [get_ports $clock]
+    lappend clocks $clock
+  }
 }
 set_propagated_clock [all_clocks]
-foreach clock {clk cfg_clk} {
+foreach clock $clocks {
   set arrivals {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set early [get_property $pin arrival_min_rise]
