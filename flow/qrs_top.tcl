@@ -17,8 +17,9 @@ set place_density 0.55
 set hold_margin 2
 # Sign-off extracts the routed top again with its own extractor, which puts the clock at FF 5 to 18 ps later on some
 # branches than the flow's extraction does. Of the ends that the flow read within 15 ps of hold, sign-off read up to
-# 6.8 ps less (run R24), so the routed repair keeps 8 ps.
-set eco_hold_margin 8
+# 6.8 ps less (run R24), and 12.9 ps less on the register port's answer data, whose clock comes through the port's
+# gated branch (run R30), so the routed repair keeps 16 ps.
+set eco_hold_margin 16
 # Delay cells give about three times the hold delay of an SLVT buffer for the same area, and SLVT buffers mend
 # only the ends whose setup cannot pay for a delay cell, whose delay at ss is about twice that at ff. With SLVT
 # buffers alone, hold buffers took 23.8% of the cell area (run R22), and 5.8% this way (run E44).
