@@ -7,12 +7,13 @@ qrs_dispatch (u_dispatch), with 130 memory macros in all. The block takes theore
 edge, sends quotes to the order-entry encoder on its east edge, and is configured and clocked from its north edge.
 Its function and ports are defined in the Sundial-QRS Specification and the Sundial-QRS Interface.
 
-Every figure here is from run R29 (flow of commit dfa3799, RTL of commit 7a7ff48) unless it names an earlier run. R29
-laid out every level after the change for throttled series, which added the port vrd_release from the dispatch to each
-bank. Each figure is named with its source. The dispatch is signed off (its whole run of R29 ends SIGNOFF PASS). The
-bank's run ends SIGNOFF OPEN on its static drop, and the top is not signed off; their open items are listed under Open
-Items. A landscape floorplan, if one is built, would change the outline, the pin positions, the clock figures and the
-power grid.
+Every figure here is from run R30 (flow of commit 999ed44, RTL of commit 7a7ff48) unless it names an earlier run. A
+figure that names R29 is unchanged in R30, which keeps R29's outlines, pins, grids and dispatch layout. R29 laid out
+every level after the change for throttled series, which added the port vrd_release from the dispatch to each bank.
+Each figure is named with its source. The bank and the dispatch are signed off (their whole runs of R30 end SIGNOFF
+PASS). The top is not signed off: its run ends SIGNOFF OPEN on the static drop analysis, a fault of the command, and
+its open items are listed under Open Items. A landscape floorplan, if one is built, would change the outline, the pin
+positions, the clock figures and the power grid.
 
 Hand-off Views
 --------------
@@ -354,8 +355,8 @@ register, clock, reset and scan pins are on its north edge between 2 and 22 um f
 The top's port budgets count from the block's clock reference, the top register nearest the mean clock arrival at the
 top's own registers at each corner (Sundial-QRS Specification, section Top Port Budgets). The pricing engine's, the
 encoder's and the host's registers must be clocked within 10 ps of that reference at every corner, and the port paths
-are closed at both ends of that window. Flat timing of R29 meets it by 4.8 ps at SS (oe_credit setup) and by 0.6 ps at
-FF (oe_credit hold) in func, and by 24.5 ps at SS and 0.6 ps at FF (oe_credit hold at both) in shift. The arrivals are
+are closed at both ends of that window. Flat timing of R30 meets it by 7.6 ps at SS (oe_credit setup) and by 4.5 ps at
+FF (oe_credit hold) in func, and by 26.2 ps at SS and 4.5 ps at FF (oe_credit hold at both) in shift. The arrivals are
 given under Clock.
 
 Clock
@@ -367,7 +368,7 @@ um), and the tree reaches eight taps: the four banks, the dispatch, and the ingr
 Each partition and top region builds its own tree below its tap. cfg_clk has a tree of its own in the register-port
 strip.
 
-.. list-table:: Clock figures of run R29
+.. list-table:: Clock figures of run R30
    :header-rows: 1
 
    * - Figure
@@ -376,39 +377,39 @@ strip.
      - FF
      - Source
    * - Tap arrivals from the clk pin
-     - 265.3 to 282.5 ps (window 17.2 ps)
+     - 266.6 to 284.3 ps (window 17.7 ps)
      - not measured
-     - 174.7 to 189.6 ps (window 14.9 ps)
+     - 175.2 to 190.8 ps (window 15.6 ps)
      - tap-arrival report, limit 25 ps
    * - Mean clk arrival at the top's registers
-     - 579.9 ps
-     - 437.3 ps
-     - 356.0 ps
+     - 566.4 ps
+     - 428.3 ps
+     - 349.5 ps
      - sign-off clocks check
    * - Largest distance of a top port register from that mean
-     - 39.1 ps
-     - 23.9 ps
-     - 14.5 ps
+     - 14.1 ps
+     - 4.0 ps
+     - 5.4 ps
      - sign-off clocks check, limit 40 ps in func
    * - Mean cfg_clk arrival at the register port's registers
-     - 225.5 ps
-     - 168.2 ps
-     - 135.9 ps
+     - 180.8 ps
+     - 131.8 ps
+     - 105.0 ps
      - sign-off clocks check
    * - Flat insertion delay over 37,896 registers
-     - 659.6 ps (limit missed by 9.6 ps)
+     - 652.5 ps (limit missed by 2.5 ps)
      - not measured
-     - 426.3 ps
+     - 423.2 ps
      - ``scripts/check_clock.tcl``, limit 650 ps
    * - Flat skew over the same registers
-     - 110.3 ps
+     - 106.7 ps
      - not measured
-     - 70.0 ps
+     - 71.6 ps
      - ``scripts/check_clock.tcl``, limit 120 ps
    * - Mean arrival from the partition's clk pin, qrs_bank
      - 308.9 ps
-     - 232.6 ps
-     - 189.5 ps
+     - 232.8 ps
+     - 189.9 ps
      - the bank's sign-off clocks check
    * - Mean arrival from the partition's clk pin, qrs_dispatch
      - 288.1 ps
@@ -416,7 +417,7 @@ strip.
      - 175.9 ps
      - the dispatch's sign-off clocks check
 
-The worst clock slew at a register's clock pin of the top is 31.0 ps at TT (limit 60 ps, run R29). The flat figures
+The worst clock slew at a register's clock pin of the top is 32.4 ps (limit 60 ps, run R30). The flat figures
 count the memories' clock pins, which are joined to the register trees after the trees are built and may run up to 50
 ps ahead of the registers. The clk pin is driven in sign-off by a BUFx4_ASAP7_75t_R cell.
 
@@ -464,7 +465,7 @@ The static IR limit of 3% a rail is shared between the levels, because their dro
 partition from its M5 straps to its cells and macros, and 2% (14 mV) in the top from its M9 pins to the partitions'
 M5 straps.
 
-.. list-table:: Static drop, run R29
+.. list-table:: Static drop, run R30
    :header-rows: 1
 
    * - Level
@@ -474,9 +475,9 @@ M5 straps.
      - Source
    * - qrs_bank
      - 1%
-     - 1.41% (not met)
-     - 1.23% (not met)
-     - sign-off ir check, at two memory clock buffers
+     - 0.73%
+     - 0.98%
+     - sign-off ir check, at two clock tree buffers
    * - qrs_dispatch
      - 1%
      - 0.46%
@@ -493,7 +494,7 @@ The sign-off drop analysis of the top is not usable (Open Items). The project's 
 bumps of the Sundial-QRS Specification through the top's grid and each partition's M5 straps to the cells
 (``scripts/check_ir_path.py``), misses the 3% limit by far (Sundial-QRS Specification, section Static Drop).
 
-.. list-table:: Power on the sustained workload, TT, func, 0.8 ns (sign-off power checks of run R29)
+.. list-table:: Power on the sustained workload, TT, func, 0.8 ns (sign-off power checks of run R30)
    :header-rows: 1
 
    * - Instance
@@ -503,9 +504,9 @@ bumps of the Sundial-QRS Specification through the top's grid and each partition
    * - qrs_dispatch
      - 29.72 mW
    * - the top's own logic
-     - 3.9 mW (the top's total less its partitions)
+     - 4.1 mW (the top's total less its partitions)
    * - one qrs_top
-     - 904.8 mW
+     - 904.9 mW
    * - four qrs_top
      - 3.62 W
 
@@ -595,7 +596,8 @@ The memories' layout is not in the GDS, so DRC and LVS inside them are unchecked
 Open Items
 ----------
 
-These rows of ``signoff/pending`` stand open in the whole sign-off runs of R29. The dispatch has none.
+These rows of ``signoff/pending`` stand open in the whole sign-off runs of R30. The bank and the dispatch have none in
+their sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -608,25 +610,27 @@ These rows of ``signoff/pending`` stand open in the whole sign-off runs of R29. 
        logic it routed globally with no overflow, but setup on the global routes read -404.3 ps at SS (trial L13),
        and it was not routed in detail
    * - clock-flat-qrs_top
-     - flat insertion delay 659.6 ps at SS against 650 ps, skew 110.3 ps (met), and 426.3 ps and 70.0 ps at FF (run
-       R29)
+     - flat insertion delay 652.5 ps at SS against 650 ps, skew 106.7 ps (met), and 423.2 ps and 71.6 ps at FF (run
+       R30)
    * - qrs_top:ir
      - sign-off injects each partition's whole current at one node of the top grid (65.4% on VDD and 58.8% on VSS at
-       u_bank3 in run R29, the command's version 1.6d). This is a fault of the command, and the project's analysis
-       from the bumps stands in
+       u_bank3 in runs R29 and R30, the command's version 1.6d). This is a fault of the command, and the project's
+       analysis from the bumps stands in
    * - ir-path-qrs_top
      - the drop from the Specification's bumps through the top's grid and the partitions' M5 straps to the cells,
-       32.7% on VDD and 38.8% on VSS against 3% a rail (``scripts/check_ir_path.py``, run R29)
-   * - qrs_bank:ir
-     - the drop inside the bank, 1.41% on VDD and 1.23% on VSS against 1%, at two memory clock buffers and the cells
-       beside them (run R29)
+       IR_PATH_INT against 3% a rail (``scripts/check_ir_path.py``, run R30)
+   * - hold-buffers-qrs_top
+     - hold buffers take 9.6% of the top's own cell area against 7%, and 3.0% over the whole block
    * - utilization-qrs_bank
-     - routed utilization 55.1% against 62%, with the strips held at 10.5 um or more so that the bank routes
+     - routed utilization 55.2% against 62%, with the strips held at 10.5 um or more so that the bank routes
    * - pick-cycles-qrs_bank
      - a slice's pick and its summary update take three cycles against two
    * - backoff-word-qrs_bank
      - within one word of 64 series, three or more throttled series of a bucket that never refills, below a throttled
-       series of another bucket, keep it from being retried until an access moves them
+       series of another bucket, keep it from being retried until an access moves them; the testbench run
+       ``throttle_word`` fails on it
+   * - flow-slack-qrs_dispatch
+     - the flow's own final timing reads setup -1.5 ps at SS, which the dispatch's sign-off run meets
 
 Not Yet Measured
 ----------------

@@ -363,7 +363,7 @@ own series, and the structure keeps every pick turn outside retry rounds and at 
 A retried series comes back throttled five slots after its pick, so a round tries at least three series of a word
 before it meets one of them again. Within one word of 64 series, three or more series of a bucket that never refills
 (a session of depth 0), below another throttled series of a different bucket, keep that series from being tried until
-an access moves them.
+an access moves them. This misses the requirement that an empty bucket hold back only its own series.
 
 A retry pick obeys the locks like any pick (section Locks and Slot Order). The pointer passes a series whose access
 waits, and the access then moves it.
@@ -1350,6 +1350,11 @@ by someone other than the RTL's author.
      - both resets together and overlapping, at their minimum lengths, from a random start state
    * - +test=random
      - random updates, ids at and above 8,192, register accesses and credit patterns against the model
+
+The run +test=throttle_word stands beside the bench (``make throttle_word``): in each local slice of bank 0, ten
+series of an empty session lie below eight series of a session that gains a token every 400 cycles, in one word, and
+each token after the first must reach one of the eight through a retry round. The structure fails it, as section
+Verdicts and Back-Off states.
 
 Sign-off runs the testbench on the RTL and on the netlists, measures coverage, and injects mutants into the RTL. A
 mutant that no run kills calls for a better test.

@@ -671,6 +671,39 @@ macros. Overflow and DRC counts are empty until a level reaches global and detai
      - 0
      - 7,934
      - 1,093
+   * - R30
+     - qrs_bank
+     - 7a7ff48 (flow d214fb3)
+     - routed, GDS
+     - 5.0
+     - 0
+     - 7.4
+     - 63
+     - 0
+     - 45,626
+     - 6,864
+   * - R30
+     - qrs_dispatch
+     - 7a7ff48 (flow 999ed44; GDS as R29)
+     - routed, GDS
+     - -1.5
+     - -5
+     - 8.6
+     - 6
+     - 0
+     - 17,016
+     - 2,807
+   * - R30
+     - qrs_top
+     - 7a7ff48 (flow 999ed44)
+     - routed, GDS
+     - 10.5
+     - 0
+     - 1.5
+     - 0
+     - 0
+     - 8,460
+     - 1,134
 
 Run P4 was the flow from a clean checkout on the current RTL (the pick lock rule and the faster word
 select). Its one failing family came from a scan flop that repair was barred from sizing up, and run P5
@@ -701,9 +734,10 @@ Records of the runs that decided something:
 - `Seventh routed pass <seventh_route.rst>`_ (the recoded dispatch, the top's port references and window, run R26)
 - `Eighth routed pass <eighth_route.rst>`_ (the top's shift-mode hold from the reset ports, trials E50 and E51 on the H-tree's branches, and the release runs of R28)
 - `Ninth routed pass <ninth_route.rst>`_ (throttled series: the mend, its tests B9 and B10, trials T0 to T16 of the bank, the drop from the bumps IR1, and run R29)
+- `Tenth routed pass <tenth_route.rst>`_ (the bank's drop at its memory clock buffers, the run throttle_word and the parked-word trials T17 to T20, the top's and the bank's port hold, trials T21 to T23, and run R30)
 
 RTL freeze: commit a9105a1, after the sign-off runs of R1 (see the README).
 
 ``runs/signoff.csv`` holds the main figures of the levels' last whole sign-off runs, written by the sign-off command
-itself (``signoff run CONFIG --record``): every level's from its whole run of R29. Later runs compare their figures
+itself (``signoff run CONFIG --record``): every level's from its whole run of R30. Later runs compare their figures
 with it.
