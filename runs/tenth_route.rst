@@ -182,6 +182,9 @@ drop from the bumps (32.1% on VDD and 38.6% on VSS). Flat timing meets setup by 
 port windows by 7.6 ps at SS and 4.5 ps at FF. The scan shift simulation through all 24 chains, the four-state reset
 simulation of the final netlists and ``make handoff`` (34 files) passed.
 
-Not done: the mutation survivors of the top's run, 97 (verdict_valid_q of one slice inverted) and 106 (bit 7 of one
-slice's init_count inverted), were not analysed, and no test was added for them. The bank's survivors are the kinds
-of R29 (7, 11, 90, 99 and 105). No release run (--release) was made.
+The top's run left two survivors. Survivor 106 inverts the output of bit 7 of one slice's init_count, so the counter
+steps through 0x80, 0x01, 0x82, 0x03 and so on: by hand, its 256 values are the 256 addresses once each, and 0xFF
+comes in the 256th cycle as before, so the initialization sweep writes every word and ends in the same cycle (traced,
+not proved). Survivor 97 inverts the value that one slice's verdict_valid_q takes in turn 1; it was not analysed, and
+no test was added for it. The bank's survivors are the kinds of R29 (7, 11, 90, 99 and 105). No release run
+(--release) was made.
