@@ -188,3 +188,7 @@ comes in the 256th cycle as before, so the initialization sweep writes every wor
 not proved). Survivor 97 inverts the value that one slice's verdict_valid_q takes in turn 1; it was not analysed, and
 no test was added for it. The bank's survivors are the kinds of R29 (7, 11, 90, 99 and 105). No release run
 (--release) was made.
+
+CI (``.ci/run`` with an empty HOME, a fresh clone of commit 21f95af and an empty build folder) passed all 22 steps in
+50 minutes, its throttle-word step on the listed failure. The final GDS files of its flow step equal those of R30 byte
+for byte (bank 607eced4..., dispatch 42c550f6..., top 471a1f99... by SHA-256).
