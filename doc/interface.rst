@@ -412,6 +412,10 @@ partition's initialization is done. The port budgets are in the Sundial-QRS Spec
      - 1, 2, 9, 5, 3, 9, 64
      - out
      - offer of local slice k in the cycles whose slot phase is (phase + k) mod 4
+   * - off_blocked
+     - 1
+     - out
+     - 1 with an offer whose underlying the bank holds as found empty
    * - vrd_valid, vrd_kind
      - 1, 2
      - in
@@ -421,6 +425,10 @@ partition's initialization is done. The port budgets are in the Sundial-QRS Spec
      - 1
      - in
      - one-cycle pulse when a bucket can give a token again, which opens a retry round in each slice
+   * - vrd_empty, vrd_empty_underlying, vrd_empty_clear
+     - 1, 9, 1
+     - in
+     - an underlying found empty, and the clear of every such underlying
    * - cb_req, cb_we, cb_slice, cb_index, cb_wdata
      - 1, 1, 2, 9, 32
      - in
@@ -449,6 +457,10 @@ partition's initialization is done. The port budgets are in the Sundial-QRS Spec
      - 4, 8, 36, 20, 12, 36, 256
      - in
      - the four banks' offers, bank b in slice b of each packed vector
+   * - off_blocked
+     - 4
+     - in
+     - each bank's flag for an offer of an underlying found empty
    * - vrd_valid, vrd_kind
      - 4, 8
      - out
@@ -456,7 +468,11 @@ partition's initialization is done. The port budgets are in the Sundial-QRS Spec
    * - vrd_release
      - 4
      - out
-     - one pulse for all four banks, 16 cycles after a bucket can give a token again
+     - one pulse for all four banks, 20 cycles after a bucket can give a token again
+   * - vrd_empty, vrd_empty_underlying, vrd_empty_clear
+     - 1, 9, 1
+     - out
+     - to all four banks: an underlying found empty at stage Z, and the clear of every mark
    * - qt_valid, qt_data
      - 1, 128
      - out
@@ -536,11 +552,11 @@ Two winners on one bucket in consecutive cycles
 
 A bucket with no token
    Series of an empty session bucket, or of an underlying whose bucket was found empty, are throttled without taking
-   a choice, and are not offered again until a bucket gains a token (for an underlying, the next tick). Every other
-   series is sent as if they were not there, at up to one quote a cycle. Each slice offers its throttled series again
-   in a retry round that opens 18 cycles after the event, in every other offer turn at most. The dispatch remembers up
-   to four underlyings found empty between two ticks, so a throttled series of a fifth can take a choice when it is
-   offered again.
+   a choice, at any number of such buckets, and are not offered again until a bucket gains a token (for an
+   underlying, the next tick). The first offer that finds an underlying empty takes its choice. Every other series is
+   sent as if they were not there, at up to one quote a cycle and with the latency of an idle block. Each slice offers
+   its throttled series again in a retry round that opens 22 cycles after the event and tries each of them once, in
+   every offer turn that no other queued series of the slice needs and in every other one at most otherwise.
 
 A bucket register written while quotes use it
    A session register write takes effect two cycles after the dispatch gets cb_req and restarts that session's

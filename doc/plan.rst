@@ -209,6 +209,10 @@ update or configuration access, applies at most one verdict, and makes at most o
    * - Retry round
      - 13 flops
      - open and again flags, the last-pick flag and a 10-bit pointer over the back-off level
+   * - Retry mask
+     - 24 flops
+     - the open groups and the pointer's group of the word that a retry slot reads, and the positions above the
+       pointer in that group
    * - Configuration holding register
      - 1 entry
      - one configuration access
@@ -320,8 +324,9 @@ Pick and Offer
 ~~~~~~~~~~~~~~
 
 The pick reads in turn 3 (A) the leaf word of the highest non-empty level and the lowest non-empty word of that level.
-In turn 0 (B) it merges the word with the pending writes and takes its lowest set bit. The back-off level is left out
-of this search and is read only in a retry slot (section Verdicts and Back-Off). So a slice offers, in this order:
+In turn 0 (B) it merges the word with the pending writes and takes its lowest set bit. The search runs in eight groups
+of eight bits, each group finding its own lowest bit, and then takes the lowest group that holds one. The back-off
+level is left out of this search and is read only in a retry slot (section Verdicts and Back-Off). So a slice offers, in this order:
 
 #. in a retry slot, the next throttled series of the retry round,
 #. else the series of the highest level, and within it the lowest index.
@@ -350,20 +355,19 @@ to the verdict turn of slot n+4.
 
 A throttled series waits at the back-off level and takes none of its slice's offers until the dispatch sends a release
 (vrd_release, section Decision and Verdicts), which it does when a bucket can give a token again. A release opens a
-retry round. In a round, every other pick turn is a retry slot, in which the pick reads the lowest marked word of the
-back-off level at or above the word of the round's pointer and takes its lowest series, as an ordinary pick does, and
-the pointer moves to that series. Once a retry slot takes a series at or below the pointer in the pointer's word, which
-the round has tried already and which has come back throttled, or finds the word empty, the round goes on with the
-next word. The words left to the round are taken from the word summaries a cycle before the select turn, so a word
-that an update has just emptied is read once more and passed. The round ends when no marked word is left at or above
-the pointer's word. A release that arrives during a round opens another one when it ends. A series whose bucket is
-still short is throttled again and waits for the next release. An empty or slow bucket therefore holds back only its
-own series, and the structure keeps every pick turn outside retry rounds and at least every other one in them.
+retry round, which tries every series that waits at the back-off level once, in ascending index order. A retry slot
+reads the lowest marked word of the back-off level at or above the word of the round's pointer, takes the lowest series
+in it above the pointer, as an ordinary pick takes a word's lowest series, and moves the pointer to that series. In the
+pointer's word the search leaves out the pointer's position and every position below it, group by group, so a series
+that the round has tried and that has come back throttled is not met again. A retry slot that finds no series above
+the pointer moves the pointer to the start of the next word. The words left to the round are taken from the word
+summaries a cycle before the select turn, so a word that an update has just emptied is read once more and passed. The
+round ends when no marked word is left at or above the pointer's word. A release that arrives during a round opens
+another one when it ends. A series whose bucket is still short is throttled again and waits for the next release.
 
-A retried series comes back throttled five slots after its pick, so a round tries at least three series of a word
-before it meets one of them again. Within one word of 64 series, three or more series of a bucket that never refills
-(a session of depth 0), below another throttled series of a different bucket, keep that series from being tried until
-an access moves them. This misses the requirement that an empty bucket hold back only its own series.
+In a round, a pick turn is a retry slot when the slice holds no queued series outside the back-off level, and every
+other pick turn is one otherwise. An empty or slow bucket therefore holds back only its own series, and the structure
+keeps every pick turn outside retry rounds and at least every other one in them.
 
 A retry pick obeys the locks like any pick (section Locks and Slot Order). The pointer passes a series whose access
 waits, and the access then moves it.
@@ -447,6 +451,11 @@ upd_credit pulse for each update that leaves a slice's input queue. The ingress 
 so the queue never overflows. The verdict bus is broadcast to the slices, and slice k takes the verdict seen on the
 pins in its turn 0.
 
+The bank keeps 512 flags, one an underlying, set by vrd_empty for the underlying on vrd_empty_underlying and all
+cleared by vrd_empty_clear, a set in the same cycle as the clear being kept. In the turn 2 of a slice, when its attribute
+word is read for the offer, the bank registers the offer's underlying, and in the next cycle it looks up its flag into
+off_blocked, beside the offer's other output registers (section Arbitration Window).
+
 An update on the bank's upd\_ pins is offered on its off\_ pins 13 to 16 cycles later when there is no other traffic.
 
 A configuration access arrives as a one-cycle cb_req with cb_we, cb_slice, cb_index and cb_wdata, and goes to the
@@ -466,17 +475,22 @@ Arbitration Window
 ~~~~~~~~~~~~~~~~~~
 
 An offer that is on the dispatch's off\_ pins in cycle t is registered and held in the window for one slot, from t+1 to
-t+4, at ages 0 to 3. The window holds 16 offers (four banks at four ages). In age 0 each offer's session bucket and
-underlying are looked up, and the offer is blocked from age 1 on when its session bucket holds no token or its
-underlying is marked. An underlying is marked when a choice for it finds its bucket empty at stage Z, and every mark is
-cleared when the tick advances while the depth is above 0, or when the underlying register changes. Four underlyings
-can be marked at once, and once all four are marked a new one takes their entries in turn.
+t+4, at ages 0 to 3. The window holds 16 offers (four banks at four ages). In age 0 each offer is blocked when its
+session bucket holds no token, when its underlying is marked, or when its bank flags it (off_blocked). An underlying is
+marked when a choice for it finds its bucket empty at stage Z, and every mark is cleared when the tick advances while
+the depth is above 0, or when the underlying register changes.
+
+Each bank holds every underlying found empty, one bit each, set from vrd_empty and vrd_empty_underlying and cleared by
+vrd_empty_clear, which the dispatch drives from its mark and clear registers. The bank looks up the underlying of the
+offer that it holds next and flags it on off_blocked. A mark therefore flags the bank's offers on the off\_ pins from
+three cycles after it, and the dispatch itself keeps the last four underlyings marked, in turn, which covers those
+cycles. The dispatch's lookups and the bank's flag thus block every offer of a bucket known to be short, at any number
+of empty underlyings.
 
 An offer is eligible while it is held, not yet chosen and not blocked, except in a cycle in which the register file of
-its underlying is kept for the sweep (section Underlying Buckets). In age 0, before its lookup, an offer is eligible
-only while no session bucket is empty and no underlying is marked, a condition registered one cycle earlier. A choice
-is therefore never spent on a bucket known to be short. In every cycle in which initialization is done, a credit is
-free and an offer is eligible, exactly one offer is chosen, by these rules in order:
+its underlying is kept for the sweep (section Underlying Buckets). A choice is therefore never spent on a bucket known
+to be short, and an offer of any other bucket is eligible from age 0. In every cycle in which initialization is done, a
+credit is free and an offer is eligible, exactly one offer is chosen, by these rules in order:
 
 #. the highest level
 #. then the oldest (the largest age)
@@ -505,8 +519,8 @@ The verdict of the offer that was on the off\_ pins in cycle t is on the vrd\_ p
 
 A release tells the slices that a bucket can give a token again. It is raised when a session bucket goes from empty to
 holding a token, and when the underlying marks are cleared while any was set. vrd_release is high for one cycle, for
-every bank, 16 cycles after that event (VERDICT_DELAY + SLOT_CYCLES), so that the verdict of every offer looked up
-before the event has been applied in its slice.
+every bank, 20 cycles after that event (VERDICT_DELAY + 2 x SLOT_CYCLES), so that the verdict of every offer looked up
+before the event, in the dispatch or in a bank that had not yet seen the clear, has been applied in its slice.
 
 Every decision is known by age 7 of the offer, well before its verdict leaves.
 

@@ -41,7 +41,7 @@ foreach name $files row {1 0} {
 proc bank_bits {bank} {
   set bits {}
   foreach {bus width} {off_valid 1 off_slice 2 off_index 9 off_level 5 off_session 3 off_underlying 9 off_quote 64 \
-                       vrd_valid 1 vrd_kind 2} {
+                       off_blocked 1 vrd_valid 1 vrd_kind 2} {
     for {set bit 0} {$bit < $width} {incr bit} {
       lappend bits [get_ports "$bus\[[expr {$bank * $width + $bit}]\]"]
     }
@@ -54,6 +54,9 @@ foreach bank {0 1 2 3} slot {3 2 1 0} {
   set high [expr {($slot + 1) * $quarter - 1}]
   set_io_pin_constraint -pin_names [bank_bits $bank] -region left:$low-$high
 }
+# the empty-underlying bus goes to every bank, so it leaves the west edge between the north and the south banks
+set empty_pins [get_ports vrd_empty*]
+set_io_pin_constraint -pin_names $empty_pins -region left:[expr {2 * $quarter - 4}]-[expr {2 * $quarter + 4}]
 set east_pins [get_ports {qt_* credit}]
 set east_low [expr {$column_height + $macro_halo + 1}]
 set_io_pin_constraint -pin_names $east_pins -region right:$east_low-[expr {$core_height - 1}]

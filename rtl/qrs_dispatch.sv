@@ -14,9 +14,13 @@ module qrs_dispatch
   input  logic [BANKS*SESSION_BITS-1:0]      off_session,
   input  logic [BANKS*UNDERLYING_BITS-1:0]   off_underlying,
   input  logic [BANKS*QUOTE_BITS-1:0]        off_quote,
+  input  logic [BANKS-1:0]                   off_blocked,
   output logic [BANKS-1:0]                   vrd_valid,
   output logic [2*BANKS-1:0]                 vrd_kind,
   output logic [BANKS-1:0]                   vrd_release,
+  output logic                               vrd_empty,
+  output logic [UNDERLYING_BITS-1:0]         vrd_empty_underlying,
+  output logic                               vrd_empty_clear,
   output logic                               qt_valid,
   output logic [OE_BITS-1:0]                 qt_data,
   input  logic                               credit,
@@ -34,7 +38,7 @@ module qrs_dispatch
   localparam int UNDERLYING_LSB = LEVEL_BITS;
   localparam int SESSION_LSB = UNDERLYING_LSB + UNDERLYING_BITS;
   localparam int BANK_LSB = SESSION_LSB + SESSION_BITS + QUOTE_BITS + LOCAL_SLICE_BITS;
-  localparam int RELEASE_DELAY = VERDICT_DELAY + SLOT_CYCLES;
+  localparam int RELEASE_DELAY = VERDICT_DELAY + 2 * SLOT_CYCLES;
   localparam int RELEASE_BITS = $clog2(RELEASE_DELAY);
 
   logic                          reset_n;
@@ -81,7 +85,6 @@ module qrs_dispatch
   logic [BANKS*UNDERLYING_BITS-1:0] arrival_underlying;
   logic [BANKS-1:0]              arrival_marked;
   logic                          any_marked;
-  logic                          fresh_open;
   logic                          release_event;
   logic                          release_pending;
   logic                          release_again;
@@ -106,11 +109,11 @@ module qrs_dispatch
     .off_session    (off_session),
     .off_underlying (off_underlying),
     .off_quote      (off_quote),
+    .off_blocked    (off_blocked),
     .sweep_due      (sweep_due),
     .session_ready  (session_nonempty),
     .arrival_underlying (arrival_underlying),
     .arrival_marked (arrival_marked),
-    .fresh_open     (fresh_open),
     .eligible       (eligible),
     .level          (level),
     .winner         (winner),
@@ -255,20 +258,24 @@ module qrs_dispatch
     .any_marked      (any_marked)
   );
 
-  // New offers are chosen at once only while no bucket is known to be short.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      fresh_open <= 1'b1;
       session_nonempty_q <= '1;
     end else begin
-      fresh_open <= !any_marked && (&session_nonempty);
       session_nonempty_q <= session_nonempty;
     end
   end
 
+  // Every bank keeps the underlyings found empty and flags its offers of them, so the four marks here only
+  // cover the cycles until a mark or a clear reaches the banks.
+  assign vrd_empty = mark_valid;
+  assign vrd_empty_underlying = mark_underlying;
+  assign vrd_empty_clear = marks_clear;
+
   // A bucket that can give a token again releases the throttled series in every slice. The release leaves
-  // after the verdicts of all offers looked up before the event, so that no series is throttled behind its
-  // release. An event during the count is served by a second count.
+  // after the verdicts of all offers looked up before the event, here or in a bank that has not yet seen a
+  // clear, so that no series is throttled behind its release. An event during the count is served by a second
+  // count.
   assign release_event = (|(session_nonempty & ~session_nonempty_q)) || (marks_clear && any_marked);
 
   always_ff @(posedge clk) begin

@@ -13,11 +13,11 @@ module qrs_dispatch_window
   input  logic [BANKS*SESSION_BITS-1:0]        off_session,
   input  logic [BANKS*UNDERLYING_BITS-1:0]     off_underlying,
   input  logic [BANKS*QUOTE_BITS-1:0]          off_quote,
+  input  logic [BANKS-1:0]                     off_blocked,
   input  logic [1:0]                           sweep_due,
   input  logic [SESSIONS-1:0]                  session_ready,
   output logic [BANKS*UNDERLYING_BITS-1:0]     arrival_underlying,
   input  logic [BANKS-1:0]                     arrival_marked,
-  input  logic                                 fresh_open,
   output logic [AGES*BANKS-1:0]                eligible,
   output logic [AGES*BANKS*LEVEL_BITS-1:0]     level,
   input  logic [AGES*BANKS-1:0]                winner,
@@ -40,6 +40,7 @@ module qrs_dispatch_window
   localparam int FIRST_DECISION = AGES;
 
   logic [BANKS-1:0]            arrived;
+  logic [BANKS-1:0]            arrived_blocked;
   logic [ENTRY_BITS-1:0]       arrival [BANKS];
   logic [1:0]                  phase;
   logic                        position_clk [AGES][BANKS];
@@ -69,6 +70,7 @@ module qrs_dispatch_window
   end
 
   always_ff @(posedge clk) begin
+    arrived_blocked <= off_blocked;
     for (int b = 0; b < BANKS; b++) begin
       arrival[b] <= {off_index[INDEX_BITS*b +: INDEX_BITS], off_slice[LOCAL_SLICE_BITS*b +: LOCAL_SLICE_BITS],
                      off_quote[QUOTE_BITS*b +: QUOTE_BITS], off_session[SESSION_BITS*b +: SESSION_BITS],
@@ -128,18 +130,18 @@ module qrs_dispatch_window
     end
   end
 
-  // Buckets that can give no token are looked up as an offer arrives, and the result is registered for the
-  // later ages. Until then a new offer is eligible only while no bucket at all is known to be short.
+  // An offer of a bucket that can give no token is throttled without a choice: an empty session, an
+  // underlying marked here, or one that its bank flags.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       arrival_underlying[UNDERLYING_BITS*b +: UNDERLYING_BITS] = arrival[b][LEVEL_BITS +: UNDERLYING_BITS];
-      blocked_now[b] = !session_ready[arrival[b][LEVEL_BITS+UNDERLYING_BITS +: SESSION_BITS]] || arrival_marked[b];
+      blocked_now[b] = !session_ready[arrival[b][LEVEL_BITS+UNDERLYING_BITS +: SESSION_BITS]] || arrival_marked[b] || arrived_blocked[b];
     end
   end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      eligible[b] = open_entry[0][b] && fresh_open;
+      eligible[b] = open_entry[0][b] && !blocked_now[b];
       level[LEVEL_BITS*b +: LEVEL_BITS] = arrival[b][LEVEL_BITS-1:0];
       for (int a = 1; a < AGES; a++) begin
         eligible[a*BANKS+b] = open_entry[a][b] && !chosen[a][b];

@@ -24,7 +24,8 @@ module qrs_slice
   output logic [LEVEL_BITS-1:0] off_level,
   output logic [SESSION_BITS-1:0] off_session,
   output logic [UNDERLYING_BITS-1:0] off_underlying,
-  output quote_t off_quote
+  output quote_t off_quote,
+  output logic [UNDERLYING_BITS-1:0] next_underlying
 );
 
   // An offer stays in flight from its pick turn to the verdict turn four slots later, so five entries are live
@@ -140,6 +141,9 @@ module qrs_slice
   assign off_session = flight_attr[flight_latest].session;
   assign off_underlying = flight_attr[flight_latest].underlying;
   assign off_quote = flight_quote[flight_latest];
+
+  // the underlying of the offer that is held in the next cycle, for the bank's lookup
+  assign next_underlying = offer_attr.underlying;
 
   // verdicts reach the slice in turn 1 and are applied in turn 3
   logic verdict_valid_q;

@@ -29,9 +29,9 @@ module qrs_slice_leaf
   localparam int LEAF_BITS = 1 << POSITION_BITS;
   localparam int ADDRESS_BITS = LEVEL_BITS + WORD_BITS;
 
-  // POSITION_MASK[b] marks the positions with bit b set, and PAIR_MASK[s] the lowest position of each group of 2^(s+1)
-  localparam logic [LEAF_BITS-1:0] POSITION_MASK [POSITION_BITS] = '{64'haaaaaaaaaaaaaaaa, 64'hcccccccccccccccc, 64'hf0f0f0f0f0f0f0f0, 64'hff00ff00ff00ff00, 64'hffff0000ffff0000, 64'hffffffff00000000};
-  localparam logic [LEAF_BITS-1:0] PAIR_MASK [POSITION_BITS] = '{64'h5555555555555555, 64'h1111111111111111, 64'h0101010101010101, 64'h0001000100010001, 64'h0000000100000001, 64'h0000000000000001};
+  localparam int GROUP_BITS = 3;
+  localparam int GROUPS = 1 << GROUP_BITS;
+  localparam int GROUP_SIZE = LEAF_BITS / GROUPS;
 
   typedef struct packed {
     logic valid;
@@ -53,58 +53,57 @@ module qrs_slice_leaf
     return (word & ~mask) | (data & mask);
   endfunction
 
-  // or of every lower bit, in log depth
-  function automatic logic [LEAF_BITS-1:0] lower_any(input logic [LEAF_BITS-1:0] value);
-    logic [LEAF_BITS-1:0] result;
-    result = value << 1;
-    for (int step = 1; step < LEAF_BITS; step = step * 2) begin
-      result = result | (result << step);
+  // lowest set bit of eight, and its position
+  function automatic logic [GROUPS-1:0] lowest_of_eight(input logic [GROUPS-1:0] value);
+    logic [GROUPS-1:0] lower;
+    lower = value << 1;
+    for (int step = 1; step < GROUPS; step = step * 2) begin
+      lower = lower | (lower << step);
+    end
+    return value & ~lower;
+  endfunction
+
+  function automatic logic [GROUP_BITS-1:0] first_of_eight(input logic [GROUPS-1:0] value);
+    logic [GROUPS-1:0] lowest_bit;
+    logic [GROUP_BITS-1:0] result;
+    lowest_bit = lowest_of_eight(value);
+    result = '0;
+    for (int b = 0; b < GROUPS; b++) begin
+      if (lowest_bit[b]) begin
+        result = result | GROUP_BITS'(b);
+      end
     end
     return result;
   endfunction
 
-  // or tree that also flags a second set bit: {several, any}
-  function automatic logic [1:0] count_bits(input logic [LEAF_BITS-1:0] value);
-    logic [LEAF_BITS-1:0] any;
-    logic [LEAF_BITS-1:0] several;
-    any = value;
-    several = '0;
-    for (int step = 0; step < POSITION_BITS; step++) begin
-      several = (several | (several >> (1 << step)) | (any & (any >> (1 << step)))) & PAIR_MASK[step];
-      any = (any | (any >> (1 << step))) & PAIR_MASK[step];
+  // two or more of eight set
+  function automatic logic several_of_eight(input logic [GROUPS-1:0] value);
+    logic [3:0] pair_any;
+    logic [3:0] pair_both;
+    logic [1:0] quad_any;
+    logic [1:0] quad_several;
+    for (int k = 0; k < 4; k++) begin
+      pair_any[k] = value[2*k] || value[2*k+1];
+      pair_both[k] = value[2*k] && value[2*k+1];
     end
-    return {several[0], any[0]};
-  endfunction
-
-  function automatic logic [POSITION_BITS-1:0] encode_position(input logic [LEAF_BITS-1:0] onehot);
-    logic [POSITION_BITS-1:0] result;
-    for (int b = 0; b < POSITION_BITS; b++) begin
-      result[b] = |(onehot & POSITION_MASK[b]);
+    for (int k = 0; k < 2; k++) begin
+      quad_any[k] = pair_any[2*k] || pair_any[2*k+1];
+      quad_several[k] = pair_both[2*k] || pair_both[2*k+1] || (pair_any[2*k] && pair_any[2*k+1]);
     end
-    return result;
+    return quad_several[0] || quad_several[1] || (quad_any[0] && quad_any[1]);
   endfunction
 
   // lowest set bit of a word summary, encoded
   function automatic logic [WORD_BITS-1:0] first_word_of(input logic [WORDS-1:0] value);
-    logic [WORDS-1:0] lower;
-    logic [WORDS-1:0] lowest_bit;
-    logic [WORD_BITS-1:0] result;
-    lower = value << 1;
-    for (int step = 1; step < WORDS; step = step * 2) begin
-      lower = lower | (lower << step);
-    end
-    lowest_bit = value & ~lower;
-    for (int b = 0; b < WORD_BITS; b++) begin
-      result[b] = |(lowest_bit & WORDS'(POSITION_MASK[b]));
-    end
-    return result;
+    return first_of_eight(value);
   endfunction
 
   logic [LEVELS-1:0] level_vector;
   logic [WORDS-1:0] summary [LEVELS];
+  logic [LEVELS-1:0] ordinary_levels;
 
   // Throttled series wait at BACKOFF_LEVEL, which no score gives. That level is left out of the ordinary
-  // select and is searched only by a retry round, from the round's pointer up, in every other pick at most.
+  // select and is searched only by a retry round, from the round's pointer up.
   logic round_open;
   logic round_again;
   logic last_retry;
@@ -114,7 +113,6 @@ module qrs_slice_leaf
   logic retry_select;
   logic round_done;
   logic retry_found_q;
-  logic retry_again;
 
   // The words left to the round are registered a cycle before the select turn. A word that the update clear of
   // that cycle empties is read once more, finds no series and is passed.
@@ -122,14 +120,13 @@ module qrs_slice_leaf
     round_words_q <= round_pointer[INDEX_BITS] ? '0 : summary[BACKOFF_LEVEL] & ~((WORDS'(1) << round_pointer[INDEX_BITS-1:POSITION_BITS]) - 1'b1);
   end
 
+  // a round takes every pick turn that no queued series needs, and every other one otherwise
   always_comb begin
-    retry_again = round_past && chosen_index[INDEX_BITS-1:POSITION_BITS] == round_pointer[INDEX_BITS-1:POSITION_BITS] && chosen_index[POSITION_BITS-1:0] <= round_pointer[POSITION_BITS-1:0];
-    retry_select = round_open && !last_retry && |round_words_q;
+    retry_select = round_open && (!last_retry || !(|ordinary_levels)) && |round_words_q;
     round_done = turn[3] && round_open && !(|round_words_q);
   end
 
   // level and word select: every level's lowest word is found beside the level search
-  logic [LEVELS-1:0] ordinary_levels;
   logic [LEVELS-1:0] level_above;
   logic [LEVELS-1:0] level_top;
   logic [WORD_BITS-1:0] first_word [LEVELS];
@@ -195,6 +192,29 @@ module qrs_slice_leaf
     read_position_q <= clear_index[POSITION_BITS-1:0];
   end
 
+  // A retry pick in the pointer's word searches only above the pointer, so that a tried series that came back
+  // throttled is never met again in the round. The mask is set up in the select turn, group by group.
+  logic mask_word;
+  logic [GROUPS-1:0] open_groups_q;
+  logic [GROUPS-1:0] pointer_group_q;
+  logic [GROUP_SIZE-1:0] above_pointer_q;
+  logic [POSITION_BITS-1:0] mask_pointer_q;
+  logic mask_word_q;
+
+  assign mask_word = retry_select && round_past && select_word == round_pointer[INDEX_BITS-1:POSITION_BITS];
+
+  always_ff @(posedge clk) begin
+    mask_word_q <= turn[3] && mask_word;
+    mask_pointer_q <= round_pointer[POSITION_BITS-1:0];
+    for (int g = 0; g < GROUPS; g++) begin
+      open_groups_q[g] <= !(turn[3] && mask_word) || GROUP_BITS'(g) > round_pointer[POSITION_BITS-1 -: GROUP_BITS];
+      pointer_group_q[g] <= turn[3] && mask_word && GROUP_BITS'(g) == round_pointer[POSITION_BITS-1 -: GROUP_BITS];
+    end
+    for (int b = 0; b < GROUP_SIZE; b++) begin
+      above_pointer_q[b] <= GROUP_BITS'(b) > round_pointer[GROUP_BITS-1:0];
+    end
+  end
+
   // leaf files, split by the top address bit
   leaf_write_t write_now;
   leaf_write_t write_last;
@@ -225,16 +245,22 @@ module qrs_slice_leaf
   logic [LEAF_BITS-1:0] merged_last;
   logic [LEAF_BITS-1:0] merged_now;
   logic [LEAF_BITS-1:0] search_word;
-  logic candidate_found;
-  logic [LEAF_BITS-1:0] lowest;
+  logic [GROUP_SIZE-1:0] group_word [GROUPS];
+  logic [GROUP_SIZE-1:0] group_open [GROUPS];
+  logic [GROUPS-1:0] group_any;
+  logic [GROUPS-1:0] group_present;
+  logic [GROUPS-1:0] group_several;
+  logic [GROUP_BITS-1:0] group_first [GROUPS];
+  logic [GROUPS-1:0] first_group;
   logic [POSITION_BITS-1:0] lowest_position;
-  logic [1:0] search_count;
+  logic candidate_found;
+  logic several_found;
   logic others_left;
   logic lock_word;
-  logic [LEAF_BITS-1:0] lock_bit;
+  logic [GROUP_BITS-1:0] lock_group;
   logic lock_hit;
   logic [1:0] wait_word;
-  logic [LEAF_BITS-1:0] wait_bit [2];
+  logic [GROUP_BITS-1:0] wait_group [2];
   logic [1:0] wait_hit;
   logic pick_commit;
   logic clear_commit;
@@ -250,28 +276,43 @@ module qrs_slice_leaf
     // A series that a returned verdict sets in the select cycle is left out of the search, so that an access
     // waiting for it gets its turn first; it still keeps the word from being marked empty.
     search_word = read_pick_q ? merged_last : merged_now;
-    lowest = search_word & ~lower_any(search_word);
-    lowest_position = encode_position(lowest);
+
+    // lowest open series, eight groups of eight
+    for (int g = 0; g < GROUPS; g++) begin
+      group_word[g] = search_word[g*GROUP_SIZE +: GROUP_SIZE];
+      group_open[g] = group_word[g] & ({GROUP_SIZE{open_groups_q[g]}} | ({GROUP_SIZE{pointer_group_q[g]}} & above_pointer_q));
+      group_any[g] = |group_open[g];
+      group_present[g] = |group_word[g];
+      group_several[g] = several_of_eight(group_word[g]);
+      group_first[g] = first_of_eight(group_open[g]);
+    end
+    first_group = lowest_of_eight(group_any);
+    lowest_position = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (first_group[g]) begin
+        lowest_position = lowest_position | {GROUP_BITS'(g), group_first[g]};
+      end
+    end
+    candidate_found = |group_any;
 
     // the word stays marked unless the pick takes its only series or the clear its last one
-    search_count = count_bits(search_word);
-    candidate_found = search_count[0];
+    several_found = several_of_eight(group_present) || |group_several;
     others_left = |(search_word & ~decode_position(read_position_q));
 
     // a pick that lands on the series in the update pipeline makes no offer
     lock_word = lock_valid && {lock_level, lock_index[INDEX_BITS-1:POSITION_BITS]} == read_address_q;
-    lock_bit = decode_position(lock_index[POSITION_BITS-1:0]);
-    lock_hit = lock_word && |(search_word & lock_bit) && !(|(search_word & (lock_bit - 1'b1)));
+    lock_group = lock_index[POSITION_BITS-1 -: GROUP_BITS];
+    lock_hit = lock_word && first_group[lock_group] && group_first[lock_group] == lock_index[GROUP_BITS-1:0];
 
     // nor on a series whose update or configuration access waits
     for (int k = 0; k < 2; k++) begin
       wait_word[k] = wait_valid[k] && wait_index[k*INDEX_BITS+POSITION_BITS +: WORD_BITS] == read_address_q[WORD_BITS-1:0];
-      wait_bit[k] = decode_position(wait_index[k*INDEX_BITS +: POSITION_BITS]);
-      wait_hit[k] = wait_word[k] && |(search_word & wait_bit[k]) && !(|(search_word & (wait_bit[k] - 1'b1)));
+      wait_group[k] = wait_index[k*INDEX_BITS+GROUP_BITS +: GROUP_BITS];
+      wait_hit[k] = wait_word[k] && first_group[wait_group[k]] && group_first[wait_group[k]] == wait_index[k*INDEX_BITS +: GROUP_BITS];
     end
     pick_commit = turn[0] && read_valid_q && read_pick_q && candidate_found && !lock_hit && !(|wait_hit);
     clear_commit = turn[1] && read_valid_q;
-    kept = read_pick_q ? (search_count[1] || hit_now) : others_left;
+    kept = read_pick_q ? (several_found || hit_now) : others_left;
   end
 
   // The summary change of a pick or a clear is registered and applied in the next cycle, so that the late
@@ -421,10 +462,9 @@ module qrs_slice_leaf
         last_retry <= read_retry_q;
         retry_found_q <= candidate_found;
       end
-      // The pick takes the word's lowest series, so once it comes back to one at or below the pointer, which the
-      // round has tried, the round goes on with the next word.
+      // a retry slot that finds no series above the pointer ends the word
       if (turn[1] && last_retry) begin
-        if (retry_found_q && !retry_again) begin
+        if (retry_found_q) begin
           round_pointer <= {1'b0, chosen_index};
           round_past <= 1'b1;
         end else begin
@@ -448,12 +488,13 @@ module qrs_slice_leaf
     end
   end
 
-  // a cleared series is in its word, a searched word is not empty, a waiting series is not picked, and a set names
-  // one level
+  // a cleared series is in its word, a searched word is not empty, a waiting series is not picked, a retry pick takes
+  // a series above the pointer, and a set names one level
   clear_present: assert property (@(posedge clk) disable iff (!rst_n) clear_commit |-> merged_now[read_position_q]);
   pick_nonempty: assert property (@(posedge clk) disable iff (!rst_n) (turn[0] && read_valid_q && read_pick_q && !read_retry_q) |-> |search_word);
   summary_consistent: assert property (@(posedge clk) disable iff (!rst_n) (turn[1] && read_valid_q) |-> summary[read_address_q[ADDRESS_BITS-1:WORD_BITS]][read_address_q[WORD_BITS-1:0]]);
   waiting_not_picked: assert property (@(posedge clk) disable iff (!rst_n) pick_commit |-> !(wait_valid[0] && wait_index[INDEX_BITS-1:0] == {read_address_q[WORD_BITS-1:0], lowest_position}) && !(wait_valid[1] && wait_index[2*INDEX_BITS-1:INDEX_BITS] == {read_address_q[WORD_BITS-1:0], lowest_position}));
+  retry_above_pointer: assert property (@(posedge clk) disable iff (!rst_n) (pick_commit && mask_word_q) |-> lowest_position > mask_pointer_q);
   single_level: assert property (@(posedge clk) disable iff (!rst_n) set_valid |-> ((set_select != '0) && ((set_select & (set_select - 1'b1)) == '0)));
 
 endmodule

@@ -54,6 +54,10 @@ module qrs_top
   logic [BANKS-1:0] vrd_valid;
   logic [BANKS*2-1:0] vrd_kind;
   logic [BANKS-1:0] vrd_release;
+  logic [BANKS-1:0] off_blocked;
+  logic vrd_empty;
+  logic [UNDERLYING_BITS-1:0] vrd_empty_underlying;
+  logic vrd_empty_clear;
 
   logic cb_we;
   logic [LOCAL_SLICE_BITS-1:0] cb_slice;
@@ -168,9 +172,13 @@ module qrs_top
     .off_session    (off_session[0*SESSION_BITS +: SESSION_BITS]),
     .off_underlying (off_underlying[0*UNDERLYING_BITS +: UNDERLYING_BITS]),
     .off_quote      (off_quote[0*QUOTE_BITS +: QUOTE_BITS]),
+    .off_blocked    (off_blocked[0]),
     .vrd_valid      (vrd_valid[0]),
     .vrd_kind       (vrd_kind[0*2 +: 2]),
     .vrd_release    (vrd_release[0]),
+    .vrd_empty      (vrd_empty),
+    .vrd_empty_underlying (vrd_empty_underlying),
+    .vrd_empty_clear (vrd_empty_clear),
     .cb_req         (bank_cb_req[0]),
     .cb_we          (cb_we),
     .cb_slice       (cb_slice),
@@ -200,9 +208,13 @@ module qrs_top
     .off_session    (off_session[1*SESSION_BITS +: SESSION_BITS]),
     .off_underlying (off_underlying[1*UNDERLYING_BITS +: UNDERLYING_BITS]),
     .off_quote      (off_quote[1*QUOTE_BITS +: QUOTE_BITS]),
+    .off_blocked    (off_blocked[1]),
     .vrd_valid      (vrd_valid[1]),
     .vrd_kind       (vrd_kind[1*2 +: 2]),
     .vrd_release    (vrd_release[1]),
+    .vrd_empty      (vrd_empty),
+    .vrd_empty_underlying (vrd_empty_underlying),
+    .vrd_empty_clear (vrd_empty_clear),
     .cb_req         (bank_cb_req[1]),
     .cb_we          (cb_we),
     .cb_slice       (cb_slice),
@@ -232,9 +244,13 @@ module qrs_top
     .off_session    (off_session[2*SESSION_BITS +: SESSION_BITS]),
     .off_underlying (off_underlying[2*UNDERLYING_BITS +: UNDERLYING_BITS]),
     .off_quote      (off_quote[2*QUOTE_BITS +: QUOTE_BITS]),
+    .off_blocked    (off_blocked[2]),
     .vrd_valid      (vrd_valid[2]),
     .vrd_kind       (vrd_kind[2*2 +: 2]),
     .vrd_release    (vrd_release[2]),
+    .vrd_empty      (vrd_empty),
+    .vrd_empty_underlying (vrd_empty_underlying),
+    .vrd_empty_clear (vrd_empty_clear),
     .cb_req         (bank_cb_req[2]),
     .cb_we          (cb_we),
     .cb_slice       (cb_slice),
@@ -264,9 +280,13 @@ module qrs_top
     .off_session    (off_session[3*SESSION_BITS +: SESSION_BITS]),
     .off_underlying (off_underlying[3*UNDERLYING_BITS +: UNDERLYING_BITS]),
     .off_quote      (off_quote[3*QUOTE_BITS +: QUOTE_BITS]),
+    .off_blocked    (off_blocked[3]),
     .vrd_valid      (vrd_valid[3]),
     .vrd_kind       (vrd_kind[3*2 +: 2]),
     .vrd_release    (vrd_release[3]),
+    .vrd_empty      (vrd_empty),
+    .vrd_empty_underlying (vrd_empty_underlying),
+    .vrd_empty_clear (vrd_empty_clear),
     .cb_req         (bank_cb_req[3]),
     .cb_we          (cb_we),
     .cb_slice       (cb_slice),
@@ -291,9 +311,13 @@ module qrs_top
     .off_session    (off_session),
     .off_underlying (off_underlying),
     .off_quote      (off_quote),
+    .off_blocked    (off_blocked),
     .vrd_valid      (vrd_valid),
     .vrd_kind       (vrd_kind),
     .vrd_release    (vrd_release),
+    .vrd_empty      (vrd_empty),
+    .vrd_empty_underlying (vrd_empty_underlying),
+    .vrd_empty_clear (vrd_empty_clear),
     .qt_valid       (qt_valid),
     .qt_data        (qt_data),
     .credit         (credit),
