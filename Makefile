@@ -44,7 +44,7 @@ RTL_SHARED := rtl/qrs_pkg.sv rtl/qrs_sram_256x64.sv rtl/qrs_sram_256x32.sv rtl/q
 RTL_qrs_bank = $(RTL_SHARED) $(sort $(wildcard rtl/qrs_slice*.sv)) rtl/qrs_bank.sv
 RTL_qrs_dispatch = $(RTL_SHARED) $(sort $(filter-out rtl/qrs_dispatch.sv,$(wildcard rtl/qrs_dispatch*.sv))) rtl/qrs_dispatch.sv
 RTL_qrs_top = $(RTL_qrs_bank) $(RTL_qrs_dispatch) $(sort $(wildcard rtl/qrs_ingress*.sv rtl/qrs_cfg_*.sv \
-  rtl/qrs_egress*.sv)) rtl/qrs_top.sv
+  rtl/qrs_egress*.sv)) rtl/qrs_empty_underlyings.sv rtl/qrs_top.sv
 BLACK_BOXES_qrs_top := qrs_bank qrs_dispatch
 
 SDC_qrs_bank ?= constraints/qrs_bank.sdc

@@ -46,6 +46,7 @@
       "rtl/qrs_cfg_bus.sv",
       "rtl/qrs_cfg_port.sv",
       "rtl/qrs_egress.sv",
+      "rtl/qrs_empty_underlyings.sv",
       "rtl/qrs_top.sv",
       "tb/qrs_tb_pkg.sv",
       "tb/qrs_tb.sv"

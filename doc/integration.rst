@@ -287,12 +287,12 @@ input.
      -
      - 600 ps, 0
      - as above
-   * - off_valid, off_slice, off_index, off_level, off_session, off_underlying, off_quote, off_blocked out
+   * - off_valid, off_slice, off_index, off_level, off_session, off_underlying, off_quote, off_next_underlying out
      - east, M4
      -
      - 600 ps, 0
      - as above
-   * - vrd_valid, vrd_kind, vrd_release, vrd_empty, vrd_empty_underlying, vrd_empty_clear in
+   * - vrd_valid, vrd_kind, vrd_release in
      - east, M4
      - 600 ps, 15 ps
      -

@@ -412,10 +412,10 @@ partition's initialization is done. The port budgets are in the Sundial-QRS Spec
      - 1, 2, 9, 5, 3, 9, 64
      - out
      - offer of local slice k in the cycles whose slot phase is (phase + k) mod 4
-   * - off_blocked
-     - 1
+   * - off_next_underlying
+     - 9
      - out
-     - 1 with an offer whose underlying the bank holds as found empty
+     - the underlying of the offer on the off\_ pins in the next cycle
    * - vrd_valid, vrd_kind
      - 1, 2
      - in
@@ -425,10 +425,6 @@ partition's initialization is done. The port budgets are in the Sundial-QRS Spec
      - 1
      - in
      - one-cycle pulse when a bucket can give a token again, which opens a retry round in each slice
-   * - vrd_empty, vrd_empty_underlying, vrd_empty_clear
-     - 1, 9, 1
-     - in
-     - an underlying found empty, and the clear of every such underlying
    * - cb_req, cb_we, cb_slice, cb_index, cb_wdata
      - 1, 1, 2, 9, 32
      - in
@@ -460,7 +456,7 @@ partition's initialization is done. The port budgets are in the Sundial-QRS Spec
    * - off_blocked
      - 4
      - in
-     - each bank's flag for an offer of an underlying found empty
+     - for each bank, the top's flag of an offer whose underlying was found empty, with the offer
    * - vrd_valid, vrd_kind
      - 4, 8
      - out
@@ -472,7 +468,7 @@ partition's initialization is done. The port budgets are in the Sundial-QRS Spec
    * - vrd_empty, vrd_empty_underlying, vrd_empty_clear
      - 1, 9, 1
      - out
-     - to all four banks: an underlying found empty at stage Z, and the clear of every mark
+     - to the top's flags: an underlying found empty at stage Z, and the clear of every mark
    * - qt_valid, qt_data
      - 1, 128
      - out

@@ -451,10 +451,9 @@ upd_credit pulse for each update that leaves a slice's input queue. The ingress 
 so the queue never overflows. The verdict bus is broadcast to the slices, and slice k takes the verdict seen on the
 pins in its turn 0.
 
-The bank keeps 512 flags, one an underlying, set by vrd_empty for the underlying on vrd_empty_underlying and all
-cleared by vrd_empty_clear, a set in the same cycle as the clear being kept. In the turn 2 of a slice, when its attribute
-word is read for the offer, the bank registers the offer's underlying, and in the next cycle it looks up its flag into
-off_blocked, beside the offer's other output registers (section Arbitration Window).
+In the turn 2 of a slice, when its attribute word is read for the offer, the bank registers the offer's underlying
+onto off_next_underlying, a cycle ahead of the offer on the off\_ pins, for the top's lookup of underlyings found
+empty (section Arbitration Window).
 
 An update on the bank's upd\_ pins is offered on its off\_ pins 13 to 16 cycles later when there is no other traffic.
 
@@ -476,16 +475,17 @@ Arbitration Window
 
 An offer that is on the dispatch's off\_ pins in cycle t is registered and held in the window for one slot, from t+1 to
 t+4, at ages 0 to 3. The window holds 16 offers (four banks at four ages). In age 0 each offer is blocked when its
-session bucket holds no token, when its underlying is marked, or when its bank flags it (off_blocked). An underlying is
+session bucket holds no token, when its underlying is marked, or when the top flags it (off_blocked). An underlying is
 marked when a choice for it finds its bucket empty at stage Z, and every mark is cleared when the tick advances while
 the depth is above 0, or when the underlying register changes.
 
-Each bank holds every underlying found empty, one bit each, set from vrd_empty and vrd_empty_underlying and cleared by
-vrd_empty_clear, which the dispatch drives from its mark and clear registers. The bank looks up the underlying of the
-offer that it holds next and flags it on off_blocked. A mark therefore flags the bank's offers on the off\_ pins from
-three cycles after it, and the dispatch itself keeps the last four underlyings marked, in turn, which covers those
-cycles. The dispatch's lookups and the bank's flag thus block every offer of a bucket known to be short, at any number
-of empty underlyings.
+The top holds every underlying found empty, one flag each, set from vrd_empty and vrd_empty_underlying and all
+cleared by vrd_empty_clear, which the dispatch drives from its mark and clear registers. A set in the cycle of the
+clear is kept, as in the marks. Each bank gives the underlying of its next offer on off_next_underlying a cycle ahead,
+and the top registers that underlying's flag onto the dispatch's off_blocked pin for the bank, so the flag reaches the
+dispatch with the offer. A mark flags offers that reach the window from three cycles after the mark register, and the
+dispatch itself keeps the last four underlyings marked, in turn, which covers the cycles before. The dispatch's lookups
+and the top's flags thus block every offer of a bucket known to be short, at any number of empty underlyings.
 
 An offer is eligible while it is held, not yet chosen and not blocked, except in a cycle in which the register file of
 its underlying is kept for the sweep (section Underlying Buckets). A choice is therefore never spent on a bucket known
@@ -520,7 +520,7 @@ The verdict of the offer that was on the off\_ pins in cycle t is on the vrd\_ p
 A release tells the slices that a bucket can give a token again. It is raised when a session bucket goes from empty to
 holding a token, and when the underlying marks are cleared while any was set. vrd_release is high for one cycle, for
 every bank, 20 cycles after that event (VERDICT_DELAY + 2 x SLOT_CYCLES), so that the verdict of every offer looked up
-before the event, in the dispatch or in a bank that had not yet seen the clear, has been applied in its slice.
+before the event, in the dispatch or among the top's flags before they were cleared, has been applied in its slice.
 
 Every decision is known by age 7 of the offer, well before its verdict leaves.
 
@@ -590,7 +590,10 @@ The top holds three regions of its own logic, each with its own clock tap, and t
 goes into a register of its region, and every output port comes straight from a register, except pe0_ready, pe1_ready
 and cfg_ack. Each of these passes one AND gate with the output of its domain's reset synchronizer, so that it falls as
 soon as its reset is asserted. Every partition input is driven by a register and every partition output is captured by
-one, except for the offer and verdict buses, which run from partition to partition.
+one, except for the offer and verdict buses, which run from partition to partition. The top also holds the flags of
+underlyings found empty (section Arbitration Window): 512 flags, and one lookup for each bank from its
+off_next_underlying into a register that drives the dispatch's off_blocked pin for that bank. They have no region of
+their own.
 
 Ingress
 ~~~~~~~

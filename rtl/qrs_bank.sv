@@ -20,13 +20,10 @@ module qrs_bank
   output logic [SESSION_BITS-1:0] off_session,
   output logic [UNDERLYING_BITS-1:0] off_underlying,
   output logic [QUOTE_BITS-1:0] off_quote,
-  output logic off_blocked,
+  output logic [UNDERLYING_BITS-1:0] off_next_underlying,
   input  logic vrd_valid,
   input  logic [1:0] vrd_kind,
   input  logic vrd_release,
-  input  logic vrd_empty,
-  input  logic [UNDERLYING_BITS-1:0] vrd_empty_underlying,
-  input  logic vrd_empty_clear,
   input  logic cb_req,
   input  logic cb_we,
   input  logic [LOCAL_SLICE_BITS-1:0] cb_slice,
@@ -55,9 +52,6 @@ module qrs_bank
   logic vrd_valid_q;
   logic [1:0] vrd_kind_q;
   logic vrd_release_q;
-  logic vrd_empty_q;
-  logic [UNDERLYING_BITS-1:0] vrd_empty_underlying_q;
-  logic vrd_empty_clear_q;
   logic cb_req_q;
   logic cb_we_q;
   logic [LOCAL_SLICE_BITS-1:0] cb_slice_q;
@@ -69,15 +63,11 @@ module qrs_bank
       upd_valid_q <= 1'b0;
       vrd_valid_q <= 1'b0;
       vrd_release_q <= 1'b0;
-      vrd_empty_q <= 1'b0;
-      vrd_empty_clear_q <= 1'b0;
       cb_req_q <= 1'b0;
     end else begin
       upd_valid_q <= upd_valid;
       vrd_valid_q <= vrd_valid;
       vrd_release_q <= vrd_release;
-      vrd_empty_q <= vrd_empty;
-      vrd_empty_clear_q <= vrd_empty_clear;
       cb_req_q <= cb_req;
     end
   end
@@ -88,7 +78,6 @@ module qrs_bank
     upd_index_q <= upd_index;
     upd_quote_q <= upd_quote;
     vrd_kind_q <= vrd_kind;
-    vrd_empty_underlying_q <= vrd_empty_underlying;
     cb_we_q <= cb_we;
     cb_slice_q <= cb_slice;
     cb_index_q <= cb_index;
@@ -163,26 +152,10 @@ module qrs_bank
     end
   end
 
-  // Underlyings that the dispatch found empty, until it clears them at the next tick. An offer of one is
-  // flagged, so the dispatch throttles it without a choice. A mark that comes with the clear is kept, as there.
-  logic [UNDERLYINGS-1:0] empty_underlyings;
-
-  // The slice after the one that offers now holds its offer in the next cycle. Its underlying is registered
-  // here, so that the lookup starts from a register.
-  logic [UNDERLYING_BITS-1:0] next_underlying;
-
+  // The slice after the one that offers now holds its offer in the next cycle. Its underlying leaves a cycle
+  // ahead of the offer, so that the top can look it up among the underlyings found empty.
   always_ff @(posedge clk) begin
-    next_underlying <= slice_next_underlying[2'(offer_select + 2'd1)];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n_q) begin
-      empty_underlyings <= '0;
-    end else begin
-      for (int u = 0; u < UNDERLYINGS; u++) begin
-        empty_underlyings[u] <= (empty_underlyings[u] && !vrd_empty_clear_q) || (vrd_empty_q && vrd_empty_underlying_q == UNDERLYING_BITS'(u));
-      end
-    end
+    off_next_underlying <= slice_next_underlying[2'(offer_select + 2'd1)];
   end
 
   assign select_present = int'(offer_select) < SLICES_PER_BANK;
@@ -209,7 +182,6 @@ module qrs_bank
     off_session <= slice_off_session[select_slice];
     off_underlying <= slice_off_underlying[select_slice];
     off_quote <= slice_off_quote[select_slice];
-    off_blocked <= empty_underlyings[next_underlying];
     cb_rdata <= ack_rdata;
   end
 

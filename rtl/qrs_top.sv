@@ -55,6 +55,7 @@ module qrs_top
   logic [BANKS*2-1:0] vrd_kind;
   logic [BANKS-1:0] vrd_release;
   logic [BANKS-1:0] off_blocked;
+  logic [BANKS*UNDERLYING_BITS-1:0] off_next_underlying;
   logic vrd_empty;
   logic [UNDERLYING_BITS-1:0] vrd_empty_underlying;
   logic vrd_empty_clear;
@@ -172,13 +173,10 @@ module qrs_top
     .off_session    (off_session[0*SESSION_BITS +: SESSION_BITS]),
     .off_underlying (off_underlying[0*UNDERLYING_BITS +: UNDERLYING_BITS]),
     .off_quote      (off_quote[0*QUOTE_BITS +: QUOTE_BITS]),
-    .off_blocked    (off_blocked[0]),
+    .off_next_underlying (off_next_underlying[0*UNDERLYING_BITS +: UNDERLYING_BITS]),
     .vrd_valid      (vrd_valid[0]),
     .vrd_kind       (vrd_kind[0*2 +: 2]),
     .vrd_release    (vrd_release[0]),
-    .vrd_empty      (vrd_empty),
-    .vrd_empty_underlying (vrd_empty_underlying),
-    .vrd_empty_clear (vrd_empty_clear),
     .cb_req         (bank_cb_req[0]),
     .cb_we          (cb_we),
     .cb_slice       (cb_slice),
@@ -208,13 +206,10 @@ module qrs_top
     .off_session    (off_session[1*SESSION_BITS +: SESSION_BITS]),
     .off_underlying (off_underlying[1*UNDERLYING_BITS +: UNDERLYING_BITS]),
     .off_quote      (off_quote[1*QUOTE_BITS +: QUOTE_BITS]),
-    .off_blocked    (off_blocked[1]),
+    .off_next_underlying (off_next_underlying[1*UNDERLYING_BITS +: UNDERLYING_BITS]),
     .vrd_valid      (vrd_valid[1]),
     .vrd_kind       (vrd_kind[1*2 +: 2]),
     .vrd_release    (vrd_release[1]),
-    .vrd_empty      (vrd_empty),
-    .vrd_empty_underlying (vrd_empty_underlying),
-    .vrd_empty_clear (vrd_empty_clear),
     .cb_req         (bank_cb_req[1]),
     .cb_we          (cb_we),
     .cb_slice       (cb_slice),
@@ -244,13 +239,10 @@ module qrs_top
     .off_session    (off_session[2*SESSION_BITS +: SESSION_BITS]),
     .off_underlying (off_underlying[2*UNDERLYING_BITS +: UNDERLYING_BITS]),
     .off_quote      (off_quote[2*QUOTE_BITS +: QUOTE_BITS]),
-    .off_blocked    (off_blocked[2]),
+    .off_next_underlying (off_next_underlying[2*UNDERLYING_BITS +: UNDERLYING_BITS]),
     .vrd_valid      (vrd_valid[2]),
     .vrd_kind       (vrd_kind[2*2 +: 2]),
     .vrd_release    (vrd_release[2]),
-    .vrd_empty      (vrd_empty),
-    .vrd_empty_underlying (vrd_empty_underlying),
-    .vrd_empty_clear (vrd_empty_clear),
     .cb_req         (bank_cb_req[2]),
     .cb_we          (cb_we),
     .cb_slice       (cb_slice),
@@ -280,13 +272,10 @@ module qrs_top
     .off_session    (off_session[3*SESSION_BITS +: SESSION_BITS]),
     .off_underlying (off_underlying[3*UNDERLYING_BITS +: UNDERLYING_BITS]),
     .off_quote      (off_quote[3*QUOTE_BITS +: QUOTE_BITS]),
-    .off_blocked    (off_blocked[3]),
+    .off_next_underlying (off_next_underlying[3*UNDERLYING_BITS +: UNDERLYING_BITS]),
     .vrd_valid      (vrd_valid[3]),
     .vrd_kind       (vrd_kind[3*2 +: 2]),
     .vrd_release    (vrd_release[3]),
-    .vrd_empty      (vrd_empty),
-    .vrd_empty_underlying (vrd_empty_underlying),
-    .vrd_empty_clear (vrd_empty_clear),
     .cb_req         (bank_cb_req[3]),
     .cb_we          (cb_we),
     .cb_slice       (cb_slice),
@@ -294,6 +283,17 @@ module qrs_top
     .cb_wdata       (cb_wdata),
     .cb_ack         (bank_cb_ack[3]),
     .cb_rdata       (bank_cb_rdata[3*32 +: 32])
+  );
+
+  // underlyings found empty, looked up for the offers on their way to the dispatch
+  qrs_empty_underlyings u_empty (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .mark            (vrd_empty),
+    .mark_underlying (vrd_empty_underlying),
+    .clear           (vrd_empty_clear),
+    .next_underlying (off_next_underlying),
+    .blocked         (off_blocked)
   );
 
   // dispatch partition
