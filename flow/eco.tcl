@@ -39,6 +39,13 @@ if {$level eq "qrs_bank"} {
   }
   set_input_delay -clock clk -reference_pin [get_pins [dict get $::setup_reference clk]] -min 15 -add_delay $ports
 }
+# Registers whose clock sign-off reads later than this session does take more hold uncertainty at their clock pins
+# (hold_pin_uncertainty in the level's settings: pairs of a pin pattern and the uncertainty in ps).
+if {[info exists hold_pin_uncertainty]} {
+  foreach {pattern uncertainty} $hold_pin_uncertainty {
+    set_clock_uncertainty -hold $uncertainty [get_pins $pattern]
+  }
+}
 set setup_before [worst_slack -max -corner ss]
 set hold_before [expr {min([worst_slack -min -corner ff], [worst_slack -min -corner ss])}]
 set slew_before [sta::max_slew_violation_count]

@@ -14,12 +14,19 @@ set upper_pitch 21.6
 set place_density 0.55
 
 # clock tree: the H-tree and the region trees below its taps
-set hold_margin 2
+# Hold repair at the tree stage leaves ends within 10 ps of hold to the routed repair. The placement estimates read
+# the H-tree's wires (M6 and M7 at double width) about three times slower than extraction does, and so read port
+# paths and paths between branches of the tree 10 to 32 ps shorter of hold at FF than the routed top has them. With
+# a margin of 2 ps, 44 of the 109 um2 of hold buffers went to the outputs oe_data and to the dispatch's paths into
+# the egress, where the routed top did not need them (run R30, trial T25b).
+set hold_margin -10
 # Sign-off extracts the routed top again with its own extractor, which puts the clock at FF 5 to 18 ps later on some
-# branches than the flow's extraction does. Of the ends that the flow read within 15 ps of hold, sign-off read up to
-# 6.8 ps less (run R24), and 12.9 ps less on the register port's answer data, whose clock comes through the port's
-# gated branch (run R30), so the routed repair keeps 16 ps.
-set eco_hold_margin 16
+# branches than the flow's extraction does. Of the ends that the flow read within 20 ps of hold, sign-off read at
+# most 3.8 ps less (run R30, trial T25b; 6.8 ps in run R24), so the routed repair keeps 8 ps. On the register port's
+# answer data, whose clock comes through the port's gated branch, it read 12.3 to 17.5 ps less in both, so the clock
+# pins of those registers take 16 ps more hold uncertainty than the clock's 8 ps in that repair.
+set eco_hold_margin 8
+set hold_pin_uncertainty {{u_cfg_port.u_bus.answer_data*/CLK} 24}
 # Delay cells give about three times the hold delay of an SLVT buffer for the same area, and SLVT buffers mend
 # only the ends whose setup cannot pay for a delay cell, whose delay at ss is about twice that at ff. With SLVT
 # buffers alone, hold buffers took 23.8% of the cell area (run R22), and 5.8% this way (run E44).
