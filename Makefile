@@ -224,8 +224,7 @@ include tools/eqcheck.mk tools/reset_xcheck.mk
 
 include handoff.mk
 
-# The testbench run throttle_word, which the bench leaves out: tried series below others in one word of each local
-# slice of bank 0. The structure fails it (signoff/pending, backoff-word-qrs_bank).
+# one testbench run on its own: tried series below others in one word of each local slice of bank 0
 .PHONY: throttle_word
 throttle_word:
 	@RUN_DIR=$(BUILD)/throttle_word SOURCES="$(RTL_qrs_top) $(wildcard models/*.v) tb/qrs_tb_pkg.sv tb/qrs_tb.sv" \

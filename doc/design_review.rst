@@ -124,12 +124,12 @@ Findings
        are offered and throttled in every slot, so those slices send nothing else until the bucket refills.
      - Medium
      - A throttled series waits at level 1, which the ordinary pick leaves out, until the dispatch releases a bucket
-       that gained a token. Each release lets every waiting series be offered once, in at most every other pick turn,
-       at its scored level. The dispatch gives no choice to an offer whose session bucket is empty or whose underlying
-       was found empty since the last tick. Within one word of 64 series, three or more throttled series of a bucket
-       that never refills, below a throttled series of another bucket, keep it from being retried; the run
-       ``throttle_word`` shows it and fails, and ``signoff/pending`` lists it (backoff-word-qrs_bank).
-     - ``throttle``, ``buckets``, ``throttle_word`` (fails)
+       that gained a token. Each release lets every waiting series be offered once, at its scored level, in ascending
+       index order, with a retry pick searching above the series that the round tried last, in every pick turn that no
+       other queued series needs and in at most every other one otherwise. The dispatch gives no choice to an offer
+       whose session bucket is empty or whose underlying was found empty since the last tick, at any number of
+       underlyings, and chooses an offer of any other bucket from its first cycle in the window.
+     - ``throttle``, ``buckets``, ``throttle_word``
    * - S4
      - A write clears enable on a queued series. The series stays in the structure and is picked and sent although it
        is disabled.

@@ -1351,8 +1351,17 @@ by someone other than the RTL's author.
        throttled series must be sent once its bucket is restored; and in each local slice of bank 0, 30 series of an
        empty session in six words beside series of a session that gains a token every 400 cycles and eight unlimited
        series, which must be sent within two slots a series while retry rounds are open, as the slow session must use
-       its tokens; and underlyings at depth 0, where one offer of an empty underlying may take a choice and a fifth
-       empty underlying takes the first one's entry
+       its tokens; underlyings at depth 0, where one offer of an empty underlying may take a choice and an offer of the
+       first of five found empty takes none; in three slices, 3, 5 and 10 series of an empty session below a series of
+       a session that gains a token every 400 cycles in one word, which must be sent before the second token after its
+       update; 16 empty underlyings with six throttled series each and a session of one token every 16 cycles on 256
+       series of their own, beside which 64 other series must be sent within 200 cycles of their updates; and single
+       updates beside an empty session and beside a marked underlying, each of which must reach oe_valid within 25
+       cycles
+   * - +test=throttle_word
+     - in each local slice of bank 0, ten series of an empty session below eight series of a session that gains a
+       token every 400 cycles, in one word, where each token after the first must reach one of the eight through a
+       retry round
    * - +test=credit
      - credits returned at reduced and irregular rates (one every fourth cycle included), no credit for long periods,
        credits beyond the encoder's depth, the bank order of choices under contention, sessions of depth 2 with no
@@ -1367,11 +1376,6 @@ by someone other than the RTL's author.
      - both resets together and overlapping, at their minimum lengths, from a random start state
    * - +test=random
      - random updates, ids at and above 8,192, register accesses and credit patterns against the model
-
-The run +test=throttle_word stands beside the bench (``make throttle_word``): in each local slice of bank 0, ten
-series of an empty session lie below eight series of a session that gains a token every 400 cycles, in one word, and
-each token after the first must reach one of the eight through a retry round. The structure fails it, as section
-Verdicts and Back-Off states.
 
 Sign-off runs the testbench on the RTL and on the netlists, measures coverage, and injects mutants into the RTL. A
 mutant that no run kills calls for a better test.

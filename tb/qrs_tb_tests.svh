@@ -1437,15 +1437,15 @@ task automatic empty_underlyings();
     end
   end
 
-  // oldest mark replaced
+  // the oldest of five still blocked without a choice
   id = held[0];
   reg_read(DISPATCH_PAGE + 16'h11, count_before);
   send(0, id, quote_at_level(id, 12));
   wait_lanes_idle();
   wait_cycles(40);
   reg_read(DISPATCH_PAGE + 16'h11, count_after);
-  if (count_after - count_before != 1) begin
-    fail($sformatf("underlying %0d, oldest of %0d found empty: register 2011 rose by %0d for one offer, expected 1",
+  if (count_after - count_before != 0) begin
+    fail($sformatf("underlying %0d, oldest of %0d found empty: register 2011 rose by %0d for one offer, expected 0",
                    FIRST_UNDERLYING, TURNS, count_after - count_before));
   end
   reg_write(DISPATCH_PAGE + 16'h8, 32'h0000_00ff);
@@ -1454,6 +1454,250 @@ task automatic empty_underlyings();
     fail($sformatf("%0d of %0d series of %0d underlyings still wait after the register was restored", waiting,
                    held.size(), TURNS));
   end
+  drain();
+endtask
+
+// A series of a slow session above tried series of an empty one, in one word of a slice. The first count series of
+// the word belong to session empty_session, of depth 0, and the series at position is moved to session slow_session,
+// which gains one token every 400 cycles. The series below come back throttled five slots after their retry picks,
+// so a round meets them again before it reaches the one above. An empty bucket still holds back only its own series
+// (Sundial-QRS Specification, section Verdicts and Back-Off), so the series above must go out with the first token
+// of its session after its offer, before the second.
+task automatic series_above_tried(input int slice, input int empty_session, input int slow_session, input int count,
+                                  input int position);
+  localparam int INTERVAL = 400;
+  int tried [$];
+  int above;
+  int taker;
+  int sent_before;
+  int waiting;
+  bit seen;
+  attr_t above_attr;
+  longint write_cycle;
+  longint offer_cycle;
+  longint token_cycle;
+  string label;
+
+  for (int k = 0; k < count; k++) tried.push_back(series_id(slice, 64 * empty_session + k));
+  above = series_id(slice, 64 * empty_session + position);
+  taker = series_id((slice + 1) % SLICES, 64 * slow_session + position);
+  above_attr = current_attr(above);
+  label = $sformatf("slice %0d, series %0d of session %0d above %0d tried series of session %0d", slice, above,
+                    slow_session, count, empty_session);
+
+  // buckets and the series above
+  reg_write(DISPATCH_PAGE + 16'(empty_session), 32'h00ff_ff00);
+  reg_write(16'(above), attr_with(above, above_attr.underlying, slow_session, 1, 1, 1'b1));
+  reg_write(DISPATCH_PAGE + 16'(slow_session), {8'h00, 16'(INTERVAL), 8'd1});
+  write_cycle = cfg_request_cycle;
+
+  // the only token of the slow session
+  send(0, taker, quote_at_level(taker, 20));
+  wait_quote_of(taker, 200, seen);
+  if (!seen) fail($sformatf("%s: series %0d not sent with the only token of session %0d", label, taker, slow_session));
+
+  // tried series, then the series above
+  foreach (tried[k]) send(k % 2, tried[k], quote_at_level(tried[k], 2 + k % 30));
+  wait_lanes_idle();
+  wait_cycles(40);
+  sent_before = model.sent_count[above];
+  send(0, above, quote_at_level(above, 20));
+  wait_lanes_idle();
+  offer_cycle = accept_cycle_of[above];
+
+  // The countdown restarts a few cycles after the write's request, so the refill is counted from the request.
+  token_cycle = write_cycle + INTERVAL * (1 + (offer_cycle - write_cycle) / INTERVAL);
+  wait_sent_since(above, sent_before, int'(token_cycle + INTERVAL - cycle), seen);
+  if (seen) begin
+    $display("%s: sent %0d cycles after the refill at cycle %0d", label, model.last_sent_cycle[above] - token_cycle,
+             token_cycle);
+    $display("FIGURE retry_above_%0d_tried_cycles %0d", count, model.last_sent_cycle[above] - token_cycle);
+  end else begin
+    fail($sformatf("%s: not sent by cycle %0d, the second token of session %0d after its update at cycle %0d", label,
+                   token_cycle + INTERVAL, slow_session, offer_cycle));
+  end
+
+  // restore and release
+  reg_write(DISPATCH_PAGE + 16'(empty_session), 32'h0000_01ff);
+  reg_write(DISPATCH_PAGE + 16'(slow_session), 32'h0000_01ff);
+  reg_write(16'(above), above_attr);
+  tried.push_back(above);
+  wait_none_waiting(tried, release_limit(tried.size(), tried.size()), waiting);
+  if (waiting > 0) begin
+    fail($sformatf("%s: %0d of %0d series still wait %0d cycles after the buckets were restored", label, waiting,
+                   tried.size(), release_limit(tried.size(), tried.size())));
+  end
+  drain();
+endtask
+
+// three, five and ten tried series, right below the series above, in the middle of the word and at its top
+task automatic tried_series_below();
+  series_above_tried(6, 2, 5, 3, 3);
+  series_above_tried(9, 4, 6, 5, 40);
+  series_above_tried(14, 6, 1, 10, 63);
+endtask
+
+// More than four underlyings found empty, beside a slow session. Six series of each of sixteen underlyings, at depth
+// 1 and shift 15, are held at level 31, and session SLOW_SESSION, with a token every 16 cycles, releases every slice
+// each time one of its series takes its token. Its series have underlyings of their own, so only the session holds
+// them. The dispatch marks only four underlyings, so the retry picks of the held series must be blocked by the top's
+// flags of the others. Sixty-four series of
+// other sessions and underlyings, below them, must still leave at up to one quote a cycle (Sundial-QRS Interface,
+// section Concurrent Requests, a bucket with no token).
+task automatic many_empty_underlyings();
+  localparam int FIRST_EMPTY = 400;
+  localparam int EMPTY_COUNT = 16;
+  localparam int HELD = 6;
+  localparam int SLOW_SESSION = 3;
+  localparam int SLOW = 16;
+  localparam int OTHERS = 4;
+  localparam int OTHER_SESSIONS [OTHERS] = '{4, 5, 6, 7};
+  localparam int LIMIT = 200;
+  localparam int LATE = 300;
+  int held [$];
+  int slow [$];
+  attr_t slow_attr [$];
+  int others [$];
+  int sent_before [$];
+  int waiting;
+  int late;
+  longint last_accept;
+  longint first_quote;
+  longint last_quote;
+
+  for (int g = 0; g < SLICES; g++) begin
+    for (int k = 0; k < HELD; k++) held.push_back(series_id(g, FIRST_EMPTY + (HELD * g + k) % EMPTY_COUNT));
+    for (int k = 0; k < SLOW; k++) slow.push_back(series_id(g, 64 * SLOW_SESSION + k));
+    for (int k = 0; k < OTHERS; k++) others.push_back(series_id(g, 64 * OTHER_SESSIONS[k] + 40 + g));
+  end
+
+  // The slow series are moved while none of them is queued, so that the window after the underlying write, in
+  // which a tick would refill every bucket, stays short.
+  foreach (slow[k]) begin
+    slow_attr.push_back(current_attr(slow[k]));
+    reg_write(16'(slow[k]), attr_with(slow[k], k, SLOW_SESSION, 1, 1, 1'b1));
+  end
+
+  // held series and the slow session
+  reg_write(DISPATCH_PAGE + 16'h8, 32'h000f_0001);
+  foreach (held[k]) send(k % 2, held[k], quote_at_level(held[k], 31));
+  wait_lanes_idle();
+  reg_write(DISPATCH_PAGE + 16'(SLOW_SESSION), 32'h0000_1001);
+  foreach (slow[k]) send(k % 2, slow[k], quote_at_level(slow[k], 31));
+  wait_lanes_idle();
+  wait_cycles(800);
+
+  // other series
+  foreach (others[k]) begin
+    sent_before.push_back(model.sent_count[others[k]]);
+    send(k % 2, others[k], quote_at_level(others[k], 2 + k % 25));
+  end
+  wait_lanes_idle();
+  last_accept = 0;
+  foreach (others[k]) begin
+    if (accept_cycle_of[others[k]] > last_accept) last_accept = accept_cycle_of[others[k]];
+  end
+  wait_all_sent(others, sent_before, int'(last_accept + LIMIT - cycle), waiting, first_quote, last_quote);
+  if (waiting == 0) begin
+    $display("%0d series beside %0d empty underlyings: sent %0d to %0d cycles after the last transfer", others.size(),
+             EMPTY_COUNT, first_quote - last_accept, last_quote - last_accept);
+    $display("FIGURE empty_underlyings_last_quote_cycles %0d", last_quote - last_accept);
+  end else begin
+    wait_all_sent(others, sent_before, int'(last_accept + LATE - cycle), late, first_quote, last_quote);
+    fail($sformatf("%0d of %0d series beside %0d empty underlyings sent within %0d cycles of the last transfer at cycle %0d, %0d within %0d",
+                   others.size() - waiting, others.size(), EMPTY_COUNT, LIMIT, last_accept, others.size() - late, LATE));
+  end
+
+  // The session goes first: its write releases only from an empty bucket, and the underlying write then releases
+  // every slice while any underlying is marked.
+  reg_write(DISPATCH_PAGE + 16'(SLOW_SESSION), 32'h0000_01ff);
+  reg_write(DISPATCH_PAGE + 16'h8, 32'h0000_00ff);
+  foreach (slow[k]) held.push_back(slow[k]);
+  wait_none_waiting(held, release_limit(HELD + SLOW, held.size()), waiting);
+  if (waiting > 0) begin
+    fail($sformatf("%0d of %0d series beside %0d empty underlyings still wait %0d cycles after the buckets were restored",
+                   waiting, held.size(), EMPTY_COUNT, release_limit(HELD + SLOW, held.size())));
+  end
+  foreach (slow[k]) reg_write(16'(slow[k]), slow_attr[k]);
+  drain();
+endtask
+
+// Single updates, each alone in the block, for every slice in every transfer phase of the slot, on series of
+// distinct underlyings starting at first. Each is counted as test_latency counts it, from the transfer to the edge
+// that sees oe_valid, and must take at most 25 cycles (Sundial-QRS Specification, section Latency).
+task automatic spaced_updates(input string label, input int first);
+  localparam int UPDATES = 32;
+  localparam int LATENCY_LIMIT = 25;
+  int id;
+  int lane;
+  int late;
+  int first_late;
+  bit seen;
+  longint latency;
+  longint worst;
+  worst = 0;
+  late = 0;
+  first_late = -1;
+  for (int k = 0; k < UPDATES; k++) begin
+    id = series_id(k % SLICES, (37 * (first + k) + 11) % 448);
+    lane = (k / SLICES) % 2;
+    while (((cycle - core_release_cycle) % 8) != (k % SLICES + k / 4) % 8) @(posedge clk);
+    send(lane, id, quote_at_level(id, 2 + (7 * k) % 30));
+    wait_quote_of(id, 300, seen);
+    if (!seen) begin
+      fail($sformatf("%s: update of series %0d on lane %0d never sent", label, id, lane));
+    end else begin
+      latency = model.last_sent_cycle[id] - accept_cycle_of[id];
+      if (latency > worst) worst = latency;
+      if (latency > LATENCY_LIMIT) begin
+        late++;
+        if (first_late < 0) first_late = id;
+      end
+    end
+    wait_cycles(10 + (5 * k) % 21);
+  end
+  $display("%s: uncontended latency at most %0d cycles", label, worst);
+  if (late > 0) begin
+    fail($sformatf("%s: %0d of %0d single updates reached oe_valid after more than %0d cycles, the longest %0d, first series %0d",
+                   label, late, UPDATES, LATENCY_LIMIT, worst, first_late));
+  end
+endtask
+
+// Uncontended latency while session EMPTY_SESSION has depth 0 and none of its series is offered, then while
+// underlying MARKED is marked empty. Neither bucket concerns the updates.
+task automatic latency_beside_empty_buckets();
+  localparam int EMPTY_SESSION = 7;
+  localparam int MARKED = 500;
+  int first;
+  int second;
+  int waiting;
+  int marked [$];
+  bit seen;
+
+  // empty session
+  reg_write(DISPATCH_PAGE + 16'(EMPTY_SESSION), 32'h00ff_ff00);
+  spaced_updates($sformatf("session %0d of depth 0", EMPTY_SESSION), 0);
+  reg_write(DISPATCH_PAGE + 16'(EMPTY_SESSION), 32'h0000_01ff);
+  drain();
+
+  // The first series takes the underlying's only token, and the second finds it empty and marks it. The spaced
+  // updates use underlyings of their own, each with its one token.
+  first = series_id(4, MARKED);
+  second = series_id(9, MARKED);
+  marked.push_back(second);
+  reg_write(DISPATCH_PAGE + 16'h8, 32'h000f_0001);
+  send(0, first, quote_at_level(first, 12));
+  wait_quote_of(first, 200, seen);
+  if (!seen) fail($sformatf("series %0d not sent with the only token of underlying %0d", first, MARKED));
+  send(0, second, quote_at_level(second, 12));
+  wait_lanes_idle();
+  wait_cycles(60);
+  spaced_updates($sformatf("underlying %0d marked empty", MARKED), 32);
+
+  // restore and release
+  reg_write(DISPATCH_PAGE + 16'h8, 32'h0000_00ff);
+  wait_none_waiting(marked, release_limit(1, 1), waiting);
+  if (waiting > 0) fail($sformatf("series %0d of underlying %0d still waits after the register was restored", second, MARKED));
   drain();
 endtask
 
@@ -1467,6 +1711,9 @@ task automatic test_throttle();
   for (int slice = 0; slice < SLICES_PER_BANK; slice++) begin
     retry_rounds(slice, 1'b0);
   end
+  tried_series_below();
+  many_empty_underlyings();
+  latency_beside_empty_buckets();
   check_counters(0, 64'h7fff_ffff);
 endtask
 
