@@ -13,8 +13,11 @@ set stack_gap 3.0
 # Each strip carries its slice's memory pin buses, whose wires do not shrink with the logic, on M3 across it. The
 # cell area of the RTL with the back-off level gives 9.48 um, which left 4,537 router violations (trial T1); at
 # 10.0 um its global route still left 600 to 5,509 tracks of overflow, nearly all on M3 (trials T2 to T13), and at
-# 10.5 um 76, which detailed routing cleared (trial T14).
-set strip_min 10.5
+# 10.5 um 76, which detailed routing cleared (trial T14). With the grouped retry search, one netlist left 360 tracks
+# at 10.5 um and routed (trial T27), and the next, with nine more output registers, 3,308 tracks and 10,242 router
+# violations (run R31, first try), against 8 tracks at 11.0 um (trial T31a); at 11.5 and 12.0 um the router stopped
+# at 1,273 and 1,029 violations (trials T31b, T31c), beside the memories' pin edges.
+set strip_min 11.0
 # slice regions: labels spread over nets of at most this many pins; free gap in the channel between slices (um)
 set slice_label_fanout 24
 set slice_region_gap 6.0
