@@ -52,10 +52,16 @@ set core_height [expr {2 * $half_height + 2 * $macro_halo + $channel}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_area [expr {$blocked_area + $cell_area * $cell_growth / $utilization}]
 set core_width [expr {$core_area / $core_height}]
-set slice_pitch [expr {ceil($core_width / 4 / $site_width) * $site_width}]
+
+# The slice pitch is a whole number of sites, of M3 tracks and of M4 and M5 tracks (8, 12 and 9 of them), so that
+# the memories of every slice stand alike on the tracks. With strips of 11.0 um the leaf files of slice 0 stood
+# 4 nm off the M5 grid, where those of the other slices did not, and the router left 6 spacing violations at
+# their pins (trial T31a).
+set column_grid 0.432
+set slice_pitch [expr {ceil($core_width / 4 / $column_grid) * $column_grid}]
 set strip [expr {$slice_pitch - $wide_width - $narrow_width - 2 * $macro_halo}]
 if {$strip < $strip_min} {
-  set slice_pitch [expr {ceil(($strip_min + $wide_width + $narrow_width + 2 * $macro_halo) / $site_width) * $site_width}]
+  set slice_pitch [expr {ceil(($strip_min + $wide_width + $narrow_width + 2 * $macro_halo) / $column_grid) * $column_grid}]
   set strip [expr {$slice_pitch - $wide_width - $narrow_width - 2 * $macro_halo}]
 }
 if {$strip < 8.0} {
