@@ -16,9 +16,9 @@ set stack_gap 3.0
 # 10.5 um 76, which detailed routing cleared (trial T14). With the grouped retry search, one netlist left 360 tracks
 # at 10.5 um and routed (trial T27), and the next, with nine more output registers, 3,308 tracks and 10,242 router
 # violations (run R31, first try), against 8 tracks at 11.0 um (trial T31a); at 11.5 and 12.0 um the router stopped
-# at 1,273 and 1,029 violations (trials T31b, T31c), beside the memories' pin edges. The column grid then rounds
-# 10.9 um up to 10.936 um, 0.432 um more than the strips of 10.5 um.
-set strip_min 10.9
+# at 1,273 and 1,029 violations (trials T31b, T31c), beside the memories' pin edges. On the column grid, 10.936 um
+# left 27 router violations (run R31, second try) and 11.368 um none (trial T32).
+set strip_min 11.2
 # slice regions: labels spread over nets of at most this many pins; free gap in the channel between slices (um)
 set slice_label_fanout 24
 set slice_region_gap 6.0
