@@ -63,7 +63,6 @@
       "+test=locks",
       "+test=buckets",
       "+test=throttle",
-      "+test=throttle_word",
       "+test=credit",
       "+test=reset_core",
       "+test=reset_cfg",

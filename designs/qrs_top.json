@@ -75,7 +75,6 @@
       "+test=locks",
       "+test=buckets",
       "+test=throttle",
-      "+test=throttle_word",
       "+test=credit",
       "+test=reset_core",
       "+test=reset_cfg",

@@ -586,14 +586,14 @@ released, with both halves full (the depth) and stamped with the tick of that cy
 Top Level
 ---------
 
-The top holds three regions of its own logic, each with its own clock tap, and the reset synchronizers. Every top port
+The top holds four regions of its own logic, each with its own clock tap, and the reset synchronizers. Every top port
 goes into a register of its region, and every output port comes straight from a register, except pe0_ready, pe1_ready
 and cfg_ack. Each of these passes one AND gate with the output of its domain's reset synchronizer, so that it falls as
 soon as its reset is asserted. Every partition input is driven by a register and every partition output is captured by
 one, except for the offer and verdict buses, which run from partition to partition. The top also holds the flags of
 underlyings found empty (section Arbitration Window): 512 flags, and one lookup for each bank from its
-off_next_underlying into a register that drives the dispatch's off_blocked pin for that bank. They have no region of
-their own.
+off_next_underlying into a register that drives the dispatch's off_blocked pin for that bank. Their registers form the
+fourth region, in the channel west of the dispatch.
 
 Ingress
 ~~~~~~~
@@ -1136,7 +1136,7 @@ and east along the middle channel to the clock pins of the four banks, which sit
 own middle channel, so that the four bank taps form a symmetric rectangle around the root. Further branches reach the ingress strip, the register-port
 strip, the dispatch's clock pin and the egress strip. Each branch is matched in length to the longest one (the egress
 tap) and buffered at the same number of stages. There is one tap at each bank, at the dispatch, and at each top region
-(ingress, register port, egress), eight in all. Tap arrivals must lie within 25 ps of each other at SS.
+(ingress, register port, egress, flags), nine in all. Tap arrivals must lie within 25 ps of each other at SS.
 
 Each partition builds its own tree and pads it at the root to a mean register insertion of 320 ps at SS. Each top
 region builds its own tree below its tap, and the H-tree then pads the top regions and the partitions below their taps
@@ -1351,17 +1351,15 @@ by someone other than the RTL's author.
        throttled series must be sent once its bucket is restored; and in each local slice of bank 0, 30 series of an
        empty session in six words beside series of a session that gains a token every 400 cycles and eight unlimited
        series, which must be sent within two slots a series while retry rounds are open, as the slow session must use
-       its tokens; underlyings at depth 0, where one offer of an empty underlying may take a choice and an offer of the
+       its tokens, and the same with ten series of the empty session below the eight slow ones in one word, where each
+       token after the first must reach one of the eight through a retry round (that part alone is
+       +test=throttle_word); underlyings at depth 0, where one offer of an empty underlying may take a choice and an offer of the
        first of five found empty takes none; in three slices, 3, 5 and 10 series of an empty session below a series of
        a session that gains a token every 400 cycles in one word, which must be sent before the second token after its
        update; 16 empty underlyings with six throttled series each and a session of one token every 16 cycles on 256
        series of their own, beside which 64 other series must be sent within 200 cycles of their updates; and single
        updates beside an empty session and beside a marked underlying, each of which must reach oe_valid within 25
        cycles
-   * - +test=throttle_word
-     - in each local slice of bank 0, ten series of an empty session below eight series of a session that gains a
-       token every 400 cycles, in one word, where each token after the first must reach one of the eight through a
-       retry round
    * - +test=credit
      - credits returned at reduced and irregular rates (one every fourth cycle included), no credit for long periods,
        credits beyond the encoder's depth, the bank order of choices under contention, sessions of depth 2 with no

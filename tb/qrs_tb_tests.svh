@@ -1707,9 +1707,13 @@ task automatic test_throttle();
   test_throttle_block();
   empty_underlyings();
 
-  // every local slice of bank 0, the instance that a partition's own mutation runs change
+  // every local slice of bank 0, the instance that a partition's own mutation runs change, without and with tried
+  // series below the others in one word
   for (int slice = 0; slice < SLICES_PER_BANK; slice++) begin
     retry_rounds(slice, 1'b0);
+  end
+  for (int slice = 0; slice < SLICES_PER_BANK; slice++) begin
+    retry_rounds(slice, 1'b1);
   end
   tried_series_below();
   many_empty_underlyings();
@@ -1717,8 +1721,7 @@ task automatic test_throttle();
   check_counters(0, 64'h7fff_ffff);
 endtask
 
-// Retry rounds with tried series below others in one word, in each local slice of bank 0. The structure fails it
-// (Sundial-QRS Specification, section Verdicts and Back-Off), so it runs beside the bench and not in it.
+// the crowded retry rounds of the throttle run alone
 task automatic test_throttle_word();
   for (int slice = 0; slice < SLICES_PER_BANK; slice++) begin
     retry_rounds(slice, 1'b1);
