@@ -72,7 +72,7 @@ FLOORPLAN_SCRIPTS = $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/floorpla
 PLACE_SCRIPTS = $(FLOW_COMMON) flow/place.tcl flow/$(1).tcl $(wildcard flow/scan_stitch.tcl)
 CTS_SCRIPTS = $(FLOW_COMMON) flow/cts.tcl flow/$(1).tcl $(if $(filter qrs_top,$(1)),flow/htree.tcl flow/tap_report.tcl flow/removal.tcl,flow/cts_partition.tcl)
 ROUTE_SCRIPTS = $(FLOW_COMMON) flow/route.tcl flow/$(1).tcl
-ECO_SCRIPTS = $(FLOW_COMMON) flow/eco_extract.tcl flow/port_reference.tcl $(if $(filter qrs_top,$(1)),flow/shift_hold.tcl) flow/eco.tcl flow/$(1).tcl
+ECO_SCRIPTS = $(FLOW_COMMON) flow/eco_extract.tcl flow/port_reference.tcl $(if $(filter qrs_top,$(1)),flow/shift_hold.tcl flow/hold_ease.tcl) flow/eco.tcl flow/$(1).tcl
 FINAL_SCRIPTS = $(FLOW_COMMON) flow/final.tcl flow/gds.py flow/$(1).tcl $(if $(filter qrs_top,$(1)),flow/tap_report.tcl)
 
 # A stage is redone when the hash of its inputs and settings changes. Each key file is rewritten
@@ -169,8 +169,13 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.key $(BUILD)/$(1)/route.odb
 	done
 	@$(call level_env,$(1)) $(call lock,$(1)) $(LAYOUT_RUN) flow/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1
 	@grep '^eco:' $(BUILD)/$(1)/eco.log
-	$(if $(filter qrs_top,$(1)),@for step in extract:func:ss protect:func:ss repair:shift:ff; do \
+	$(if $(filter qrs_top,$(1)),@for step in extract:func:ss ease:func:- protect:func:ss repair:shift:ff; do \
 	  set -- $$$$(echo $$$$step | tr : ' '); \
+	  if [ $$$$1 = ease ]; then \
+	    SIGNOFF_MODE=$$$$2 $(call level_env,$(1)) $(call lock,$(1)) $(LAYOUT_RUN) flow/hold_ease.tcl \
+	      > $(BUILD)/$(1)/hold_ease.log 2>&1 || { tail -3 $(BUILD)/$(1)/hold_ease.log; exit 1; }; \
+	    grep '^hold ease:' $(BUILD)/$(1)/hold_ease.log | tail -1; continue; \
+	  fi; \
 	  SHIFT_HOLD_STEP=$$$$1 SIGNOFF_MODE=$$$$2 VIEW_CORNER=$$$$3 $(call level_env,$(1)) $(call lock,$(1)) \
 	    $(LAYOUT_RUN) flow/shift_hold.tcl > $(BUILD)/$(1)/shift_hold_$$$$1.log 2>&1 \
 	    || { tail -3 $(BUILD)/$(1)/shift_hold_$$$$1.log; exit 1; }; \
@@ -224,7 +229,7 @@ include tools/eqcheck.mk tools/reset_xcheck.mk
 
 include handoff.mk
 
-# one testbench run on its own: tried series below others in one word of each local slice of bank 0
+# the throttle run's crowded retry rounds alone: tried series below others in one word of each local slice of bank 0
 .PHONY: throttle_word
 throttle_word:
 	@RUN_DIR=$(BUILD)/throttle_word SOURCES="$(RTL_qrs_top) $(wildcard models/*.v) tb/qrs_tb_pkg.sv tb/qrs_tb.sv" \

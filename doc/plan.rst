@@ -586,14 +586,14 @@ released, with both halves full (the depth) and stamped with the tick of that cy
 Top Level
 ---------
 
-The top holds four regions of its own logic, each with its own clock tap, and the reset synchronizers. Every top port
+The top holds three regions of its own logic, each with its own clock tap, and the reset synchronizers. Every top port
 goes into a register of its region, and every output port comes straight from a register, except pe0_ready, pe1_ready
 and cfg_ack. Each of these passes one AND gate with the output of its domain's reset synchronizer, so that it falls as
 soon as its reset is asserted. Every partition input is driven by a register and every partition output is captured by
 one, except for the offer and verdict buses, which run from partition to partition. The top also holds the flags of
 underlyings found empty (section Arbitration Window): 512 flags, and one lookup for each bank from its
-off_next_underlying into a register that drives the dispatch's off_blocked pin for that bank. Their registers form the
-fourth region, in the channel west of the dispatch.
+off_next_underlying into a register that drives the dispatch's off_blocked pin for that bank. They have no region of
+their own, and their registers join the nearest tap.
 
 Ingress
 ~~~~~~~
@@ -1136,7 +1136,7 @@ and east along the middle channel to the clock pins of the four banks, which sit
 own middle channel, so that the four bank taps form a symmetric rectangle around the root. Further branches reach the ingress strip, the register-port
 strip, the dispatch's clock pin and the egress strip. Each branch is matched in length to the longest one (the egress
 tap) and buffered at the same number of stages. There is one tap at each bank, at the dispatch, and at each top region
-(ingress, register port, egress, flags), nine in all. Tap arrivals must lie within 25 ps of each other at SS.
+(ingress, register port, egress), eight in all. Tap arrivals must lie within 25 ps of each other at SS.
 
 Each partition builds its own tree and pads it at the root to a mean register insertion of 320 ps at SS. Each top
 region builds its own tree below its tap, and the H-tree then pads the top regions and the partitions below their taps

@@ -45,6 +45,22 @@ foreach name $banks x [list $west_column $west_column $east_column $east_column]
 set dispatch_y [apply $snap_y [expr {($north_row + $bank_height - $dispatch_height) / 2}]]
 place_memory $dispatch $dispatch_x $dispatch_y R0
 
+# The dispatch's north pins are 84 nm of M5 at its edge, and the router reaches them down from M6 tracks. With the
+# track 22 nm below the edge the access via stood 5 nm beyond the pins, and the router left a short on every one
+# of them (trial T32; 40 nm in run R30). The dispatch therefore moves north by M5 pitches until the nearest M6 track
+# lies 32 to 48 nm below its edge, so that the via keeps at least 5 nm inside them at either end.
+set m6_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] getGridY]
+for {set step 0} {$step < 4} {incr step} {
+  set edge [[[$block findInst $dispatch] getBBox] yMax]
+  set below [tcl::mathfunc::max {*}[lmap track $m6_tracks {expr {$track <= $edge ? $track : -1}}]]
+  set gap [expr {$edge - $below}]
+  if {$gap >= 0.032 * $db_units && $gap <= 0.048 * $db_units} break
+  set dispatch_y [expr {$dispatch_y + 0.048}]
+  [$block findInst $dispatch] setPlacementStatus PLACED
+  place_memory $dispatch $dispatch_x $dispatch_y R0
+}
+puts [format "floorplan: the dispatch's north edge %.3f um above an M6 track" [expr {$gap / double($db_units)}]]
+
 # pins: pricing engine west, order entry east, register port, clocks, resets and scan north
 set west_pins [get_ports {pe0_* pe1_*}]
 set east_pins [get_ports {oe_*}]
