@@ -1457,6 +1457,47 @@ task automatic empty_underlyings();
   drain();
 endtask
 
+// An underlying found empty stays marked in the dispatch until the top's flags hold it, and that mark must stand for
+// its own underlying alone. Beside an underlying of depth 1 that the second of two offers found empty, one series
+// of each underlying that differs from it in one bit, each with its token, must be sent within the uncontended
+// latency and a slot.
+task automatic mark_of_one_underlying();
+  localparam int MARKED = 40;
+  localparam int INDEX_WIDTH = 9;
+  int first;
+  int second;
+  int neighbour;
+  int held [$];
+  int waiting;
+  bit seen;
+
+  first = series_id(0, MARKED);
+  second = series_id(5, MARKED);
+  held = '{first, second};
+  reg_write(DISPATCH_PAGE + 16'h8, 32'h000f_0001);
+  send(0, first, quote_at_level(first, 20));
+  send(1, second, quote_at_level(second, 20));
+  wait_lanes_idle();
+  wait_cycles(40);
+
+  // neighbours of the marked underlying, one bit apart
+  for (int b = 0; b < INDEX_WIDTH; b++) begin
+    neighbour = series_id(3 + b % 8, MARKED ^ (1 << b));
+    send(0, neighbour, quote_at_level(neighbour, 20));
+    wait_quote_of(neighbour, 60, seen);
+    if (!seen) begin
+      fail($sformatf("series %0d of underlying %0d not sent within 60 cycles beside underlying %0d found empty",
+                     neighbour, MARKED ^ (1 << b), MARKED));
+    end
+  end
+
+  // restore and release
+  reg_write(DISPATCH_PAGE + 16'h8, 32'h0000_00ff);
+  wait_none_waiting(held, release_limit(1, held.size()), waiting);
+  if (waiting > 0) fail($sformatf("%0d of 2 series of underlying %0d still wait after the register was restored", waiting, MARKED));
+  drain();
+endtask
+
 // A series of a slow session above tried series of an empty one, in one word of a slice. The first count series of
 // the word belong to session empty_session, of depth 0, and the series at position is moved to session slow_session,
 // which gains one token every 400 cycles. The series below come back throttled five slots after their retry picks,
@@ -1715,6 +1756,7 @@ task automatic test_throttle();
   for (int slice = 0; slice < SLICES_PER_BANK; slice++) begin
     retry_rounds(slice, 1'b1);
   end
+  mark_of_one_underlying();
   tried_series_below();
   many_empty_underlyings();
   latency_beside_empty_buckets();
