@@ -7,13 +7,15 @@ qrs_dispatch (u_dispatch), with 130 memory macros in all. The block takes theore
 edge, sends quotes to the order-entry encoder on its east edge, and is configured and clocked from its north edge.
 Its function and ports are defined in the Sundial-QRS Specification and the Sundial-QRS Interface.
 
-Every figure here is from run R30 (flow of commit 999ed44, RTL of commit 7a7ff48) unless it names an earlier run. A
-figure that names R29 is unchanged in R30, which keeps R29's outlines, pins, grids and dispatch layout. R29 laid out
-every level after the change for throttled series, which added the port vrd_release from the dispatch to each bank.
-Each figure is named with its source. The bank and the dispatch are signed off (their whole runs of R30 end SIGNOFF
-PASS). The top is not signed off: its run ends SIGNOFF OPEN on the static drop analysis, a fault of the command, and
-its open items are listed under Open Items. A landscape floorplan, if one is built, would change the outline, the pin
-positions, the clock figures and the power grid.
+Every figure here is from run R31 (flow of commits 2664436, 9548568 and 9e40bba, RTL of commit 741462e) unless it
+names an earlier run. R31 laid out every level after the change for throttled series that added the ports
+off_next_underlying of each bank and off_blocked and vrd_empty of the dispatch, and the top's flags of empty
+underlyings between them. Each figure is named with its source. The bank and the dispatch are signed off (their
+whole runs of R31 end SIGNOFF PASS). The top is not signed off: its run ends SIGNOFF OPEN on the static drop analysis,
+a fault of the command, and on a hold miss of 0.19 ps on one port path, and its open items are listed under Open
+Items. Figures that name run R29 or earlier (the top's supply straps and some checks) were not measured again on
+R31. A landscape floorplan, if one is built, would change the outline, the pin positions, the clock figures and the
+power grid.
 
 Hand-off Views
 --------------
@@ -98,8 +100,8 @@ hand-off SDC files are read by no check of the sign-off command, since no level 
 Outline and Orientation
 -----------------------
 
-The block is a rectangle of 369.9 x 436.86 um (LEF CLASS BLOCK, origin at the lower left corner), 0.85 to 1 and
-taller than wide, against the specification's 1.6 to 1 with the long side east-west (run R29). Its north edge holds
+The block is a rectangle of 376.81 x 436.86 um (LEF CLASS BLOCK, origin at the lower left corner), 0.86 to 1 and
+taller than wide, against the specification's 1.6 to 1 with the long side east-west (run R31). Its north edge holds
 the register port, the clocks, the resets and the scan pins, its west edge the pricing-engine lanes, and its east
 edge the order-entry encoder. No pin is on the south edge. The views describe the block in R0. Inside it the four
 banks stand in two columns and two rows (u_bank0 and u_bank2 in the north row in R0, u_bank1 and u_bank3 in the south
@@ -115,7 +117,7 @@ Signal pins are on M5 along the north edge and on M4 along the west and east edg
 Positions are the pin centres in um from the lower left corner, along the edge. Within a bus the bits stand in the
 order that the pin placer chose for the data flow, not in bit order, and the LEF gives each pin's place.
 
-.. list-table:: Top pins (run R29)
+.. list-table:: Top pins (run R31)
    :header-rows: 1
 
    * - Pins
@@ -133,55 +135,59 @@ order that the pin placer chose for the data flow, not in bit order, and the LEF
    * - cfg_wdata[31:0], cfg_addr[15:0], cfg_we
      - north
      - M5
-     - 89.9 to 101.1
-   * - clk
-     - north
-     - M5
-     - 125.6
+     - 91.5 to 104.2
    * - scan_en
      - north
      - M5
-     - 126.9
+     - 112.4
    * - scan_out[23:20]
      - north
      - M5
-     - 164.7 to 164.9
+     - 165.6 to 165.9
    * - scan_in[15:8], scan_out[15:8]
      - north
      - M5
-     - 173.6 to 175.3
-   * - cfg_clk, cfg_req, test_mode, cfg_rst_n, cfg_ack, rst_n
-     - north
-     - M5
-     - 249.4 to 251.0, in that order
+     - 177.2 to 178.7
    * - cfg_rdata[31:0]
      - north
      - M5
-     - 289.9 to 329.6
+     - 192.0 to 243.6
+   * - cfg_req, cfg_ack, cfg_clk
+     - north
+     - M5
+     - 198.8 to 207.9 (cfg_req 198.8, cfg_ack 199.6, cfg_clk 207.9)
+   * - clk
+     - north
+     - M5
+     - 214.9
+   * - cfg_rst_n, test_mode, rst_n
+     - north
+     - M5
+     - 253.7 to 255.3, in that order
    * - scan_in[19:16]
      - north
      - M5
-     - 337.0 to 337.5
+     - 343.7 to 360.8
    * - scan_out[19:16]
      - north
      - M5
-     - 343.1 to 345.0
+     - 345.0 to 349.5
    * - pe0_data[79:0], pe1_data[79:0], interleaved
      - west
      - M4
-     - 194.6 to 234.2
-   * - pe1_valid, pe1_ready, pe0_valid, pe0_ready
+     - 194.7 to 234.9
+   * - pe0_valid, pe1_valid, pe0_ready, pe1_ready
      - west
      - M4
-     - 214.1 to 214.7, in that order, among the data pins
+     - 213.5 to 214.1, in that order, among the data pins
    * - oe_data[127:0]
      - east
      - M4
-     - 212.6 to 281.7
+     - 197.3 to 283.5
    * - oe_valid, oe_credit
      - east
      - M4
-     - 282.2 and 282.4
+     - 287.1 and 287.4
 
 The supply pins are described under Power.
 
@@ -347,28 +353,29 @@ input.
      -
      -
 
-The bank, 150.336 x 206.28 um, has its pins on its west and east edges between 88 and 119 um from its south edge, in
-its own middle channel (run R29). The dispatch, 23.112 x 219.24 um, has its offer and verdict pins between 31 and 189
-um from its south edge on its west edge, and its quote and credit pins between 109 and 182 um on its east edge. Its
-register, clock, reset and scan pins are on its north edge between 2 and 22 um from its west corner (run R29).
+The bank, 153.792 x 206.28 um, has its pins on its west and east edges between 88 and 119 um from its south edge, in
+its own middle channel (run R31). The dispatch, 23.112 x 219.51 um, has its offer and verdict pins between 31 and 189
+um from its south edge on its west edge, the empty-underlying pins between 108 and 111 um among them, and its quote
+and credit pins between 94 and 187 um on its east edge. Its register, clock, reset and scan pins are on its north
+edge between 2 and 21 um from its west corner (run R31).
 
 The top's port budgets count from the block's clock reference, the top register nearest the mean clock arrival at the
 top's own registers at each corner (Sundial-QRS Specification, section Top Port Budgets). The pricing engine's, the
 encoder's and the host's registers must be clocked within 10 ps of that reference at every corner, and the port paths
-are closed at both ends of that window. Flat timing of R30 meets it by 7.6 ps at SS (oe_credit setup) and by 4.5 ps at
-FF (oe_credit hold) in func, and by 26.2 ps at SS and 4.5 ps at FF (oe_credit hold at both) in shift. The arrivals are
-given under Clock.
+are closed at both ends of that window. Flat timing of R31 meets it by 4.2 ps at SS (oe_credit setup) and misses it by
+0.2 ps at FF (oe_credit hold) in func, and meets it by 33.6 ps at SS and misses it by 0.2 ps at FF (oe_credit hold at
+both) in shift. The miss is listed under Open Items. The arrivals are given under Clock.
 
 Clock
 -----
 
-clk enters at the north edge on M5, 125.6 um from the west corner, and cfg_clk 249.4 um from it (run R29).
-From the clk pin a trunk on M6 and M7 runs to the root of the H-tree at the crossing of the channels (169.4, 211.4
+clk enters at the north edge on M5, 214.9 um from the west corner, and cfg_clk 207.9 um from it (run R31).
+From the clk pin a trunk on M6 and M7 runs to the root of the H-tree at the crossing of the channels (172.9, 211.4
 um), and the tree reaches eight taps: the four banks, the dispatch, and the ingress, register-port and egress regions.
 Each partition and top region builds its own tree below its tap. cfg_clk has a tree of its own in the register-port
 strip.
 
-.. list-table:: Clock figures of run R30
+.. list-table:: Clock figures of run R31
    :header-rows: 1
 
    * - Figure
@@ -377,47 +384,47 @@ strip.
      - FF
      - Source
    * - Tap arrivals from the clk pin
-     - 266.6 to 284.3 ps (window 17.7 ps)
+     - 278.0 to 294.9 ps (window 16.9 ps)
      - not measured
-     - 175.2 to 190.8 ps (window 15.6 ps)
+     - 182.2 to 196.9 ps (window 14.7 ps)
      - tap-arrival report, limit 25 ps
    * - Mean clk arrival at the top's registers
-     - 566.4 ps
-     - 428.3 ps
-     - 349.5 ps
+     - 595.6 ps
+     - 453.7 ps
+     - 372.4 ps
      - sign-off clocks check
    * - Largest distance of a top port register from that mean
-     - 14.1 ps
-     - 4.0 ps
-     - 5.4 ps
+     - 13.4 ps
+     - 12.0 ps
+     - 14.5 ps
      - sign-off clocks check, limit 40 ps in func
    * - Mean cfg_clk arrival at the register port's registers
-     - 180.8 ps
-     - 131.8 ps
-     - 105.0 ps
+     - 156.1 ps
+     - 111.6 ps
+     - 87.3 ps
      - sign-off clocks check
-   * - Flat insertion delay over 37,896 registers
-     - 652.5 ps (limit missed by 2.5 ps)
+   * - Flat insertion delay over 38,836 registers
+     - 678.0 ps (limit missed by 28.0 ps)
      - not measured
-     - 423.2 ps
+     - 443.8 ps
      - ``scripts/check_clock.tcl``, limit 650 ps
    * - Flat skew over the same registers
-     - 106.7 ps
+     - 100.9 ps
      - not measured
-     - 71.6 ps
+     - 66.4 ps
      - ``scripts/check_clock.tcl``, limit 120 ps
    * - Mean arrival from the partition's clk pin, qrs_bank
-     - 308.9 ps
-     - 232.8 ps
-     - 189.9 ps
+     - 314.5 ps
+     - 236.6 ps
+     - 192.9 ps
      - the bank's sign-off clocks check
    * - Mean arrival from the partition's clk pin, qrs_dispatch
-     - 288.1 ps
-     - 216.8 ps
-     - 175.9 ps
+     - 295.6 ps
+     - 223.4 ps
+     - 182.1 ps
      - the dispatch's sign-off clocks check
 
-The worst clock slew at a register's clock pin of the top is 32.4 ps (limit 60 ps, run R30). The flat figures
+The worst clock slew at a register's clock pin of the top is 27.4 ps at TT (limit 60 ps, run R31). The flat figures
 count the memories' clock pins, which are joined to the register trees after the trees are built and may run up to 50
 ps ahead of the registers. The clk pin is driven in sign-off by a BUFx4_ASAP7_75t_R cell.
 
@@ -465,7 +472,7 @@ The static IR limit of 3% a rail is shared between the levels, because their dro
 partition from its M5 straps to its cells and macros, and 2% (14 mV) in the top from its M9 pins to the partitions'
 M5 straps.
 
-.. list-table:: Static drop, run R30
+.. list-table:: Static drop, run R31
    :header-rows: 1
 
    * - Level
@@ -475,13 +482,13 @@ M5 straps.
      - Source
    * - qrs_bank
      - 1%
-     - 0.73%
-     - 0.98%
-     - sign-off ir check, at two clock tree buffers
+     - 0.71%
+     - 0.71%
+     - sign-off ir check, at a clock leaf buffer
    * - qrs_dispatch
      - 1%
-     - 0.46%
-     - 0.39%
+     - 0.47%
+     - 0.48%
      - sign-off ir check
    * - qrs_top
      - 2%
@@ -494,21 +501,21 @@ The sign-off drop analysis of the top is not usable (Open Items). The project's 
 bumps of the Sundial-QRS Specification through the top's grid and each partition's M5 straps to the cells
 (``scripts/check_ir_path.py``), misses the 3% limit by far (Sundial-QRS Specification, section Static Drop).
 
-.. list-table:: Power on the sustained workload, TT, func, 0.8 ns (sign-off power checks of run R30)
+.. list-table:: Power on the sustained workload, TT, func, 0.8 ns (sign-off power checks of run R31)
    :header-rows: 1
 
    * - Instance
      - Power
    * - each qrs_bank
-     - 217.8 mW
+     - 218.7 mW
    * - qrs_dispatch
-     - 29.72 mW
+     - 29.75 mW
    * - the top's own logic
-     - 4.1 mW (the top's total less its partitions)
+     - 5.7 mW (the top's total less its partitions)
    * - one qrs_top
-     - 904.9 mW
+     - 910.3 mW
    * - four qrs_top
-     - 3.62 W
+     - 3.64 W
 
 The activity comes from the testbench's workload run (both lanes at full rate over every slice) without cell
 delays, so glitch power is left out. The memories' power is what their typical Liberty and the specification's
@@ -522,7 +529,7 @@ chain 23 by cfg_clk. Scan shift runs at 10 ns on both clocks with test_mode at 1
 replaces the reset synchronizers' outputs with the reset pins, and every clock gate is opened by scan_en. In func
 both must be held at 0.
 
-.. list-table:: Scan chains (the chain reports of run R29)
+.. list-table:: Scan chains (the chain reports of run R31)
    :header-rows: 1
 
    * - scan_in, scan_out bits
@@ -533,17 +540,17 @@ both must be held at 0.
    * - 3:0, 7:4, 11:8, 15:12
      - u_bank0, u_bank1, u_bank2, u_bank3
      - clk
-     - 2,024, 2,024, 2,024, 2,025
-     - 3, 7, 11 and 15
+     - 2,050, 2,051, 2,050, 2,051
+     - 1, 3, 5, 7, 9, 11, 13 and 15
    * - 19:16
      - u_dispatch
      - clk
-     - 1,056, 1,057, 1,056, 1,057
-     - 17 and 19
+     - 1,057, 1,058, 1,057, 1,058
+     - 16 and 18
    * - 22:20
      - top
      - clk
-     - 383, 383, 384
+     - 555, 555, 556
      - 20 and 21
    * - 23
      - top
@@ -552,7 +559,7 @@ both must be held at 0.
      - none
 
 The kit's scan flop has only an inverted output, so a chain can leave its data inverted, as the column gives. The
-chain reports give the order of every flop. The scan shift simulation of R29 (``make scan_shift``, on the final
+chain reports give the order of every flop. The scan shift simulation of R31 (``make scan_shift``, on the final
 netlists of the three levels) shifted a pattern in at the top's scan_in pins and out at its scan_out pins through all
 24 chains, with these lengths and inversions and no mismatch.
 
@@ -596,7 +603,7 @@ The memories' layout is not in the GDS, so DRC and LVS inside them are unchecked
 Open Items
 ----------
 
-These rows of ``signoff/pending`` stand open in the whole sign-off runs of R30. The bank and the dispatch have none in
+These rows of ``signoff/pending`` stand open in the whole sign-off runs of R31. The bank and the dispatch have none in
 their sign-off runs.
 
 .. list-table::
@@ -605,32 +612,33 @@ their sign-off runs.
    * - Row
      - Figure
    * - floorplan-qrs_top/outline
-     - die 369.90 x 436.86 um (0.85 to 1) against about 1.6 to 1. A landscape bank that gives about 1.55 to 1
+     - die 376.81 x 436.86 um (0.86 to 1) against about 1.6 to 1. A landscape bank that gives about 1.55 to 1
        overflowed global routing after its clock tree (runs L1 to L11 and R25); with a band region for the bank's own
        logic it routed globally with no overflow, but setup on the global routes read -404.3 ps at SS (trial L13),
        and it was not routed in detail
    * - clock-flat-qrs_top
-     - flat insertion delay 652.5 ps at SS against 650 ps, skew 106.7 ps (met), and 423.2 ps and 71.6 ps at FF (run
-       R30)
+     - flat insertion delay 678.0 ps at SS against 650 ps, skew 100.9 ps (met), and 443.8 ps and 66.4 ps at FF (run
+       R31)
    * - qrs_top:ir
-     - sign-off injects each partition's whole current at one node of the top grid (65.4% on VDD and 58.8% on VSS at
-       u_bank3 in runs R29 and R30, the command's version 1.6d). This is a fault of the command, and the project's
+     - sign-off injects each partition's whole current at one node of the top grid (65.6% on VDD at u_bank3 and 59.0%
+       on VSS at u_bank1 in run R31, the command's version 1.6d). This is a fault of the command, and the project's
        analysis from the bumps stands in
    * - ir-path-qrs_top
      - the drop from the Specification's bumps through the top's grid and the partitions' M5 straps to the cells,
-       IR_PATH_INT against 3% a rail (``scripts/check_ir_path.py``, run R30)
-   * - hold-buffers-qrs_top
-     - hold buffers take 9.6% of the top's own cell area against 7%, and 3.0% over the whole block
+       33.5% on VDD and 40.4% on VSS against 3% a rail (``scripts/check_ir_path.py``, run R31)
+   * - qrs_top:slack
+     - hold -0.19 ps at FF in both modes on the port path from oe_credit to the egress credit register, with setup
+       +0.4 ps at SS on the same path
+   * - port-window-qrs_top
+     - the same path in flat timing, -0.2 ps at FF in both modes
+   * - flow-slack-qrs_top
+     - the flow's own final timing reads hold -0.4 ps at FF on the same path
    * - utilization-qrs_bank
-     - routed utilization 55.2% against 62%, with the strips held at 10.5 um or more so that the bank routes
+     - routed utilization 53.4% against 62%, with the strips held at 11.368 um so that the bank routes
    * - pick-cycles-qrs_bank
      - a slice's pick and its summary update take three cycles against two
-   * - backoff-word-qrs_bank
-     - within one word of 64 series, three or more throttled series of a bucket that never refills, below a throttled
-       series of another bucket, keep it from being retried until an access moves them; the testbench run
-       ``throttle_word`` fails on it
    * - flow-slack-qrs_dispatch
-     - the flow's own final timing reads setup -1.5 ps at SS, which the dispatch's sign-off run meets
+     - the flow's own final timing reads setup -0.4 ps at SS, which the dispatch's sign-off run meets
 
 Not Yet Measured
 ----------------

@@ -704,6 +704,94 @@ macros. Overflow and DRC counts are empty until a level reaches global and detai
      - 0
      - 8,460
      - 1,134
+   * - T27
+     - qrs_bank
+     - f9a87fc, grouped retry search only, strips 10.5 um
+     - routed
+     - -28.1
+     - -33
+     - 6.4
+     - 705
+     - 0
+     - 46,732
+     - 6,955
+   * - T28
+     - qrs_bank
+     - f9a87fc, empty-underlying flags in the bank only, strips 10.5 um
+     - routed
+     - 4.5
+     - 0
+     - 6.4
+     - 619
+     - 1,398
+     - 48,448
+     - 7,363
+   * - T29
+     - qrs_bank
+     - f9a87fc, strips 11.0 um
+     - routed
+     - -108.2
+     - -183
+     - 6.2
+     - 74
+     - 126
+     - 49,146
+     - 7,360
+   * - T31a
+     - qrs_bank
+     - 741462e, strips 11.0 um
+     - routed
+     - -27.8
+     - -177
+     - 4.0
+     - 8
+     - 7
+     - 45,532
+     - 6,850
+   * - T32
+     - qrs_bank
+     - 741462e, strips 11.368 um on the column grid
+     - routed
+     - 3.7
+     - 0
+     - 5.7
+     - 99
+     - 0
+     - 46,341
+     - 7,003
+   * - R31
+     - qrs_bank
+     - 741462e (flow 2664436)
+     - routed, GDS
+     - 2.8
+     - 0
+     - 5.7
+     - 99
+     - 0
+     - 46,432
+     - 7,010
+   * - R31
+     - qrs_dispatch
+     - 741462e (flow 9548568)
+     - routed, GDS
+     - -0.4
+     - -0.4
+     - 6.4
+     - 0
+     - 0
+     - 17,062
+     - 2,811
+   * - R31
+     - qrs_top
+     - 741462e (flow 9e40bba)
+     - routed, GDS
+     - 6.6
+     - 0
+     - -0.4
+     - 0
+     - 0
+     - 11,316
+     - 1,582
 
 Run P4 was the flow from a clean checkout on the current RTL (the pick lock rule and the faster word
 select). Its one failing family came from a scan flop that repair was barred from sizing up, and run P5
@@ -735,9 +823,10 @@ Records of the runs that decided something:
 - `Eighth routed pass <eighth_route.rst>`_ (the top's shift-mode hold from the reset ports, trials E50 and E51 on the H-tree's branches, and the release runs of R28)
 - `Ninth routed pass <ninth_route.rst>`_ (throttled series: the mend, its tests B9 and B10, trials T0 to T16 of the bank, the drop from the bumps IR1, and run R29)
 - `Tenth routed pass <tenth_route.rst>`_ (the bank's drop at its memory clock buffers, the run throttle_word and the parked-word trials T17 to T20, the top's and the bank's port hold, trials T21 to T23, and run R30)
+- `Eleventh routed pass <eleventh_route.rst>`_ (the retry search above the pointer, the flags of empty underlyings, age-0 choices by their own buckets, the bank trials T24 to T35, the top's hold buffers T25a to T25d, the dispatch's north pins, the top trials T32 to T34, and run R31)
 
 RTL freeze: commit a9105a1, after the sign-off runs of R1 (see the README).
 
 ``runs/signoff.csv`` holds the main figures of the levels' last whole sign-off runs, written by the sign-off command
-itself (``signoff run CONFIG --record``): every level's from its whole run of R30. Later runs compare their figures
+itself (``signoff run CONFIG --record``): every level's from its whole run of R31. Later runs compare their figures
 with it.
