@@ -267,6 +267,9 @@ partitions' clocks and the top's flat setup. They fail the bank's utilization (5
 (-0.2 ps in both modes) and the drop from the bumps (33.5% on VDD and 40.4% on VSS). The scan shift simulation through
 all 24 chains and the four-state reset simulation of the final netlists pass.
 
-Not run this round: CI (``.ci/run``) on any of its commits, ``make signoff`` from a clean checkout, a sign-off run on
+CI (``.ci/run``, empty HOME, fresh clone of commit eaa793c, empty build folder) was started at the end of the round and
+had not ended when it closed: the function steps of the three levels and the mutant steps of the bank and the dispatch
+passed, and the top's mutant step, the reset check, the flow, early sign-off, the floorplan check and equivalence had
+not run. Not run this round: a whole CI run, ``make signoff`` from a clean checkout, a sign-off run on
 the bench of commit 75b1c2b, and any ``--release`` run. The throttle run's figures for the series above tried ones
 count from the register write's request, a few cycles before the refill.
