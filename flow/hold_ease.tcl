@@ -1,8 +1,12 @@
 # Hold on ends that the routed repair left short because setup could not pay for a hold cell, on the top alone.
-# The cells on such an end's hold path take their next slower flavour (SLVT to LVT to RVT), one at a time, while the
-# setup slack through the cell stays above the repair's setup margin at SS. A flavour keeps the cell's footprint and
-# pins, so the routing stays as it is. The routed repair of run R31 left oe_credit to u_egress.credit at -1.5 ps of
-# hold at FF with 11.9 ps of setup at SS, where its smallest SLVT buffer cost about 16 ps at SS.
+# First the end's own register takes the flavour twin that gives it the most hold, where that twin also keeps the
+# setup at the end above the floor and the hold of the paths that the register starts at the target: a register's
+# setup and hold times differ by flavour, and on oe_credit to u_egress.credit the SLVT twin of the LVT register
+# gave 1.8 ps more hold at FF and 3.6 ps more setup at SS in sign-off timing of run R31's layout. Then the cells on
+# the end's hold path take their next slower flavour (SLVT to LVT to RVT), one at a time, while the setup slack
+# through the cell stays above the floor at SS. A flavour keeps the cell's footprint and pins, so the routing stays
+# as it is. The routed repair of run R31 left oe_credit to u_egress.credit at -1.5 ps of hold at FF with 11.9 ps of
+# setup at SS, where its smallest SLVT buffer cost about 16 ps at SS.
 #
 # The Makefile runs this file after the extraction step of flow/shift_hold.tcl, in functional mode with both corners.
 source $::env(FLOW_DIR)/common.tcl
@@ -38,6 +42,52 @@ proc pin_setup {pin} {
   return $slack
 }
 
+proc end_setup {end} {
+  set slack 1e9
+  foreach path [find_timing_paths -to $end -path_delay max -corner ss] {
+    set slack [expr {min($slack, [get_property $path slack])}]
+  }
+  return $slack
+}
+
+proc launch_hold {inst} {
+  set slack 1e9
+  foreach path [find_timing_paths -from $inst -path_delay min] {
+    set slack [expr {min($slack, [get_property $path slack])}]
+  }
+  return $slack
+}
+
+# the end's register: each flavour twin of its master, keeping the best that passes
+proc ease_register {end hold} {
+  global hold_ease_target hold_ease_setup_floor
+  set inst [get_property $end instance]
+  set master [get_property [get_property $inst liberty_cell] name]
+  if {![regexp {^((SDF|DFF)[^_]*_ASAP7_75t_)(SL|L|R)$} $master - stem]} {
+    return [list $hold 0]
+  }
+  set original [lindex [get_lib_cells */$master] 0]
+  set best $original
+  set best_hold $hold
+  foreach flavour {SL L R} {
+    if {"$stem$flavour" eq $master} continue
+    set twin [get_lib_cells -quiet */$stem$flavour]
+    if {[llength $twin] == 0 || [get_property [lindex $twin 0] dont_use]} continue
+    replace_cell $inst [lindex $twin 0]
+    set eased [end_hold $end]
+    set setup [end_setup $end]
+    set onward [launch_hold $inst]
+    puts [format "hold ease: register %s to %s, hold %.1f to %.1f ps, setup %.1f ps, hold from it %.1f ps" \
+      [get_full_name $inst] $stem$flavour $hold $eased $setup $onward]
+    if {$eased > $best_hold && $setup >= $hold_ease_setup_floor && $onward >= $hold_ease_target} {
+      set best [lindex $twin 0]
+      set best_hold $eased
+    }
+  }
+  replace_cell $inst $best
+  return [list $best_hold [expr {$best ne $original}]]
+}
+
 set ends {}
 foreach path [find_timing_paths -path_delay min -slack_max $hold_ease_target -group_path_count $hold_ease_ends \
     -endpoint_path_count 1] {
@@ -48,6 +98,8 @@ set swapped 0
 foreach end $ends {
   set hold [end_hold $end]
   set before $hold
+  lassign [ease_register $end $hold] hold changed
+  incr swapped $changed
   set cells {}
   foreach path [find_timing_paths -to $end -path_delay min] {
     foreach point [get_property $path points] {
@@ -86,7 +138,7 @@ foreach end $ends {
   }
   puts [format "hold ease: %s from %.1f to %.1f ps" [get_full_name $end] $before $hold]
 }
-puts "hold ease: $swapped cells swapped to a slower flavour on [llength $ends] ends under $hold_ease_target ps"
+puts "hold ease: $swapped cells swapped to another flavour on [llength $ends] ends under $hold_ease_target ps"
 if {$swapped > 0} {
   write_db $build/eco.odb
 }
