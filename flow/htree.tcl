@@ -4,8 +4,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # One strong cell of one threshold flavour for every stage, so that the branches keep their balance at every
-# corner. BUFx16f drives a 100 um segment of M6 or M7 and the next stage with sharp edges at ss.
-set htree_buffer BUFx16f_ASAP7_75t_L
+# corner. BUFx16f drives a 100 um segment of M6 or M7 and the next stage with sharp edges at ss. The SLVT flavour
+# reached every tap about 43 ps earlier at ss and 15 ps at ff than the LVT one on run R31's layout, where the
+# flat insertion delay missed its limit by 28 ps, and it moves every tap alike.
+set htree_buffer BUFx16f_ASAP7_75t_SL
 set htree_segment 100.0
 set htree_layers M6-M7
 set htree_pad_buffer BUFx4_ASAP7_75t_L
