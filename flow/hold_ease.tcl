@@ -1,12 +1,11 @@
-# Hold on ends that the routed repair left short because setup could not pay for a hold cell, on the top alone.
-# First the end's own register takes the flavour twin that gives it the most hold, where that twin also keeps the
-# setup at the end above the floor and the hold of the paths that the register starts at the target: a register's
-# setup and hold times differ by flavour, and on oe_credit to u_egress.credit the SLVT twin of the LVT register
-# gave 1.8 ps more hold at FF and 3.6 ps more setup at SS in sign-off timing of run R31's layout. Then the cells on
-# the end's hold path take their next slower flavour (SLVT to LVT to RVT), one at a time, while the setup slack
-# through the cell stays above the floor at SS. A flavour keeps the cell's footprint and pins, so the routing stays
-# as it is. The routed repair of run R31 left oe_credit to u_egress.credit at -1.5 ps of hold at FF with 11.9 ps of
-# setup at SS, where its smallest SLVT buffer cost about 16 ps at SS.
+# Port paths whose hold at FF and setup at SS leave little room between them, on the top alone. Ends short of
+# hold, and register ends short of the setup floor at SS, first try every flavour twin of the end's register: a
+# register's setup and hold times differ by flavour, and on oe_credit to u_egress.credit the SLVT twin of the LVT
+# register gave 1.8 ps more hold at FF and 3.6 ps more setup at SS in sign-off timing of run R31's layout. The
+# twin whose lesser excess over the hold target and the setup floor is largest stays, while the paths that the
+# register starts keep the hold target. Ends still short of hold then slow the cells on their hold path to the
+# next flavour (SLVT to LVT to RVT), one at a time, while the setup through the cell stays above the floor. A
+# flavour keeps the cell's footprint and pins, so the routing stays as it is.
 #
 # The Makefile runs this file after the extraction step of flow/shift_hold.tcl, in functional mode with both corners.
 source $::env(FLOW_DIR)/common.tcl
@@ -58,17 +57,20 @@ proc launch_hold {inst} {
   return $slack
 }
 
-# the end's register: each flavour twin of its master, keeping the best that passes
-proc ease_register {end hold} {
+# the end's register: each flavour twin of its master, keeping the one whose lesser excess over the hold target
+# and the setup floor is largest, as long as the paths that it starts keep the hold target
+proc ease_register {end} {
   global hold_ease_target hold_ease_setup_floor
   set inst [get_property $end instance]
   set master [get_property [get_property $inst liberty_cell] name]
+  set hold [end_hold $end]
   if {![regexp {^((SDF|DFF)[^_]*_ASAP7_75t_)(SL|L|R)$} $master - stem]} {
     return [list $hold 0]
   }
   set original [lindex [get_lib_cells */$master] 0]
   set best $original
   set best_hold $hold
+  set best_score [expr {min($hold - $hold_ease_target, [end_setup $end] - $hold_ease_setup_floor)}]
   foreach flavour {SL L R} {
     if {"$stem$flavour" eq $master} continue
     set twin [get_lib_cells -quiet */$stem$flavour]
@@ -79,26 +81,34 @@ proc ease_register {end hold} {
     set onward [launch_hold $inst]
     puts [format "hold ease: register %s to %s, hold %.1f to %.1f ps, setup %.1f ps, hold from it %.1f ps" \
       [get_full_name $inst] $stem$flavour $hold $eased $setup $onward]
-    if {$eased > $best_hold && $setup >= $hold_ease_setup_floor && $onward >= $hold_ease_target} {
+    set score [expr {min($eased - $hold_ease_target, $setup - $hold_ease_setup_floor)}]
+    if {$score > $best_score && $onward >= $hold_ease_target} {
       set best [lindex $twin 0]
       set best_hold $eased
+      set best_score $score
     }
   }
   replace_cell $inst $best
   return [list $best_hold [expr {$best ne $original}]]
 }
 
+# ends short of hold at ff, and register ends short of the setup floor at ss
 set ends {}
 foreach path [find_timing_paths -path_delay min -slack_max $hold_ease_target -group_path_count $hold_ease_ends \
     -endpoint_path_count 1] {
   lappend ends [get_property $path endpoint]
 }
+foreach path [find_timing_paths -path_delay max -corner ss -slack_max $hold_ease_setup_floor \
+    -group_path_count $hold_ease_ends -endpoint_path_count 1] {
+  set end [get_property $path endpoint]
+  if {[get_property $end is_port] || $end in $ends} continue
+  lappend ends $end
+}
 
 set swapped 0
 foreach end $ends {
-  set hold [end_hold $end]
-  set before $hold
-  lassign [ease_register $end $hold] hold changed
+  set before [end_hold $end]
+  lassign [ease_register $end] hold changed
   incr swapped $changed
   set cells {}
   foreach path [find_timing_paths -to $end -path_delay min] {
@@ -138,7 +148,7 @@ foreach end $ends {
   }
   puts [format "hold ease: %s from %.1f to %.1f ps" [get_full_name $end] $before $hold]
 }
-puts "hold ease: $swapped cells swapped to another flavour on [llength $ends] ends under $hold_ease_target ps"
+puts "hold ease: $swapped cells swapped to another flavour on [llength $ends] ends under $hold_ease_target ps of hold or $hold_ease_setup_floor ps of setup"
 if {$swapped > 0} {
   write_db $build/eco.odb
 }
