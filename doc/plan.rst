@@ -1360,7 +1360,10 @@ by someone other than the RTL's author.
        update; 16 empty underlyings with six throttled series each and a session of one token every 16 cycles on 256
        series of their own, beside which 64 other series must be sent within 200 cycles of their updates; and single
        updates beside an empty session and beside a marked underlying, each of which must reach oe_valid within 25
-       cycles
+       cycles; one series of each of the 512 underlyings at depth 0, each of which must take exactly one choice,
+       and then a series of each in another bank, which must take none; and a series of an underlying found empty
+       beside one already marked, whose second series reaches the window 6 or 7 cycles after the first was chosen
+       and must take no choice
    * - +test=credit
      - credits returned at reduced and irregular rates (one every fourth cycle included), no credit for long periods,
        credits beyond the encoder's depth, the bank order of choices under contention, sessions of depth 2 with no

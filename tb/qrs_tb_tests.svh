@@ -1742,11 +1742,198 @@ task automatic latency_beside_empty_buckets();
   drain();
 endtask
 
+// A series of underlying u that still has its reset attributes, searched from slice first on.
+function automatic int series_of_underlying(int u, int first);
+  int id;
+  for (int k = 0; k < SLICES; k++) begin
+    id = series_id((first + k) % SLICES, u);
+    if (int'(current_attr(id).underlying) == u && current_attr(id).enable && !model.expects_send(id)) return id;
+  end
+  return -1;
+endfunction
+
+// Every underlying found empty keeps its flag at the top until the next clear, at any number of them, not only the
+// four that the dispatch keeps. At depth 0 and shift 15 no tick clears the flags. One series of each of the 512
+// underlyings takes its choice and finds its bucket empty, and a series of the same underlying in another bank must
+// then be throttled without a choice (Sundial-QRS Interface, section Concurrent Requests, a bucket with no token).
+task automatic every_underlying_flagged();
+  localparam int GROUP = 64;
+  localparam int FIRST_LIMIT = 4000;
+  int found [$];
+  int again [$];
+  int held [$];
+  int id;
+  int waited;
+  int waiting;
+  logic [31:0] count_start;
+  logic [31:0] count_before;
+  logic [31:0] count_after;
+
+  reg_write(DISPATCH_PAGE + 16'h8, 32'h000f_0000);
+  reg_read(DISPATCH_PAGE + 16'h11, count_start);
+
+  // one choice for every underlying
+  for (int u = 0; u < UNDERLYINGS; u++) begin
+    id = series_of_underlying(u, u % SLICES);
+    if (id < 0) begin
+      fail($sformatf("no series of underlying %0d with its reset attributes", u));
+      continue;
+    end
+    found.push_back(id);
+    send(u % 2, id, quote_at_level(id, 12));
+  end
+  wait_lanes_idle();
+  waited = 0;
+  do begin
+    wait_cycles(100);
+    waited += 100;
+    reg_read(DISPATCH_PAGE + 16'h11, count_after);
+  end while (count_after - count_start < found.size() && waited < FIRST_LIMIT);
+  $display("%0d underlyings of depth 0: register 2011 rose by %0d for their first offers", found.size(),
+           count_after - count_start);
+  if (count_after - count_start != found.size()) begin
+    fail($sformatf("%0d underlyings of depth 0: register 2011 rose by %0d for one offer each, expected %0d",
+                   found.size(), count_after - count_start, found.size()));
+  end
+
+  // a second series of each, in groups
+  for (int first = 0; first < UNDERLYINGS; first += GROUP) begin
+    again.delete();
+    for (int u = first; u < first + GROUP; u++) begin
+      id = series_of_underlying(u, (u + SLICES / 2) % SLICES);
+      if (id >= 0) again.push_back(id);
+    end
+    reg_read(DISPATCH_PAGE + 16'h11, count_before);
+    foreach (again[k]) send(k % 2, again[k], quote_at_level(again[k], 12));
+    wait_lanes_idle();
+    wait_cycles(100);
+    reg_read(DISPATCH_PAGE + 16'h11, count_after);
+    if (count_after != count_before) begin
+      fail($sformatf("underlyings %0d to %0d found empty before: register 2011 rose by %0d for %0d later offers, expected 0",
+                     first, first + GROUP - 1, count_after - count_before, again.size()));
+    end
+    foreach (again[k]) held.push_back(again[k]);
+  end
+  foreach (found[k]) held.push_back(found[k]);
+
+  reg_write(DISPATCH_PAGE + 16'h8, 32'h0000_00ff);
+  wait_none_waiting(held, release_limit(2 * UNDERLYINGS / SLICES, held.size()), waiting);
+  if (waiting > 0) begin
+    fail($sformatf("%0d of %0d series of every underlying still wait after the register was restored", waiting,
+                   held.size()));
+  end
+  drain();
+endtask
+
+// The first cycle at or after from whose count from the core release is a multiple of the slot.
+function automatic longint slot_start(longint from);
+  longint start;
+  start = from;
+  while ((start - core_release_cycle) % SLOT_CYCLES != 0) start++;
+  return start;
+endfunction
+
+// With one underlying marked in the dispatch, a second is found empty by the first of two of its series, and the other
+// reaches the window gap cycles after the first was chosen, six or seven, when the top's flags do not hold the mark
+// yet and only the dispatch's own marks block it. It must take no choice (Sundial-QRS Specification, section
+// Arbitration Window). The transfer cycles that give the gap are found from the quotes of both series with full
+// buckets, and then repeated at depth 0.
+task automatic mark_beside_one_marked(input int gap);
+  localparam int MARKED_FIRST = 120;
+  localparam int MARKED = 121;
+  localparam int TRIES = 3 * SLOT_CYCLES;
+  int marked_first;
+  int first;
+  int second;
+  int delay;
+  int sent_first;
+  int sent_second;
+  int waited;
+  int waiting;
+  int held [$];
+  longint push;
+  longint accept_gap;
+  longint accept_phase;
+  logic [31:0] count_before;
+  logic [31:0] count_after;
+
+  marked_first = series_id(3 * SLICES_PER_BANK, MARKED_FIRST);
+  first = series_id(0, MARKED);
+  second = series_id(SLICES_PER_BANK + gap % SLOT_CYCLES, MARKED);
+
+  // transfer cycles that give the gap
+  delay = -1;
+  for (int d = 0; d < TRIES && delay < 0; d++) begin
+    sent_first = model.sent_count[first];
+    sent_second = model.sent_count[second];
+    push = slot_start(cycle + 8);
+    send_at(0, push, first, quote_at_level(first, 12));
+    send_at(1, push + d, second, quote_at_level(second, 12));
+    waited = 0;
+    while ((model.sent_count[first] == sent_first || model.sent_count[second] == sent_second) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 200) begin
+      fail($sformatf("series %0d and %0d not sent within 200 cycles with full buckets", first, second));
+      return;
+    end
+    if (model.last_sent_cycle[second] - model.last_sent_cycle[first] == gap) begin
+      delay = d;
+      accept_gap = accept_cycle_of[second] - accept_cycle_of[first];
+      accept_phase = (accept_cycle_of[first] - core_release_cycle) % SLOT_CYCLES;
+    end
+    wait_cycles(20);
+  end
+  if (delay < 0) begin
+    fail($sformatf("no transfer delay up to %0d gives series %0d and %0d quotes %0d cycles apart", TRIES - 1, first,
+                   second, gap));
+    return;
+  end
+
+  // one underlying marked, then the pair at depth 0
+  reg_write(DISPATCH_PAGE + 16'h8, 32'h000f_0000);
+  send(0, marked_first, quote_at_level(marked_first, 12));
+  wait_lanes_idle();
+  wait_cycles(60);
+  reg_read(DISPATCH_PAGE + 16'h11, count_before);
+  push = slot_start(cycle + 8);
+  send_at(0, push, first, quote_at_level(first, 12));
+  send_at(1, push + delay, second, quote_at_level(second, 12));
+  wait_lanes_idle();
+  wait_cycles(60);
+  reg_read(DISPATCH_PAGE + 16'h11, count_after);
+  if (accept_cycle_of[second] - accept_cycle_of[first] != accept_gap ||
+      (accept_cycle_of[first] - core_release_cycle) % SLOT_CYCLES != accept_phase) begin
+    fail($sformatf("series %0d and %0d transferred %0d cycles apart in slot cycle %0d, planned %0d in %0d", first, second,
+                   accept_cycle_of[second] - accept_cycle_of[first],
+                   (accept_cycle_of[first] - core_release_cycle) % SLOT_CYCLES, accept_gap, accept_phase));
+  end
+  $display("underlying %0d found empty beside marked underlying %0d: register 2011 rose by %0d for offers %0d cycles apart",
+           MARKED, MARKED_FIRST, count_after - count_before, gap);
+  if (count_after - count_before != 1) begin
+    fail($sformatf("underlying %0d found empty beside marked underlying %0d: register 2011 rose by %0d for offers %0d cycles apart, expected 1",
+                   MARKED, MARKED_FIRST, count_after - count_before, gap));
+  end
+
+  reg_write(DISPATCH_PAGE + 16'h8, 32'h0000_00ff);
+  held = '{marked_first, first, second};
+  wait_none_waiting(held, release_limit(1, held.size()), waiting);
+  if (waiting > 0) begin
+    fail($sformatf("%0d of 3 series of underlyings %0d and %0d still wait after the register was restored", waiting,
+                   MARKED_FIRST, MARKED));
+  end
+  drain();
+endtask
+
 // one run for all, since the bench's run count is limited
 task automatic test_throttle();
   test_throttle_slice();
   test_throttle_block();
   empty_underlyings();
+  every_underlying_flagged();
+  mark_beside_one_marked(6);
+  mark_beside_one_marked(7);
 
   // every local slice of bank 0, the instance that a partition's own mutation runs change, without and with tried
   // series below the others in one word
