@@ -18,26 +18,17 @@ module qrs_dispatch_underlying_marks
   logic [MARKS-1:0]           valid;
   logic [UNDERLYING_BITS-1:0] underlying [MARKS];
   logic [MARKS-1:0]           present;
-  logic [MARKS-1:0]           free;
-  logic [MARKS-1:0]           free_lower;
-  logic [MARKS-1:0]           first_free;
-  logic [MARKS-1:0]           victim;
   logic [MARK_BITS-1:0]       replace;
+  logic                       fresh;
   logic [MARKS-1:0]           write;
 
-  // a new mark takes the first free entry, else the oldest in turn
+  // New marks take the entries in turn, free or not, so each one outlives the next MARKS-1 marks.
   always_comb begin
     for (int m = 0; m < MARKS; m++) begin
       present[m] = valid[m] && underlying[m] == mark_underlying;
     end
-    free = ~valid;
-    free_lower = free << 1;
-    for (int step = 1; step < MARKS; step = step * 2) begin
-      free_lower = free_lower | (free_lower << step);
-    end
-    first_free = free & ~free_lower;
-    victim = (|free) ? first_free : (MARKS'(1) << replace);
-    write = (mark && !(|present)) ? victim : '0;
+    fresh = mark && !(|present);
+    write = fresh ? (MARKS'(1) << replace) : '0;
   end
 
   // A mark decided with the clear is kept, so it may last one tick too long.
@@ -47,7 +38,7 @@ module qrs_dispatch_underlying_marks
       replace <= '0;
     end else begin
       valid <= (clear ? '0 : valid) | write;
-      if (mark && !(|present) && !(|free)) begin
+      if (fresh) begin
         replace <= replace + 1'b1;
       end
     end
