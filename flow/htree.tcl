@@ -11,6 +11,7 @@ set htree_buffer BUFx16f_ASAP7_75t_SL
 set htree_segment 100.0
 set htree_layers M6-M7
 set htree_pad_buffer BUFx4_ASAP7_75t_L
+set htree_region_pad_buffer BUFx12f_ASAP7_75t_L
 set htree_pad_tolerance 10.0
 set region_tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set region_max_skew 40
@@ -640,19 +641,46 @@ dict for {name tap} $taps {
 set insertion_target [tcl::mathfunc::max {*}$delays {*}[dict values $insertions]]
 puts [format "htree: insertion target %.1f ps" $insertion_target]
 
-# pad buffers below a tap until the insertion that a measure gives comes within the tolerance of the target
+# Pad buffers below a tap until the insertion that a measure gives comes within the tolerance of the target. A pad
+# below a region's tap drives the region's whole first stage, so it is a strong one: a BUFx4 there added 78 ps to
+# the register port's region, and the region then stood 43 ps late or 35 ps early, which moved the top's mean
+# arrival or the capture of the flags of empty underlyings (trial T38). A pad that leaves the insertion further
+# from the target than before is taken out again.
 proc pad_tap {name measure} {
-  global taps tap_net_of insertion_target htree_pad_buffer htree_pad_tolerance
+  global taps tap_net_of insertion_target htree_pad_buffer htree_region_pad_buffer htree_pad_tolerance
   set net [dict get $tap_net_of $name]
+  set cell $htree_pad_buffer
+  if {[dict get $taps $name kind] eq "region"} {
+    set cell $htree_region_pad_buffer
+  }
   set pads 0
   set insertion [apply $measure $name]
   while {$insertion_target - $insertion > $htree_pad_tolerance && $pads < 24} {
-    set loads [lmap iterm [load_pins $net] {timing_pin $iterm}]
-    insert_buffer -buffer_cell $htree_pad_buffer -load_pins $loads -location [dict get $taps $name point] \
+    set iterms [load_pins $net]
+    set loads [lmap iterm $iterms {timing_pin $iterm}]
+    insert_buffer -buffer_cell $cell -load_pins $loads -location [dict get $taps $name point] \
       -buffer_name htree_pad_$name -net_name htree_pad_${name}_net
-    incr pads
     estimate_parasitics -placement
-    set insertion [apply $measure $name]
+    set padded [apply $measure $name]
+    if {abs($insertion_target - $padded) > abs($insertion_target - $insertion)} {
+      set pad_net [[lindex $iterms 0] getNet]
+      foreach iterm [$pad_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set pad [$iterm getInst]
+        }
+      }
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_net
+      estimate_parasitics -placement
+      puts [format "htree: a pad below %s would give %.1f ps, taken out" $name $padded]
+      break
+    }
+    incr pads
+    set insertion $padded
   }
   puts [format "htree: %s %s insertion %.1f ps after %d pad buffers" [dict get $taps $name kind] $name \
     $insertion $pads]
