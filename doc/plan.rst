@@ -1131,7 +1131,8 @@ stays as built until those are set.
 Clock Distribution
 ------------------
 
-The top clock is a scripted H-tree on M6 and M7. The clk pin is on the north edge among the register-port pins, and a
+The top clock is a scripted H-tree of SLVT BUFx16f stages on M6 and M7, and the pads and the regions' own trees
+below its taps are LVT. The clk pin is on the north edge among the register-port pins, and a
 trunk on M6 and M7 runs to the root at the crossing of the channels. From the root the tree branches west
 and east along the middle channel to the clock pins of the four banks, which sit on their west edges in the bank's
 own middle channel, so that the four bank taps form a symmetric rectangle around the root. Further branches reach the ingress strip, the register-port
@@ -1156,7 +1157,8 @@ The egress credit register, which captures oe_credit, has the tightest port path
 from the reference register, with 5% OCV on the whole clock latency of both registers, so the path's room between
 setup at SS and hold at FF shrinks as the latency grows, and the 10 ps window of the outside registers is taken at
 both ends of it (section Top Port Budgets). The path is held to SLVT cells, whose delay at SS is the least multiple of
-their delay at FF. The H-tree script can clock the register of a listed input some tree stages early, within the
+their delay at FF, and the credit register is SLVT too, since its setup and hold times leave the path more room than
+those of the LVT register. The H-tree script can clock the register of a listed input some tree stages early, within the
 40 ps limit on a port register's distance from the mean arrival, but with the root at the crossing of the channels
 the credit register needs no early clock.
 
