@@ -1365,7 +1365,8 @@ by someone other than the RTL's author.
        cycles; one series of each of the 512 underlyings at depth 0, each of which must take exactly one choice,
        and then a series of each in another bank, which must take none; and a series of an underlying found empty
        beside one already marked, whose second series reaches the window 6 or 7 cycles after the first was chosen
-       and must take no choice
+       and must take no choice; and, in four rounds after a clear of the marks, five underlyings found empty in
+       consecutive choices, the fourth offered again 7 cycles after its choice, which must take five choices in all
    * - +test=credit
      - credits returned at reduced and irregular rates (one every fourth cycle included), no credit for long periods,
        credits beyond the encoder's depth, the bank order of choices under contention, sessions of depth 2 with no

@@ -1926,6 +1926,168 @@ task automatic mark_beside_one_marked(input int gap);
   drain();
 endtask
 
+// the fourth at a slot start on lane 0, then the fifth on lane 1 and the fourth's second series on lane 0
+task automatic send_beside_fourth(input int fourth, input int fifth, input int again, input int fifth_delay,
+                                  input int again_delay);
+  longint push;
+  push = slot_start(cycle + 8);
+  send_at(0, push, fourth, quote_at_level(fourth, 12));
+  if (fifth_delay <= again_delay) begin
+    send_at(1, push + fifth_delay, fifth, quote_at_level(fifth, 12));
+    send_at(0, push + again_delay, again, quote_at_level(again, 12));
+  end else begin
+    send_at(0, push + again_delay, again, quote_at_level(again, 12));
+    send_at(1, push + fifth_delay, fifth, quote_at_level(fifth, 12));
+  end
+endtask
+
+// After a clear of the marks, five underlyings are found empty one after another, the fifth in the choice after the
+// fourth. A second series of the fourth reaches the window seven cycles after the fourth choice, before the top's flag
+// holds it, so only the dispatch's own mark can block it. The dispatch keeps the last four underlyings marked
+// (Sundial-QRS Specification, section Arbitration Window), so that series takes no choice and register 2011 must rise
+// by five. Which mark a new one replaces when four are held can depend on every mark since reset. Each round moves it
+// on by one, so four rounds meet every starting point. The transfer cycles are found with full buckets first and
+// repeated at depth 0.
+task automatic newest_mark_after_clear();
+  localparam int FIRST_UNDERLYING = 300;
+  localparam int KEPT = 4;
+  localparam int ROUNDS = 4;
+  localparam int GAP = 7;
+  localparam int TRIES = 3 * SLOT_CYCLES;
+  int earlier [$];
+  int fourth;
+  int fifth;
+  int again;
+  int held [$];
+  int fifth_delay;
+  int again_delay;
+  int sent_fourth;
+  int sent_fifth;
+  int sent_again;
+  int waited;
+  int waiting;
+  longint push;
+  longint fifth_accept_gap;
+  longint again_accept_gap;
+  longint accept_phase;
+  logic [31:0] count_before;
+  logic [31:0] count_after;
+
+  for (int k = 0; k < KEPT - 1; k++) earlier.push_back(series_id(3 * SLICES_PER_BANK + k, FIRST_UNDERLYING + k));
+  fourth = series_id(0, FIRST_UNDERLYING + KEPT - 1);
+  fifth = series_id(SLICES_PER_BANK + 1, FIRST_UNDERLYING + KEPT);
+  again = series_id(2 * SLICES_PER_BANK + GAP % SLOT_CYCLES, FIRST_UNDERLYING + KEPT - 1);
+  held = earlier;
+  held.push_back(fourth);
+  held.push_back(fifth);
+  held.push_back(again);
+  foreach (held[k]) begin
+    if (int'(current_attr(held[k]).underlying) != held[k] / SLICES || !current_attr(held[k]).enable ||
+        model.expects_send(held[k])) begin
+      fail($sformatf("series %0d does not have its reset attributes or still waits", held[k]));
+      return;
+    end
+  end
+
+  // second series of the fourth seven cycles after it
+  again_delay = -1;
+  for (int d = 1; d <= TRIES && again_delay < 0; d++) begin
+    sent_fourth = model.sent_count[fourth];
+    sent_again = model.sent_count[again];
+    push = slot_start(cycle + 8);
+    send_at(0, push, fourth, quote_at_level(fourth, 12));
+    send_at(0, push + d, again, quote_at_level(again, 12));
+    waited = 0;
+    while ((model.sent_count[fourth] == sent_fourth || model.sent_count[again] == sent_again) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 200) begin
+      fail($sformatf("series %0d and %0d not sent within 200 cycles with full buckets", fourth, again));
+      return;
+    end
+    if (model.last_sent_cycle[again] - model.last_sent_cycle[fourth] == GAP) again_delay = d;
+    wait_cycles(20);
+  end
+  if (again_delay < 0) begin
+    fail($sformatf("no transfer delay up to %0d gives series %0d and %0d quotes %0d cycles apart", TRIES, fourth,
+                   again, GAP));
+    return;
+  end
+
+  // fifth in the cycle after the fourth
+  fifth_delay = -1;
+  for (int d = 0; d < TRIES && fifth_delay < 0; d++) begin
+    sent_fourth = model.sent_count[fourth];
+    sent_fifth = model.sent_count[fifth];
+    sent_again = model.sent_count[again];
+    send_beside_fourth(fourth, fifth, again, d, again_delay);
+    waited = 0;
+    while ((model.sent_count[fourth] == sent_fourth || model.sent_count[fifth] == sent_fifth ||
+            model.sent_count[again] == sent_again) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 200) begin
+      fail($sformatf("series %0d, %0d and %0d not sent within 200 cycles with full buckets", fourth, fifth, again));
+      return;
+    end
+    if (model.last_sent_cycle[fifth] - model.last_sent_cycle[fourth] == 1 &&
+        model.last_sent_cycle[again] - model.last_sent_cycle[fourth] == GAP) begin
+      fifth_delay = d;
+      fifth_accept_gap = accept_cycle_of[fifth] - accept_cycle_of[fourth];
+      again_accept_gap = accept_cycle_of[again] - accept_cycle_of[fourth];
+      accept_phase = (accept_cycle_of[fourth] - core_release_cycle) % SLOT_CYCLES;
+    end
+    wait_cycles(20);
+  end
+  if (fifth_delay < 0) begin
+    fail($sformatf("no transfer delay up to %0d gives series %0d a quote one cycle after series %0d", TRIES - 1, fifth,
+                   fourth));
+    return;
+  end
+
+  for (int round = 0; round < ROUNDS; round++) begin
+    // three underlyings found empty after the clear
+    reg_write(DISPATCH_PAGE + 16'h8, 32'h000f_0000);
+    reg_read(DISPATCH_PAGE + 16'h11, count_before);
+    foreach (earlier[k]) send(k % 2, earlier[k], quote_at_level(earlier[k], 12));
+    wait_lanes_idle();
+    wait_cycles(60);
+
+    // the fourth, the fifth and the fourth again
+    send_beside_fourth(fourth, fifth, again, fifth_delay, again_delay);
+    wait_lanes_idle();
+    wait_cycles(60);
+    reg_read(DISPATCH_PAGE + 16'h11, count_after);
+    if (accept_cycle_of[fifth] - accept_cycle_of[fourth] != fifth_accept_gap ||
+        accept_cycle_of[again] - accept_cycle_of[fourth] != again_accept_gap ||
+        (accept_cycle_of[fourth] - core_release_cycle) % SLOT_CYCLES != accept_phase) begin
+      fail($sformatf("round %0d: series %0d and %0d transferred %0d and %0d cycles after series %0d in slot cycle %0d, planned %0d and %0d in %0d",
+                     round, fifth, again, accept_cycle_of[fifth] - accept_cycle_of[fourth],
+                     accept_cycle_of[again] - accept_cycle_of[fourth], fourth,
+                     (accept_cycle_of[fourth] - core_release_cycle) % SLOT_CYCLES, fifth_accept_gap, again_accept_gap,
+                     accept_phase));
+    end
+    $display("round %0d, underlyings %0d to %0d found empty after a clear: register 2011 rose by %0d", round,
+             FIRST_UNDERLYING, FIRST_UNDERLYING + KEPT, count_after - count_before);
+    if (count_after - count_before != KEPT + 1) begin
+      fail($sformatf("round %0d, underlyings %0d to %0d found empty after a clear: register 2011 rose by %0d with underlying %0d offered again %0d cycles after its choice, expected %0d",
+                     round, FIRST_UNDERLYING, FIRST_UNDERLYING + KEPT, count_after - count_before,
+                     FIRST_UNDERLYING + KEPT - 1, GAP, KEPT + 1));
+    end
+
+    // restore and release
+    reg_write(DISPATCH_PAGE + 16'h8, 32'h0000_00ff);
+    wait_none_waiting(held, release_limit(1, held.size()), waiting);
+    if (waiting > 0) begin
+      fail($sformatf("round %0d: %0d of %0d series of underlyings found empty after a clear still wait after the register was restored",
+                     round, waiting, held.size()));
+    end
+    drain();
+  end
+endtask
+
 // one run for all, since the bench's run count is limited
 task automatic test_throttle();
   test_throttle_slice();
@@ -1934,6 +2096,7 @@ task automatic test_throttle();
   every_underlying_flagged();
   mark_beside_one_marked(6);
   mark_beside_one_marked(7);
+  newest_mark_after_clear();
 
   // every local slice of bank 0, the instance that a partition's own mutation runs change, without and with tried
   // series below the others in one word
