@@ -947,8 +947,11 @@ therefore portrait and the die does not reach 1.6 to 1.
 Each strip of the bank between its memory columns carries its slice's memory pin buses on M3, whose demand does not
 shrink with the logic, so the floorplan keeps every strip at least 11.2 um wide, which sets the bank's width when its
 cell area would give less. The slice pitch is rounded up to 0.432 um, a whole number of sites and of M3, M4 and M5
-tracks, so that the memories of every slice stand alike on the tracks, and the strips come to 11.368 um. In run R31
+tracks, so that the memories of every slice stand alike on the tracks, and the strips come to 11.368 um. In run R33
 the bank is 153.79 x 206.28 um with the 30 um channel, the dispatch 23.11 x 219.51 um, and the die 376.81 x 436.86 um.
+The bank's rows are then 53.4% used against the 62% target. A channel of 20 or 21 um, which would meet it, left
+4,676 or more tracks of global overflow and over 20,000 router violations, since the channel's cells moved into
+the strips (trials T36 and T37).
 
 Layers
 ~~~~~~
@@ -1009,7 +1012,7 @@ The cells are the placed counts of the Levels table, and the current densities a
 Partition Outlines.
 
 The sign-off runs annotate the workload run's activity and read far more than the estimate: 218.7 mW in each bank,
-29.7 mW in the dispatch and 910.3 mW for the die (run R31), which is 9.9 uA/um2 over the bank's core. The drop is
+29.5 mW in the dispatch and 910.1 mW for the die (run R33), which is 9.9 uA/um2 over the bank's core. The drop is
 judged at these powers.
 
 Power Grid
@@ -1029,7 +1032,7 @@ Power Grid
    * - qrs_bank
      - M5
      - 16 pairs of straps over the whole height, 0.12 um wide and 0.072 um apart, four pairs in each slice at the
-       slice pitch (38.448 um in run R31; two over the quote memories, one over the logic strip, one over the narrow
+       slice pitch (38.448 um in run R33; two over the quote memories, one over the logic strip, one over the narrow
        memories)
      - the memories' M4 supply pins wherever a strap crosses them
    * - qrs_dispatch
@@ -1120,7 +1123,7 @@ one net. Along a bank's M5 straps the worst drop is on the straps over the logic
 twice the bank's mean, and at strap ends beyond their last feed. At the estimate's powers, with the partitions' own
 drops scaled to them, the same layout reads 11.8% on VDD and 13.7% on VSS.
 
-On the layout of run R31, at the powers and partition drops of its own sign-off runs, the check reads 33.5% on VDD
+On the layout of run R33, at the powers and partition drops of its own sign-off runs, the check reads 33.5% on VDD
 (u_bank0) and 40.4% on VSS (u_bank1). The miss is open, and the top grid alone cannot close it. The densest grid that the deck allows on M8 and M9 (straps
 2.0 um wide and 1.0 um apart at 6.0 um pitch, which feeds every M5 strap every 6 um) reads 8.4% on VDD and 9.3% on VSS
 over the same partitions (run IR1, on a floorplan of that grid), and there the path inside u_bank1 alone (via stack,
@@ -1142,12 +1145,12 @@ tap) and buffered at the same number of stages. There is one tap at each bank, a
 
 Each partition builds its own tree and pads it at the root to a mean register insertion of 320 ps at SS. Each top
 region builds its own tree below its tap, and the H-tree then pads the top regions and the partitions below their taps
-to the largest insertion among them, within 10 ps. Over every register of the flat design, insertion delay must be at
-most 650 ps and skew at most 120 ps. In run R31 the taps arrive 278.0 to 294.9 ps after the clk pin at SS, and the
-bank's own registers and memory clock pins up to 359.2 ps after its clock pin (skew 39.0 ps in the flow's extraction).
-Flat timing of R31 on the sign-off extractions measures 678.0 ps and 100.9 ps at SS over 38,836 registers, the latest
-a register of u_bank0 and the earliest a memory clock pin of u_bank3, so the skew fits its limit and the insertion
-delay misses its limit by 28.0 ps.
+to the largest insertion among them, within 10 ps, with BUFx4 pads below a partition's tap and BUFx12f pads below a
+region's, and never past that insertion by more than it falls short without the pad. Over every register of the flat
+design, insertion delay must be at most 650 ps and skew at most 120 ps. In run R33 the taps arrive 234.0 to 248.2 ps
+after the clk pin at SS. Flat timing of R33 on the sign-off extractions measures 623.0 ps and 97.6 ps at SS over
+38,836 registers, the latest a register of u_bank3 and the earliest a memory clock pin of u_bank1, so both fit their
+limits.
 
 Macro clock pins are joined to the register tree after it is built. They may be clocked up to 50 ps ahead of the
 registers, so that the macros' 50 ps hold on their inputs needs no hold buffers. The setup of the paths into the

@@ -792,6 +792,83 @@ macros. Overflow and DRC counts are empty until a level reaches global and detai
      - 0
      - 11,316
      - 1,582
+   * - T36
+     - qrs_bank
+     - 741462e, channel 20 um
+     - routed
+     - -264.8
+     - -1,160
+     - 6.4
+     - 4,676
+     - 83,743
+     - 49,303
+     - 7,271
+   * - T37
+     - qrs_bank
+     - 741462e, channel 21 um, M3 at 70% in global routing
+     - routed
+     - -61.1
+     - -331
+     - 7.0
+     - 21,475
+     - 21,865
+     - 48,420
+     - 7,136
+   * - R32
+     - qrs_top
+     - 741462e (flow 06e7b4f), on the partitions of R31
+     - routed, GDS
+     - 4.8
+     - 0
+     - 8.0
+     - 0
+     - 0
+     - 11,546
+     - 1,597
+   * - T38a
+     - qrs_top
+     - 1479b7b, BUFx4 pads below region taps
+     - routed
+     - -36.4
+     - -2,204
+     - 6.9
+     - 0
+     - 0
+     - 12,165
+     - 1,613
+   * - T38b
+     - qrs_top
+     - 1479b7b, BUFx4 pads, none past the target
+     - routed
+     - -2.2
+     - -2.2
+     - 8.0
+     - 0
+     - 0
+     - 11,361
+     - 1,552
+   * - R33
+     - qrs_dispatch
+     - 1479b7b (flow c04829c)
+     - routed, GDS
+     - 4.9
+     - 0
+     - 5.4
+     - 3
+     - 0
+     - 16,652
+     - 2,768
+   * - R33
+     - qrs_top
+     - 1479b7b (flow c04829c), bank of R31
+     - routed, GDS
+     - 5.8
+     - 0
+     - 6.9
+     - 0
+     - 0
+     - 11,405
+     - 1,611
 
 Run P4 was the flow from a clean checkout on the current RTL (the pick lock rule and the faster word
 select). Its one failing family came from a scan flop that repair was barred from sizing up, and run P5
@@ -824,9 +901,10 @@ Records of the runs that decided something:
 - `Ninth routed pass <ninth_route.rst>`_ (throttled series: the mend, its tests B9 and B10, trials T0 to T16 of the bank, the drop from the bumps IR1, and run R29)
 - `Tenth routed pass <tenth_route.rst>`_ (the bank's drop at its memory clock buffers, the run throttle_word and the parked-word trials T17 to T20, the top's and the bank's port hold, trials T21 to T23, and run R30)
 - `Eleventh routed pass <eleventh_route.rst>`_ (the retry search above the pointer, the flags of empty underlyings, age-0 choices by their own buckets, the bank trials T24 to T35, the top's hold buffers T25a to T25d, the dispatch's north pins, the top trials T32 to T34, and run R31)
+- `Twelfth routed pass <twelfth_route.rst>`_ (the credit register's flavour, the SLVT H-tree and run R32, the bank's channel trials T36 and T37, the dispatch's marks taken in turn, the H-tree's region pads in trial T38, and run R33)
 
 RTL freeze: commit a9105a1, after the sign-off runs of R1 (see the README).
 
 ``runs/signoff.csv`` holds the main figures of the levels' last whole sign-off runs, written by the sign-off command
-itself (``signoff run CONFIG --record``): every level's from its whole run of R31. Later runs compare their figures
+itself (``signoff run CONFIG --record``): every level's from its whole run of R33. Later runs compare their figures
 with it.

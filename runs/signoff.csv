@@ -1,9 +1,9 @@
 name,figure,value
-qrs_bank,bench_empty_underlyings_last_quote_cycles,98
+qrs_bank,bench_empty_underlyings_last_quote_cycles,109
 qrs_bank,bench_quotes_per_cycle,1
-qrs_bank,bench_retry_above_10_tried_cycles,104
-qrs_bank,bench_retry_above_3_tried_cycles,74
-qrs_bank,bench_retry_above_5_tried_cycles,82
+qrs_bank,bench_retry_above_10_tried_cycles,102
+qrs_bank,bench_retry_above_3_tried_cycles,76
+qrs_bank,bench_retry_above_5_tried_cycles,84
 qrs_bank,bench_uncontended_latency_cycles,25
 qrs_bank,cell_area_um2,7009.87
 qrs_bank,core_area_um2,31724.2
@@ -17,40 +17,40 @@ qrs_bank,setup_slack_ns,0.008605
 qrs_bank,synth_cells,37452
 qrs_bank,timed_endpoints,46826
 qrs_bank,wire_length_um,562984
-qrs_dispatch,bench_empty_underlyings_last_quote_cycles,98
+qrs_dispatch,bench_empty_underlyings_last_quote_cycles,109
 qrs_dispatch,bench_quotes_per_cycle,1
-qrs_dispatch,bench_retry_above_10_tried_cycles,104
-qrs_dispatch,bench_retry_above_3_tried_cycles,74
-qrs_dispatch,bench_retry_above_5_tried_cycles,82
+qrs_dispatch,bench_retry_above_10_tried_cycles,102
+qrs_dispatch,bench_retry_above_3_tried_cycles,76
+qrs_dispatch,bench_retry_above_5_tried_cycles,84
 qrs_dispatch,bench_uncontended_latency_cycles,25
-qrs_dispatch,cell_area_um2,2811.08
+qrs_dispatch,cell_area_um2,2768.1
 qrs_dispatch,core_area_um2,5073.32
 qrs_dispatch,die_area_um2,5073.32
 qrs_dispatch,excepted_endpoints,0
 qrs_dispatch,exceptions,1
-qrs_dispatch,hold_slack_ns,0.005993
+qrs_dispatch,hold_slack_ns,0.006203
 qrs_dispatch,period_ns,0.8
-qrs_dispatch,power_mw,29.7484
-qrs_dispatch,setup_slack_ns,0.000625
-qrs_dispatch,synth_cells,13674
+qrs_dispatch,power_mw,29.4833
+qrs_dispatch,setup_slack_ns,0.004957
+qrs_dispatch,synth_cells,13678
 qrs_dispatch,timed_endpoints,21918
-qrs_dispatch,wire_length_um,102174
-qrs_top,bench_empty_underlyings_last_quote_cycles,98
+qrs_dispatch,wire_length_um,104139
+qrs_top,bench_empty_underlyings_last_quote_cycles,125
 qrs_top,bench_quotes_per_cycle,1
-qrs_top,bench_retry_above_10_tried_cycles,104
-qrs_top,bench_retry_above_3_tried_cycles,74
-qrs_top,bench_retry_above_5_tried_cycles,82
+qrs_top,bench_retry_above_10_tried_cycles,101
+qrs_top,bench_retry_above_3_tried_cycles,75
+qrs_top,bench_retry_above_5_tried_cycles,83
 qrs_top,bench_uncontended_latency_cycles,25
-qrs_top,cell_area_um2,1582.44
+qrs_top,cell_area_um2,1611.22
 qrs_top,core_area_um2,164614
 qrs_top,die_area_um2,164614
 qrs_top,excepted_endpoints,343
 qrs_top,exceptions,10
-qrs_top,hold_slack_ns,-0.000192
+qrs_top,hold_slack_ns,0.002381
 qrs_top,max_delays_ns,0.8
 qrs_top,period_ns,0.8
-qrs_top,power_mw,910.309
-qrs_top,setup_slack_ns,0.000412
+qrs_top,power_mw,910.133
+qrs_top,setup_slack_ns,0.005793
 qrs_top,synth_cells,6212
 qrs_top,timed_endpoints,11077
-qrs_top,wire_length_um,296853
+qrs_top,wire_length_um,299840
