@@ -7,14 +7,13 @@ qrs_dispatch (u_dispatch), with 130 memory macros in all. The block takes theore
 edge, sends quotes to the order-entry encoder on its east edge, and is configured and clocked from its north edge.
 Its function and ports are defined in the Sundial-QRS Specification and the Sundial-QRS Interface.
 
-Every figure here is from run R31 (flow of commits 2664436, 9548568 and 9e40bba, RTL of commit 741462e) unless it
-names an earlier run. R31 laid out every level after the change for throttled series that added the ports
-off_next_underlying of each bank and off_blocked and vrd_empty of the dispatch, and the top's flags of empty
-underlyings between them. Each figure is named with its source. The bank and the dispatch are signed off (their
-whole runs of R31 end SIGNOFF PASS). The top is not signed off: its run ends SIGNOFF OPEN on the static drop analysis,
-a fault of the command, and on a hold miss of 0.19 ps on one port path, and its open items are listed under Open
-Items. Figures that name run R29 or earlier (the top's supply straps and some checks) were not measured again on
-R31. A landscape floorplan, if one is built, would change the outline, the pin positions, the clock figures and the
+Every figure here is from run R33 (flow of commits 2664436, 9548568 and c04829c, RTL of commit 1479b7b) unless it
+names an earlier run. R33 keeps the bank's layout of run R31, which added the port off_next_underlying of each bank,
+off_blocked and vrd_empty of the dispatch and the top's flags of empty underlyings between them, and lays out the
+dispatch and the top again. Each figure is named with its source. The bank and the dispatch are signed off (their
+whole runs of R33 end SIGNOFF PASS). The top is not signed off: its run ends SIGNOFF OPEN on the static drop analysis
+alone, a fault of the command, and its open items are listed under Open Items. Figures that name run R29 or earlier
+(the top's supply straps and some checks) were not measured again on R33. A landscape floorplan, if one is built, would change the outline, the pin positions, the clock figures and the
 power grid.
 
 Hand-off Views
@@ -101,7 +100,7 @@ Outline and Orientation
 -----------------------
 
 The block is a rectangle of 376.81 x 436.86 um (LEF CLASS BLOCK, origin at the lower left corner), 0.86 to 1 and
-taller than wide, against the specification's 1.6 to 1 with the long side east-west (run R31). Its north edge holds
+taller than wide, against the specification's 1.6 to 1 with the long side east-west (run R33). Its north edge holds
 the register port, the clocks, the resets and the scan pins, its west edge the pricing-engine lanes, and its east
 edge the order-entry encoder. No pin is on the south edge. The views describe the block in R0. Inside it the four
 banks stand in two columns and two rows (u_bank0 and u_bank2 in the north row in R0, u_bank1 and u_bank3 in the south
@@ -117,7 +116,7 @@ Signal pins are on M5 along the north edge and on M4 along the west and east edg
 Positions are the pin centres in um from the lower left corner, along the edge. Within a bus the bits stand in the
 order that the pin placer chose for the data flow, not in bit order, and the LEF gives each pin's place.
 
-.. list-table:: Top pins (run R31)
+.. list-table:: Top pins (run R33)
    :header-rows: 1
 
    * - Pins
@@ -135,15 +134,15 @@ order that the pin placer chose for the data flow, not in bit order, and the LEF
    * - cfg_wdata[31:0], cfg_addr[15:0], cfg_we
      - north
      - M5
-     - 91.5 to 104.2
+     - 92.7 to 104.3
    * - scan_en
      - north
      - M5
-     - 112.4
+     - 112.3
    * - scan_out[23:20]
      - north
      - M5
-     - 165.6 to 165.9
+     - 165.3 to 165.6
    * - scan_in[15:8], scan_out[15:8]
      - north
      - M5
@@ -151,43 +150,43 @@ order that the pin placer chose for the data flow, not in bit order, and the LEF
    * - cfg_rdata[31:0]
      - north
      - M5
-     - 192.0 to 243.6
+     - 192.1 to 243.7
    * - cfg_req, cfg_ack, cfg_clk
      - north
      - M5
-     - 198.8 to 207.9 (cfg_req 198.8, cfg_ack 199.6, cfg_clk 207.9)
+     - 198.8 to 208.1 (cfg_req 198.8, cfg_ack 199.5, cfg_clk 208.1)
    * - clk
      - north
      - M5
-     - 214.9
+     - 215.5
    * - cfg_rst_n, test_mode, rst_n
      - north
      - M5
-     - 253.7 to 255.3, in that order
+     - 254.1 to 255.4, in that order
    * - scan_in[19:16]
      - north
      - M5
-     - 343.7 to 360.8
+     - 343.7 to 361.2
    * - scan_out[19:16]
      - north
      - M5
-     - 345.0 to 349.5
+     - 346.0 to 349.8
    * - pe0_data[79:0], pe1_data[79:0], interleaved
      - west
      - M4
-     - 194.7 to 234.9
-   * - pe0_valid, pe1_valid, pe0_ready, pe1_ready
+     - 194.6 to 235.0
+   * - pe1_valid, pe0_valid, pe1_ready, pe0_ready
      - west
      - M4
-     - 213.5 to 214.1, in that order, among the data pins
+     - 212.8 to 213.2, in that order, among the data pins
    * - oe_data[127:0]
      - east
      - M4
-     - 197.3 to 283.5
+     - 197.6 to 283.5
    * - oe_valid, oe_credit
      - east
      - M4
-     - 287.1 and 287.4
+     - 284.2 and 284.6
 
 The supply pins are described under Power.
 
@@ -354,28 +353,27 @@ input.
      -
 
 The bank, 153.792 x 206.28 um, has its pins on its west and east edges between 88 and 119 um from its south edge, in
-its own middle channel (run R31). The dispatch, 23.112 x 219.51 um, has its offer and verdict pins between 31 and 189
-um from its south edge on its west edge, the empty-underlying pins between 108 and 111 um among them, and its quote
-and credit pins between 94 and 187 um on its east edge. Its register, clock, reset and scan pins are on its north
-edge between 2 and 21 um from its west corner (run R31).
+its own middle channel (run R33). The dispatch, 23.112 x 219.51 um, has its offer and verdict pins between 31 and 189
+um from its south edge on its west edge, the empty-underlying pins between 106 and 111 um among them, and its quote
+and credit pins between 95 and 183 um on its east edge. Its register, clock, reset and scan pins are on its north
+edge between 2 and 21 um from its west corner (run R33).
 
 The top's port budgets count from the block's clock reference, the top register nearest the mean clock arrival at the
 top's own registers at each corner (Sundial-QRS Specification, section Top Port Budgets). The pricing engine's, the
 encoder's and the host's registers must be clocked within 10 ps of that reference at every corner, and the port paths
-are closed at both ends of that window. Flat timing of R31 meets it by 4.2 ps at SS (oe_credit setup) and misses it by
-0.2 ps at FF (oe_credit hold) in func, and meets it by 33.6 ps at SS and misses it by 0.2 ps at FF (oe_credit hold at
-both) in shift. The miss is listed under Open Items. The arrivals are given under Clock.
+are closed at both ends of that window. Flat timing of R33 meets it by 5.8 ps at SS (oe_credit setup) and by 3.2 ps
+at FF (oe_credit hold) in func, and by 36.6 ps at SS and 3.2 ps at FF in shift. The arrivals are given under Clock.
 
 Clock
 -----
 
-clk enters at the north edge on M5, 214.9 um from the west corner, and cfg_clk 207.9 um from it (run R31).
+clk enters at the north edge on M5, 215.5 um from the west corner, and cfg_clk 208.1 um from it (run R33).
 From the clk pin a trunk on M6 and M7 runs to the root of the H-tree at the crossing of the channels (172.9, 211.4
 um), and the tree reaches eight taps: the four banks, the dispatch, and the ingress, register-port and egress regions.
-Each partition and top region builds its own tree below its tap. cfg_clk has a tree of its own in the register-port
-strip.
+The H-tree's stages are SLVT BUFx16f cells. Each partition and top region builds its own tree below its tap. cfg_clk
+has a tree of its own in the register-port strip.
 
-.. list-table:: Clock figures of run R31
+.. list-table:: Clock figures of run R33
    :header-rows: 1
 
    * - Figure
@@ -384,34 +382,34 @@ strip.
      - FF
      - Source
    * - Tap arrivals from the clk pin
-     - 278.0 to 294.9 ps (window 16.9 ps)
+     - 234.0 to 248.2 ps (window 14.2 ps)
      - not measured
-     - 182.2 to 196.9 ps (window 14.7 ps)
+     - 165.9 to 178.8 ps (window 12.9 ps)
      - tap-arrival report, limit 25 ps
    * - Mean clk arrival at the top's registers
-     - 595.6 ps
-     - 453.7 ps
-     - 372.4 ps
+     - 542.2 ps
+     - 420.6 ps
+     - 354.4 ps
      - sign-off clocks check
    * - Largest distance of a top port register from that mean
-     - 13.4 ps
-     - 12.0 ps
-     - 14.5 ps
+     - 10.3 ps
+     - 7.5 ps
+     - 5.7 ps
      - sign-off clocks check, limit 40 ps in func
    * - Mean cfg_clk arrival at the register port's registers
-     - 156.1 ps
-     - 111.6 ps
-     - 87.3 ps
+     - 125.4 ps
+     - 89.3 ps
+     - 69.9 ps
      - sign-off clocks check
    * - Flat insertion delay over 38,836 registers
-     - 678.0 ps (limit missed by 28.0 ps)
+     - 623.0 ps
      - not measured
-     - 443.8 ps
+     - 417.9 ps
      - ``scripts/check_clock.tcl``, limit 650 ps
    * - Flat skew over the same registers
-     - 100.9 ps
+     - 97.6 ps
      - not measured
-     - 66.4 ps
+     - 60.6 ps
      - ``scripts/check_clock.tcl``, limit 120 ps
    * - Mean arrival from the partition's clk pin, qrs_bank
      - 314.5 ps
@@ -419,12 +417,12 @@ strip.
      - 192.9 ps
      - the bank's sign-off clocks check
    * - Mean arrival from the partition's clk pin, qrs_dispatch
-     - 295.6 ps
-     - 223.4 ps
-     - 182.1 ps
+     - 292.4 ps
+     - 220.6 ps
+     - 179.3 ps
      - the dispatch's sign-off clocks check
 
-The worst clock slew at a register's clock pin of the top is 27.4 ps at TT (limit 60 ps, run R31). The flat figures
+The worst clock slew at a register's clock pin of the top is 26.5 ps at TT (limit 60 ps, run R33). The flat figures
 count the memories' clock pins, which are joined to the register trees after the trees are built and may run up to 50
 ps ahead of the registers. The clk pin is driven in sign-off by a BUFx4_ASAP7_75t_R cell.
 
@@ -472,7 +470,7 @@ The static IR limit of 3% a rail is shared between the levels, because their dro
 partition from its M5 straps to its cells and macros, and 2% (14 mV) in the top from its M9 pins to the partitions'
 M5 straps.
 
-.. list-table:: Static drop, run R31
+.. list-table:: Static drop, run R33
    :header-rows: 1
 
    * - Level
@@ -487,8 +485,8 @@ M5 straps.
      - sign-off ir check, at a clock leaf buffer
    * - qrs_dispatch
      - 1%
-     - 0.47%
-     - 0.48%
+     - 0.37%
+     - 0.54%
      - sign-off ir check
    * - qrs_top
      - 2%
@@ -501,7 +499,7 @@ The sign-off drop analysis of the top is not usable (Open Items). The project's 
 bumps of the Sundial-QRS Specification through the top's grid and each partition's M5 straps to the cells
 (``scripts/check_ir_path.py``), misses the 3% limit by far (Sundial-QRS Specification, section Static Drop).
 
-.. list-table:: Power on the sustained workload, TT, func, 0.8 ns (sign-off power checks of run R31)
+.. list-table:: Power on the sustained workload, TT, func, 0.8 ns (sign-off power checks of run R33)
    :header-rows: 1
 
    * - Instance
@@ -509,11 +507,11 @@ bumps of the Sundial-QRS Specification through the top's grid and each partition
    * - each qrs_bank
      - 218.7 mW
    * - qrs_dispatch
-     - 29.75 mW
+     - 29.48 mW
    * - the top's own logic
-     - 5.7 mW (the top's total less its partitions)
+     - 5.8 mW (the top's total less its partitions)
    * - one qrs_top
-     - 910.3 mW
+     - 910.1 mW
    * - four qrs_top
      - 3.64 W
 
@@ -529,7 +527,7 @@ chain 23 by cfg_clk. Scan shift runs at 10 ns on both clocks with test_mode at 1
 replaces the reset synchronizers' outputs with the reset pins, and every clock gate is opened by scan_en. In func
 both must be held at 0.
 
-.. list-table:: Scan chains (the chain reports of run R31)
+.. list-table:: Scan chains (the chain reports of run R33)
    :header-rows: 1
 
    * - scan_in, scan_out bits
@@ -559,7 +557,7 @@ both must be held at 0.
      - none
 
 The kit's scan flop has only an inverted output, so a chain can leave its data inverted, as the column gives. The
-chain reports give the order of every flop. The scan shift simulation of R31 (``make scan_shift``, on the final
+chain reports give the order of every flop. The scan shift simulation of R33 (``make scan_shift``, on the final
 netlists of the three levels) shifted a pattern in at the top's scan_in pins and out at its scan_out pins through all
 24 chains, with these lengths and inversions and no mismatch.
 
@@ -603,7 +601,7 @@ The memories' layout is not in the GDS, so DRC and LVS inside them are unchecked
 Open Items
 ----------
 
-These rows of ``signoff/pending`` stand open in the whole sign-off runs of R31. The bank and the dispatch have none in
+These rows of ``signoff/pending`` stand open in the whole sign-off runs of R33. The bank and the dispatch have none in
 their sign-off runs.
 
 .. list-table::
@@ -616,29 +614,19 @@ their sign-off runs.
        overflowed global routing after its clock tree (runs L1 to L11 and R25); with a band region for the bank's own
        logic it routed globally with no overflow, but setup on the global routes read -404.3 ps at SS (trial L13),
        and it was not routed in detail
-   * - clock-flat-qrs_top
-     - flat insertion delay 678.0 ps at SS against 650 ps, skew 100.9 ps (met), and 443.8 ps and 66.4 ps at FF (run
-       R31)
    * - qrs_top:ir
      - sign-off injects each partition's whole current at one node of the top grid (65.6% on VDD at u_bank3 and 59.0%
-       on VSS at u_bank1 in run R31, the command's version 1.6d). This is a fault of the command, and the project's
+       on VSS at u_bank1 in runs R31 to R33, the command's version 1.6d). This is a fault of the command, and the project's
        analysis from the bumps stands in
    * - ir-path-qrs_top
      - the drop from the Specification's bumps through the top's grid and the partitions' M5 straps to the cells,
-       33.5% on VDD and 40.4% on VSS against 3% a rail (``scripts/check_ir_path.py``, run R31)
-   * - qrs_top:slack
-     - hold -0.19 ps at FF in both modes on the port path from oe_credit to the egress credit register, with setup
-       +0.4 ps at SS on the same path
-   * - port-window-qrs_top
-     - the same path in flat timing, -0.2 ps at FF in both modes
-   * - flow-slack-qrs_top
-     - the flow's own final timing reads hold -0.4 ps at FF on the same path
+       33.5% on VDD and 40.4% on VSS against 3% a rail (``scripts/check_ir_path.py``, run R33)
    * - utilization-qrs_bank
      - routed utilization 53.4% against 62%, with the strips held at 11.368 um so that the bank routes
+   * - floorplan-qrs_bank/utilization
+     - the floorplan check's placed utilization of the bank, 49.3% against at least 52%, for the same reason
    * - pick-cycles-qrs_bank
      - a slice's pick and its summary update take three cycles against two
-   * - flow-slack-qrs_dispatch
-     - the flow's own final timing reads setup -0.4 ps at SS, which the dispatch's sign-off run meets
 
 Not Yet Measured
 ----------------
