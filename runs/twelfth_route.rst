@@ -12,7 +12,8 @@ The Credit Register's Flavour
 The credit path's room between setup at SS and hold at FF is set by the port budget and by 5% OCV on the whole clock
 latency of the reference register and the credit register. A what-if on R31's routed top, with sign-off's
 extractions and the sign-off references (u_cfg_port.u_bus.rdata_seen[0] at FF, an ingress register at SS), swapped
-each cell of the path and the register for every master of its family:
+each cell of the path and the register for every master of its family. The what-ifs of this pass were scratch
+timing sessions on the routed databases, one corner loaded at a time, and are not kept in the tree:
 
 .. list-table:: Credit path in sign-off timing of R31's layout (ps)
    :header-rows: 1
@@ -194,9 +195,11 @@ The top's drop analysis was tried again in R32 and R33 with the command's versio
 row stays a tool row. The top's power on the workload is 910.1 mW and its die 164,614 um2 against 166,000. The
 bank's survivors are those of R31, traced in ``runs/mutants.rst``. In the dispatch 17, 21, 93 and 101 survive as
 before, and 110, a new draw on the changed RTL (the reset value of the window's offer registers inverted), survived
-the whole run and CI's mutants step on the bench of commit b0d2214. It is of the kind of mutant 109 of run D2, whose
-stale offer bit left as a returned verdict during the slices' initialization sweep, but it was not traced and has no
-test. The top's survivors 97 and 106 are traced equivalent in ``runs/mutants.rst``.
+the whole run and CI's mutants step on the bench of commit b0d2214. It was traced by reading and is not reachable
+from the top, as mutant 109 of run D2: the set offer bits shift out within the window's ten cycles after a reset, well
+before the dispatch's init_done lets it choose, so they only drive vrd_valid with a returned kind in those cycles,
+and a slice applies a verdict only to a valid in-flight entry, which it cannot hold before its own initialization
+sweep ends. No test. The top's survivors 97 and 106 are traced equivalent in ``runs/mutants.rst``.
 
 Own Checks, CI and What Was Not Run
 -----------------------------------
@@ -234,4 +237,4 @@ in 44.5 minutes. Its flow rebuilt every level from synthesis and ended at the fi
 dispatch +4.9 and +5.4 ps, top +5.8 and +6.9 ps, no router violation).
 
 Not run: ``make signoff`` from a clean checkout, any ``--release`` run, and a whole sign-off run of the partitions on
-the bench of commit b0d2214 (their lock, design and bench checks passed on it). Dispatch mutant 110 was not traced.
+the bench of commit b0d2214 (their lock, design and bench checks passed on it).
