@@ -233,7 +233,8 @@ port-window-qrs_top, qrs_top:slack, flow-slack-qrs_top and flow-slack-qrs_dispat
      - 623.0 ps
 
 CI (``.ci/run`` with an empty HOME, in a fresh clone of commit b0d2214 with an empty build folder) passed all 21 steps
-in 44.5 minutes. Its flow rebuilt every level from synthesis and ended at the figures of R33 (bank +2.8 and +5.7 ps,
+in 44.5 minutes, and again on commit fdbe8f7 (the records, with the closed rows out of ``signoff/pending``) in 43.1
+minutes. Its flow rebuilt every level from synthesis and ended at the figures of R33 (bank +2.8 and +5.7 ps,
 dispatch +4.9 and +5.4 ps, top +5.8 and +6.9 ps, no router violation).
 
 Not run: ``make signoff`` from a clean checkout, any ``--release`` run, and a whole sign-off run of the partitions on
